@@ -7,6 +7,7 @@ module normalizer
   import dedop_pkg::*;
 (
   input  logic        clk,
+  input  logic        rst,
 
   input  logic        in_valid,
   input  logic [31:0] in_samples,      // {sample 2k+1, sample 2k}
@@ -24,10 +25,13 @@ module normalizer
   logic [LATENCY-1:0] valid_pipe;
   logic [LATENCY-1:0] beyond_pipe;
 
-  always_ff @(posedge clk) begin
-    valid_pipe  <= {valid_pipe[LATENCY-2:0], in_valid};
-    beyond_pipe <= {beyond_pipe[LATENCY-2:0], in_beyond};
-  end
+  // The valid pipeline is cleared by the reset, so words in flight never
+  // reach the tile buffer after the slot and address counters return to 0.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) valid_pipe <= '0;
+    else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
+
+  always_ff @(posedge clk) beyond_pipe <= {beyond_pipe[LATENCY-2:0], in_beyond};
 
   // The gain travels with each sample, because the overlap words of a tile
   // use the next tile's gain.

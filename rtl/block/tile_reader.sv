@@ -179,6 +179,7 @@ module tile_reader
 
   normalizer normalize (
     .clk         (clk),
+    .rst         (rst),
     .in_valid    (in_valid),
     .in_samples  (beyond_active ? 32'd0 : read_word),
     .in_beyond   (in_beyond),
@@ -201,8 +202,13 @@ module tile_reader
     if (rst) tile_filled <= 1'b0;
     else     tile_filled <= out_valid && out_row == 5'd31 && out_word == 10'(TILE_WORDS - 1);
 
+  // The enable has its own reset, so no write reaches the tile buffer while
+  // the domain is in reset. Address and data need none.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) wr_en <= 1'b0;
+    else     wr_en <= out_valid && !aborting;
+
   always_ff @(posedge clk) begin
-    wr_en   <= out_valid && !aborting;
     wr_slot <= slot;
     wr_row  <= out_row;
     wr_addr <= out_word;

@@ -641,6 +641,27 @@ module tb_block_path;
   end
 
   // ==========================================================================
+  // Tile buffer closed after an sdram reset
+  // ==========================================================================
+  // From an sdram reset until the reader's next read command, no tile buffer
+  // write may happen. Sampled on the falling edge, so a write enable that the
+  // reset clears between edges is not counted.
+  bit writes_closed = 1'b1;
+  int writes_in_reset = 0;
+
+  always @(negedge clk) begin
+    if (writes_closed && tb_wr_en) begin
+      if (writes_in_reset < SHOW)
+        $display("FAIL tile buffer write at cycle %0d after an sdram reset, before a new tile (slot %0d row %0d address %0d)",
+                 cycle, tb_wr_slot, tb_wr_row, tb_wr_addr);
+      writes_in_reset++;
+    end
+
+    if (rst) writes_closed = 1'b1;
+    else if ((read_cmd_valid & read_cmd_ready) != 2'b00) writes_closed = 1'b0;
+  end
+
+  // ==========================================================================
   // Device being read for a block
   // ==========================================================================
   logic       reading_device = 1'b0;
@@ -1226,6 +1247,9 @@ module tb_block_path;
            $sformatf("device choice at row 0: %0d blocks, %0d against the rules", choices, choice_errors));
     result(slot_errors == 0,
            $sformatf("slot ownership: %0d writes or handovers of a slot the core holds", slot_errors));
+    result(writes_in_reset == 0,
+           $sformatf("tile buffer after reset: %0d writes from an sdram reset to the next tile's first read",
+                     writes_in_reset));
     result(ready_in_reset == 0,
            $sformatf("link FIFO port closed in reset: lf_ready high in %0d reset cycles", ready_in_reset));
     result(rows_dropped == 32'(dropped_expected),

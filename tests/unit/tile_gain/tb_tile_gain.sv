@@ -58,6 +58,7 @@ module tb_tile_gain;
 
   normalizer u_normalizer (
     .clk         (clk),
+    .rst         (rst),
     .in_valid    (norm_valid),
     .in_samples  (norm_samples),
     .in_beyond   (norm_beyond),

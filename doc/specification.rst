@@ -599,11 +599,9 @@ Receive status         rgmii_rx_clk  eth           in-band status               
 Link gearing           link_eclk     link_clk      lane bits                      IDDRX2F               hard cell
 =====================  ============  ============  =============================  ====================  =========
 
-Each slot descriptor carries a 4-bit epoch, which the sdram domain changes
-with every reset of its own domain and every core reset it sees. The
-crossing cells keep a descriptor of an earlier reset period out of the
-core (Section 10.1), so the core does not compare the epoch, which serves
-as a check in simulation.
+The crossing cells keep a slot descriptor of an earlier reset period out
+of the core (Section 10.1), so a descriptor needs no reset epoch. Its
+4-bit epoch field is unused and always zero.
 
 The bound is the period of the faster of the two clocks for gray pointers,
 toggles and the reset epochs and echoes of Section 10.1, and for the data

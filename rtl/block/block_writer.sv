@@ -46,7 +46,6 @@ module block_writer
   output logic [30:0] stats_sum,
   output logic [46:0] stats_sum_squares,
 
-  output logic [15:0] page_stalls,
   output logic        write_idle      // no page waiting or being written
 );
 
@@ -204,13 +203,10 @@ module block_writer
       queue_head  <= 1'b0;
       queue_tail  <= 1'b0;
       queue_used  <= '0;
-      page_stalls <= '0;
     end else begin
       if (page_done) queue_tail <= !queue_tail;
       if (command_taken) queue_head <= !queue_head;
       queue_used <= queue_used + {1'b0, page_done} - {1'b0, command_taken};
-
-      if (state == WRITE && lf_valid && !room) page_stalls <= page_stalls + 1'b1;
     end
   end
 

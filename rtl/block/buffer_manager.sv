@@ -46,7 +46,6 @@ module buffer_manager
   output logic [31:0]         blocks_lost,
   output logic [31:0]         blocks_started,
   output logic [31:0]         blocks_complete,
-  output logic [15:0]         reports_lost,
   output logic [BLOCK_W-1:0]  last_block,
   output logic [7:0]          last_generation,
   output logic                writing,
@@ -409,9 +408,8 @@ module buffer_manager
   logic       blocks_lost_event;
   logic       rows_dropped_event;
   logic       blocks_complete_event;
-  logic       reports_lost_event;
   logic       blocks_started_event;
-  logic [4:0] events;
+  logic [3:0] events;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -469,7 +467,6 @@ module buffer_manager
       blocks_lost_event     = 1'b0;
       rows_dropped_event    = 1'b0;
       blocks_complete_event = 1'b0;
-      reports_lost_event    = 1'b0;
       blocks_started_event  = 1'b0;
       first_push  = 1'b0;
       first_entry = '0;
@@ -553,7 +550,6 @@ module buffer_manager
         state[device]         <= FREE;
         active                <= 1'b0;
         blocks_complete_event = 1'b1;
-        reports_lost_event    = 1'b1;
       end
 
       if (act_end_complete) begin
@@ -648,19 +644,12 @@ module buffer_manager
       // A job pushes at most two entries, so the queue never holds more than
       // the threshold plus one, 29 of its 32 entries.
       if (gaps_blocked) begin
-        if (first_push && first_entry[ENTRY_W-1]) begin
-          first_push         = 1'b0;
-          reports_lost_event = 1'b1;
-        end
-        if (next_push) begin
-          next_push          = 1'b0;
-          reports_lost_event = 1'b1;
-        end
+        if (first_push && first_entry[ENTRY_W-1]) first_push = 1'b0;
+        next_push = 1'b0;
       end
       gaps_blocked <= (used >= (DEPTH_LOG2+1)'(DEPTH - 4));
 
-      events <= {blocks_lost_event, rows_dropped_event, blocks_complete_event,
-                 reports_lost_event, blocks_started_event};
+      events <= {blocks_lost_event, rows_dropped_event, blocks_complete_event, blocks_started_event};
 
       // queue writes, one per cycle
       if (first_push || next_push) begin
@@ -707,13 +696,11 @@ module buffer_manager
       blocks_lost     <= '0;
       rows_dropped    <= '0;
       blocks_complete <= '0;
-      reports_lost    <= '0;
       blocks_started  <= '0;
     end else begin
-      blocks_lost     <= blocks_lost + 32'(events[4]);
-      rows_dropped    <= rows_dropped + 32'(events[3]);
-      blocks_complete <= blocks_complete + 32'(events[2]);
-      reports_lost    <= reports_lost + 16'(events[1]);
+      blocks_lost     <= blocks_lost + 32'(events[3]);
+      rows_dropped    <= rows_dropped + 32'(events[2]);
+      blocks_complete <= blocks_complete + 32'(events[1]);
       blocks_started  <= blocks_started + 32'(events[0]);
     end
   end

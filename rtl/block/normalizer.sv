@@ -23,7 +23,7 @@ module normalizer
   localparam int LATENCY = 4;
 
   logic [LATENCY-1:0] valid_pipe;
-  logic [LATENCY-1:0] beyond_pipe;
+  logic [LATENCY-2:0] beyond_pipe;
 
   // The valid pipeline is cleared by the reset, so words in flight never
   // reach the tile buffer after the slot and address counters return to 0.
@@ -31,7 +31,7 @@ module normalizer
     if (rst) valid_pipe <= '0;
     else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
 
-  always_ff @(posedge clk) beyond_pipe <= {beyond_pipe[LATENCY-2:0], in_beyond};
+  always_ff @(posedge clk) beyond_pipe <= {beyond_pipe[LATENCY-3:0], in_beyond};
 
   // The gain travels with each sample, because the overlap words of a tile
   // use the next tile's gain.

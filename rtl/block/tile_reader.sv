@@ -87,7 +87,6 @@ module tile_reader
   logic               aborting;
   logic [7:0]         abort_cause;
   logic               last_tile;       // registered with tile
-  logic [3:0]         epoch = '0;
 
   logic               gain_start;
   logic               gain_abort;
@@ -229,7 +228,6 @@ module tile_reader
     queued_gap.gap       = 1'b1;
     queued_gap.gap_cause = gap_cause;
     queued_gap.gap_count = gap_count;
-    queued_gap.epoch     = epoch;
 
     tile_done            = '0;
     tile_done.block      = block;
@@ -239,7 +237,6 @@ module tile_reader
     tile_done.slot       = slot;
     tile_done.first_tile = (tile == 8'd0);
     tile_done.last_tile  = last_tile;
-    tile_done.epoch      = epoch;
 
     aborted              = '0;
     aborted.block        = block;
@@ -247,19 +244,6 @@ module tile_reader
     aborted.gap_cause    = abort_cause;
     aborted.gap_count    = 32'd1;
     aborted.settings     = settings;
-    aborted.epoch        = epoch;
-  end
-
-  // The epoch changes with every reset of the sdram domain and every core
-  // reset seen here, so a descriptor names the reset period it was made in.
-  // These flip-flops have no reset, so the count survives the sdram reset.
-  logic       core_reset_last = 1'b0;
-  logic       reset_last = 1'b1;
-
-  always_ff @(posedge clk) begin
-    reset_last      <= rst;
-    core_reset_last <= core_reset;
-    if ((core_reset && !core_reset_last) || (reset_last && !rst)) epoch <= epoch + 1'b1;
   end
 
   always_ff @(posedge clk) drained <= (state == DRAIN) && (words_received == words_issued);

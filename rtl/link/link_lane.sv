@@ -25,8 +25,7 @@ module link_lane #(
   output logic       delay_loadn,
   output logic       delay_move,
   output logic       delay_direction,
-  output logic [6:0] tap,
-  output logic       centred
+  output logic [6:0] tap
 );
 
   // ---------------------------------------------------------------------------
@@ -137,7 +136,6 @@ module link_lane #(
       delay_loadn     <= 1'b0;
       delay_move      <= 1'b0;
       delay_direction <= 1'b0;
-      centred         <= 1'b0;
     end else begin
       delay_loadn <= 1'b1;
       delay_move  <= 1'b0;
@@ -221,8 +219,7 @@ module link_lane #(
               end
             TO_CENTRE:
               if (tap == target) begin
-                walk    <= TRACK;
-                centred <= 1'b1;
+                walk <= TRACK;
               end else begin
                 in_slot         <= 1'b1;
                 delay_direction <= target < tap;

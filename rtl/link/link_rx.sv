@@ -87,7 +87,6 @@ module link_rx #(
   // ---------------------------------------------------------------------------
   logic        wr_valid, wr_ready;
   logic [33:0] wr_data;
-  logic [4:0]  centred;
 
   link_rx_core #(.CHANNELS(CHANNELS), .DELAY_START(DELAY_START)) core (
     .clk             (link_clk),
@@ -100,7 +99,6 @@ module link_rx #(
     .wr_ready        (wr_ready),
     .wr_data         (wr_data),
     .locked          (locked),
-    .centred         (centred),
     .rows_good       (rows_good),
     .crc_errors      (crc_errors),
     .length_errors   (length_errors),

@@ -23,7 +23,6 @@ module link_rx_core #(
 
   // status
   output logic        locked,
-  output logic [4:0]  centred,
   output logic [31:0] rows_good,
   output logic [15:0] crc_errors,
   output logic [15:0] length_errors,
@@ -52,8 +51,7 @@ module link_rx_core #(
       .delay_loadn     (delay_loadn[i]),
       .delay_move      (delay_move[i]),
       .delay_direction (delay_direction[i]),
-      .tap             (),
-      .centred         (centred[i])
+      .tap             ()
     );
   end
 

@@ -84,7 +84,6 @@ module dedop_top
   logic       link_reset_request, sdram_reset_request, core_reset_request, eth_reset_request;
   logic       eclk_stop, div_rst;
   logic       link_clock_present;
-  logic [7:0] link_restarts;
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) resets (
     .ref_clk            (ref_clk_25),
@@ -99,8 +98,7 @@ module dedop_top
     .eth_rst            (eth_reset_request),
     .eclk_stop          (eclk_stop),
     .div_rst            (div_rst),
-    .link_clock_present (link_clock_present),
-    .link_restarts      (link_restarts)
+    .link_clock_present (link_clock_present)
   );
 
   logic link_rst, sdram_rst, core_rst, eth_rst;
@@ -217,7 +215,6 @@ module dedop_top
   logic [7:0]  stats_tile;
   logic [30:0] stats_sum;
   logic [46:0] stats_sum_squares;
-  logic [15:0] page_stalls;
   logic        write_idle;
 
   block_writer #(.CHANNELS(CHANNELS)) writer (
@@ -250,7 +247,6 @@ module dedop_top
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
-    .page_stalls       (page_stalls),
     .write_idle        (write_idle)
   );
 
@@ -272,7 +268,6 @@ module dedop_top
   logic [7:0]         gap_cause;
   logic [31:0]        rows_dropped, blocks_lost, blocks_started, blocks_complete;
   logic [BLOCK_W-1:0] last_block;
-  logic [15:0]        reports_lost;
   logic [7:0]         last_generation;
   logic               block_writing, block_reading;
 
@@ -308,7 +303,6 @@ module dedop_top
     .blocks_lost     (blocks_lost),
     .blocks_started  (blocks_started),
     .blocks_complete (blocks_complete),
-    .reports_lost    (reports_lost),
     .last_block      (last_block),
     .last_generation (last_generation),
     .writing         (block_writing),

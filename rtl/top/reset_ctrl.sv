@@ -28,8 +28,7 @@ module reset_ctrl #(
   output logic       eclk_stop = 1'b1,
   output logic       div_rst = 1'b1,
 
-  output logic       link_clock_present,
-  output logic [7:0] link_restarts
+  output logic       link_clock_present
 );
 
   // --------------------------------------------------------------------------
@@ -172,7 +171,6 @@ module reset_ctrl #(
       link_rst      <= 1'b1;
       eclk_stop     <= 1'b1;
       div_rst       <= 1'b1;
-      link_restarts <= '0;
     end else if (link_drop && link_state != LINK_DOWN) begin
       link_state <= LINK_DOWN;
       step_count <= '0;
@@ -204,9 +202,8 @@ module reset_ctrl #(
 
         LINK_START:
           if (step_count == HOLD_CYCLES[$bits(step_count)-1:0]) begin
-            link_rst      <= 1'b0;
-            link_restarts <= link_restarts + 1'b1;
-            link_state    <= LINK_UP;
+            link_rst   <= 1'b0;
+            link_state <= LINK_UP;
           end
 
         LINK_UP:

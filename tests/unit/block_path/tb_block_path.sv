@@ -67,7 +67,6 @@ module tb_block_path;
   logic [7:0]  stats_tile;
   logic [30:0] stats_sum;
   logic [46:0] stats_sum_squares;
-  logic [15:0] page_stalls;
 
   block_writer #(.CHANNELS(CHANNELS)) writer (
     .clk               (clk),
@@ -99,8 +98,7 @@ module tb_block_path;
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
-    .write_idle        (write_idle),
-    .page_stalls       (page_stalls)
+    .write_idle        (write_idle)
   );
 
   logic               core_reset = 1'b0;
@@ -112,7 +110,6 @@ module tb_block_path;
   logic [31:0]        gap_count;
   logic [7:0]         gap_cause;
   logic [31:0]        rows_dropped, blocks_lost, blocks_started, blocks_complete;
-  logic [15:0]        reports_lost;
   logic [BLOCK_W-1:0] last_block;
   logic [7:0]         last_generation;
   logic               block_writing, block_reading;
@@ -149,7 +146,6 @@ module tb_block_path;
     .blocks_lost     (blocks_lost),
     .blocks_started  (blocks_started),
     .blocks_complete (blocks_complete),
-    .reports_lost    (reports_lost),
     .last_block      (last_block),
     .last_generation (last_generation),
     .writing         (block_writing),
@@ -406,15 +402,11 @@ module tb_block_path;
   int tile_errors = 0;
   int tiles_checked = 0;
   int stream_errors = 0;
-  int epoch_errors = 0;
   int descriptors = 0;
 
   int  next_item = 0;
   int  tiles_seen = 0;
   bit  stream_broken = 1'b0;
-  bit  epoch_known = 1'b0;
-  logic [3:0] epoch;
-  bit  epoch_reset_pending = 1'b0;
 
   bit          reset_armed = 1'b0;
   logic [31:0] reset_block;
@@ -482,22 +474,6 @@ module tb_block_path;
 
   function automatic void check_descriptor(input descriptor_t d);
     item_t item;
-
-    // epoch changes only with a reset
-    if (!epoch_known) begin
-      epoch       = d.epoch;
-      epoch_known = 1'b1;
-    end else if (epoch_reset_pending && d.epoch == epoch) begin
-      $display("FAIL descriptor %0d (%s) after a reset carries the epoch %0d of before it",
-               descriptors, describe(d), d.epoch);
-      epoch_errors++;
-    end else if (!epoch_reset_pending && d.epoch != epoch) begin
-      $display("FAIL descriptor %0d (%s) carries epoch %0d after %0d with no reset", descriptors, describe(d),
-               d.epoch, epoch);
-      epoch_errors++;
-    end
-    epoch = d.epoch;
-    epoch_reset_pending = 1'b0;
 
     if (stream_broken) return;
     forever begin
@@ -604,7 +580,6 @@ module tb_block_path;
       owned      = '{1'b0, 1'b0};
       free_wait  = -1;
       reset_tail = 8;
-      epoch_reset_pending = 1'b1;
       if (--reset_length <= 0) core_reset <= 1'b0;
     end else if (reset_tail > 0) begin
       reset_tail--;
@@ -617,7 +592,6 @@ module tb_block_path;
       owned      = '{1'b0, 1'b0};
       free_wait  = -1;
       reset_tail = 8;
-      epoch_reset_pending = epoch_known;
     end
 
     // slot returns, in order, after the search time of each tile
@@ -1219,18 +1193,16 @@ module tb_block_path;
       sweep_errors++;
     end
 
-    $display("%0d descriptors, %0d tiles compared, rows dropped %0d, blocks started %0d, complete %0d, lost %0d, reports lost %0d",
-             descriptors, tiles_checked, rows_dropped, blocks_started, blocks_complete, blocks_lost, reports_lost);
+    $display("%0d descriptors, %0d tiles compared, rows dropped %0d, blocks started %0d, complete %0d, lost %0d",
+             descriptors, tiles_checked, rows_dropped, blocks_started, blocks_complete, blocks_lost);
     $display("device words written %0d and %0d, read %0d and %0d", words_written[0], words_written[1],
              words_read[0], words_read[1]);
-    $display("longest wait of the link FIFO for lf_ready %0d cycles, page stalls %0d", longest_wait, page_stalls);
+    $display("longest wait of the link FIFO for lf_ready %0d cycles", longest_wait);
 
     result(stream_errors == 0, $sformatf("descriptor and gap stream: %0d descriptors in the expected order",
                                          descriptors));
     result(tile_errors == 0 && tiles_checked > 0,
            $sformatf("tile contents: %0d tiles equal to the model's normalized tiles", tiles_checked));
-    result(epoch_errors == 0 && epoch_known,
-           $sformatf("descriptor epoch: %0d changes without a reset or missing after a core or sdram reset", epoch_errors));
     result(write_errors == 0 && command_errors[0] == 0 && command_errors[1] == 0 &&
            words_written[0] + words_written[1] > 0,
            $sformatf("SDRAM commands and written words: %0d layout or data errors",

@@ -26,13 +26,17 @@ module tb_reset_ctrl #(
   logic       link_rst, sdram_rst, core_rst, eth_rst;
   logic       eclk_stop, div_rst;
   logic       link_clock_present;
-  logic [7:0] link_restarts;
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) dut (
     .ref_clk, .lvds_clk, .sdram_locked, .core_locked, .eth_locked, .host_toggle,
     .link_rst, .sdram_rst, .core_rst, .eth_rst, .eclk_stop, .div_rst,
-    .link_clock_present, .link_restarts
+    .link_clock_present
   );
+
+  // link restarts, counted at each release of the link reset
+  int link_restarts = 0;
+
+  always @(negedge link_rst) link_restarts++;
 
   // ---------------------------------------------------------------------------
   // Check tally
@@ -353,29 +357,29 @@ module tb_reset_ctrl #(
         lock_loss(domain, $urandom_range(99) < 50 ? $urandom_range(3, 10) : $urandom_range(40, 150));
         lock_losses++;
         settle($sformatf("lock loss of domain %0d", domain));
-        if (link_restarts != 8'(restarts_before))
-          fail("link_restarts", "link_restarts moved on a PLL lock loss");
+        if (link_restarts != restarts_before)
+          fail("link_restarts", "link restarted on a PLL lock loss");
       end else if (pick < 50) begin
         domain = $urandom_range(LINK, ETH);
         if (verbose) $display("%0t host request %0d", $time, domain);
         host_request(domain);
         host_requests++;
         settle($sformatf("host request for domain %0d", domain));
-        if (domain != LINK && link_restarts != 8'(restarts_before))
-          fail("link_restarts", "link_restarts moved on a host request");
+        if (domain != LINK && link_restarts != restarts_before)
+          fail("link_restarts", "link restarted on a host request");
       end else if (pick < 80) begin
         clock_stop($urandom_range(LOSS + 14, 400), 0);
         clean_stops++;
         settle("clock stop");
-        if (link_restarts != 8'(restarts_before + 1))
-          fail("link_restarts", $sformatf("link_restarts %0d after one clock stop, %0d before",
+        if (link_restarts != restarts_before + 1)
+          fail("link_restarts", $sformatf("%0d link restarts after one clock stop, %0d before",
                                           link_restarts, restarts_before));
       end else begin
         clock_stop($urandom_range(LOSS + 14, 400), $urandom_range(1, 4));
         runt_stops++;
         settle("clock stop with runt pulses");
-        if (link_restarts == 8'(restarts_before))
-          fail("link_restarts", "link_restarts did not move on a clock stop with runt pulses");
+        if (link_restarts == restarts_before)
+          fail("link_restarts", "no link restart after a clock stop with runt pulses");
       end
     end
 

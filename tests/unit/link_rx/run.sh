@@ -7,8 +7,9 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 here=$root/tests/unit/link_rx
-out=$root/build/unit/link_rx
+out=${BUILD_DIR:-$root/build/unit/link_rx}
 mkdir -p "$out"
+out=$(cd "$out" && pwd)
 
 passed=0; failed=0
 fail() { echo "FAIL: $*"; failed=$((failed + 1)); }

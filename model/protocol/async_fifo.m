@@ -8,7 +8,9 @@ const
   DRAIN_EDGES    : 16;      -- edges of each side allowed for the drain
   LIMITED        : false;   -- at most RESETS resets after power-up
   RESETS         : 1;
+  EACH_ONCE      : false;   -- at most one of the RESETS on each side
   START_IDLE     : false;   -- start empty with both sides live, not at power-up
+  DRAIN          : true;    -- progress check in every released state
 
   -- environment and cell variants, edited by run.sh
   APART          : false;   -- resets of the two sides never overlap
@@ -63,6 +65,7 @@ var
   news    : array [0..2] of boolean;   -- write reset marker, wire and reader flops
   reset_since_delivery : boolean;
   resets_left : 0..RESETS;
+  reset_taken : array [side_t] of boolean;
 
 
 -- ============================================================================
@@ -216,6 +219,15 @@ begin
   reset_since_delivery := false;
 end;
 
+-- A read reset discards every word pending at the reset and every word
+-- pushed while the reader still holds its request. Every word that a read
+-- reset costs the writer passes through here.
+procedure drop_for_read_reset();
+begin
+  forget(count);
+  for n : 0..2 do news[n] := false; end;
+end;
+
 -- The reader has seen a write reset that came after the marked words. Its
 -- output register still offers a word in the first cycle that far_req shows,
 -- so the words are dropped from the window at the edge that follows.
@@ -290,6 +302,7 @@ ruleset write_bin : ptr_t; read_bin : ptr_t;
     reset_since_delivery := true;
     resets_left := RESETS;
     if !LIMITED then resets_left := 0; end;
+    for x : side_t do reset_taken[x] := false; end;
 
     -- a faster start for the planted faults, with the handshake settled
     if START_IDLE then
@@ -323,13 +336,14 @@ end;
 ruleset x : side_t do
 
   rule "reset asserted"
-    !rst[x] & (!LIMITED | resets_left > 0)
+    !rst[x] & (!LIMITED | resets_left > 0) & !(EACH_ONCE & reset_taken[x])
     & (APART -> live(WR) & live(RD) | cell[x].req & !cell[far(x)].req)
   ==>
   var before : half_t;
   begin
     before := cell[x];
     if LIMITED then resets_left := resets_left - 1; end;
+    if EACH_ONCE then reset_taken[x] := true; end;
     rst[x] := true;
     cell[x].req     := true;
     cell[x].ack     := false;
@@ -345,8 +359,7 @@ ruleset x : side_t do
     note_moves(x, before);
 
     if x = RD then
-      forget(count);
-      for n : 0..2 do news[n] := false; end;
+      drop_for_read_reset();
     else
       doomed  := count;
       marked  := count;
@@ -389,15 +402,9 @@ procedure edge(x : side_t; handshake : boolean; miss : misses_t);
     if x = WR then
       if handshake then
         mem[before.bin % 2] := next_id;
-        if rst[RD] | cell[RD].req then
-          oldest := (next_id + 1) % IDS;
-          count  := 0;
-          doomed := 0;
-          marked := 0;
-        else
-          count := count + 1;
-        end;
         next_id := (next_id + 1) % IDS;
+        count   := count + 1;
+        if rst[RD] | cell[RD].req then drop_for_read_reset(); end;
       end;
 
       next := before.bin;
@@ -523,7 +530,7 @@ end;
 -- the FIFO and leave the writer ready. Only released states are drained, as
 -- in toggle_xfer.m, and the rule returns the state as it found it.
 rule "drain"
-  !rst[WR] & !rst[RD]
+  DRAIN & !rst[WR] & !rst[RD]
 ==>
 var saved_cell  : array [side_t] of half_t;
     saved_mem   : array [0..1] of id_t;

@@ -19,7 +19,10 @@ const
   FULL_DROPS_READ : true;    -- a complete block that finds the queue full is lost
   CELL_AS_WRITTEN : false;   -- a reopening side reloads the far toggle
   RULE_IN_SENDER  : true;    -- skipped-block rule kept in the eth domain
+  CORE_FLUSH      : true;    -- the core drops its tiles while it sees an sdram reset
+  RESET_OUTLASTS  : true;    -- an sdram reset lasts until the core has seen it
   EARLY_ACCEPT    : false;   -- planted fault
+  RETURN_KEPT     : false;   -- planted fault, a searched tile survives the flush
 
 type
   block_t : 0..BLOCKS-1;
@@ -97,8 +100,8 @@ var
   free_old  : boolean;
   free_data : slot_t;
   free_late : boolean;   -- free sent before a reset of either domain
-  sdram_cut : boolean;   -- sdram reset in the hold that has not ended
   core_seen : boolean;   -- core reset request, synchronized into sdram_clk
+  flush     : boolean;   -- sdram reset request, synchronized into core_clk
 
   -- ------------------------------------------------------------------------
   -- Channelizer
@@ -473,8 +476,6 @@ begin
   -- the checker's stand-in for the descriptor epoch
   if x = SDRAM then
     if desc_full & desc_cut then desc_data.stale := true; end;
-    if sdram_cut & phase != CORE_IDLE then core_desc.stale := true; end;
-    sdram_cut := false;
     for s : slot_t do
       if slot_state[s] = SLOT_FREE & !core_reads(s) then undefine slot_data[s]; end;
     end;
@@ -506,10 +507,10 @@ begin
     for s : slot_t do
       slot_state[s] := SLOT_FREE;
     end;
-    settings  := false;
-    desc_old  := desc_full;
-    desc_cut  := desc_full;
-    sdram_cut := true;
+    settings := false;
+    desc_old := desc_full;
+    desc_cut := desc_full;
+    if phase != CORE_IDLE then core_desc.stale := true; end;
   else
     free_old  := free_full;
     free_late := free_full;
@@ -542,7 +543,7 @@ begin
   free_late := false;
   undefine free_data;
   core_seen := false;
-  sdram_cut := false;
+  flush     := false;
 
   link_block := BLOCKS - 1;
   link_last  := true;
@@ -686,10 +687,13 @@ ruleset x : domain_t do
     own_reset(x);
   end;
 
-  -- A reset lasts until every synchronizer between the domains has settled,
-  -- and a core reset request lasts long enough to reach the tile reader.
+  -- A reset lasts until every synchronizer between the domains has settled.
+  -- A core reset request lasts long enough to reach the tile reader, and an
+  -- sdram reset request long enough to reach the core (32 ref_clk cycles
+  -- against three core_clk cycles).
   rule "reset released"
     rst[x] & settled() & (x = CORE -> core_seen)
+    & (x = SDRAM & RESET_OUTLASTS -> flush)
   ==>
   begin
     rst[x] := false;
@@ -724,14 +728,6 @@ ruleset x : domain_t do
     elsif before & !hold(x) then
       hold_ends(x);
     end;
-
-    -- The core keeps its tiles across an sdram reset, and the checker
-    -- forgets the block it expected next.
-    if x = CORE & rst_seen[x] then
-      undefine open;
-      undefine open_era;
-      undefine next_tile;
-    end;
   end;
 
 end;
@@ -761,6 +757,26 @@ rule "core reset release seen by the reader"
 ==>
 begin
   core_seen := false;
+end;
+
+-- The core sees the sdram reset request through its own synchronizer, apart
+-- from both cells. While it sees the request it holds its queues and search
+-- in reset, so every tile and gap event it took is dropped without a slot
+-- return. A record already formed and the block after the last event stay.
+rule "sdram reset seen by the core"
+  flush != rst[SDRAM]
+==>
+begin
+  flush := rst[SDRAM];
+  if flush then
+    if CORE_FLUSH & !(RETURN_KEPT & phase = CORE_DONE) then
+      phase := CORE_IDLE;
+      undefine core_desc;
+    end;
+    undefine open;
+    undefine open_era;
+    undefine next_tile;
+  end;
 end;
 
 -- An offer made before a hold is withdrawn by the reload of the side that
@@ -799,18 +815,6 @@ end;
 -- Tile reader
 -- ============================================================================
 
--- After an sdram reset no slot is filled until the core has searched and
--- returned every tile it took before the reset. The SDRAM initialization
--- (200 us) and the next complete block (83.9 ms) come first, against 70 us
--- for each tile the core holds.
-function core_holds_old_tile() : boolean;
-begin
-  if phase != CORE_IDLE then
-    if core_desc.stale then return true; end;
-  end;
-  return free_full & free_late;
-end;
-
 procedure offer(gap : boolean; block : block_t; count : count_t; era : era_t);
 begin
   desc_data.gap   := gap;
@@ -846,7 +850,6 @@ end;
 ruleset s : slot_t do
   rule "tile filled and offered"
     !rst[SDRAM] & reader = READER_BUSY & slot_state[s] = SLOT_FREE & !desc_full
-    & !core_holds_old_tile()
   ==>
   begin
     assert !core_reads(s) "slot written while the core reads it";
@@ -943,7 +946,7 @@ begin
 end;
 
 rule "descriptor taken"
-  !rst[CORE] & phase = CORE_IDLE & isundefined(rec.kind) & desc_full
+  !rst[CORE] & !flush & phase = CORE_IDLE & isundefined(rec.kind) & desc_full
   & (EARLY_ACCEPT | ready(CORE))
 ==>
 begin
@@ -975,6 +978,7 @@ begin
     end;
   end;
   core_desc := desc_data;
+  if desc_cut then core_desc.stale := true; end;
   phase     := CORE_EVENT;
   if !skip_needed() then event_done(); end;
   desc_full := false;
@@ -987,7 +991,7 @@ end;
 -- for the numbers between, ahead of the event itself. With two block numbers
 -- no jump is possible, and the core's count is left out.
 rule "skip record written"
-  !rst[CORE] & phase = CORE_EVENT & isundefined(rec.kind) & skip_needed()
+  !rst[CORE] & !flush & phase = CORE_EVENT & isundefined(rec.kind) & skip_needed()
 ==>
 begin
   rec.kind  := REC_GAP;
@@ -998,14 +1002,14 @@ begin
 end;
 
 rule "event after its skip record"
-  !rst[CORE] & phase = CORE_EVENT & isundefined(rec.kind) & !skip_needed()
+  !rst[CORE] & !flush & phase = CORE_EVENT & isundefined(rec.kind) & !skip_needed()
 ==>
 begin
   event_done();
 end;
 
 rule "tile searched"
-  !rst[CORE] & phase = CORE_READING
+  !rst[CORE] & !flush & phase = CORE_READING
 ==>
 begin
   assert !isundefined(slot_data[core_desc.slot].block)
@@ -1018,13 +1022,13 @@ begin
 end;
 
 rule "slot freed and records written"
-  !rst[CORE] & phase = CORE_DONE & ready(CORE) & !free_full
+  !rst[CORE] & !flush & phase = CORE_DONE & ready(CORE) & !free_full
   & isundefined(rec.kind)
 ==>
 begin
   free_data := core_desc.slot;
   free_full := true;
-  free_late := core_desc.stale;
+  free_late := false;
 
   rec.block := core_desc.block;
   rec.era   := core_desc.era;
@@ -1107,8 +1111,11 @@ invariant "device table matches the reader"
   isundefined(read_dev) | dev[read_dev].state = DEV_READING;
 
 invariant "core reads a slot the buffer manager holds free"
-  phase != CORE_READING | hold(SDRAM) | core_desc.stale
-  | slot_state[core_desc.slot] = SLOT_CORE;
+  phase != CORE_READING | slot_state[core_desc.slot] = SLOT_CORE
+  | rst[SDRAM] & core_desc.stale;
+
+invariant "event of before an sdram reset kept after it"
+  phase = CORE_IDLE | !core_desc.stale | rst[SDRAM];
 
 liveness "search resumes"
   phase = CORE_READING;

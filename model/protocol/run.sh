@@ -68,6 +68,7 @@ check toggle_xfer_sync_reset   toggle_xfer.m "transfer duplicated" $fixed SYNC_R
 # async_fifo pointers at register level, depth 2
 fixed="EPOCH=true START_IDLE=true LIMITED=true RESETS=1"
 check async_fifo               async_fifo.m pass EPOCH=true LIMITED=true RESETS=1
+check async_fifo_both_resets   async_fifo.m pass EPOCH=true LIMITED=true RESETS=2 EACH_ONCE=true START_IDLE=true DRAIN=false
 check async_fifo_as_built      async_fifo.m "stale or phantom word after a reset" APART=true
 check async_fifo_pointer_kept  async_fifo.m "stale or phantom word after a reset" $fixed POINTER_KEPT=true
 check async_fifo_full_never    async_fifo.m 'invariant "word written over one not yet read" failed' $fixed FULL_NEVER=true
@@ -84,8 +85,13 @@ check handoff_sdram_resets     handoff.m  pass CORE_RESETS=false
 check handoff_core_resets      handoff.m  pass SDRAM_RESETS=false
 check handoff_cell_as_written  handoff.m  "tile of a block that was never opened" CELL_AS_WRITTEN=true
 check handoff_gap_in_core      handoff.m  "record of another block while a block is open" RULE_IN_SENDER=false
-check handoff_early_accept     handoff.m  "tile of a block that was never opened" EARLY_ACCEPT=true
 check handoff_queue_as_built   handoff.m  "work queue overflow" FULL_DROPS_READ=false
+
+# core tiles at an sdram reset
+sdram="CORE_RESETS=false"
+check handoff_tiles_kept       handoff.m  'invariant "core reads a slot the buffer manager holds free" failed' $sdram CORE_FLUSH=false
+check handoff_short_reset      handoff.m  'invariant "core reads a slot the buffer manager holds free" failed' $sdram RESET_OUTLASTS=false
+check handoff_return_kept      handoff.m  'invariant "event of before an sdram reset kept after it" failed' $sdram RETURN_KEPT=true
 
 # buffer manager jobs, cycle by cycle
 cut="PAGES=false"

@@ -578,3 +578,19 @@ invariant "word written over one not yet read"
 invariant "valid while the reader is in reset"
   !(rst[RD] & rd_valid);
 
+
+-- Reset orders that the run with one reset on each side must reach
+cover "both sides in reset"
+  !EACH_ONCE | rst[WR] & rst[RD];
+
+cover "read reset alone while the writer is ready"
+  !EACH_ONCE | rst[RD] & !reset_taken[WR] & wr_ready();
+
+cover "write reset while the reader offers a word"
+  !EACH_ONCE | rst[WR] & rd_valid;
+
+cover "write reset with the read request still high"
+  !EACH_ONCE | rst[WR] & cell[RD].req & reset_taken[RD] & !rst[RD];
+
+cover "read reset with the write request still high"
+  !EACH_ONCE | rst[RD] & cell[WR].req & reset_taken[WR] & !rst[WR];

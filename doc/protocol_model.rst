@@ -30,7 +30,8 @@ crossing.m       one toggle cell at the level of the first plan, with an
                  isolation level around each reset
 handoff.m        the buffer manager, the tile reader, the search core and the
                  record closer at message level, with the link events, the
-                 sdram and core resets and both toggle crossings between them
+                 sdram and core resets, the core's own view of the sdram
+                 reset and both toggle crossings between them
 pipeline.m       the buffer manager's seven-cycle jobs with the device table
                  and the work queue, cycle by cycle on sdram_clk, with the
                  tile reader and the block writer as free inputs (Section 9)
@@ -95,7 +96,9 @@ Words in flight    1                              3 (2 in RAM, 1 output)
 Word numbers       2                              4
 Start states       32 (both toggles, data, both   64 (both pointers, both
                    echoes)                        echoes)
-Resets             any number                     one after power-up
+Resets             any number                     one after power-up, or
+                                                  one on each side from an
+                                                  empty start
 =================  =============================  ==========================
 
 In the level-acknowledge variants the ack crosses instead of the epoch and
@@ -114,7 +117,9 @@ Class         Check
 Ownership     a device is never written while a read of it runs or a read
               burst is in flight. A slot is never filled while the core holds
               it, and the core never reads a slot the buffer manager holds
-              free. The work queue never overflows
+              free outside the sdram reset that freed it. Once an sdram reset
+              has ended, the core holds no tile or gap event taken before it.
+              The work queue never overflows
 Data          the slot holds the block, tile and sequence that the descriptor
               names. No descriptor offered before an sdram reset is taken
               after the reset ends. Tiles of a block arrive in order from tile
@@ -156,10 +161,11 @@ of 300 s, and prints "N passed, N failed". A variant that must fail passes
 only when it stops on the named violation. The verifiers are generated and
 compiled three at a time. A passing check then runs on three threads, and
 a variant on one, because the violation that a multithreaded search meets
-first changes from run to run. Table 5 gives the run of commit 4beb30e, on
-a shared machine with a load of about 12. It took 224 s, 59 s of them for
-the 36 compiles, and reported 36 passed, 0 failed. The verifier times are
-rounded to the second.
+first changes from run to run. Table 5 gives the run of commit 31e09f6, on
+a shared machine with a load of 20 to 30. It took 245 s, 62 s of them for
+the 39 compiles, and reported 39 passed, 0 failed. The verifier times are
+rounded to the second, and the planted faults of Table 6 are left out of
+Table 5.
 
 =========================  ==========  ========  ===========================================
 Check                      States      Verifier  Outcome
@@ -169,39 +175,46 @@ crossing_as_written        137         < 1 s     stops on "transfer lost" (F1)
 crossing_early_accept      42          < 1 s     stops on "phantom or stale transfer"
 crossing_no_isolation      59          < 1 s     stops on "transfer lost"
 crossing_keep_and_echo     560         < 1 s     no error
-toggle_xfer                767,230     33 s      no error, resets overlapping (D15)
-toggle_xfer_as_built       7,067       1 s       stops on "stale transfer delivered after a
+toggle_xfer                767,230     32 s      no error, resets overlapping (D15)
+toggle_xfer_as_built       7,067       < 1 s     stops on "stale transfer delivered after a
                                                  reset" (F6)
-toggle_xfer_overlap        70,399      8 s       stops on "stale transfer delivered after a
+toggle_xfer_overlap        70,399      6 s       stops on "stale transfer delivered after a
                                                  reset" (F7)
-async_fifo                 567,990     42 s      no error, one reset after power-up,
+async_fifo                 567,990     38 s      no error, one reset after power-up,
                                                  overlapping (D15)
+async_fifo_both_resets     1,155,324   32 s      no error, one reset of each side from an
+                                                 empty start, no drain, every cover met
 async_fifo_as_built        30,795      7 s       stops on "stale or phantom word after a
                                                  reset" (F6)
-handoff_traffic            842,926     8 s       no error
-handoff_sdram_resets       496,312     6 s       no error
-handoff_core_resets        2,646,910   34 s      no error
-handoff_cell_as_written    6,709       < 1 s     stops on "tile of a block that was never
+handoff_traffic            842,926     10 s      no error
+handoff_sdram_resets       218,424     3 s       no error
+handoff_core_resets        2,701,522   30 s      no error
+handoff_cell_as_written    17,731      1 s       stops on "tile of a block that was never
                                                  opened"
-handoff_gap_in_core        177,978     1 s       stops on "record of another block while a
+handoff_gap_in_core        190,899     1 s       stops on "record of another block while a
                                                  block is open" (F2)
-handoff_early_accept       15,576      1 s       stops on "tile of a block that was never
-                                                 opened"
-handoff_queue_as_built     1,913       < 1 s     stops on "work queue overflow" (F8)
-pipeline                   406,490     12 s      no error (Section 9)
-pipeline_pop_as_planned    42,441      < 1 s     stops on "both devices marked as read"
+handoff_queue_as_built     2,039       < 1 s     stops on "work queue overflow" (F8)
+pipeline                   406,490     3 s       no error (Section 9)
+pipeline_pop_as_planned    42,441      1 s       stops on "both devices marked as read"
                                                  (F10)
 =========================  ==========  ========  ===========================================
+
+The sdram reset run has fewer states than before the flush (496,312 at
+commit 4beb30e), because no tile outlives the reset. The core reset run
+has more (2,646,910), because the tile reader no longer waits for a slot
+return still in flight from before a reset.
 
 The as-built and overlap variants are the level-acknowledge forms of the
 cells, toggle_xfer_as_built and async_fifo_as_built without D11 and with the
 resets apart, toggle_xfer_overlap with D11 and the resets overlapping.
 
-Each property of the cell models has a planted fault in run.sh. Table 6
+Each property of the cell models, and each property of handoff.m about the
+core's tiles at an sdram reset, has a planted fault in run.sh. Table 6
 lists them. The toggle_xfer faults run with the epoch and the resets apart,
-and the async_fifo faults with the epoch, one reset and a start with both
-sides live and empty (START_IDLE), which keeps each under 6 s. Every one
-stopped on its violation in the run of Table 5.
+the async_fifo faults with the epoch, one reset and a start with both
+sides live and empty (START_IDLE), and the handoff faults with sdram
+resets only, which keeps each under 6 s. Every one stopped on its
+violation in the run of Table 5.
 
 ==========================  ===================================  ====================================
 Check                       Fault                                Stops on
@@ -228,6 +241,12 @@ async_fifo_fetch_over       fetch over an output word not taken  "pushed word lo
 async_fifo_valid_reset      rd_valid without asynchronous reset  "valid while the reader is in reset"
 async_fifo_ready_unheld     wr_ready ignores far_req             "ready while a reset is seen"
 async_fifo_req_stuck        wr_req never falls                   "fifo stuck"
+handoff_tiles_kept          core keeps its tiles over an sdram   "core reads a slot the buffer manager
+                            reset (F9)                           holds free"
+handoff_short_reset         sdram reset may end before the core  "core reads a slot the buffer manager
+                            sees it                              holds free"
+handoff_return_kept         a searched tile whose slot is not    "event of before an sdram reset kept
+                            yet returned survives the flush      after it"
 ==========================  ===================================  ====================================
 
 The work queue overflow of handoff.m is caught by handoff_queue_as_built,
@@ -238,14 +257,18 @@ run.sh printed "missing tool: rumur" and exit 1, and a budget of 25 s
 failed every check it could not finish.
 
 Some runs are left out of run.sh to keep the budget. They were run once by
-hand, and Table 7 gives them. The first two rows are from commit 2f01034,
-before the epoch, and were not run again.
+hand, and Table 7 gives them.
 
 ====================================  ===========  ========  ==================================
 Run                                   States       Verifier  Outcome
 ====================================  ===========  ========  ==================================
-handoff, sdram and core resets        9,170,048    270 s     no error
+handoff, sdram and core resets        6,153,062    140 s     no error
 alone or overlapping
+handoff, both resets, EARLY_ACCEPT    6,219,726    135 s     no error
+async_fifo, two resets from           1,925,962    372 s     no error
+power-up (EPOCH)
+async_fifo, two resets from an        1,475,099    246 s     no error
+empty start (EPOCH, START_IDLE)
 async_fifo with 8 word numbers,       652,062      79 s      no error
 level acknowledge
 async_fifo, any number of resets      5,706,777    352 s     no error
@@ -258,9 +281,14 @@ toggle_xfer, echo copied at every     1,829,525    68 s      no error
 edge (ECHO_UNGATED)
 ====================================  ===========  ========  ==================================
 
-The other four rows are runs of the models of commit 411decc with the
-constants named, on three threads except for the level-acknowledge run,
-which used one.
+The two handoff rows are runs of handoff.m as of commit 5d231d4, the first
+on two threads and the second on one. The next two are runs of
+async_fifo.m as of commit d076f3d on one thread, with the progress drain,
+which async_fifo_both_resets leaves out. These four ran on a shared
+machine with a load of 30 to 40. The run with 8 word numbers is from
+commit 2f01034, before the epoch, and was not run again. The other four
+rows are runs of the models of commit 411decc with the constants named,
+on three threads except for the level-acknowledge run, which used one.
 
 5 Decisions
 ===========
@@ -268,7 +296,7 @@ which used one.
 The architecture and the specification leave the following open. Table 8
 gives the choice made in the models. D1 to D10 were made before the RTL,
 D5 to D7 now state what the RTL does where it differs, and D15 was made in
-the cell models before the RTL took it.
+the cell models before the RTL took it. D13 no longer applies.
 
 ====  ==========================================================================
 No.   Decision
@@ -287,16 +315,22 @@ D5    The tile reader sees a core reset through the synchronized reset
       any read it starts while the request is seen, as a gap with cause 6.
       A gap descriptor in its register survives. Other complete blocks stay
       queued.
-D6    The core does not see an sdram reset. It searches the tiles it already
-      holds and returns their slots to the new sdram side (F9).
+D6    The core sees the sdram reset request through a synchronizer of its
+      own, apart from both cells, and holds its queues and search in reset
+      while it sees the request. Every tile and gap event it holds is
+      dropped without a slot return, and no descriptor is taken meanwhile.
+      A record already formed and the block after the last event are kept
+      (F9).
 D7    Complete blocks and gap events wait in one ordered queue without
       merging. The gap of an aborted read is sent by the tile reader ahead of
       the queue, and rule 3 turns the dropped block's read entry into a gap
       entry in place.
 D8    Every reset lasts until each synchronizer between the two domains has
-      settled, and a core reset request lasts until the tile reader sees it
-      (32 ref_clk cycles against two sdram_clk cycles). The reader sees the
-      request fall before the descriptor cell finishes its handshake.
+      settled. A core reset request lasts until the tile reader sees it, and
+      an sdram reset request until the core sees it (32 ref_clk cycles
+      against three cycles of either clock). The reader sees the request
+      fall before the descriptor cell finishes its handshake. The core sees
+      the end of an sdram reset before or after the descriptor cell does.
 D9    The settings crossing is the same cell. In handoff.m the settings
       arrive at some time after an sdram reset, and a row 0 that comes
       earlier starts no block.
@@ -311,8 +345,11 @@ D12   The level-acknowledge cells pass only with the resets of the two
       the far request is low. Without this they stop on F7. The epoch cells
       of D15 need no such rule, and APART now serves only the faster runs
       of the planted faults and of Table 7.
-D13   After an sdram reset, no slot is filled until the core has returned
-      every tile it took before the reset. This is the timing of F9.
+D13   Withdrawn. The earlier models let no slot be filled after an sdram
+      reset until the core had returned every tile it took before the
+      reset, which held only by timing and fails when the record path
+      stalls the core (F9). The tile reader has no such wait, and with D6
+      the core holds no tile by the time the reader is out of reset.
 D14   A complete block that finds the work queue full is lost with its
       device freed, and the record closer reports it. This is the fix of F8
       assumed by the passing runs.
@@ -425,15 +462,32 @@ Specification, Section 10.2). The buffer manager's overflow message then
 fires, and in hardware the tail overwrites waiting entries. D14 is the fix
 the passing runs use.
 
-F9, core tiles across an sdram reset. Table 12 of Drift-Search Backend
-Specification, Section 10.2 states that the core discards the slot in
-progress, but the search core has no view of the sdram reset and searches
-every tile it holds. Its slot returns reach the reset tile reader, which
-ignores them. This is safe only by timing (D13). After an sdram reset, the
-SDRAM initialization (200 us) and a whole block (83.9 ms) come before any
-slot is filled, against at most 4 held tiles of 70 us. The check "stale
-descriptor used after a reset" now applies to descriptors taken after the
-reset, and a tile taken before it is exempt from the slot ownership check.
+F9, core tiles across an sdram reset (handoff_tiles_kept). The first
+search core had no view of the sdram reset and searched every tile it
+held, returning the slots to the tile reader after the reset. The earlier
+models passed only with D13, on the argument that the SDRAM initialization
+and a whole block come before any slot is filled. The reader in fact
+refills both slots with the first block completed after the reset, and a
+record path that holds the core for longer than a block lets it overwrite
+a tile that the core still reads. The core's late slot return then frees a
+slot that holds a tile not yet searched. Without D13, a core that keeps
+its tiles stops on "core reads a slot the buffer manager holds free".
+
+The fix is D6. The passing runs check that the core holds nothing from
+before the reset once the reset has ended ("event of before an sdram reset
+kept after it"), and exempt a tile taken before the reset from the slot
+ownership check only while the sdram domain is in reset. This rests on the reset lasting until the
+core has seen it (D8). handoff_short_reset lets the sdram reset end first
+and stops on the slot check, and handoff_return_kept keeps a searched tile
+whose slot is not yet returned over the flush and stops on the held-event
+check.
+
+A cell that accepts a descriptor while its side sees the far reset
+(EARLY_ACCEPT, S3) no longer changes any outcome in handoff.m. Whatever
+the core takes before it sees an sdram reset is dropped with its queues,
+and the old offer has been withdrawn by the time the core takes
+descriptors again. The variant was run by hand (Table 7) and left out of
+run.sh. crossing_early_accept still stops on it at the cell level.
 
 The descriptor epoch is not needed for correctness. handoff.m passes with
 no epoch compare in the core, because the cell keeps every stale descriptor
@@ -464,7 +518,7 @@ searched at most once, block 2 and the block being written get gap records
 with cause 6, no hit record of block 2 follows them, and the first block
 whose row 0 arrives after the sdram domain is ready is searched in full.
 
-S3 (crossing_early_accept, handoff_early_accept). Request an sdram reset
+S3 (crossing_early_accept). Request an sdram reset
 while tile 5 of block 2 is searched, so that the descriptor of tile 6 is
 offered and not yet taken. Expected: no hit record with a start channel in
 tile 6 of block 2, one gap record with cause 6 for block 2 after its hits,
@@ -538,12 +592,16 @@ once the stall ends every block 0 to 39 is covered by exactly one block or
 gap record. At the top level, reset the eth domain with the PHY model taking
 3 s to renegotiate.
 
-S12 (F9). Request an sdram reset while the core searches tile 10 of block 3
-with tiles 11 and 12 in its queue. Expected: the core finishes tiles 10 to
-12, hit records of block 3 from those tiles are followed by one gap record
-with cause 6 for block 3, no slot is written before the core has freed it,
-and the first block whose row 0 arrives after the sdram domain is ready is
-searched in full.
+S12 (F9, handoff_tiles_kept). Request an sdram reset while the core
+searches tile 10 of block 3 with tiles 11 and 12 in its queue, once with
+the record path free and once with it stalled for longer than a block.
+Expected: no slot return of tiles 10 to 12 reaches the tile reader, no
+hit record from tiles 11 and 12 leaves, the hit records of block 3 already
+sent are followed by one gap record with cause 6 for block 3, and the
+first block whose row 0 arrives after the sdram domain is ready is searched
+in full. The top-level cases reset_sdram and reset_sdram_held reset the
+sdram domain while the core searches block 1. Their table in the top-level
+testbench notes gives neither a stalled record path.
 
 8 Limits
 ========
@@ -561,11 +619,20 @@ The models leave out the following.
   resets.
 * In run.sh, sdram and core resets in one run. That run was made by hand
   (Table 7).
-* In run.sh, more than one reset after power-up for async_fifo.m with the
-  resets overlapping. Any number of resets kept apart, and any number
-  overlapping, were run by hand (Table 7). The epoch logic is the same in
-  both cells, and toggle_xfer.m checks it with any number of overlapping
-  resets.
+* In run.sh, more than one reset after power-up for async_fifo.m, except
+  from an empty start with at most one reset of each side and without the
+  progress drain (async_fifo_both_resets). Cover statements fail that run
+  unless it reaches a read reset alone while the writer is ready, a write
+  reset while the reader offers a word, and both resets overlapping in
+  either order. Two resets from power-up, any number
+  kept apart and any number overlapping were run by hand (Table 7). The
+  epoch logic is the same in both cells, and toggle_xfer.m checks it with
+  any number of overlapping resets.
+* A write-side indication of a read reset in ``async_fifo``. The cell has
+  none, and a writer cannot tell which of its words a read reset
+  discarded. Every such word leaves the checker through one procedure of
+  async_fifo.m (``drop_for_read_reset``), which a check of such a flag
+  would extend.
 * In the cell models, a FIFO deeper than 2, metastability beyond a delay
   of one cycle, and the ``wr_level`` output. Routed delays are not
   modelled, so F6 is shown for any bit order. The delay of a synchronizer

@@ -628,6 +628,11 @@ The models leave out the following.
   kept apart and any number overlapping were run by hand (Table 7). The
   epoch logic is the same in both cells, and toggle_xfer.m checks it with
   any number of overlapping resets.
+* Tile-buffer words that the tile reader writes in the first cycles of an
+  sdram reset, before the core sees it. The reader of handoff.m writes no
+  slot while it is in reset, so the argument of Drift-Search Backend
+  Specification, Section 10.3, that no record of a tile changed so can
+  leave the core, is not checked.
 * A write-side indication of a read reset in ``async_fifo``. The cell has
   none, and a writer cannot tell which of its words a read reset
   discarded. Every such word leaves the checker through one procedure of

@@ -13,6 +13,7 @@ module async_fifo #(
   output logic                  wr_ready,
   input  logic [W-1:0]          wr_data,
   output logic [DEPTH_LOG2:0]   wr_level,
+  output logic                  wr_far_clear,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst,
@@ -90,12 +91,17 @@ module async_fifo #(
       wr_cleared      <= 1'b0;
       wr_up           <= 1'b0;
       wr_far_req_last <= 1'b0;
+      wr_far_clear    <= 1'b0;
     end else begin
       wr_far_req_last <= wr_far_req;
       wr_fresh        <= 1'b0;
       wr_cleared      <= wr_req && wr_answered;
       if (wr_cleared && wr_answered) wr_req <= 1'b0;
       if (!wr_req)                   wr_up  <= 1'b1;
+
+      // Pulsed for every read reset seen while up, whether or not words were
+      // held, because the logic behind the reader is reset with it.
+      wr_far_clear <= wr_up && wr_far_req && !wr_far_req_last;
     end
 
   // The epoch also runs during the reset, when every echo that the far side

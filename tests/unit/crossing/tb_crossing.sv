@@ -36,6 +36,7 @@ module tb_crossing #(
   logic [W-1:0]  rd_data;
   logic [DEPTH_LOG2:0] wr_level;
   logic          rd_request, wr_request;
+  logic          wr_far_clear;
 
   // ---------------------------------------------------------------------------
   // Cell under test
@@ -45,7 +46,7 @@ module tb_crossing #(
   generate
     if (CELL_FIFO) begin : g_fifo
       async_fifo #(.W(W), .DEPTH_LOG2(DEPTH_LOG2)) dut (
-        .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data, .wr_level,
+        .wr_clk, .wr_rst, .wr_valid, .wr_ready, .wr_data, .wr_level, .wr_far_clear,
         .rd_clk, .rd_rst, .rd_valid, .rd_ready, .rd_data
       );
       assign rd_request = dut.rd_req;
@@ -67,7 +68,8 @@ module tb_crossing #(
         .dst_clk (rd_clk), .dst_rst (rd_rst), .dst_valid (rd_valid),
         .dst_ready (rd_ready), .dst_data (rd_data)
       );
-      assign wr_level   = '0;
+      assign wr_level     = '0;
+      assign wr_far_clear = 1'b0;
       assign rd_request = dut.dst_req;
       assign wr_request = dut.src_req;
 
@@ -120,6 +122,9 @@ module tb_crossing #(
   bit      traffic = 1;
   bit      wr_force = 1, rd_force = 1;
   longint  both_released = 0;
+  longint  clear_time [$];
+  int      clears_unexplained = 0;
+  int      losses_signalled = 0;
   bit      waiting_first = 1;
   longint  worst_first = 0;
 
@@ -151,6 +156,27 @@ module tb_crossing #(
   // ---------------------------------------------------------------------------
   // Writer
   // ---------------------------------------------------------------------------
+  // Read-side clear seen by the writer
+  // Each pulse must follow a read-side reset by at most two edges more than
+  // the synchronizer takes, and no word is accepted in its cycle.
+  always @(posedge wr_clk)
+    if (CELL_FIFO && wr_far_clear) begin
+      bit explained;
+      explained = 0;
+      for (int i = 0; i < reset_count; i++)
+        if (!resets[i].write_side && resets[i].start <= $time
+            && $time <= resets[i].start + (see_edges + 2) * wr_period)
+          explained = 1;
+      checks++;
+      if (!explained) begin
+        clears_unexplained++;
+        fail("wr_far_clear without a read-side reset");
+      end
+      checks++;
+      if (wr_valid && wr_ready) fail("write accepted in the cycle of wr_far_clear");
+      clear_time.push_back($time);
+    end
+
   always @(posedge wr_clk) begin
     if (wr_valid && wr_ready) begin
       checks++;
@@ -408,6 +434,49 @@ module tb_crossing #(
       end
     end
 
+    // A word lost while the write side stayed out of reset must be followed
+    // by wr_far_clear before the next word that is delivered is accepted.
+    if (CELL_FIFO)
+      for (int seq = 0; seq < wr_seq; seq++)
+        if (read_time[seq] < 0) begin
+          longint next_accept;
+          bit     own_reset;
+          bit     signalled;
+          next_accept = $time;
+          for (int later = seq + 1; later < wr_seq; later++)
+            if (read_time[later] >= 0) begin
+              next_accept = accept_time[later];
+              break;
+            end
+          own_reset   = 0;
+          signalled   = 0;
+          for (int i = 0; i < reset_count; i++)
+            if (resets[i].write_side && resets[i].start + wr_period > accept_time[seq]
+                && resets[i].start < next_accept)
+              own_reset = 1;
+          foreach (clear_time[k])
+            if (clear_time[k] > accept_time[seq] && clear_time[k] <= next_accept)
+              signalled = 1;
+          if (!own_reset) begin
+            checks++;
+            if (signalled)
+              losses_signalled++;
+            else
+              fail($sformatf("item %0d accepted at %0t lost by a read-side reset without wr_far_clear before %0t",
+                             seq, accept_time[seq], next_accept));
+          end
+        end
+
+    if (CELL_FIFO) begin
+      int read_resets;
+      read_resets = 0;
+      for (int i = 2; i < reset_count; i++)
+        if (!resets[i].write_side) read_resets++;
+      checks++;
+      if (read_resets > 0 && clear_time.size() == 0)
+        fail($sformatf("%0d read-side resets and no wr_far_clear", read_resets));
+    end
+
     first_limit = 10 * (wr_period + rd_period);
     checks++;
     if (worst_first > first_limit)
@@ -420,7 +489,8 @@ module tb_crossing #(
     if (reset_count < 20 || reads < 1000)
       fail($sformatf("too little activity: %0d resets, %0d reads", reset_count, reads));
 
-    if (CELL_FIFO) $write("async_fifo depth %0d: ", 1 << DEPTH_LOG2);
+    if (CELL_FIFO) $write("async_fifo depth %0d, %0d clears seen by the writer, %0d lost words signalled: ",
+                          1 << DEPTH_LOG2, clear_time.size(), losses_signalled);
     else           $write("toggle_xfer: ");
     $display("%0d written, %0d read, %0d resets, %0d request falls in order, first transfer %0d ps after release",
              wr_seq, reads, reset_count, wr_order_checks + rd_order_checks - wr_order_errors - rd_order_errors,

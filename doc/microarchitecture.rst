@@ -59,7 +59,8 @@ Cell                Ports
 sync_bits #(W)      clk, rst, d[W], q[W] (two flops, for levels and gray codes)
 async_fifo          wr_clk, wr_rst, wr_valid, wr_ready, wr_data[W],
 #(W, DEPTH_LOG2)    rd_clk, rd_rst, rd_valid, rd_ready, rd_data[W],
-                    wr_level (entries seen by the write side)
+                    wr_level (entries seen by the write side),
+                    wr_far_clear (read-side reset seen, one wr_clk pulse)
 toggle_xfer #(W)    src_clk, src_rst, src_valid, src_ready, src_data[W],
                     dst_clk, dst_rst, dst_valid, dst_ready, dst_data[W]
 ==================  ===========================================================
@@ -92,6 +93,16 @@ far_req_last    0           far request as seen at the previous edge
 
 The registers without reset, and the synchronizer flops of the epoch and
 echo, start at 0 from configuration and are never reset.
+
+``wr_far_clear`` is registered from ``far_req`` and ``far_req_last`` of
+the write side. It is high for one wr_clk cycle after the write side, while
+up, sees the read side's request rise, which is within four write edges of
+the read reset. Every word accepted before that cycle is dropped unless the
+reader had already taken it, and the logic behind the reader is reset as
+well, so the pulse comes whether or not the FIFO held words. No word is
+accepted in the cycle of the pulse, because ``wr_ready`` is low while
+``far_req_last`` is high. A read reset that begins while the write side is
+itself in reset gives no pulse. The pulse adds no crossing net.
 
 3 Link to SDRAM
 ===============
@@ -387,6 +398,15 @@ tile buffer's read side and writes records on ``rec_valid``, ``rec_ready``,
 the gap records, in block order. It keeps the number of the last reported
 block and reports skipped block numbers as one gap record with their count
 (cause 6).
+
+The input ``rec_dropped`` is ``wr_far_clear`` of the record FIFO. The core
+keeps the block of the last record taken by the FIFO. When the pulse comes
+and that record was a hit, the block is marked, and its block record is
+replaced by a gap record of cause 6 as it leaves the two-entry record
+output, including a block record that is already waiting there. The mark is
+cleared by the next gap or block record taken. The status counters count
+records as the FIFO takes them, so a replaced block record counts as a gap
+record.
 
 The input ``sdram_reset`` is the sdram domain's reset request, synchronized
 to core_clk. While it is high, the queues, the shear reader, the engine and

@@ -411,8 +411,10 @@ record. A lost block gives one gap record. Blocks appear in ascending order.
 
 A block whose search was cut short by an abort or a reset can have sent
 some hits before its gap record. Such hits are void, and the block has no
-block record. A host must therefore treat a block as searched only when its
-block record arrives.
+block record. A block whose hits were dropped by an eth reset ends in the
+same way, and a run of its hits can be missing between those sent before
+and after the reset (Section 10.2). A host must therefore treat a block as
+searched only when its block record arrives.
 
 7 Settings
 ==========
@@ -710,10 +712,12 @@ core     shear reader, engine, hit       the buffer manager reports      the blo
          finder, search control,         the block being read lost       cause 6                     1.28 us after a request
          tile-buffer read side           and frees its device. The
                                          record FIFO is emptied
-eth      MAC, ARP, UDP, register bus,    the record FIFO stops and the   none directly. Records not  when the reset ends and the
-         packetizer, flash updater,      search stalls. The sdram        yet sent are lost, and the  PHY link is up again
-         rgmii_rx front end, committed   domain keeps its copy until     packet sequence restarts
-         settings (to reset values)      the reset values arrive         at 0
+eth      MAC, ARP, UDP, register bus,    the record FIFO is emptied and  the block whose hits the    when the reset ends and the
+         packetizer, flash updater,      the search stalls. The sdram    FIFO had taken, cause 6     PHY link is up again
+         rgmii_rx front end, committed   domain keeps its copy until     from the core. Records not
+         settings (to reset values)      the reset values arrive         yet sent are lost, and the
+                                                                         packet sequence restarts
+                                                                         at 0
 ref      everything, power-up only       every domain                    every block in progress     after the PLLs lock
 =======  ==============================  ==============================  ==========================  ============================
 
@@ -727,6 +731,19 @@ A gap event that the crossing cell has taken from the tile reader but that
 the core has not reached is dropped by a core reset. Its block is then
 covered by a gap record with cause 6 from the record closer, instead of
 the cause that Table 9 gives.
+
+An eth reset drops every record that the record FIFO has taken and the
+host has not received, while the core goes on with its block. The write
+side of the FIFO signals the clear to the core within four core_clk cycles
+of the reset and takes no record until its handshake has ended. When the
+last record taken before the clear was a hit, the core ends that block
+with a gap record of cause 6 in place of its block record, also when the
+block record is already formed. The hits of the block that reach the host
+are void. They are those sent before the reset and those taken after it,
+so one run of hits can be missing between them. Records taken after the
+clear follow the order rules of Section 6 unchanged. A block record never
+follows a lost hit of its block, so a block record still means that every
+hit of its block was received.
 
 The PHY reset follows the eth-domain reset, so frames flow again only
 after the PHY has renegotiated its link, which takes seconds. Records wait

@@ -66,6 +66,7 @@ class Alternatives:
 class Void:
     block: int
     records: List[int]
+    cut: bool = False
 
 
 @dataclass
@@ -342,6 +343,8 @@ def block_outcome(stream, entry):
         choices = snapshot(stream.events, frames[0].header, Settings.reset(stream.channels))
     if entry.get("void"):
         return [Void(number, search_block(samples, choices[-1], number)[:-1])]
+    if entry.get("cut"):
+        return [Void(number, search_block(samples, choices[-1], number)[:-1], cut=True)]
     if len(choices) == 1:
         return search_block(samples, choices[0], number)
     return [Alternatives(number, {s.generation: search_block(samples, s, number) for s in choices})]
@@ -398,7 +401,7 @@ def expected_lines(records):
                 lines.extend(expected_lines(option))
             lines.append("end")
         elif isinstance(item, Void):
-            lines.append(f"void {item.block}")
+            lines.append(f"{'cut' if item.cut else 'void'} {item.block}")
             lines.extend(to_hex(r) for r in item.records)
             lines.append("end")
         elif isinstance(item, Comment):

@@ -38,6 +38,9 @@ module search_core
   // Left unconnected it reads high and the first tile of a block is not held.
   input  logic                     rec_fifo_empty = 1'b1,
 
+  // Record FIFO cleared by an eth reset, one pulse from the write side
+  input  logic                     rec_dropped = 1'b0,
+
   output logic [CORE_STATUS_W-1:0] status
 );
 
@@ -396,7 +399,40 @@ module search_core
 
   assign out_free  = (out_write - out_read) != 2'd2;
   assign rec_valid = out_write != out_read;
-  assign rec_data  = out_queue[out_read[0]];
+
+  // Hits lost behind the record FIFO
+  // An eth reset drops the records that the FIFO had accepted, while the
+  // block goes on here. If hits of the open block were among them, its block
+  // record is replaced by a gap record of cause 6 as it leaves, which also
+  // covers a block record already waiting in the two entries.
+  record_t            out_head;
+  logic               sent_hit, dropped;
+  logic [BLOCK_W-1:0] sent_block, dropped_block;
+
+  assign out_head = out_queue[out_read[0]];
+  assign rec_data = dropped && out_head[127:120] == REC_BLOCK && out_head[95:64] == dropped_block
+                    ? gap_record(GAP_RESET, dropped_block, 32'd1) : out_head;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      sent_hit      <= 1'b0;
+      sent_block    <= '0;
+      dropped       <= 1'b0;
+      dropped_block <= '0;
+    end else begin
+      if (rec_valid && rec_ready) begin
+        sent_hit   <= rec_data[127:120] == REC_HIT;
+        sent_block <= rec_data[95:64];
+        if (rec_data[127:120] != REC_HIT)
+          dropped <= 1'b0;
+      end
+
+      if (rec_dropped && sent_hit) begin
+        dropped       <= 1'b1;
+        dropped_block <= sent_block;
+      end
+    end
+  end
 
   assign hit_ready = state == HITS && out_free;
   assign retire    = (state == EVENT && head_gap && out_free)
@@ -543,9 +579,9 @@ module search_core
       gap_records     <= '0;
       stall_cycles    <= '0;
     end else begin
-      counted_hit   <= push && state == HITS;
-      counted_gap   <= push && (state == SKIP || state == EVENT);
-      counted_block <= push && state == BLOCK;
+      counted_hit   <= rec_valid && rec_ready && rec_data[127:120] == REC_HIT;
+      counted_gap   <= rec_valid && rec_ready && rec_data[127:120] == REC_GAP;
+      counted_block <= rec_valid && rec_ready && rec_data[127:120] == REC_BLOCK;
       counted_hold  <= hold;
 
       if (counted_hit)

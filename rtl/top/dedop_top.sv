@@ -577,6 +577,7 @@ module dedop_top
   logic [127:0] core_rec_data;
   logic [CORE_STATUS_W-1:0] core_status;
   logic [9:0]               record_fifo_level;
+  logic                     record_fifo_cleared;
 
   search_core #(.CHANNELS(CHANNELS)) search (
     .clk             (core_clk),
@@ -595,6 +596,7 @@ module dedop_top
     .rec_ready       (core_rec_ready),
     .rec_data        (core_rec_data),
     .rec_fifo_empty  (record_fifo_level == '0),
+    .rec_dropped     (record_fifo_cleared),
     .status          (core_status)
   );
 
@@ -602,20 +604,20 @@ module dedop_top
   logic [127:0] fifo_rec_data;
   logic         eth_rec_valid, eth_rec_ready;
   logic [127:0] eth_rec_data;
-  logic [15:0]  closed_open, closed_skipped;
 
   async_fifo #(.W(128), .DEPTH_LOG2(9)) record_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst   (core_rst),
-    .wr_valid (core_rec_valid),
-    .wr_ready (core_rec_ready),
-    .wr_data  (core_rec_data),
-    .wr_level (record_fifo_level),
-    .rd_clk   (eth_clk),
-    .rd_rst   (eth_rst),
-    .rd_valid (fifo_rec_valid),
-    .rd_ready (fifo_rec_ready),
-    .rd_data  (fifo_rec_data)
+    .wr_clk       (core_clk),
+    .wr_rst       (core_rst),
+    .wr_valid     (core_rec_valid),
+    .wr_ready     (core_rec_ready),
+    .wr_data      (core_rec_data),
+    .wr_level     (record_fifo_level),
+    .wr_far_clear (record_fifo_cleared),
+    .rd_clk       (eth_clk),
+    .rd_rst       (eth_rst),
+    .rd_valid     (fifo_rec_valid),
+    .rd_ready     (fifo_rec_ready),
+    .rd_data      (fifo_rec_data)
   );
 
   record_closer closer (
@@ -626,9 +628,7 @@ module dedop_top
     .in_data        (fifo_rec_data),
     .out_valid      (eth_rec_valid),
     .out_ready      (eth_rec_ready),
-    .out_data       (eth_rec_data),
-    .closed_open    (closed_open),
-    .closed_skipped (closed_skipped)
+    .out_data       (eth_rec_data)
   );
 
   // ==========================================================================

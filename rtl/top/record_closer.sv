@@ -15,10 +15,7 @@ module record_closer
 
   output logic    out_valid,
   input  logic    out_ready,
-  output record_t out_data,
-
-  output logic [15:0] closed_open,
-  output logic [15:0] closed_skipped
+  output record_t out_data
 );
 
   // Every block number must end in one block record or be covered by one gap
@@ -59,11 +56,9 @@ module record_closer
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      held           <= 1'b0;
-      decided        <= 1'b0;
-      compared       <= 1'b0;
-      closed_open    <= '0;
-      closed_skipped <= '0;
+      held     <= 1'b0;
+      decided  <= 1'b0;
+      compared <= 1'b0;
     end else begin
       if (in_valid && in_ready) begin
         held   <= 1'b1;
@@ -87,11 +82,7 @@ module record_closer
       if (out_valid && out_ready) begin
         decided  <= 1'b0;
         compared <= 1'b0;
-        if (close_open)
-          closed_open <= closed_open + 1'b1;
-        else if (close_skip)
-          closed_skipped <= closed_skipped + 1'b1;
-        else
+        if (!close_open && !close_skip)
           held <= 1'b0;
       end
     end

@@ -187,11 +187,26 @@ module tb_top
   logic [127:0] tap_records [$];
   realtime      tap_time    [$];
 
-  always @(negedge dut.core_clk)
+  // Records taken before a clear of the record FIFO by an eth reset can be
+  // lost, so the tap count at each clear marks where such a run ends.
+  int           tap_clears  [$];
+
+  always @(negedge dut.core_clk) begin
     if (dut.core_rec_valid === 1'b1 && dut.core_rec_ready === 1'b1) begin
       tap_records.push_back(dut.core_rec_data);
       tap_time.push_back($realtime);
     end
+    if (dut.record_fifo_cleared === 1'b1)
+      tap_clears.push_back(tap_records.size());
+  end
+
+  // gap records issued by the record closer, counted through every reset
+  int closer_inserted = 0;
+
+  always @(negedge dut.eth_clk)
+    if (dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1
+        && (dut.closer.close_open === 1'b1 || dut.closer.close_skip === 1'b1))
+      closer_inserted++;
 
   // ==========================================================================
   // Trace of row events, with +trace
@@ -971,6 +986,7 @@ module tb_top
   int alt_first [$];
   int alt_count [$];
   int item_void  [$];     // record count of a void group, else -1
+  bit item_cut   [$];     // void group of a block whose records an eth reset dropped
   int expected_terminals = 0;
   logic [127:0] final_record;
   bit           final_known = 1'b0;
@@ -1002,13 +1018,14 @@ module tb_top
       if (!in_group && block_limit > 0 && expected_terminals >= block_limit) break;
       if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
       if (line.len() == 0 || line[0] == "#") continue;
-      if ($sscanf(line, "void %d", block) == 1) begin
+      if ($sscanf(line, "void %d", block) == 1 || $sscanf(line, "cut %d", block) == 1) begin
         if (in_group || in_void) good = 1'b0;
         in_void = 1'b1;
         item_alt.push_back(-1);
         item_first.push_back(expected_records.size());
         item_alts.push_back(0);
         item_void.push_back(0);
+        item_cut.push_back(line.substr(0, 2) == "cut");
       end else if (line == "either" || line == "or" || $sscanf(line, "alt %d", generation) == 1) begin
         // Alternatives of an either group are told apart by their first
         // record and carry generation -1.
@@ -1019,6 +1036,7 @@ module tb_top
           item_first.push_back(-1);
           item_alts.push_back(0);
           item_void.push_back(-1);
+          item_cut.push_back(1'b0);
           group_terminals = 0;
         end
         in_group = 1'b1;
@@ -1045,6 +1063,7 @@ module tb_top
           item_first.push_back(expected_records.size() - 1);
           item_alts.push_back(0);
           item_void.push_back(-1);
+          item_cut.push_back(1'b0);
           if (terminal(record)) expected_terminals++;
         end
       end else begin
@@ -1106,8 +1125,40 @@ module tb_top
           sent++;
           position++;
         end
-        $display("NOTE %0d of %0d hits of a cut block sent before its gap record", sent,
-                 item_void[item]);
+        if (!item_cut[item]) begin
+          $display("NOTE %0d of %0d hits of a cut block sent before its gap record", sent,
+                   item_void[item]);
+          continue;
+        end
+
+        // Cut group
+        // An eth reset drops one run of the hits, those between the record
+        // FIFO and the wire, and every hit after the run arrives.
+        begin
+          int resumed = sent;
+          int dropped;
+          while (resumed < item_void[item] && !(position < got.size()
+                 && got[position] === expected_records[item_first[item] + resumed]))
+            resumed++;
+          dropped = resumed - sent;
+          for (int k = resumed; k < item_void[item] && good; k++) begin
+            if (position >= got.size() || got[position] !== expected_records[item_first[item] + k]) begin
+              $display("MISMATCH %s record %0d, hit %0d of a cut block missing after the dropped run",
+                       source, position, k);
+              $display("  expected %032h (%s)", expected_records[item_first[item] + k],
+                       describe(expected_records[item_first[item] + k]));
+              good = 1'b0;
+            end
+            position++;
+          end
+          $display("NOTE %0d of %0d hits of a cut block sent before the eth reset, %0d dropped, %0d after it",
+                   sent, item_void[item], dropped, item_void[item] - resumed);
+          if (source == "rgmii" && dropped == 0) begin
+            $display("MISMATCH %s no hit of the cut block was dropped, so the case missed its window",
+                     source);
+            good = 1'b0;
+          end
+        end
         continue;
       end
       if (item_alt[item] < 0) begin
@@ -1397,25 +1448,42 @@ module tb_top
       bit same;
       int taken;
       int inserted;
+      int lost;
+      int clear;
 
       // The record closer sits behind the record FIFO and can add gap
-      // records of cause 6, which it counts.
+      // records of cause 6, which it counts. An eth reset can drop one run
+      // of records that ends at a clear of the FIFO.
       same     = 1'b1;
       taken    = 0;
       inserted = 0;
+      lost     = 0;
+      clear    = 0;
       foreach (host.records[i]) begin
-        if (taken < tap_records.size() && host.records[i] === tap_records[taken])
+        while (clear < tap_clears.size() && tap_clears[clear] <= taken) clear++;
+        if (taken < tap_records.size() && host.records[i] === tap_records[taken]) begin
           taken++;
-        else if (host.records[i][127:120] == REC_GAP && host.records[i][119:112] == 8'd6)
+        end else if (clear < tap_clears.size() && tap_clears[clear] < tap_records.size()
+                     && host.records[i] === tap_records[tap_clears[clear]]) begin
+          lost += tap_clears[clear] - taken;
+          taken = tap_clears[clear] + 1;
+          clear++;
+        end else if (host.records[i][127:120] == REC_GAP && host.records[i][119:112] == 8'd6) begin
           inserted++;
-        else
+        end else begin
           same = 1'b0;
+        end
       end
-      check(same && taken == tap_records.size()
-            && inserted == int'(dut.closed_open) + int'(dut.closed_skipped),
-            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d gap records from the closer, which counts %0d",
-                      host.records.size(), tap_records.size(), inserted,
-                      int'(dut.closed_open) + int'(dut.closed_skipped)));
+      while (clear < tap_clears.size() && tap_clears[clear] <= taken) clear++;
+      if (taken < tap_records.size() && clear < tap_clears.size()
+          && tap_clears[clear] == tap_records.size()) begin
+        lost += tap_records.size() - taken;
+        taken = tap_records.size();
+      end
+      check(same && taken == tap_records.size() && inserted == closer_inserted,
+            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d lost at %0d FIFO clears and %0d gap records from the closer, which issued %0d",
+                      host.records.size(), tap_records.size(), lost, tap_clears.size(), inserted,
+                      closer_inserted));
       rgmii_final_checks();
       check(host.errors == 0, $sformatf("RGMII host saw %0d frame errors", host.errors));
       check(host.timeouts == 0, $sformatf("%0d register requests after ARP resent after 60 us",

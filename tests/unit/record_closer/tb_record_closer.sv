@@ -25,13 +25,11 @@ module tb_record_closer;
   record_t in_data = '0;
   logic    out_valid, out_ready = 0;
   record_t out_data;
-  logic [15:0] closed_open, closed_skipped;
 
   record_closer dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_data,
-    .out_valid, .out_ready, .out_data,
-    .closed_open, .closed_skipped
+    .out_valid, .out_ready, .out_data
   );
 
   // ---------------------------------------------------------------------------
@@ -158,6 +156,8 @@ module tb_record_closer;
   int          skips_closed = 0;
   int          opens_since_reset = 0;
   int          skips_since_reset = 0;
+  int          closed_open = 0;
+  int          closed_skipped = 0;
   int          passed_in = 0;
   int          passed_out = 0;
   int          lost_in_reset = 0;
@@ -235,6 +235,8 @@ module tb_record_closer;
     end
 
     if (out_valid && out_ready) begin
+      if (dut.close_open)      closed_open++;
+      else if (dut.close_skip) closed_skipped++;
       if (expected.size() == 0)
         fail("output_exact", $sformatf("unexpected %s", show(out_data)));
       else begin
@@ -305,6 +307,8 @@ module tb_record_closer;
     open_block = sent_view.open_block;
     opens_since_reset = 0;
     skips_since_reset = 0;
+    closed_open       = 0;
+    closed_skipped    = 0;
     #(PERIOD / 2 - PERIOD / 4 - 1);
     clk = 0;
     #(PERIOD / 2 - 1);
@@ -378,11 +382,11 @@ module tb_record_closer;
                                      expected.size(), show(expected[0])));
     end
 
-    // counters since the last reset
-    if (closed_open != 16'(opens_since_reset))
+    // gap records issued by the closer since the last reset
+    if (closed_open != opens_since_reset)
       fail("closed_open_count", $sformatf("closed_open %0d, expected %0d", closed_open,
                                           opens_since_reset));
-    if (closed_skipped != 16'(skips_since_reset))
+    if (closed_skipped != skips_since_reset)
       fail("closed_skipped_count", $sformatf("closed_skipped %0d, expected %0d", closed_skipped,
                                              skips_since_reset));
 

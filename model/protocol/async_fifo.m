@@ -23,6 +23,7 @@ const
   VALID_NO_RESET : false;   -- rd_valid has no asynchronous reset
   READY_UNHELD   : false;   -- write ready ignores far_req
   REQ_STUCK      : false;   -- write request never falls
+  CLEAR_NEVER    : false;   -- wr_far_clear never raised
 
 type
   side_t : enum { WR, RD };
@@ -63,6 +64,8 @@ var
   news    : array [0..2] of boolean;   -- write reset marker, wire and reader flops
   reset_since_delivery : boolean;
   resets_left : 0..RESETS;
+  far_clear : boolean;   -- wr_far_clear register
+  untold    : boolean;   -- words dropped by a read reset, writer not yet told
 
 
 -- ============================================================================
@@ -288,6 +291,8 @@ ruleset write_bin : ptr_t; read_bin : ptr_t;
     marked  := 0;
     for n : 0..2 do news[n] := false; end;
     reset_since_delivery := true;
+    far_clear := false;
+    untold    := false;
     resets_left := RESETS;
     if !LIMITED then resets_left := 0; end;
 
@@ -345,12 +350,15 @@ ruleset x : side_t do
     note_moves(x, before);
 
     if x = RD then
+      if count > 0 & cell[WR].up then untold := true; end;
       forget(count);
       for n : 0..2 do news[n] := false; end;
     else
       doomed  := count;
       marked  := count;
       news[0] := true;
+      far_clear := false;
+      untold    := false;
     end;
     reset_since_delivery := true;
     tidy();
@@ -387,9 +395,18 @@ procedure edge(x : side_t; handshake : boolean; miss : misses_t);
 
     -- write side
     if x = WR then
+      -- A word that will be delivered must not be taken before the writer
+      -- has seen wr_far_clear for the words that a read reset dropped.
+      if handshake & untold & !(rst[RD] | cell[RD].req) then
+        error "word accepted before a read reset was signalled";
+      end;
+      if far_clear then untold := false; end;
+      far_clear := !CLEAR_NEVER & before.up & far_req(WR) & !before.ack;
+
       if handshake then
         mem[before.bin % 2] := next_id;
         if rst[RD] | cell[RD].req then
+          untold := true;
           oldest := (next_id + 1) % IDS;
           count  := 0;
           doomed := 0;
@@ -532,6 +549,7 @@ var saved_cell  : array [side_t] of half_t;
     saved_count, saved_doomed, saved_marked : span_t;
     saved_news  : array [0..2] of boolean;
     saved_reset : boolean;
+    saved_clear, saved_untold : boolean;
     none        : misses_t;
     reached     : boolean;
 begin
@@ -539,6 +557,7 @@ begin
   saved_next := next_id;  saved_oldest := oldest;  saved_count := count;
   saved_doomed := doomed;  saved_marked := marked;  saved_news := news;
   saved_reset := reset_since_delivery;
+  saved_clear := far_clear;  saved_untold := untold;
 
   for b : bit_t do none[b] := false; end;
   reached := false;
@@ -555,6 +574,7 @@ begin
   next_id := saved_next;  oldest := saved_oldest;  count := saved_count;
   doomed := saved_doomed;  marked := saved_marked;  news := saved_news;
   reset_since_delivery := saved_reset;
+  far_clear := saved_clear;  untold := saved_untold;
 end;
 
 

@@ -76,6 +76,7 @@ check async_fifo_fetch_over    async_fifo.m "pushed word lost" $fixed FETCH_OVER
 check async_fifo_valid_reset   async_fifo.m 'invariant "valid while the reader is in reset" failed' $fixed VALID_NO_RESET=true
 check async_fifo_ready_unheld  async_fifo.m 'invariant "ready while a reset is seen" failed' $fixed READY_UNHELD=true
 check async_fifo_req_stuck     async_fifo.m "fifo stuck" $fixed REQ_STUCK=true
+check async_fifo_clear_never   async_fifo.m "word accepted before a read reset was signalled" $fixed CLEAR_NEVER=true
 
 # message level
 traffic="BLOCKS=3 RESETS=false LINK_ERRORS=true"

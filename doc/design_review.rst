@@ -105,8 +105,9 @@ Table 1 lists the findings.
        FIFO whose write pointer resets shows stale entries the same way.
      - high
      - Each crossing cell holds both halves closed while either domain is
-       in reset, and each side loads the far value on release. Descriptors
-       carry an epoch. The reset order is refined by R11.
+       in reset, and each side loads the far value on release. The
+       crossing cells alone keep stale descriptors out, so descriptors
+       carry no epoch. The reset order is refined by R11.
      - Crossing-cell unit testbench with one-sided resets at random
        phases (tests/unit/crossing, 11 of 11). Murphi models of both
        cells as built and of the slot handoff with sdram and core resets
@@ -322,7 +323,10 @@ Table 1 lists the findings.
        holds its queues and search pipeline in reset, dropping held tiles
        without a slot return (Specification, Section 10.3).
      - Top-level CI case reset_sdram_held (fails on 3369e9e), and the
-       cases reset_sdram and reset_sdram_idle.
+       cases reset_sdram and reset_sdram_idle. Murphi run
+       handoff_sdram_resets passes with the flush, and the variant
+       handoff_tiles_kept (the core keeping its tiles) stops on "core
+       reads a slot the buffer manager holds free".
 
    * - R27
      - The Ethernet unit testbench lost the first record of each burst
@@ -498,9 +502,13 @@ Table 1 lists the findings.
      - An eth reset empties the record FIFO while the core goes on with the
        same block, so its block record vouches for hits that were dropped.
      - medium
-     - None yet. The FIFO's write side should tell the core that it
-       cleared, and the core should end that block with a gap record.
-     - Not covered.
+     - The record FIFO's write side pulses wr_far_clear on every
+       read-side reset, and the core replaces the block record of a block
+       whose hit the FIFO took before the clear with a gap record of
+       cause 6 (Specification, Section 10.2).
+     - Top-level CI case reset_eth_hits (fails with the pulse tied low),
+       the crossing unit testbench, and the Murphi variant
+       async_fifo_clear_never.
    * - R49
      - A gap event taken by the descriptor cell but not yet by the core is
        lost in a core reset, and its block is reported with cause 6
@@ -542,9 +550,10 @@ Table 1 lists the findings.
        without reset while slot, row and word return to 0, so up to four
        words land in slot 0, row 0, word 0.
      - low
-     - None yet. The core drops that tile within three cycles. The write
-       enable should be gated with the reset.
-     - A worked case only.
+     - The normalizer's valid pipeline and the tile buffer write enable
+       take the sdram reset.
+     - Block path unit testbench, check "tile buffer after reset" (on
+       the earlier RTL the sdram_reset case failed it with 4 writes).
    * - R54
      - The core's slot-return ready is never read, so a return offered
        while the transfer is busy or closed would be lost.

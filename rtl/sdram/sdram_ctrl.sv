@@ -128,6 +128,10 @@ module sdram_ctrl #(
   logic        burst_last;    // terminate slot at the next edge
   logic        chain;         // the slot continues the burst seamlessly
 
+  // A copy of burst_on && burst_write in one register, so that wr_ready
+  // leaves the controller with no LUT between it and the port.
+  logic        write_on;
+
   // --------------------------------------------------------------------------
   // Refresh
   // --------------------------------------------------------------------------
@@ -259,6 +263,7 @@ module sdram_ctrl #(
       next_sel       <= '0;
       burst_on       <= 1'b0;
       burst_write    <= 1'b0;
+      write_on       <= 1'b0;
       burst_sel      <= '0;
       burst_left     <= '0;
       burst_near     <= 1'b0;
@@ -349,6 +354,7 @@ module sdram_ctrl #(
             addr_q      <= {4'b0000, next_col};
             burst_on    <= 1'b1;
             burst_write <= next_write;
+            write_on    <= next_write;
             burst_sel   <= next_sel;
             burst_left  <= 9'(next_len - 1'b1);
             burst_near  <= next_len == 10'd2;
@@ -361,6 +367,7 @@ module sdram_ctrl #(
           if (issue_terminate) begin
             cmd_q      <= CMD_TERMINATE;
             burst_on   <= 1'b0;
+            write_on   <= 1'b0;
             burst_sel  <= '0;
             burst_last <= 1'b0;
           end
@@ -394,7 +401,7 @@ module sdram_ctrl #(
   // --------------------------------------------------------------------------
   // Write data and output stage
   // --------------------------------------------------------------------------
-  assign wr_ready = burst_on && burst_write;
+  assign wr_ready = write_on;
   assign sd_cke  = 1'b1;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -442,5 +449,11 @@ module sdram_ctrl #(
 
   assign busy = phase != RUN || next_valid || burst_on || read_phase != '0 || rd_valid
                 || refresh_debt != '0;
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (!rst && write_on != (burst_on && burst_write))
+      $error("sdram_ctrl: write_on differs from burst_on && burst_write");
+`endif
 
 endmodule

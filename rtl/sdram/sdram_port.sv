@@ -93,36 +93,49 @@ module sdram_port #(
 
   always_ff @(posedge clk) if (fifo_push) fifo_ram[fifo_write[9:0]] <= item_data;
 
-  // First-word fall-through in two stages, the RAM's read register and a
-  // fabric register for wr_data.
+  // Read side in two parts. The RAM's read register and a fabric register
+  // (send_word) beside the block RAMs refill a two-word output buffer
+  // (wr_data and spare_word) against their own count of its free places.
+  // They see wr_ready only through ready_seen, one cycle late, so wr_ready
+  // drives the output buffer alone and the buffer can be placed by the
+  // controller.
   logic        ram_full;
   logic [31:0] ram_word;
   logic        ram_load;
-  logic        out_full;
-  logic        out_load;
+  logic        send_full;
+  logic [31:0] send_word;
+  logic        send_load;
+  logic        ready_seen;
+  logic [1:0]  room;
+  logic        send;
 
-  assign out_load = ram_full && (!out_full || wr_ready);
-  assign ram_load = (fifo_read != fifo_committed) && (!ram_full || out_load);
+  assign send       = send_full && (room != '0 || ready_seen);
+  assign send_load  = ram_full && (!send_full || send);
+  assign ram_load   = (fifo_read != fifo_committed) && (!ram_full || send_load);
   assign fifo_pop   = ram_load;
   assign word_taken = fifo_pop;
 
   always_ff @(posedge clk) begin
-    if (ram_load) ram_word <= fifo_ram[fifo_read[9:0]];
-    if (out_load) wr_data  <= ram_word;
+    if (ram_load)  ram_word  <= fifo_ram[fifo_read[9:0]];
+    if (send_load) send_word <= ram_word;
   end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       ram_full       <= 1'b0;
-      out_full       <= 1'b0;
+      send_full      <= 1'b0;
+      ready_seen     <= 1'b0;
+      room           <= 2'd2;
       fifo_write     <= '0;
       fifo_committed <= '0;
       fifo_read      <= '0;
     end else begin
-      if (ram_load)      ram_full <= 1'b1;
-      else if (out_load) ram_full <= 1'b0;
-      if (out_load)      out_full <= 1'b1;
-      else if (wr_ready) out_full <= 1'b0;
+      if (ram_load)       ram_full <= 1'b1;
+      else if (send_load) ram_full <= 1'b0;
+      if (send_load)      send_full <= 1'b1;
+      else if (send)      send_full <= 1'b0;
+      ready_seen <= wr_ready;
+      room       <= room - 2'(send) + 2'(ready_seen);
 
       if (fifo_push && item_kind == LAST) begin
         fifo_write     <= fifo_write + 1'b1;
@@ -135,10 +148,41 @@ module sdram_port #(
       if (fifo_pop) fifo_read <= fifo_read + 1'b1;
     end
 
+  // Output buffer
+  logic        head_full;
+  logic        spare_full;
+  logic [31:0] spare_word;
+  logic        head_load;
+  logic        spare_load;
+
+  assign head_load  = wr_ready ? (spare_full || send) : (!head_full && send);
+  assign spare_load = send && (wr_ready ? spare_full : head_full);
+
+  always_ff @(posedge clk) begin
+    if (head_load)  wr_data    <= spare_full ? spare_word : send_word;
+    if (spare_load) spare_word <= send_word;
+  end
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      head_full  <= 1'b0;
+      spare_full <= 1'b0;
+    end else if (send && !wr_ready) begin
+      head_full  <= 1'b1;
+      spare_full <= head_full;
+    end else if (wr_ready && !send) begin
+      head_full  <= spare_full;
+      spare_full <= 1'b0;
+    end
+
 `ifndef SYNTHESIS
   always @(posedge clk)
-    if (!rst && wr_ready && !out_full)
+    if (!rst && wr_ready && !head_full)
       $error("sdram_port: write burst ahead of its data");
+
+  always @(posedge clk)
+    if (!rst && 3'(room) + 3'(ready_seen) != 3'd2 - 3'(head_full) - 3'(spare_full))
+      $error("sdram_port: output buffer count lost");
 
   always @(posedge clk)
     if (!rst && 11'(fifo_write - fifo_read) > 11'(FIFO_DEPTH))

@@ -176,7 +176,7 @@ cmd_page[13:0]     in   page: bank = page[1:0], row = page[13:2]
 cmd_col[8:0]       in   first column
 cmd_len[9:0]       in   word count, col + len <= 512
 wr_data[31:0]      in   write data, taken when wr_ready is high
-wr_ready           out  one word taken per cycle while high
+wr_ready           out  one word taken per cycle while high, from a register
 rd_data[31:0]      out  read data in order
 rd_valid           out  one word per cycle while high
 busy               out  a command or refresh is in progress
@@ -262,6 +262,22 @@ It is high when the credits and the words of the open page add up to
 1,024 and no push was made in the cycle before, which means that every
 committed word has left the page FIFO. Credits come back four cycles after
 a word leaves the FIFO, so up to four words of room are unseen.
+
+The port reads the page FIFO through the block RAM's read register
+(``ram_word``) and a fabric copy beside the block RAMs (``send_word``),
+which fill a two-word output buffer (``wr_data`` and ``spare_word``).
+``wr_ready`` reaches only the output buffer. The read side sees it one
+cycle later as ``ready_seen`` and sends words against its own count of
+free places in the buffer (``room``), so no combinational path runs from
+the controller to the block RAMs, and the buffer can be placed next to the
+controller. In a burst a place freed at one edge is refilled at the next,
+so two words hold the full rate. The first word of a committed page
+reaches ``wr_data`` three edges after the commit. The controller asserts
+``wr_ready`` at the earliest in the third cycle after it takes the command
+(take, plan, issue), and it cannot take the command before the commit, so
+a burst never waits for data. The port stops the simulation if
+``wr_ready`` finds the buffer empty or if ``room`` disagrees with the
+buffer.
 
 The read data hop adds three cycles to the read latency. The tile reader
 counts the words it has requested and received, so the longer latency

@@ -98,7 +98,9 @@ module sdram_port #(
   // (wr_data and spare_word) against their own count of its free places.
   // They see wr_ready only through ready_seen, one cycle late, so wr_ready
   // drives the output buffer alone and the buffer can be placed by the
-  // controller.
+  // controller. The first word of a page reaches wr_data three edges after
+  // its commit, exactly when the controller can first take it. A write
+  // burst that starts sooner after its command would find the buffer empty.
   logic        ram_full;
   logic [31:0] ram_word;
   logic        ram_load;
@@ -187,6 +189,10 @@ module sdram_port #(
   always @(posedge clk)
     if (!rst && 11'(fifo_write - fifo_read) > 11'(FIFO_DEPTH))
       $error("sdram_port: page FIFO overflow");
+
+  always @(posedge clk)
+    if (!rst && pages_ready == 2'd3 && page_landed && !write_taken)
+      $error("sdram_port: more than three committed pages");
 
   always @(posedge clk)
     if (!rst && slots_used > (SLOT_W+1)'(COMMANDS))

@@ -90,3 +90,11 @@ region on every seed, pulled toward its address pins. In the runs at
 next to one end of their hop, so one segment of up to about 45 tiles
 carries the distance. No relay segment was among the worst sdram_clk paths
 of any seed. The run records under ``runs/`` give the figures.
+
+In the runs of ``flow/pnr.sh`` on seeds 1 to 4 at ``cbb3407``, the page
+FIFO of port A and its output buffer were placed at x 93 to 120, beside
+the DQ pins, and its command FIFO at x 44 to 53 beside the controller. The
+region lets the two DP16KD of one page FIFO sit far apart, and on seed 3
+they were placed at x 64 and x 109. The route from the block RAM output to
+``send_word`` (7.03 ns, of which 4.26 ns is the block RAM's clock to
+output) was the worst sdram_clk path of that seed.

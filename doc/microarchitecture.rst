@@ -269,8 +269,7 @@ which fill a two-word output buffer (``wr_data`` and ``spare_word``).
 ``wr_ready`` reaches only the output buffer. The read side sees it one
 cycle later as ``ready_seen`` and sends words against its own count of
 free places in the buffer (``room``), so no combinational path runs from
-the controller to the block RAMs, and the buffer can be placed next to the
-controller. In a burst a place freed at one edge is refilled at the next,
+the controller to the block RAMs. In a burst a place freed at one edge is refilled at the next,
 so two words hold the full rate. The first word of a committed page
 reaches ``wr_data`` three edges after the commit. The controller asserts
 ``wr_ready`` at the earliest in the third cycle after it takes the command

@@ -199,9 +199,9 @@ module tb_sdram_port;
         end
       end
 
-      // page words, and a dropped page ends in DISCARD instead of its last word
-      // at most three committed pages wait for their commands, as the
-      // port counts them in two bits
+      // Page words. A dropped page ends in DISCARD instead of its last word,
+      // and at most three committed pages wait for their commands because
+      // the port counts them in two bits.
       if (pages_sent < PAGES && (page_left > 0 || page_length.size() < 3)) begin
         if (page_left == 0) begin
           page_left    = $urandom_range(1, 40);

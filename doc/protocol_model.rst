@@ -134,7 +134,9 @@ Transfers     no transfer is created by a reset or duplicated, an accepted
               destination sees it, and none is delivered after the
               destination has seen such a reset. Nothing is offered while the
               source side is in reset, and nothing is valid while the
-              destination side is in reset
+              destination side is in reset. The FIFO's writer takes no word
+              that will be delivered before wr_far_clear has told it of the
+              words a read reset dropped
 Progress      once resets stop, every cell delivers what it accepted and
               becomes ready again. From every state of handoff.m the core can
               reach a search again. Rows are taken without a wait state, so
@@ -241,6 +243,8 @@ async_fifo_fetch_over       fetch over an output word not taken  "pushed word lo
 async_fifo_valid_reset      rd_valid without asynchronous reset  "valid while the reader is in reset"
 async_fifo_ready_unheld     wr_ready ignores far_req             "ready while a reset is seen"
 async_fifo_req_stuck        wr_req never falls                   "fifo stuck"
+async_fifo_clear_never      wr_far_clear never raised            "word accepted before a read reset
+                                                                 was signalled"
 handoff_tiles_kept          core keeps its tiles over an sdram   "core reads a slot the buffer manager
                             reset (F9)                           holds free"
 handoff_short_reset         sdram reset may end before the core  "core reads a slot the buffer manager

@@ -560,3 +560,23 @@ Table 1 lists the findings.
      - low
      - None yet. Returns are at least 8,440 core_clk cycles apart.
      - Not covered.
+   * - R56
+     - The SDRAM controller's write ready was taken by its port in the
+       same cycle and crossed the placement region to the page FIFO load,
+       so sdram_clk missed on seed 2 at eb44f99 (130.0 MHz, 7.69 ns).
+     - medium
+     - The controller's write ready comes from one register, and the port
+       keeps a two-word output buffer filled from a registered ready, so
+       no combinational path runs from the controller to the page FIFO.
+     - SDRAM port unit testbench (controller stand-in with the earliest
+       burst start, dropped pages, reset in a burst), block path unit
+       testbench, full-size seeds 1 to 4 at cbb3407 (sdram_clk 142.2 to
+       156.3 MHz).
+   * - R57
+     - The command handshake between an SDRAM port and its controller is
+       still combinational, and it was the worst sdram_clk path of seed 1
+       at cbb3407 (6.50 ns, placed within four tiles).
+     - low
+     - None. The command FIFO is placed beside the controller on every
+       seed run so far.
+     - Full-size runs of every seed.

@@ -152,7 +152,7 @@ module eth_top
   // Registers
   // ==========================================================================
   logic        reply_valid, reply_arp;
-  logic [63:0] reply_header;
+  logic [39:0] reply_header;
   logic [6:0]  reply_words;
   logic        record_active, frame_sent, packet_sent;
   logic [6:0]  packet_count;
@@ -247,11 +247,15 @@ module eth_top
     .packet_sent   (packet_sent)
   );
 
-  (* ram_style = "block", no_rw_check *) logic [127:0] record_memory [128];
+  // One RAM per 32-bit word, so that the transmitter can pick a byte
+  // beside each RAM.
+  for (genvar word = 0; word < 4; word++) begin : record_ram
+    (* ram_style = "block", no_rw_check *) logic [31:0] record_memory [128];
 
-  always_ff @(posedge eth_clk) begin
-    if (record_write) record_memory[record_write_address] <= rec_data;
-    record_read_data <= record_memory[{packet_buffer, record_read_address}];
+    always_ff @(posedge eth_clk) begin
+      if (record_write) record_memory[record_write_address] <= rec_data[32 * word +: 32];
+      record_read_data[32 * word +: 32] <= record_memory[{packet_buffer, record_read_address}];
+    end
   end
 
   // ==========================================================================

@@ -22,7 +22,7 @@ module eth_tx
   input  logic [47:0]  peer_mac,
   input  logic [31:0]  peer_ip,
   input  logic [15:0]  peer_port,
-  input  logic [63:0]  reply_header,
+  input  logic [39:0]  reply_header,
   input  logic [6:0]   reply_words,
   output logic         reply_active,
   output logic         reply_sent,
@@ -138,7 +138,7 @@ module eth_tx
   logic [1:0]  kind;
   logic [10:0] remaining;
   logic [10:0] index;
-  logic [10:0] offset;
+  logic [9:0]  offset;
   logic [10:0] content_length;
   logic [15:0] udp_length;
   logic [15:0] ip_length;
@@ -259,14 +259,20 @@ module eth_tx
   always_ff @(posedge clk)
     if (phase != DATA) begin
       index  <= '0;
-      offset <= -11'sd50;
+      offset <= -10'sd50;
     end else begin
       index  <= index + 1'b1;
       offset <= offset + 1'b1;
     end
 
+  // The record RAMs are read a cycle early, at the offset that the next
+  // cycle will hold, to leave a cycle for the byte select beside each RAM.
+  // Outside DATA the offset is held at its start value, so the lead is exact.
+  logic [9:0] next_offset;
+
+  assign next_offset    = phase == DATA ? offset + 1'b1 : -10'sd50;
   assign buffer_address = offset[7:2];
-  assign record_address = offset[9:4];
+  assign record_address = next_offset[9:4];
 
   // The ROM is filled from a constant, which slang evaluates. read_slang
   // takes every item of a case statement inside an initial block as matched,
@@ -311,11 +317,11 @@ module eth_tx
     field_bytes[TARGET_PORT + 1] = target_port[7:0];
     field_bytes[UDP_LENGTH]      = udp_length[15:8];
     field_bytes[UDP_LENGTH + 1]  = udp_length[7:0];
-    field_bytes[REPLY_SEQ]       = reply_header[47:40];
-    field_bytes[REPLY_SEQ + 1]   = reply_header[39:32];
-    field_bytes[REPLY_OP]        = reply_header[31:24];
-    field_bytes[STATUS]          = reply_header[23:16];
-    field_bytes[DONE]            = reply_header[15:8];
+    field_bytes[REPLY_SEQ]       = reply_header[39:32];
+    field_bytes[REPLY_SEQ + 1]   = reply_header[31:24];
+    field_bytes[REPLY_OP]        = reply_header[23:16];
+    field_bytes[STATUS]          = reply_header[15:8];
+    field_bytes[DONE]            = reply_header[7:0];
     field_bytes[COUNT]           = {1'b0, packet_count};
   end
 
@@ -324,7 +330,8 @@ module eth_tx
   // ==========================================================================
   // The template and the buffers are block RAMs, so their outputs are
   // registered once more, and the field byte is chosen a stage before the
-  // frame byte.
+  // frame byte. Each record RAM picks its own byte a stage before the data
+  // byte, because one 16-to-1 select over the four RAMs spanned the device.
   phase_t       phase_1, phase_2, phase_3, phase_4;
   logic         sfd_1, sfd_2, sfd_3;
   logic         header_1, header_2, header_3, pad_1, pad_2, pad_3;
@@ -332,7 +339,8 @@ module eth_tx
   logic [3:0]   lane_1, lane_2;
   logic [8:0]   entry_read, entry_1, entry_2;
   logic [31:0]  word_2;
-  logic [127:0] record_2;
+  logic [127:0] record_1;
+  logic [3:0][7:0] record_bytes_2;
   logic [7:0]   constant_3, data_byte_3;
   logic [7:0]   frame_byte;
   logic [31:0]  crc;
@@ -369,9 +377,10 @@ module eth_tx
     pad_1    <= index >= content_length;
     lane_1   <= offset[3:0];
     entry_1  <= entry_read;
+    record_1 <= record_data;
   end
 
-  // stage 2, read data registered
+  // stage 2, read data registered, one byte per record RAM
   always_ff @(posedge clk) begin
     sfd_2    <= sfd_1;
     header_2 <= header_1;
@@ -379,7 +388,8 @@ module eth_tx
     lane_2   <= lane_1;
     entry_2  <= entry_1;
     word_2   <= buffer_data;
-    record_2 <= record_data;
+    for (int word = 0; word < 4; word++)
+      record_bytes_2[word] <= record_1[32 * (3 - word) + 8 * (3 - lane_1[1:0]) +: 8];
   end
 
   // stage 3, field bytes by the low code bits, and data bytes
@@ -394,7 +404,7 @@ module eth_tx
     constant_3 <= entry_2[7:0];
     group_3    <= entry_2[5:3];
     for (int group = 0; group < 8; group++) group_bytes_3[group] <= field_bytes[{3'(group), entry_2[2:0]}];
-    data_byte_3 <= record ? record_2[8 * (15 - lane_2) +: 8] : word_2[8 * (3 - lane_2[1:0]) +: 8];
+    data_byte_3 <= record ? record_bytes_2[lane_2[3:2]] : word_2[8 * (3 - lane_2[1:0]) +: 8];
   end
 
   // stage 4, frame byte

@@ -95,11 +95,11 @@ module frame_parser
   // ==========================================================================
   // Byte position
   // ==========================================================================
-  // slot is a one-hot copy of the first 64 positions, so a field byte is
-  // picked by one flag instead of an 11-bit compare. It is empty from
-  // position 64 on.
+  // slot is a one-hot copy of positions 0 to 49, which hold every field
+  // byte, so a field byte is picked by one flag instead of an 11-bit
+  // compare. It is empty from position 50 on.
   logic [10:0] position;
-  logic [63:0] slot;
+  logic [49:0] slot;
 
   // ==========================================================================
   // Header fields
@@ -287,7 +287,7 @@ module frame_parser
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
       position       <= '0;
-      slot           <= 64'd1;
+      slot           <= 50'd1;
       fields_good    <= 1'b1;
       ending         <= 1'b0;
       end_kind       <= RX_BAD;
@@ -313,7 +313,7 @@ module frame_parser
 
       if (ending) begin
         position    <= '0;
-        slot        <= 64'd1;
+        slot        <= 50'd1;
         fields_good <= 1'b1;
         if (end_kind == RX_GOOD) begin
           frame_accepted <= arp_good || udp_good;

@@ -25,7 +25,7 @@ module reg_bank
   input  logic                      record_active,
   output logic                      reply_valid,
   output logic                      reply_arp,
-  output logic [63:0]               reply_header,
+  output logic [39:0]               reply_header,
   output logic [6:0]                reply_words,
   input  logic                      reply_sent,
 
@@ -358,7 +358,7 @@ module reg_bank
             index        <= '0;
             reply_arp    <= job_arp;
             reply_words  <= '0;
-            reply_header <= {REQUEST_MAGIC, request_seq, request_op | 8'h80, STATUS_OK, 8'h00, 8'h00};
+            reply_header <= {request_seq, request_op | 8'h80, STATUS_OK, 8'h00};
             if (job_arp) begin
               state       <= REPLY;
               reply_valid <= 1'b1;
@@ -367,12 +367,11 @@ module reg_bank
               if (repeat_seen && request_op == OP_WRITE) begin
                 state        <= REPLY;
                 reply_valid  <= 1'b1;
-                reply_header <= {REQUEST_MAGIC, request_seq, request_op | 8'hC0, stored_status,
-                                 1'b0, stored_done, 8'h00};
+                reply_header <= {request_seq, request_op | 8'hC0, stored_status, 1'b0, stored_done};
               end else if (!format_good) begin
                 state                <= REPLY;
                 reply_valid          <= 1'b1;
-                reply_header[23:16]  <= STATUS_FORMAT;
+                reply_header[15:8]   <= STATUS_FORMAT;
                 stored_valid         <= 1'b1;
                 stored_seq           <= request_seq;
                 stored_status        <= STATUS_FORMAT;
@@ -398,8 +397,8 @@ module reg_bank
           if (!word_good || last_word) begin
             state               <= REPLY;
             reply_valid         <= 1'b1;
-            reply_header[23:16] <= status;
-            reply_header[15:8]  <= {1'b0, done_count};
+            reply_header[15:8]  <= status;
+            reply_header[7:0]   <= {1'b0, done_count};
             reply_words         <= reading ? done_count : 7'd0;
             stored_valid        <= 1'b1;
             stored_seq          <= request_seq;

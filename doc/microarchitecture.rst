@@ -447,6 +447,29 @@ core      state (2), blocks_searched (32), hit_records (32), gap_records
           (32), stall_cycles (32), last_block (32)
 ========  ====================================================================
 
+9.1 Transmit Pipeline
+---------------------
+
+``eth_tx`` builds every frame byte in a fixed pipeline from the header
+template ROM, the reply word buffer and the four record RAMs. Each record
+RAM holds one 32-bit word of the 128-bit record, and the RAMs and the
+template are addressed a cycle ahead of the byte offset. The record byte is
+then chosen in two steps, first within each RAM and then among the four
+RAMs, so that no select spans the RAMs and the byte register in one cycle.
+Table 10 gives the stages, counted from the cycle in which the byte offset
+is held.
+
+=====  ==============================================  =======================================
+Stage  Registers                                       Content
+=====  ==============================================  =======================================
+0      ``entry_read``, record RAM outputs              template entry and record words
+1      ``entry_1``, ``record_1``, reply buffer output  RAM outputs registered
+2      ``entry_2``, ``word_2``, ``record_bytes_2``     one byte of each record RAM (lane bits 1:0)
+3      ``group_bytes_3``, ``data_byte_3``              field byte group, data byte (lane bits 3:2)
+4      ``frame_byte``                                  preamble, padding, data, field or constant
+5      ``tx_en``, ``tx_byte``                          FCS appended, output register
+=====  ==============================================  =======================================
+
 10 Units
 ========
 

@@ -146,39 +146,32 @@ module shear_reader
   // --------------------------------------------------------------------------
   // Tag pipeline and row reversal
   // --------------------------------------------------------------------------
-  // The tile buffer returns data two enabled cycles after the address. It is
-  // registered as it arrives and reversed into the column registers a cycle
-  // later, because the 64 RAMs spread over the die and their route would
-  // otherwise run through both the part select and the row reversal.
-  column_t    read_stage, data_stage, fetch_stage;
-  logic [7:0] fetch_data [ROWS];
+  // The tile buffer returns data two enabled cycles after the address, and
+  // the column registers add a third.
+  column_t read_stage, data_stage;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      read_stage  <= '0;
-      data_stage  <= '0;
-      fetch_stage <= '0;
-      col_valid   <= 1'b0;
-      col_pass    <= '0;
-      col_index   <= '0;
-      col_first   <= 1'b0;
+      read_stage <= '0;
+      data_stage <= '0;
+      col_valid  <= 1'b0;
+      col_pass   <= '0;
+      col_index  <= '0;
+      col_first  <= 1'b0;
     end else if (en) begin
-      read_stage  <= issue;
-      data_stage  <= read_stage;
-      fetch_stage <= data_stage;
-      col_valid   <= fetch_stage.valid;
-      col_pass    <= fetch_stage.pass;
-      col_index   <= fetch_stage.index;
-      col_first   <= fetch_stage.valid && fetch_stage.pass == '0 && fetch_stage.index == '0;
+      read_stage <= issue;
+      data_stage <= read_stage;
+      col_valid  <= data_stage.valid;
+      col_pass   <= data_stage.pass;
+      col_index  <= data_stage.index;
+      col_first  <= data_stage.valid && data_stage.pass == '0 && data_stage.index == '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      for (int row = 0; row < ROWS; row++) begin
-        fetch_data[row] <= rd_data[row];
-        col_data[row]   <= fetch_stage.pass[2] ? fetch_data[ROWS - 1 - row] : fetch_data[row];
-      end
+      for (int row = 0; row < ROWS; row++)
+        col_data[row] <= data_stage.pass[2] ? rd_data[ROWS - 1 - row] : rd_data[row];
     end
   end
 

@@ -379,9 +379,12 @@ in the first held cycle.
 ``search_core`` (core_clk) holds the shear reader, the engine and the hit
 finder. It takes descriptors in arrival order on ``desc_valid``,
 ``desc_ready``, ``desc`` (``descriptor_t``). A descriptor with ``gap`` low
-names a filled slot; one with ``gap`` high carries only a gap event. It
-returns each slot with a pulse on ``slot_free`` and its index on
-``slot_free_index`` once the slot's last column is read. It drives the
+names a filled slot; one with ``gap`` high carries only a gap event. Once
+a slot's last column is read, the core raises ``slot_free`` with the slot's
+index on ``slot_free_index`` and holds both until ``slot_free_ready`` takes
+them. Up to two returns wait, in the order the slots were read, because the
+crossing cell that carries them is busy after each word and closed while
+either domain is in reset. It drives the
 tile buffer's read side and writes records on ``rec_valid``, ``rec_ready``,
 ``rec_data``. It emits the block record after the last tile of a block, and
 the gap records, in block order. It keeps the number of the last reported
@@ -392,7 +395,7 @@ The input ``sdram_reset`` is the sdram domain's reset request, synchronized
 to core_clk. While it is high, the queues, the shear reader, the engine and
 the hit finder are held in reset and ``desc_ready`` is low, so the tiles
 the core holds are dropped as the Drift-Search Backend Specification,
-Section 10.3, describes.
+Section 10.3, describes. Waiting slot returns are dropped with them.
 
 9 Ethernet Unit
 ===============

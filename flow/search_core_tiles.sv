@@ -56,6 +56,7 @@ module search_core_tiles
     .desc            (desc),
     .slot_free       (slot_free),
     .slot_free_index (slot_free_index),
+    .slot_free_ready (slot_free_ready),
     .rd_en           (rd_en),
     .rd_slot         (rd_slot),
     .rd_addr         (rd_addr),

@@ -19,9 +19,10 @@ module search_core
   output logic                     desc_ready,
   input  descriptor_t              desc,
 
-  // slot return, one pulse per tile once its last column is read
+  // slot return, held until taken, one per tile once its last column is read
   output logic                     slot_free,
   output logic                     slot_free_index,
+  input  logic                     slot_free_ready = 1'b1,
 
   // tile buffer read side
   output logic                     rd_en,
@@ -336,8 +337,6 @@ module search_core
       tile_retire     <= '0;
       event_write     <= '0;
       event_retire    <= '0;
-      slot_free       <= 1'b0;
-      slot_free_index <= 1'b0;
     end else begin
       running    <= 1'b1;
       desc_ready <= running
@@ -353,11 +352,8 @@ module search_core
       if (slot_taken)
         tile_take <= tile_take + 1'b1;
 
-      slot_free <= slot_done;
-      if (slot_done) begin
-        slot_free_index <= free_tile.slot;
-        tile_free       <= tile_free + 1'b1;
-      end
+      if (slot_done)
+        tile_free <= tile_free + 1'b1;
 
       if (engine_first)
         tile_engine <= tile_engine + 1'b1;
@@ -366,6 +362,39 @@ module search_core
         event_retire <= event_retire + 1'b1;
         if (!head_gap)
           tile_retire <= tile_retire + 1'b1;
+      end
+    end
+  end
+
+  // A return waits until the crossing takes it, which it cannot while it is
+  // busy with the last one or closed by a reset. Both slots can be waiting,
+  // and they leave in the order read.
+  logic free_second, free_second_index;
+  logic free_taken;
+
+  assign free_taken = slot_free && slot_free_ready;
+
+  always_ff @(posedge clk or posedge pipe_rst) begin
+    if (pipe_rst) begin
+      slot_free         <= 1'b0;
+      slot_free_index   <= 1'b0;
+      free_second       <= 1'b0;
+      free_second_index <= 1'b0;
+    end else begin
+      if (free_taken) begin
+        slot_free       <= free_second;
+        slot_free_index <= free_second_index;
+        free_second     <= 1'b0;
+      end
+
+      if (slot_done) begin
+        if (!slot_free || (free_taken && !free_second)) begin
+          slot_free       <= 1'b1;
+          slot_free_index <= free_tile.slot;
+        end else begin
+          free_second       <= 1'b1;
+          free_second_index <= free_tile.slot;
+        end
       end
     end
   end

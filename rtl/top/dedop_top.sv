@@ -587,6 +587,7 @@ module dedop_top
     .desc            (core_desc),
     .slot_free       (core_slot_free),
     .slot_free_index (core_slot_free_index),
+    .slot_free_ready (core_free_ready),
     .rd_en           (tb_rd_en),
     .rd_slot         (tb_rd_slot),
     .rd_addr         (tb_rd_addr),

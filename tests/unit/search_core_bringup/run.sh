@@ -97,12 +97,16 @@ else
   failed=$((failed + 1))
 fi
 
-# search core record order, with a fast and a slow record FIFO
+# search core record order, with a fast and a slow record FIFO, and with
+# slot returns that wait longer than a tile
 for drain in 50 2; do
   run search_core_drain$drain tb_search_core -GDRAIN_PERCENT=$drain -GSEED="${SEED:-1}" -- \
     "$root/rtl/common/dedop_pkg.sv" "$here/shear_reader_model.sv" "$root/rtl/core/taylor_engine.sv" \
     "$root/sim/ecp5/DP16KD.sv" "$core/hit_finder.sv" "$core/search_core.sv" "$here/tb_search_core.sv"
 done
+run search_core_free_wait tb_search_core -GFREE_WAIT=20000 -GSEED="${SEED:-1}" -- \
+  "$root/rtl/common/dedop_pkg.sv" "$here/shear_reader_model.sv" "$root/rtl/core/taylor_engine.sv" \
+  "$root/sim/ecp5/DP16KD.sv" "$core/hit_finder.sv" "$core/search_core.sv" "$here/tb_search_core.sv"
 
 # the same with the project's shear reader
 if [ -f "$root/rtl/core/shear_reader.sv" ]; then

@@ -13,6 +13,7 @@ module tb_search_core;
   parameter int DRAIN_PERCENT = 50;
   parameter int SEED          = 1;
   parameter int READ_LATENCY  = 0;
+  parameter int FREE_WAIT     = 12;
 
   localparam int TILES = CHANNELS / HOME;
 
@@ -25,6 +26,7 @@ module tb_search_core;
   logic        desc_ready;
   descriptor_t desc       = '0;
   logic        slot_free, slot_free_index;
+  logic        slot_free_ready = 1'b0;
   logic        rd_en, rd_slot;
   logic [10:0] rd_addr [ROWS];
   logic [7:0]  rd_data [ROWS];
@@ -42,6 +44,7 @@ module tb_search_core;
     .desc            (desc),
     .slot_free       (slot_free),
     .slot_free_index (slot_free_index),
+    .slot_free_ready (slot_free_ready),
     .rd_en           (rd_en),
     .rd_slot         (rd_slot),
     .rd_addr         (rd_addr),
@@ -169,8 +172,32 @@ module tb_search_core;
   logic slot     = 1'b0;
   logic expected_free [$];
 
+  // The crossing is busy for up to FREE_WAIT cycles after each return it
+  // takes. Above a tile's reading time both slots wait at times. A return
+  // that is not taken must stay offered unchanged.
+  logic free_offered = 1'b0;
+  logic free_offered_index;
+  int   free_wait    = 0;
+  int   wait_next;
+
   always @(posedge clk) begin
-    if (slot_free) begin
+    if (!rst && free_offered && (slot_free !== 1'b1 || slot_free_index !== free_offered_index)) begin
+      failed++;
+      $display("FAIL slot %0d return withdrawn before it was taken", free_offered_index);
+    end
+    free_offered       <= !rst && slot_free && !slot_free_ready;
+    free_offered_index <= slot_free_index;
+
+    if (slot_free && slot_free_ready)
+      wait_next = $urandom_range(FREE_WAIT);
+    else
+      wait_next = free_wait > 0 ? free_wait - 1 : 0;
+    free_wait       <= wait_next;
+    slot_free_ready <= wait_next == 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst && slot_free && slot_free_ready) begin
       frees++;
       if (expected_free.size() == 0 || slot_free_index !== expected_free[0]) begin
         failed++;
@@ -267,7 +294,8 @@ module tb_search_core;
     send_block(20, 1, TILES - 1, 70, 0, CHANNELS - 1);          // no tile 0, no block record
     send_block(21, 0, TILES - 1, 72, 0, CHANNELS - 1);
 
-    for (int i = 0; i < 200000 && (received < expected.size() || fifo.size() != 0); i++)
+    for (int i = 0; i < 200000 && (received < expected.size() || fifo.size() != 0
+                                   || expected_free.size() != 0); i++)
       @(posedge clk);
     repeat (100) @(posedge clk);
 

@@ -397,6 +397,18 @@ the hit finder are held in reset and ``desc_ready`` is low, so the tiles
 the core holds are dropped as the Drift-Search Backend Specification,
 Section 10.3, describes. Waiting slot returns are dropped with them.
 
+The hit finder's best-path RAM writes an entry back four columns after it
+reads it, without forwarding. Its input must therefore never carry a
+column (pass and index) again within four valid columns. The shear reader
+gives a stronger order, and the hit finder's bring-up vectors follow it:
+
+* the passes of a slot arrive in the order 0 to 7,
+* each pass carries columns 0 to 1,054 once each, in order,
+* idle columns (``col_valid`` low) may come anywhere.
+
+A simulation assertion at the engine output in ``search_core`` reports any
+column that comes again within four valid columns.
+
 9 Ethernet Unit
 ===============
 

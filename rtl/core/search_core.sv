@@ -316,6 +316,34 @@ module search_core
     .tile_done (hit_tile_done)
   );
 
+`ifndef SYNTHESIS
+  // --------------------------------------------------------------------------
+  // Column contract
+  // --------------------------------------------------------------------------
+  // The hit finder's best-path RAM has no forwarding, so a column (pass and
+  // index) must not come again within four valid columns.
+  logic [3:0][14:0] recent;
+  logic [13:0]      column;
+  logic             repeated;
+
+  assign column   = engine_tag[TAG_W-1:1];
+  assign repeated = (recent[0][14] && recent[0][13:0] == column)
+                    || (recent[1][14] && recent[1][13:0] == column)
+                    || (recent[2][14] && recent[2][13:0] == column)
+                    || (recent[3][14] && recent[3][13:0] == column);
+
+  always @(posedge clk or posedge pipe_rst) begin
+    if (pipe_rst) begin
+      recent <= '0;
+    end else if (en && engine_valid) begin
+      assert (!repeated)
+        else $error("search_core: pass %0d column %0d again within four columns",
+                    column[13:11], column[10:0]);
+      recent <= {recent[2:0], {1'b1, column}};
+    end
+  end
+`endif
+
   // ==========================================================================
   // Queue pointers and slot return
   // ==========================================================================

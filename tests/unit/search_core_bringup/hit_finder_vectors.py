@@ -6,10 +6,11 @@
 """Writes stim.txt and expected.txt for tb_hit_finder.sv.
 
 The expected hits come from a per-start-channel brute force over the engine
-output table. Positive passes may repeat a column (same index, new sums) a
-few columns later, which the best-path RAM must merge through forwarding.
-The brute force is checked against the model's tree search on every block
-without repeats.
+output table, checked against the model's tree search on every whole block.
+The columns follow the shear reader's order, each column of a pass once.
+With --repeats, positive passes also repeat a column (same index, new sums)
+zero to three columns later. That breaks the hit finder's input contract,
+and the testbench must flag every such repeat.
 """
 
 import argparse
@@ -135,6 +136,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--channels", type=int, default=4096)
+    parser.add_argument("--repeats", action="store_true",
+                        help="repeat columns within four columns, against the input contract")
     args = parser.parse_args()
 
     rng = np.random.default_rng(args.seed)
@@ -154,7 +157,7 @@ def main():
     for index, (block, run, narrow, wide, rate) in enumerate(plan):
         settings = random_settings(rng, channels, index + 1, wide)
         sums = block_sums(rng, tiles, narrow)
-        extra = repeats(rng, tiles, rate) if rate else {}
+        extra = repeats(rng, tiles, rate) if rate and args.repeats else {}
         mus = rng.integers(0, 65536, tiles)
         hits = brute(sums, extra, settings, channels, run)
 
@@ -179,8 +182,15 @@ def main():
     (out / "stim.txt").write_text("\n".join(stim) + "\nE\n")
     (out / "expected.txt").write_text(f"{len(expected)} {tile_count}\n"
                                       + "".join(f"{r:032x}\n" for r in expected))
+    # repeats that come within four columns, since a pile-up can push one further
+    repeated, recent = 0, []
+    for line in stim:
+        if line.startswith("C "):
+            column = tuple(line.split()[1:3])
+            repeated += column in recent
+            recent = (recent + [column])[-4:]
     print(f"{len(stim)} stimulus lines, {len(expected)} hits, {tile_count} tiles, "
-          f"{checked} blocks checked against the model")
+          f"{repeated} repeated columns, {checked} blocks checked against the model")
     return 0
 
 

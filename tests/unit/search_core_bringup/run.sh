@@ -97,6 +97,35 @@ else
   failed=$((failed + 1))
 fi
 
+# the monitor must flag columns repeated against the input contract
+if python3 "$here/hit_finder_vectors.py" --repeats --out "$build/repeats" --seed "${SEED:-1}" \
+     > "$build/repeats.log" 2>&1; then
+  dir=$build/repeat_check
+  mkdir -p "$dir"
+  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --Mdir "$dir/obj" \
+       --top-module tb_hit_finder -GSTIM="\"$build/repeats/stim.txt\"" \
+       -GEXPECTED="\"$build/repeats/expected.txt\"" -GSEED="${SEED:-1}" \
+       "$root/rtl/common/dedop_pkg.sv" "$root/sim/ecp5/DP16KD.sv" "$core/hit_finder.sv" "$here/tb_hit_finder.sv" \
+       > "$dir/build.log" 2>&1; then
+    timeout 1200 "$dir/obj/Vtb_hit_finder" +verilator+error+limit+1000000 > "$dir/run.log" 2>&1
+    made=$(grep -oE "[0-9]+ repeated columns" "$build/repeats.log" | awk '{print $1}')
+    seen=$(grep -oE "[0-9]+ repeated columns$" "$dir/run.log" | awk '{print $1}')
+    if [ -n "$made" ] && [ "$made" != "0" ] && [ "$made" = "$seen" ]; then
+      echo "pass repeat_check: $seen of $made repeated columns flagged"
+      passed=$((passed + 1))
+    else
+      echo "FAIL repeat_check: ${seen:-no} of ${made:-no} repeated columns flagged, see $dir/run.log"
+      failed=$((failed + 1))
+    fi
+  else
+    echo "FAIL repeat_check: verilator build, see $dir/build.log"
+    failed=$((failed + 1))
+  fi
+else
+  echo "FAIL repeat_check: vector generation, see $build/repeats.log"
+  failed=$((failed + 1))
+fi
+
 # search core record order, with a fast and a slow record FIFO, and with
 # slot returns that wait longer than a tile
 for drain in 50 2; do

@@ -102,6 +102,8 @@ module tb_hit_finder;
   int          fd, code, count, value, pass_number, index;
   int          block, tile, mu, threshold, drift_min, drift_max, chan_lo, chan_hi;
   int          generation, first, last;
+  int          repeats = 0;
+  int          recent [$];
   logic [63:0] kind;
   record_t     record;
 
@@ -167,6 +169,19 @@ module tb_hit_finder;
           code = $fscanf(fd, "%h", value);
           in_sum[d] = 13'(value);
         end
+        // input contract: no column again within four valid columns
+        foreach (recent[i]) begin
+          if (recent[i] == 2048 * pass_number + index) begin
+            repeats++;
+            failed++;
+            if (repeats <= 5)
+              $display("FAIL stimulus repeats pass %0d column %0d within four columns", pass_number, index);
+          end
+        end
+        recent.push_back(2048 * pass_number + index);
+        if (recent.size() > 4)
+          void'(recent.pop_front());
+
         in_valid = 1'b1;
         in_tag   = {3'(pass_number), 11'(index), pass_number == 0 && index == 0};
         take_cycle();
@@ -200,7 +215,8 @@ module tb_hit_finder;
       $display("FAIL %0d tile_done pulses, %0d expected", tiles_seen, tiles_expected);
     end
 
-    $display("%0d hits, %0d tiles, %0d hold cycles", received, tiles_seen, stalls);
+    $display("%0d hits, %0d tiles, %0d hold cycles, %0d repeated columns", received, tiles_seen, stalls,
+             repeats);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

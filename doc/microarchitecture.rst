@@ -405,9 +405,12 @@ in the first held cycle.
 ``search_core`` (core_clk) holds the shear reader, the engine and the hit
 finder. It takes descriptors in arrival order on ``desc_valid``,
 ``desc_ready``, ``desc`` (``descriptor_t``). A descriptor with ``gap`` low
-names a filled slot; one with ``gap`` high carries only a gap event. It
-returns each slot with a pulse on ``slot_free`` and its index on
-``slot_free_index`` once the slot's last column is read. It drives the
+names a filled slot; one with ``gap`` high carries only a gap event. Once
+a slot's last column is read, the core raises ``slot_free`` with the slot's
+index on ``slot_free_index`` and holds both until ``slot_free_ready`` takes
+them. Up to two returns wait, in the order the slots were read, because the
+crossing cell that carries them is busy after each word and closed while
+either domain is in reset. It drives the
 tile buffer's read side and writes records on ``rec_valid``, ``rec_ready``,
 ``rec_data``. It emits the block record after the last tile of a block, and
 the gap records, in block order. It keeps the number of the last reported
@@ -427,7 +430,19 @@ The input ``sdram_reset`` is the sdram domain's reset request, synchronized
 to core_clk. While it is high, the queues, the shear reader, the engine and
 the hit finder are held in reset and ``desc_ready`` is low, so the tiles
 the core holds are dropped as the Drift-Search Backend Specification,
-Section 10.3, describes.
+Section 10.3, describes. Waiting slot returns are dropped with them.
+
+The hit finder's best-path RAM writes an entry back four columns after it
+reads it, without forwarding. Its input must therefore never carry a
+column (pass and index) again within four valid columns. The shear reader
+gives a stronger order, and the hit finder's bring-up vectors follow it:
+
+* the passes of a slot arrive in the order 0 to 7,
+* each pass carries columns 0 to 1,054 once each, in order,
+* idle columns (``col_valid`` low) may come anywhere.
+
+A simulation assertion at the engine output in ``search_core`` reports any
+column that comes again within four valid columns.
 
 9 Ethernet Unit
 ===============

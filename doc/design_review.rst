@@ -558,8 +558,12 @@ Table 1 lists the findings.
      - The core's slot-return ready is never read, so a return offered
        while the transfer is busy or closed would be lost.
      - low
-     - None yet. Returns are at least 8,440 core_clk cycles apart.
-     - Not covered.
+     - The core holds each slot return until the crossing takes it, with
+       two returns waiting at most, in the order read. An sdram reset
+       drops waiting returns with the tiles.
+     - Search core bring-up run search_core_free_wait (acceptance
+       delayed up to 20,000 cycles; the earlier core fails it), top-level
+       cases reset_sdram_core and reset_sdram_held.
    * - R56
      - The SDRAM controller's write ready was taken by its port in the
        same cycle and crossed the placement region to the page FIFO load,

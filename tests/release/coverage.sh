@@ -24,18 +24,37 @@ rm -rf "$out"
 mkdir -p "$out/data" "$out/unit" "$out/bin"
 
 # ----------------------------------------------------------------------------
-# Top-level cases
+# Top-level, management and flash testbenches
 # ----------------------------------------------------------------------------
-# The CI set with its clock settings, through the same script as CI.
-TOP_BUILD_DIR=$out/top bash tests/top/run.sh --jobs "$jobs" --coverage "$out/data" \
-  > "$out/top.log" 2>&1
-line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/top.log" | tail -n 1)
-grep -E '^(PASS|FAIL) ' "$out/top.log"
-if [ -n "$line" ] && [ "$(echo "$line" | awk '{print $3}')" = 0 ]; then
-  pass "top-level cases ($line)"
-else
-  fail "top-level cases (${line:-no result line}), see $out/top.log"
-fi
+# Each runs through the script that CI runs, with its CI settings, and
+# writes one coverage file per case. They run one after the other so that
+# no more than JOBS simulations run at once.
+run_suite() {
+  local name=$1 step=$2 script=$3 variable=$4 start=$SECONDS line
+  env "$variable=$out/$name" bash "$script" --jobs "$jobs" --coverage "$out/data" \
+    > "$out/$name.log" 2>&1
+  line=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$out/$name.log" | tail -n 1)
+  grep -E '^(PASS|FAIL) ' "$out/$name.log" | sed "s/^/$name: /"
+  if [ -n "$line" ] && [ "$(echo "$line" | awk '{print $3}')" = 0 ]; then
+    pass "$name ($line, $((SECONDS - start)) s)"
+  elif is_known_miss "$step"; then
+    echo "MISS $name (${line:-no result line}, $((SECONDS - start)) s), listed in tests/known_misses.txt"
+  else
+    fail "$name (${line:-no result line}, $((SECONDS - start)) s), see $out/$name.log"
+  fi
+}
+
+# A testbench listed in tests/known_misses.txt fails in CI too. Its failure
+# is reported as a miss, and its lines still count.
+known_misses=()
+while read -r name _; do
+  [ -n "$name" ] && [ "${name#\#}" = "$name" ] && known_misses+=("$name")
+done < tests/known_misses.txt
+is_known_miss() { printf '%s\n' "${known_misses[@]}" | grep -qx "$1"; }
+
+run_suite top   top_cases  tests/top/run.sh   TOP_BUILD_DIR
+run_suite mgmt  unit_mgmt  tests/mgmt/run.sh  MGMT_BUILD_DIR
+run_suite flash unit_flash tests/flash/run.sh FLASH_BUILD_DIR
 
 # ----------------------------------------------------------------------------
 # Unit testbenches
@@ -69,18 +88,11 @@ for unit in "${units[@]}"; do
 done
 wait
 
-# A testbench listed in tests/known_misses.txt fails in CI too. Its failure
-# is reported as a miss, and its lines still count.
-known_misses=()
-while read -r name _; do
-  [ -n "$name" ] && [ "${name#\#}" = "$name" ] && known_misses+=("$name")
-done < tests/known_misses.txt
-
 for unit in "${units[@]}"; do
   read -r rc took rest < "$out/unit/$unit.status"
   if [ "$rc" -eq 0 ]; then
     pass "unit $unit ($rest, $took s)"
-  elif printf '%s\n' "${known_misses[@]}" | grep -qx "unit_$unit"; then
+  elif is_known_miss "unit_$unit"; then
     echo "MISS unit $unit (exit $rc, $rest, $took s), listed in tests/known_misses.txt"
   else
     fail "unit $unit (exit $rc, $rest, $took s), see $out/unit/$unit.log"

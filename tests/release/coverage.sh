@@ -19,7 +19,26 @@ for tool in verilator verilator_coverage python3 timeout; do
   command -v "$tool" > /dev/null || { fail "missing tool: $tool"; finish; }
 done
 
+# The report fails below the target, on an unhit line without a reason and
+# on a stale reason. With --report it runs alone on the data of the last
+# run, after an edit of the reasons.
+report() {
+  local status
+  [ -s "$out/merged.info" ] || { fail "no merged coverage data in $out"; return; }
+  python3 tests/release/coverage_report.py --root "$root" --info "$out/merged.info" \
+    --reasons tests/release/coverage_reasons.txt --out "$out" --target "$target" > "$out/summary.txt" 2>&1
+  status=$?
+  cat "$out/summary.txt"
+  passed=$((passed + $(grep -c '^PASS ' "$out/summary.txt")))
+  failed=$((failed + $(grep -c '^FAIL ' "$out/summary.txt")))
+  if [ $status -ne 0 ] && ! grep -q '^FAIL ' "$out/summary.txt"; then
+    fail "coverage report (exit $status), see $out/summary.txt"
+  fi
+  echo "lines not hit, with their reasons: $out/missed.txt"
+}
+
 cd "$root"
+if [ "${1:-}" = --report ]; then report; finish; fi
 rm -rf "$out"
 mkdir -p "$out/data" "$out/unit" "$out/bin"
 
@@ -112,18 +131,7 @@ echo "coverage data from ${#data[@]} runs"
 verilator_coverage --write "$out/merged.dat" "${data[@]}" > "$out/merge.log" 2>&1 &&
   verilator_coverage --write-info "$out/merged.info" "$out/merged.dat" >> "$out/merge.log" 2>&1 ||
   { fail "verilator_coverage, see $out/merge.log"; finish; }
+echo "testbenches and merge took $SECONDS s"
 
-if total=$(python3 tests/release/coverage_report.py --root "$root" --info "$out/merged.info" \
-             --reasons tests/release/coverage_reasons.txt --out "$out"); then
-  cat "$out/report.txt"
-  echo "lines not hit, with their reasons: $out/missed.txt"
-else
-  fail "coverage report"; finish
-fi
-
-if python3 -c "import sys; sys.exit(0 if float('$total') >= $target else 1)"; then
-  pass "RTL line coverage $total % (target $target %)"
-else
-  fail "RTL line coverage $total % (target $target %)"
-fi
+report
 finish

@@ -32,8 +32,11 @@ class Entry:
 # ----------------------------------------------------------------------------
 # Inputs
 # ----------------------------------------------------------------------------
+# A source outside the checkout means data from another run, whose lines
+# would otherwise drop out of the figure unseen.
 def read_info(path, root):
     lines = {}
+    foreign = set()
     current = None
     with open(path) as handle:
         for text in handle:
@@ -41,12 +44,14 @@ def read_info(path, root):
             if text.startswith("SF:"):
                 name = text[3:]
                 if os.path.isabs(name):
-                    name = os.path.relpath(os.path.realpath(name), root)
+                    name = os.path.relpath(os.path.realpath(name), os.path.realpath(root))
+                if name.startswith("../"):
+                    foreign.add(text[3:])
                 current = lines.setdefault(name, {}) if name.startswith("rtl/") else None
             elif text.startswith("DA:") and current is not None:
                 number, count = text[3:].split(",")[:2]
                 current[int(number)] = current.get(int(number), 0) + int(count)
-    return lines
+    return lines, foreign
 
 
 # A trailing comment and the spacing are not part of a key, so that
@@ -150,7 +155,11 @@ def main():
     parser.add_argument("--target", type=float, default=90.0)
     args = parser.parse_args()
 
-    lines = read_info(args.info, args.root)
+    lines, foreign = read_info(args.info, args.root)
+    if foreign:
+        print("FAIL %d sources in the coverage data lie outside %s, first %s" % (
+            len(foreign), args.root, sorted(foreign)[0]))
+        return 1
     if not lines:
         print("FAIL no RTL file in the coverage data")
         return 1
@@ -158,6 +167,9 @@ def main():
     for path in lines:
         with open(os.path.join(args.root, path)) as handle:
             sources[path] = handle.read().split("\n")
+        if max(lines[path]) > len(sources[path]):
+            print("FAIL %s has fewer lines than its coverage data" % path)
+            return 1
 
     entries, errors = read_reasons(os.path.join(args.root, args.reasons))
     for error in errors:
@@ -171,7 +183,9 @@ def main():
             owner.setdefault((entry.file, number), entry)
 
     row = "%-32s %7s %7s %8s"
-    report = [row % ("unit or file", "lines", "hit", "percent")]
+    classes = "".join(" %11s" for _ in CLASSES + ("none",))
+    report = [(row + classes) % (("unit or file", "lines", "hit", "percent") + CLASSES + ("none",))]
+    per_unit = {}
     missed = []
     unexplained = []
     explained = {category: 0 for category in CLASSES}
@@ -194,6 +208,8 @@ def main():
                 continue
             text = source[number - 1].strip() if number <= len(source) else ""
             entry = owner.get((path, number))
+            tally = per_unit.setdefault(unit, dict.fromkeys(CLASSES + ("none",), 0))
+            tally[entry.category if entry else "none"] += 1
             if entry is None:
                 occurrence, key = key_for(source, number)
                 unexplained.append("%s:%d\n    %s  line  %d  %s" % (path, number, path, occurrence, key))
@@ -210,14 +226,17 @@ def main():
 
     for unit in sorted(units):
         count, hit = units[unit]
-        report.append(row % (unit + "/", count, hit, "%.1f" % (100.0 * hit / max(count, 1))))
+        tally = per_unit.get(unit, dict.fromkeys(CLASSES + ("none",), 0))
+        report.append((row + classes) % ((unit + "/", count, hit, "%.1f" % (100.0 * hit / max(count, 1)))
+                                         + tuple(tally[c] for c in CLASSES + ("none",))))
     report.append("")
     for path in sorted(lines):
         counts = lines[path]
         hit = sum(1 for count in counts.values() if count > 0)
         report.append(row % (path, len(counts), hit, "%.1f" % (100.0 * hit / max(len(counts), 1))))
     total = 100.0 * total_hit / max(total_lines, 1)
-    report.append(row % ("total", total_lines, total_hit, "%.1f" % total))
+    sums = tuple(sum(tally[c] for tally in per_unit.values()) for c in CLASSES + ("none",))
+    report.append((row + classes) % (("total", total_lines, total_hit, "%.1f" % total) + sums))
 
     with open(os.path.join(args.out, "report.txt"), "w") as handle:
         handle.write("\n".join(report) + "\n")
@@ -236,8 +255,8 @@ def main():
         print("test gaps, lines not hit by any CI test:")
         for entry in gaps:
             count = sum(1 for number in entry.lines if lines[entry.file].get(number, 1) == 0)
-            print("  %s (%d lines, %s %d): %s" % (entry.file, count, entry.kind, entry.occurrence,
-                                                  entry.reason[len(GAP_PREFIX):]))
+            print("  %s, %s %d, %d line%s: %s" % (entry.file, entry.kind, entry.occurrence, count,
+                                                "" if count == 1 else "s", entry.reason[len(GAP_PREFIX):]))
 
     status = 0 if not errors else 1
     verdict = "PASS" if total >= args.target else "FAIL"

@@ -20,10 +20,10 @@ Table 1 lists the checks and their bars.
 =======================  ===========  ==========================================
 Script                   Simulator    Pass condition
 =======================  ===========  ==========================================
-``coverage.sh``          Verilator    RTL line coverage of the CI top-level
-                                      cases and unit testbenches at least
-                                      90 %, every testbench passing or a known
-                                      miss
+``coverage.sh``          Verilator    RTL line coverage of the CI
+                                      testbenches at least 90 %, every
+                                      testbench passing or a known miss,
+                                      every unhit line with a current reason
 ``netlist_smoke.sh``     Verilator    records of ``tones_edges`` on the
                                       synth_ecp5 netlist equal the model's
 ``eth_compare.sh``       Verilator    every output of the ``eth_top`` netlist
@@ -41,22 +41,15 @@ Table 2 gives the results and the commit of each run.
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            15a7bfb      PASS, 96.1 % (3,197 of 3,326 lines), the
-                                      top-level cases and unit testbenches of
-                                      CI, 17 unhit lines without a recorded
-                                      reason. At c92bf56 96.0 %, and 90.4 %
-                                      from the top level alone (Section 2.2)
+Line coverage            ad7aa95      PASS, 96.1 % (3,197 of 3,326 lines) by
+                                      every CI testbench, each of the 129
+                                      unhit lines with a reason, 34 of them
+                                      test gaps (Section 2.2)
 Netlist smoke test       65bd7cc      PASS, 19 passed, 0 failed
 Ethernet unit netlist    65bd7cc      PASS, no output difference in 394,803
                                       cycles, 157 registers compared
 Four-state run           cbce4c0      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
-
-The run at ``15a7bfb`` was made with ``JOBS=12 bash
-tests/release/coverage.sh`` on a clean export. The per-unit reasons of
-Section 2.2 were written for ``c92bf56``, whose RTL predates the merges of
-the crossing-cell reset epoch, the search core, the Ethernet timing changes
-and the link receiver's delay walk.
 
 2 Top-Level Testbench and Line Coverage
 =======================================
@@ -84,76 +77,105 @@ of each case and the results.
 2.2 Line coverage
 -----------------
 
-``coverage.sh`` measures the line coverage of the RTL by the testbenches
-that CI runs. The top-level cases of the set ``ci`` run through
-``run.sh --coverage``, with the clock settings of CI, in a build with
-``--coverage-line``. Each unit testbench that CI runs (every
-``tests/unit/*/run.sh`` except the bring-up benches) runs through its own
-script with a stand-in for ``verilator`` first on ``PATH``. The stand-in
-adds ``--coverage-line`` to every ``--binary`` build and replaces the
-executable by a wrapper that gives every run a coverage file of its own.
-The data of all runs are merged with ``verilator_coverage``. Only files
-under ``rtl/`` are counted, nothing is excluded, and the RTL carries no
-coverage pragmas. A failing run still adds the lines that it reached. The
-script fails below 90 %, and when a testbench fails or writes no data.
+``coverage.sh`` measures the line coverage of the RTL by every CI
+testbench that simulates it. The top-level cases of the set ``ci``, the
+management cases of ``tests/mgmt`` and the power-cut stages of
+``tests/flash`` run through their own scripts with ``--coverage``, in
+builds with ``--coverage-line`` and with their CI settings. The three
+suites run one after the other, each with ``JOBS`` simulations at a time.
+The stand-in bitstreams of ``tests/flash`` are synthesized and are not
+simulated, so they add no lines. Each unit testbench that CI runs (every
+``tests/unit/*/run.sh`` except the bring-up benches) then runs through its
+own script with a stand-in for ``verilator`` first on ``PATH``. The
+stand-in adds ``--coverage-line`` to every ``--binary`` build and replaces
+the executable by a wrapper that gives every run a coverage file of its
+own, and ``JOBS`` of these scripts run at once. The data of all runs are
+merged with ``verilator_coverage``. Only files under ``rtl/`` are counted,
+nothing is excluded, and the RTL carries no coverage pragmas. A failing
+run still adds the lines that it reached, and a failing testbench fails
+the script unless it is listed in ``tests/known_misses.txt``.
 
-``report.txt`` gives the coverage of every unit (a directory of ``rtl``)
-and of every file. ``missed.txt`` lists every line that is not hit with
-the reason recorded for it in ``tests/release/coverage_reasons.txt``, or
-with ``no reason recorded``.
+Every line left unhit needs an entry in
+``tests/release/coverage_reasons.txt``, with one of the following classes:
 
-The run was made with ``JOBS=3 bash tests/release/coverage.sh`` on an
-export of commit ``c92bf56`` and took 31 minutes. The 21 top-level cases
-of the CI set at that commit and 12 of the 14 unit testbenches passed. The
-eth and status_push testbenches failed as they do in CI, where both are
-known misses, and their lines are counted. Table 3 gives the coverage per
-unit, from the top-level cases alone and with the unit testbenches. The
-top-level figure is the one that the earlier run at ``54088b5`` measured
-as 88.1 %, and that was 89.7 % at ``f5ec78b`` before ``link_lane_errors``
-was added.
+- ``unmeasured``, a line that runs but keeps a count of zero. Verilator
+  5.046 records a case arm inside a function as zero even when it runs
+  (a function with a three-arm case, called once for each arm, shows its
+  first arm at zero and no count for the others), and a function that
+  only sets a constant runs during elaboration.
+- ``unreachable``, a line that no input of this top level can reach.
+- ``safety``, a recovery path that a correct design never takes, such as
+  the default arm for the encodings outside a state enum.
+- ``gap``, a reachable line that no CI test reaches. Its reason starts
+  with "not covered by any CI test:" and names the test that would reach
+  it, and the script lists it on every run.
 
-===============  =======  ===============  ===============
-Unit             Lines    Top level (%)    With units (%)
-===============  =======  ===============  ===============
-rtl/block              715             93.6             96.6
-rtl/common             132            100.0            100.0
-rtl/core               507             97.8             98.0
-rtl/eth                998             80.2             93.3
-rtl/link               299             93.3             95.0
-rtl/sdram              186             98.4             99.5
-rtl/top                157             93.6             97.5
-Total                2,994             90.4             96.0
-===============  =======  ===============  ===============
+An entry is keyed by the file and the source text of its line, with the
+comment removed and the spacing reduced to single spaces, and by the
+occurrence of that text in the file. A block entry also holds every
+deeper-indented line below its key line, which keys a whole function or
+default arm by its first line. Line numbers do not appear, so lines moved
+by an edit elsewhere keep their entries.
 
-Every one of the 121 lines left unhit has a recorded reason, in four
-groups:
+The script fails when the coverage is below 90 %, when an unhit line has
+no entry, and when an entry is stale because its line is gone, hit or no
+longer measured. A stale entry fails the run, as an unexpected pass fails
+CI, because the file must describe the run that it checks. A test gap
+that a new test closes then leaves the list with that test. For every
+unhit line without an entry the script prints a key line to be completed
+with a class and a reason, and after an edit of the reasons
+``coverage.sh --report`` checks them against the data of the last run.
+``report.txt`` gives the coverage and the unhit lines by class for every
+unit (a directory of ``rtl``) and the coverage of every file, and
+``missed.txt`` lists every unhit line with its reason.
 
-- 62 lines are arms of a case inside a function (``template`` in
-  ``eth_tx.sv``, ``decode`` in ``reg_bank.sv``) or lie in a function
-  evaluated only during elaboration (``reflect`` in ``link_frame.sv``).
-  Verilator keeps no line count for a case arm inside a function even when
-  it runs, as a function with a three-arm case in a test module shows, so
-  these lines are not measured. They make ``eth_tx.sv`` the lowest file at
-  82.0 %.
-- 16 lines are default arms of state machines and decoders whose every
-  encoding has an arm of its own, and the reset branch of
-  ``clock_monitor``, whose ``ref_rst`` is tied low.
-- 12 lines of the link receiver. The framer's loss of lock after 5.24 ms
-  without a frame, after training on only some lanes, and after a sync
-  word missing in two frames in a row is in no CI stimulus
-  (``link_lane_errors`` sends a missing training and one missing sync
-  word, and the full-length run reaches the 5.24 ms). The downward walk of
-  a lane delay to the bottom of its range was reached at ``f5ec78b``,
-  when two cases had a lane skewed by 1,250 ps, and not since those skews
-  were moved by 60 ps.
-- 31 lines handle a gap queue near full in the buffer manager, a link loss
-  between a ROW_START and its first word, an abort while the tile reader
-  waits for a slot, the hit finder's forwarding of a best-path entry read
-  within three cycles of its write, and a full receive FIFO in
-  ``rgmii_rx``.
+The run was made with ``JOBS=6 bash tests/release/coverage.sh`` on an
+export of commit ``ad7aa95``, whose RTL is that of ``d076f3d``, and its
+data were checked against the committed reasons with
+``coverage.sh --report``. It took 2,276 s (38 minutes) on a machine
+shared with other jobs, of which the top-level cases took 1,919 s, the
+management cases 130 s and the flash stages 54 s. A run with ``JOBS=12``
+was not made. All 26 top-level cases, the 5 management cases, the 18
+flash checks and the 15 unit testbenches passed, and 159 runs wrote
+coverage data. The management and flash testbenches add no line to the
+figure, because the eth unit testbench already reaches every line of the
+MDIO master and the flash updater.
 
-The MDIO master and the flash updater are at 100 %, reached by the eth
-unit testbench. No top-level case drives them yet.
+Table 3 gives the coverage of each unit and its unhit lines by class.
+
+===============  =======  =======  ==========  ===========  ======  ===
+Unit             Lines    Hit (%)  Unmeasured  Unreachable  Safety  Gap
+===============  =======  =======  ==========  ===========  ======  ===
+rtl/block            770     97.3           0            0       7   14
+rtl/common           162    100.0           0            0       0    0
+rtl/core             557     99.5           0            0       2    1
+rtl/eth            1,064     92.1          78            0       0    6
+rtl/link             346     95.4           2            0       1   13
+rtl/sdram            264     99.6           0            0       1    0
+rtl/top              163     97.5           0            2       2    0
+Total              3,326     96.1          80            2      13   34
+===============  =======  =======  ==========  ===========  ======  ===
+
+The 80 unmeasured lines are the ``template`` and ``template_table``
+functions of ``eth_tx.sv`` and ``reflect`` of ``link_frame.sv``, which run
+only during elaboration, and the case arms of ``decode`` in
+``reg_bank.sv``. They make ``eth_tx.sv`` the lowest file at 74.2 %. The
+34 lines of test gaps would be reached by the following tests:
+
+- a ``block_path`` case that stalls the tile reader for several blocks
+  while link losses fill the gap queue to its threshold of 28 entries
+  (10 lines of ``buffer_manager.sv``)
+- a ``block_path`` case that loses the link between the header of a
+  block's first row and the first word of that row (4 lines)
+- an ``eth`` unit case that stalls the frame parser until the receive
+  FIFO of ``rgmii_rx.sv`` is full, in a frame and at its end (6 lines)
+- cases of the link receiver that send no frame for two row periods
+  (5.24 ms) with the lanes trained, lose the word phase of one lane,
+  corrupt the sync word of two frames in a row, or move a lane's skew
+  after its delay has settled (13 lines of ``link_frame.sv`` and
+  ``link_lane.sv``)
+- a testbench that clocks ``shear_reader`` before its first reset, the
+  idle branch of a simulation check (1 line)
 
 3 Netlist Smoke Test
 ====================

@@ -61,6 +61,7 @@ run_suite() {
   else
     fail "$name (${line:-no result line}, $((SECONDS - start)) s), see $out/$name.log"
   fi
+  find "$out/data" -name "${name}_*.dat" -size +0 | grep -q . || fail "$name wrote no coverage data"
 }
 
 # A testbench listed in tests/known_misses.txt fails in CI too. Its failure

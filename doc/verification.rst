@@ -41,7 +41,7 @@ Table 2 gives the results and the commit of each run.
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            ad7aa95      PASS, 96.1 % (3,197 of 3,326 lines) by
+Line coverage            6ba7f3f      PASS, 96.1 % (3,197 of 3,326 lines) by
                                       every CI testbench, each of the 129
                                       unhit lines with a reason, 34 of them
                                       test gaps (Section 2.2)
@@ -130,13 +130,13 @@ unit (a directory of ``rtl``) and the coverage of every file, and
 ``missed.txt`` lists every unhit line with its reason.
 
 The run was made with ``JOBS=6 bash tests/release/coverage.sh`` on an
-export of commit ``ad7aa95``, whose RTL is that of ``d076f3d``, and its
-data were checked against the committed reasons with
-``coverage.sh --report``. It took 2,276 s (38 minutes) on a machine
-shared with other jobs, of which the top-level cases took 1,919 s, the
-management cases 130 s and the flash stages 54 s. A run with ``JOBS=12``
-was not made. All 26 top-level cases, the 5 management cases, the 18
-flash checks and the 15 unit testbenches passed, and 159 runs wrote
+export of commit ``6ba7f3f``, whose RTL is that of ``d076f3d``, and ended
+with 21 passed, 0 failed. It took 1,371 s (23 minutes) on a machine
+shared with other jobs, of which the top-level cases took 1,076 s, the
+management cases 111 s and the flash stages 46 s. An earlier run of the
+same RTL at ``ad7aa95`` took 2,276 s under a heavier load. A run with
+``JOBS=12`` was not made. All 26 top-level cases, the 5 management cases,
+the 18 flash checks and the 15 unit testbenches passed, and 159 runs wrote
 coverage data. The management and flash testbenches add no line to the
 figure, because the eth unit testbench already reaches every line of the
 MDIO master and the flash updater.

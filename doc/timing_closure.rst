@@ -462,7 +462,9 @@ sdram_ctrl      sdram_timer.sv, sdram_ctrl.sv (unchanged)       210.0     -
 ==============  ==============================================  ========  ========
 
 The figures before the change come from the same command on the RTL of
-``3369e9e``. The tile reader is limited by the normalizer's multipliers,
+``3369e9e``. With the registered write ready of ``cbb3407`` (Section 5.4)
+the same command gave 196.85 MHz for sdram_channel and 215.01 MHz for
+sdram_ctrl. The tile reader is limited by the normalizer's multipliers,
 which yosys maps to MULT18X18D without their internal registers (3.07 ns
 from input to product), so its margin is the smallest. The link receiver
 needs its pins for DELAYF and is timed only in the full design (link_clk
@@ -482,6 +484,8 @@ Commit       Seed 1    Seed 2    Seed 3    Seed 4    Change
 c72e757      142.92    150.06    156.32    151.35    regions, registered credit counts
 ffdb6f3      145.77    151.95    147.99    149.88    manager after the design review
 eb44f99      146.07    130.02    136.63    150.90    later changes of every unit
+cbb3407      153.75    152.84    142.17    156.27    registered write ready in the port
+42e13a4      148.15    133.23    133.14    142.51    transmit byte select, without cbb3407
 ===========  ========  ========  ========  ========  ================================
 
 At ``ffdb6f3`` every clock is met on all four seeds, seed 1 being the
@@ -489,3 +493,22 @@ committed seed, and the crossing and hold checks pass on each. At ``eb44f99``
 seeds 1 and 4 meet every clock, seed 2 misses sdram_clk and seed 3
 eth_clk, and the crossing, hold and interface budget checks pass on all
 four (``runs/full_eb44f99/record.rst``).
+
+5.4 Later seed misses
+---------------------
+
+Seed 2's miss at ``eb44f99`` was the controller's write ready, which the
+port took in the same cycle across 52 tiles of its region. At ``cbb3407``
+the controller's write ready comes from one register and the port keeps a
+two-word output buffer refilled from a registered ready, and sdram_clk met
+on all four seeds. That run kept the old transmit byte select, and seed 1
+missed eth_clk on it (122.41 MHz, 8.17 ns, 7.05 ns of route).
+
+Seed 3's eth_clk miss at ``eb44f99`` was the 16-to-1 byte select over the
+record RAMs. At ``42e13a4`` each record RAM picks its byte a stage before
+the data byte, and eth_clk met on all four seeds (133.8 to 146.4 MHz).
+That run kept the old SDRAM port, and seeds 2 and 3 missed sdram_clk by
+0.005 and 0.011 ns in the buffer manager's mismatch decision into the
+``write_index`` enable (7.5 ns, 5.85 ns of route). Both runs were made on
+their own branch, and the crossing, hold and interface budget checks
+passed on every seed of both. The release run combines the two changes.

@@ -36,6 +36,7 @@ module eth_top
   input  logic                      rec_valid,
   output logic                      rec_ready,
   input  logic [127:0]              rec_data,
+  output logic                      closing_sent,
 
   // committed settings toward the sdram domain
   output logic                      settings_valid,
@@ -244,7 +245,8 @@ module eth_top
     .packet_valid  (packet_valid),
     .packet_buffer (packet_buffer),
     .packet_count  (packet_count),
-    .packet_sent   (packet_sent)
+    .packet_sent   (packet_sent),
+    .closing_sent  (closing_sent)
   );
 
   (* ram_style = "block", no_rw_check *) logic [127:0] record_memory [128];

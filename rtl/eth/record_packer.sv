@@ -6,7 +6,8 @@
 module record_packer
   import dedop_pkg::*;
 #(
-  parameter int TIMEOUT = 125000
+  parameter int TIMEOUT = 125000,
+  parameter int SETTLE  = 64
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -21,7 +22,9 @@ module record_packer
   output logic         packet_valid,
   output logic         packet_buffer,
   output logic [6:0]   packet_count,
-  input  logic         packet_sent
+  input  logic         packet_sent,
+
+  output logic         closing_sent
 );
 
   logic       fill, send;
@@ -69,6 +72,32 @@ module record_packer
         count[send] <= '0;
         send        <= !send;
       end
+    end
+
+  // ==========================================================================
+  // Closing records sent
+  // ==========================================================================
+  // A block or gap record is reported SETTLE cycles after its frame ends, so
+  // that its last bytes have left the transmit pipeline and the PHY before
+  // the record closer stops covering its blocks. A shift register is used
+  // because the next frame can end while one report still waits.
+  logic              closing [2];
+  logic [SETTLE-1:0] settle;
+
+  assign closing_sent = settle[SETTLE-1];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      closing[0] <= 1'b0;
+      closing[1] <= 1'b0;
+      settle     <= '0;
+    end else begin
+      if (accept && last)
+        closing[fill] <= rec_data[127:120] == REC_GAP || rec_data[127:120] == REC_BLOCK;
+      if (packet_sent)
+        closing[send] <= 1'b0;
+
+      settle <= {settle[SETTLE-2:0], packet_sent && closing[send]};
     end
 
 endmodule

@@ -598,6 +598,7 @@ module dedop_top
   logic [127:0] fifo_rec_data;
   logic         eth_rec_valid, eth_rec_ready;
   logic [127:0] eth_rec_data;
+  logic         eth_closing_sent;
 
   async_fifo #(.W(128), .DEPTH_LOG2(9)) record_fifo (
     .wr_clk       (core_clk),
@@ -622,7 +623,8 @@ module dedop_top
     .in_data        (fifo_rec_data),
     .out_valid      (eth_rec_valid),
     .out_ready      (eth_rec_ready),
-    .out_data       (eth_rec_data)
+    .out_data       (eth_rec_data),
+    .closing_sent   (eth_closing_sent)
   );
 
   // ==========================================================================
@@ -694,6 +696,7 @@ module dedop_top
     .rec_valid          (eth_rec_valid),
     .rec_ready          (eth_rec_ready),
     .rec_data           (eth_rec_data),
+    .closing_sent       (eth_closing_sent),
     .settings_valid     (eth_settings_valid),
     .settings_ready     (eth_settings_ready),
     .settings           (eth_settings),

@@ -15,7 +15,8 @@ module record_closer
 
   output logic    out_valid,
   input  logic    out_ready,
-  output record_t out_data
+  output record_t out_data,
+  input  logic    closing_sent
 );
 
   // Every block number must end in one block record or be covered by one gap
@@ -42,6 +43,26 @@ module record_closer
   logic        open       = 1'b0;
   logic [31:0] open_block = '0;
 
+  // ==========================================================================
+  // Closing records not yet sent
+  // ==========================================================================
+  // Every block or gap record passed on stays listed here, in order, until
+  // the packer reports its frame sent. An eth reset loses the listed ones,
+  // and each is then sent again as a gap record of cause 6 over the same
+  // blocks, ahead of any new record. The list survives the reset.
+  logic [31:0] unsent_first [4];
+  logic [31:0] unsent_count [4];
+  logic [1:0]  unsent_head    = '0;
+  logic [2:0]  unsent_size    = '0;
+  logic [1:0]  replay_pointer = '0;
+  logic [2:0]  replay_left    = '0;
+
+  logic        fresh;
+  logic        replay;
+
+  // ==========================================================================
+  // Decision
+  // ==========================================================================
   // The decision for the held record takes two cycles after it is loaded,
   // or after each record sent: compares first, then the record chosen.
   logic        decided;
@@ -50,47 +71,69 @@ module record_closer
   logic        close_skip;
   logic [31:0] skip_first;
   logic [31:0] skip_count;
+  logic        closing;
+  logic [31:0] closing_first;
+  logic [31:0] closing_count;
 
-  assign in_ready  = !rst && !held;
-  assign out_valid = held && decided;
+  assign in_ready  = !rst && !held && !fresh && replay_left == 0;
+  assign out_valid = held && decided && (!closing || unsent_size != 3'd4);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       held     <= 1'b0;
       decided  <= 1'b0;
       compared <= 1'b0;
+      replay   <= 1'b0;
+      fresh    <= 1'b1;
     end else begin
+      fresh <= 1'b0;
+
       if (in_valid && in_ready) begin
         held   <= 1'b1;
         record <= in_data;
       end
 
+      if (!held && !fresh && replay_left != 0) begin
+        held   <= 1'b1;
+        replay <= 1'b1;
+        record <= gap_record(GAP_RESET, unsent_first[replay_pointer],
+                             unsent_count[replay_pointer]);
+      end
+
       if (held && !compared) begin
         compared   <= 1'b1;
-        close_open <= open && number != open_block;
-        close_skip <= known && !open && number > last + 32'd1;
+        close_open <= !replay && open && number != open_block;
+        close_skip <= !replay && known && !open && number > last + 32'd1;
         skip_first <= last + 32'd1;
         skip_count <= number - last - 32'd1;
       end
 
       if (held && compared && !decided) begin
-        decided  <= 1'b1;
-        out_data <= close_open ? gap_record(GAP_RESET, open_block, 32'd1) :
-                    close_skip ? gap_record(GAP_RESET, skip_first, skip_count) : record;
+        decided       <= 1'b1;
+        out_data      <= close_open ? gap_record(GAP_RESET, open_block, 32'd1) :
+                         close_skip ? gap_record(GAP_RESET, skip_first, skip_count) : record;
+        closing       <= !replay && (close_open || close_skip || kind != REC_HIT);
+        closing_first <= close_open ? open_block : close_skip ? skip_first : number;
+        closing_count <= close_open ? 32'd1 : close_skip ? skip_count :
+                         kind == REC_BLOCK ? 32'd1 : count;
       end
 
       if (out_valid && out_ready) begin
         decided  <= 1'b0;
         compared <= 1'b0;
-        if (!close_open && !close_skip)
-          held <= 1'b0;
+        if (!close_open && !close_skip) begin
+          held   <= 1'b0;
+          replay <= 1'b0;
+        end
       end
     end
   end
 
-  // block numbers sent, outside the reset
+  // ==========================================================================
+  // Block numbers sent, outside the reset
+  // ==========================================================================
   always_ff @(posedge clk)
-    if (out_valid && out_ready) begin
+    if (out_valid && out_ready && !replay) begin
       if (close_open) begin
         open  <= 1'b0;
         known <= 1'b1;
@@ -116,5 +159,25 @@ module record_closer
         endcase
       end
     end
+
+  // list of closing records, outside the reset
+  always_ff @(posedge clk) begin
+    if (out_valid && out_ready && closing) begin
+      unsent_first[2'(unsent_head + unsent_size)] <= closing_first;
+      unsent_count[2'(unsent_head + unsent_size)] <= closing_count;
+    end
+
+    unsent_size <= unsent_size + (out_valid && out_ready && closing)
+                               - closing_sent;
+    if (closing_sent) unsent_head <= unsent_head + 1'b1;
+
+    if (fresh) begin
+      replay_pointer <= unsent_head;
+      replay_left    <= unsent_size;
+    end else if (out_valid && out_ready && replay) begin
+      replay_pointer <= replay_pointer + 1'b1;
+      replay_left    <= replay_left - 1'b1;
+    end
+  end
 
 endmodule

@@ -31,6 +31,7 @@ module eth_top
   input  logic                      rec_valid,
   output logic                      rec_ready,
   input  logic [127:0]              rec_data,
+  output logic                      closing_sent,
 
   output logic                      settings_valid,
   input  logic                      settings_ready,
@@ -80,6 +81,12 @@ module eth_top
   end
 
   assign rec_ready = !eth_rst && ready_phase == 0;
+
+  // closing records count as sent when taken
+  always_ff @(posedge eth_clk or posedge eth_rst)
+    if (eth_rst) closing_sent <= 1'b0;
+    else         closing_sent <= rec_valid && rec_ready
+                                 && (rec_data[127:120] == REC_GAP || rec_data[127:120] == REC_BLOCK);
 
   // ==========================================================================
   // Settings

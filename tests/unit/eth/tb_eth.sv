@@ -34,6 +34,7 @@ module tb_eth;
   logic         flash_cs_n, flash_mosi, flash_miso, reconfig_n;
   logic         rec_valid = 1'b0, rec_ready;
   logic [127:0] rec_data  = '0;
+  logic         closing_sent;
   logic         settings_valid, settings_ready = 1'b1;
   settings_t    settings;
   logic         sdram_in_reset = 1'b0;

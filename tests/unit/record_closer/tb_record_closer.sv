@@ -18,6 +18,7 @@ module tb_record_closer;
   int in_percent  = 70;
   int out_percent = 60;
   int reset_rate  = 2;       // resets per 10,000 cycles
+  int report_max  = 200;     // longest wait for a sent report, in cycles
 
   logic    clk = 0;
   logic    rst = 1;
@@ -25,11 +26,13 @@ module tb_record_closer;
   record_t in_data = '0;
   logic    out_valid, out_ready = 0;
   record_t out_data;
+  logic    closing_sent = 0;
 
   record_closer dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_data,
-    .out_valid, .out_ready, .out_data
+    .out_valid, .out_ready, .out_data,
+    .closing_sent
   );
 
   // ---------------------------------------------------------------------------
@@ -38,7 +41,8 @@ module tb_record_closer;
   string checks [$] = '{"output_exact", "nothing_lost", "output_held",
                         "in_ready_low_in_reset", "out_valid_low_in_reset",
                         "first_cycle_access", "closed_open_count",
-                        "closed_skipped_count"};
+                        "closed_skipped_count", "unsent_bound", "all_reported",
+                        "replayed_after_reset", "directed_replay"};
   int    misses [string];
   int    errors = 0;
 
@@ -146,6 +150,7 @@ module tb_record_closer;
   } view_t;
 
   record_t     expected [$];
+  bit          expected_replay [$];
   view_t       views [$];
   view_t       sent_view = '{0, '0, 0, '0};
   bit          known = 0;
@@ -170,6 +175,7 @@ module tb_record_closer;
     if (known) begin
       if (open && number != open_block) begin
         expected.push_back(gap_record(GAP_RESET, open_block, 1));
+        expected_replay.push_back(0);
         opens_closed++;
         opens_since_reset++;
         last = open_block;
@@ -178,6 +184,7 @@ module tb_record_closer;
       end
       if (number > last + 1 && last != 32'hFFFF_FFFF) begin
         expected.push_back(gap_record(GAP_RESET, last + 1, number - last - 1));
+        expected_replay.push_back(0);
         skips_closed++;
         skips_since_reset++;
         last = number - 1;
@@ -186,6 +193,7 @@ module tb_record_closer;
     end
 
     expected.push_back(record);
+    expected_replay.push_back(0);
 
     case (kind)
       REC_HIT: begin
@@ -204,6 +212,41 @@ module tb_record_closer;
     endcase
     known = 1;
     views.push_back('{known, last, open, open_block});
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Packer reports
+  // ---------------------------------------------------------------------------
+  // Each closing record that leaves is reported sent after a random wait, in
+  // order. Those not reported before a reset must come again as gap records
+  // of cause 6 over the same blocks, ahead of any new record.
+  logic [31:0] unsent_first [$];
+  logic [31:0] unsent_count [$];
+  longint      report_due [$];
+  longint      last_due = 0;
+  int          replayed = 0;
+  int          replays_expected = 0;
+  bit          hold_reports = 0;
+  bit          watching = 0;
+  logic [31:0] watch_block;
+  int          watch_gaps = 0;
+  int          watch_blocks = 0;
+
+  task automatic closing_left(input record_t record, input bit replay);
+    longint due;
+    if (record[127:120] == REC_HIT) return;
+    if (!replay) begin
+      unsent_first.push_back(record[95:64]);
+      unsent_count.push_back(record[127:120] == REC_BLOCK ? 32'd1 : record[63:32]);
+      if (unsent_first.size() > 4)
+        fail("unsent_bound", $sformatf("%0d closing records unsent", unsent_first.size()));
+    end else begin
+      replayed++;
+    end
+    due = cycle_count + $urandom_range(1, report_max);
+    if (due <= last_due) due = last_due + 1;
+    last_due = due;
+    report_due.push_back(due);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -234,6 +277,12 @@ module tb_record_closer;
       passed_in++;
     end
 
+    if (closing_sent) begin
+      void'(report_due.pop_front());
+      void'(unsent_first.pop_front());
+      void'(unsent_count.pop_front());
+    end
+
     if (out_valid && out_ready) begin
       if (dut.close_open)      closed_open++;
       else if (dut.close_skip) closed_skipped++;
@@ -241,6 +290,11 @@ module tb_record_closer;
         fail("output_exact", $sformatf("unexpected %s", show(out_data)));
       else begin
         record_t want = expected.pop_front();
+        closing_left(out_data, expected_replay.pop_front());
+        if (watching && out_data[95:64] == watch_block) begin
+          if (out_data[127:112] == {REC_GAP, GAP_RESET} && out_data[63:32] == 1) watch_gaps++;
+          else if (out_data[127:120] == REC_BLOCK) watch_blocks++;
+        end
         sent_view = views.pop_front();
         if (out_data !== want)
           fail("output_exact", $sformatf("got %s, expected %s", show(out_data), show(want)));
@@ -266,6 +320,8 @@ module tb_record_closer;
       end
     end
     out_ready = want_ready;
+    closing_sent = !rst && !hold_reports && report_due.size() != 0
+                   && report_due[0] <= cycle_count;
   endtask
 
   task automatic cycle(input bit want_valid, input bit want_ready);
@@ -290,17 +346,28 @@ module tb_record_closer;
 
   task automatic reset_for(input int length);
     int  taken_before;
+    int  allowed;
     bit  seen;
     clk = 1;
     cycle_count++;
     #(PERIOD / 4);
     rst = 1;
+    closing_sent = 0;
+    report_due.delete();
+    last_due = 0;
     #1;
     if (in_ready)  fail("in_ready_low_in_reset", "in_ready high just after reset assertion");
     if (out_valid) fail("out_valid_low_in_reset", "out_valid high just after reset assertion");
     lost_in_reset += expected.size();
     expected.delete();
+    expected_replay.delete();
     views.delete();
+    foreach (unsent_first[i]) begin
+      expected.push_back(gap_record(GAP_RESET, unsent_first[i], unsent_count[i]));
+      expected_replay.push_back(1);
+      views.push_back(sent_view);
+      replays_expected++;
+    end
     known      = sent_view.known;
     last       = sent_view.last;
     open       = sent_view.open;
@@ -335,12 +402,43 @@ module tb_record_closer;
     sample();
     #1;
     seen = passed_in != taken_before;
-    for (int i = 0; i < 8 && !seen; i++) begin
+    allowed = 8 + 5 * unsent_first.size();
+    for (int i = 0; i < allowed && !seen; i++) begin
       cycle(0, 1);
       seen = passed_in != taken_before;
     end
-    if (!seen) fail("first_cycle_access", "record offered after reset not taken within 9 cycles");
+    if (!seen) fail("first_cycle_access", "record offered after reset not taken in time");
     resets++;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Directed replay
+  // ---------------------------------------------------------------------------
+  // A hit and the block record of one block leave, the reset comes before
+  // either is reported sent, and exactly one gap record of cause 6 for that
+  // block must follow before the next block.
+  task automatic directed_replay();
+    logic [31:0] block = next_block;
+
+    while (stimulus.size() != 0 || in_valid) cycle(1, 1);
+    for (int i = 0; i < 10; i++) cycle(0, 1);
+    hold_reports = 1;
+    stimulus.push_back(random_hit(block));
+    stimulus.push_back(block_record(block, 1, generation));
+    next_block++;
+    while (stimulus.size() != 0 || in_valid || expected.size() != 0) cycle(1, 1);
+
+    watch_block = block;
+    watching = 1;
+    reset_for(3);
+    hold_reports = 0;
+    stimulus.push_back(block_record(next_block, 0, generation));
+    next_block++;
+    for (int i = 0; i < 60; i++) cycle(1, 1);
+    watching = 0;
+    if (watch_gaps != 1 || watch_blocks != 0)
+      fail("directed_replay", $sformatf("block %0d: %0d gap records of cause 6, %0d block records after the reset",
+                                        block, watch_gaps, watch_blocks));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -354,6 +452,7 @@ module tb_record_closer;
     void'($value$plusargs("in_percent=%d", in_percent));
     void'($value$plusargs("out_percent=%d", out_percent));
     void'($value$plusargs("reset_rate=%d", reset_rate));
+    void'($value$plusargs("report_max=%d", report_max));
     next_block = $urandom_range(99) < 30 ? 0 : $urandom;
     next_block = next_block >> 1;
 
@@ -362,6 +461,7 @@ module tb_record_closer;
     while (stimulus.size() == 0) add_episode();
     for (int i = 0; i < 4; i++) cycle(1, 1);
     reset_for(0);
+    directed_replay();
 
     while (passed_in < records) begin
       if (stimulus.size() < 8) add_episode();
@@ -375,7 +475,13 @@ module tb_record_closer;
 
     // drain, then one more record so that nothing is held back
     while (stimulus.size() != 0 || in_valid) cycle(1, 1);
-    for (int i = 0; i < 40; i++) cycle(0, 1);
+    for (int i = 0; i < 40 + report_max * 5; i++) cycle(0, 1);
+
+    if (unsent_first.size() != 0)
+      fail("all_reported", $sformatf("%0d closing records never reported sent", unsent_first.size()));
+    if (replayed != replays_expected)
+      fail("replayed_after_reset", $sformatf("%0d gap records replayed, %0d expected", replayed,
+                                             replays_expected));
 
     if (expected.size() != 0) begin
       fail("nothing_lost", $sformatf("%0d records never came out, first %s",
@@ -390,8 +496,8 @@ module tb_record_closer;
       fail("closed_skipped_count", $sformatf("closed_skipped %0d, expected %0d", closed_skipped,
                                              skips_since_reset));
 
-    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset",
-             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset);
+    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset, %0d replayed",
+             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset, replayed);
     summary();
     $finish;
   end

@@ -29,7 +29,7 @@ TRAIN_ERROR_WORDS = range(2, 8)
 ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "host",
             "train_error", "sync_error"}
 CASE_KEYS = {"channels", "seed", "tones", "settings", "stream", "outcome", "derivation"}
-HOST_ACTIONS = {"reset_request", "reset_now", "read_status"}
+HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status"}
 
 
 class CaseError(ValueError):

@@ -202,11 +202,23 @@ module tb_top
 
   // gap records issued by the record closer, counted through every reset
   int closer_inserted = 0;
+  bit in_flight_expected = 1'b0;
 
-  always @(negedge dut.eth_clk)
+  // An eth reset returns DEST_MAC to broadcast until the host writes it
+  // again, so record packets in that time are broadcast by design.
+  int broadcast_at_eth_reset = 0;
+  int broadcast_before_dest  = 0;
+
+  always @(negedge dut.eth_clk) begin
+    if (in_flight_expected && dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1
+        && dut.closer.out_data[127:120] != REC_HIT)
+      $display("%0.3f us: record closer passes on record type %0d block %0d", $realtime / 1.0e6,
+               dut.closer.out_data[127:120], dut.closer.out_data[95:64]);
     if (dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1
-        && (dut.closer.close_open === 1'b1 || dut.closer.close_skip === 1'b1))
+        && (dut.closer.close_open === 1'b1 || dut.closer.close_skip === 1'b1
+            || dut.closer.replay === 1'b1))
       closer_inserted++;
+  end
 
   // ==========================================================================
   // Trace of row events, with +trace
@@ -429,7 +441,15 @@ module tb_top
 
     // The eth reset restores the card's registers and restarts the packet
     // count, so the host's view follows it.
+    if (domain == 3 && in_flight_expected) begin
+      check(dut.closer.unsent_size != 0,
+            $sformatf("%0d closing records passed on by the record closer and not reported sent at the eth reset",
+                      dut.closer.unsent_size));
+      in_flight_expected = 1'b0;
+    end
+
     if (domain == 3) begin
+      broadcast_at_eth_reset = host.broadcast_packets;
       records_before_eth_reset = host.records.size();
       host.expect_packet_restart();
       shadow    = reset_settings;
@@ -771,6 +791,7 @@ module tb_top
     if (domain == 3) begin
       words = {32'(HOST_MAC[47:32]), HOST_MAC[31:0]};
       host.write_registers(16'h000C, words, status);
+      broadcast_before_dest += host.broadcast_packets - broadcast_at_eth_reset;
       check(status == 8'd0 && host.timeouts == timeouts,
             $sformatf("DEST_MAC written by a request starting %0.1f ns after the eth reset ended",
                       (started - released) / 1.0e3));
@@ -896,6 +917,11 @@ module tb_top
         return;
       end
       if (field == "reset_now") begin
+        request_reset(4'(value), 1'b0);
+        return;
+      end
+      if (field == "reset_in_flight") begin
+        in_flight_expected = 1'b1;
         request_reset(4'(value), 1'b0);
         return;
       end
@@ -1488,8 +1514,9 @@ module tb_top
       check(host.errors == 0, $sformatf("RGMII host saw %0d frame errors", host.errors));
       check(host.timeouts == 0, $sformatf("%0d register requests after ARP resent after 60 us",
                                           host.timeouts));
-      check(host.broadcast_packets == 0,
-            $sformatf("%0d record packets broadcast after DEST_MAC was set", host.broadcast_packets));
+      check(host.broadcast_packets == broadcast_before_dest,
+            $sformatf("%0d record packets broadcast after DEST_MAC was set, %0d before it was set again after an eth reset",
+                      host.broadcast_packets - broadcast_before_dest, broadcast_before_dest));
       $display("RGMII host: %0d frames received, %0d sent, %0d packets, %0d requests, %0d resends, %0d stale replies",
                host.frames_received, host.frames_sent, host.packets, host.requests, host.resends,
                host.stale_replies);

@@ -435,6 +435,8 @@ flash_miso                 in
 reconfig_n                 out  PROGRAMN request, active low
 rec_valid, rec_ready       in   records from the core, 128 bits, in order
 rec_data[127:0]            in
+closing_sent               out  one pulse for each block or gap record sent,
+                                64 cycles after its frame ends
 settings_valid             out  committed copy offered to the sdram domain
 settings_ready             in
 settings[$bits(settings_t)] out committed copy and its generation
@@ -451,6 +453,19 @@ sdram_status[SDRAM_STATUS_W]
 core_status_valid          in
 core_status[CORE_STATUS_W]
 =========================  ===  ==============================================
+
+The packetizer marks a packet buffer that ends in a block or gap record
+and, when the transmitter reports that buffer's frame sent, shifts a pulse
+into a 64-stage register whose output is ``closing_sent``. The register
+is cleared by ``eth_rst``, which drops the reports still waiting.
+
+The record closer lists every block or gap record that it passes on, as its
+first block and block count, in a four-entry queue that has no reset. Each
+``closing_sent`` pulse removes the oldest entry. In the first cycle after
+an eth reset the closer copies the queue head and size to a replay pointer,
+and before it takes a new record it sends one gap record of cause 6 for
+every listed entry, which stays listed until it is reported again. The
+closer holds a closing record while the queue is full.
 
 Table 9 gives the snapshot words, packed most significant field first. The
 widths are localparams of ``dedop_pkg``.

@@ -239,6 +239,7 @@ module rgmii_rx
     .wr_ready (wr_ready),
     .wr_data  (wr_data),
     .wr_level (),
+    .wr_far_clear (),
     .rd_clk   (eth_clk),
     .rd_rst   (eth_rst),
     .rd_valid (stream_valid),

@@ -115,6 +115,7 @@ module link_rx #(
     .wr_ready (wr_ready),
     .wr_data  (wr_data),
     .wr_level (),
+    .wr_far_clear (),
     .rd_clk   (sdram_clk),
     .rd_rst   (sdram_rst),
     .rd_valid (lf_valid),

@@ -16,7 +16,8 @@ Rows R29 to R33 and R47 to R50 come from reviews of the restructured SDRAM
 path and of the reset epoch, made by working cases through each change
 before its RTL, and R30, R31 also from the job pipeline model. The other
 rows from R34 on come from the testbenches, the release checks and the
-timing and interface budget tools. Each row gives the failing case, its severity, the fix or the
+timing and interface budget tools, and R55 from working the R48 fix
+through the record path. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
 the commit named in the README.
 
@@ -564,6 +565,23 @@ Table 1 lists the findings.
      - Search core bring-up run search_core_free_wait (acceptance
        delayed up to 20,000 cycles; the earlier core fails it), top-level
        cases reset_sdram_core and reset_sdram_held.
+   * - R55
+     - An eth reset after a block or gap record has left the record
+       closer, but before its frame has left the card, loses that record.
+       The closer has already counted the block as closed, so the block
+       gets no closing record at all.
+     - high
+     - The packer pulses closing_sent 64 eth_clk cycles after the frame
+       of each block or gap record ends. The record closer keeps up to
+       four unreported closing records through the reset and then sends
+       one gap record of cause 6 for each, in order, ahead of any new
+       record (Specification, Section 10.2). An eth reset that begins less
+       than 512 ns after such a frame ends gives its block both records,
+       and the host keeps the block record.
+     - Record closer unit testbench (random report delays, a directed
+       replay; fails with the replay disabled) and top-level CI case
+       reset_eth_sent (block 0 gets no record without the fix). The
+       window of two records is covered by no test.
    * - R56
      - The SDRAM controller's write ready was taken by its port in the
        same cycle and crossed the placement region to the page FIFO load,

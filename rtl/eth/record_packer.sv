@@ -81,8 +81,8 @@ module record_packer
   // that its last bytes have left the transmit pipeline and the PHY before
   // the record closer stops covering its blocks. A shift register is used
   // because the next frame can end while one report still waits.
-  logic              closing [2];
-  logic [SETTLE-1:0] settle;
+  logic              closing [2] = '{1'b0, 1'b0};
+  logic [SETTLE-1:0] settle      = '0;
 
   assign closing_sent = settle[SETTLE-1];
 

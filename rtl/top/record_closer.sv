@@ -28,7 +28,7 @@ module record_closer
   //
   // Each record is held in a register first, so the FIFO's read data and the
   // packetizer never meet in one combinational path.
-  logic        held;
+  logic        held    = 1'b0;
   record_t     record;
   logic [7:0]  kind;
   logic [31:0] number;
@@ -65,7 +65,7 @@ module record_closer
   // ==========================================================================
   // The decision for the held record takes two cycles after it is loaded,
   // or after each record sent: compares first, then the record chosen.
-  logic        decided;
+  logic        decided = 1'b0;
   logic        compared;
   logic        close_open;
   logic        close_skip;

@@ -28,7 +28,8 @@ rm -f "$out/inputs.sha"
 # place and route
 start=$(date +%s)
 set +e
-PLACEMENT_OUT=$out/placement.tsv FLOORPLAN_OUT=$out/floorplan.txt nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# A run that has not routed in 90 minutes is stopped and reported failed.
+PLACEMENT_OUT=$out/placement.tsv FLOORPLAN_OUT=$out/floorplan.txt timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constraints/dedop.lpf --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
   --seed "$seed" --placer "$placer" \
   --report "$out/report.json" --detailed-timing-report \

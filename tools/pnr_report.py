@@ -19,9 +19,12 @@ def main(folder):
         return 1
     log = open(log_path, errors="replace").read()
 
-    # The last block of clock lines is the routed one.
+    # Only clock lines after the router's end are routed figures. A run
+    # stopped in routing leaves the placer's estimates alone in the log.
+    routed = re.search(r"Info: Routing complete\.|Info: Router2 time", log)
     clocks = {}
-    for match in re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)", log):
+    for match in routed and re.finditer(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)",
+                                            log[routed.end():]) or []:
         clocks[match.group(1)] = (float(match.group(2)), match.group(3), float(match.group(4)))
     utilization = {}
     for match in re.finditer(r"Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%", log):

@@ -512,3 +512,26 @@ That run kept the old SDRAM port, and seeds 2 and 3 missed sdram_clk by
 ``write_index`` enable (7.5 ns, 5.85 ns of route). Both runs were made on
 their own branch, and the crossing, hold and interface budget checks
 passed on every seed of both. The release run combines the two changes.
+
+6 Search Core
+=============
+
+The search core and its tile buffer are timed together out of context by
+``flow/ooc_core.sh``, which synthesizes ``flow/search_core_tiles.sv`` once
+and places and routes seeds 1 to 3 side by side at core_clk 160 MHz, a
+third above 120 MHz. The heap placer is used, because the static placer
+left the 67 block RAMs 46 % overlapped after 4,000 iterations. Table 10
+gives core_clk in MHz.
+
+==========  ========  ========  ========  ==========================================
+Commit      Seed 1    Seed 2    Seed 3    Worst paths
+==========  ========  ========  ========  ==========================================
+d076f3d     164.64    178.06    174.89    inside the hit finder
+58230f4     170.10    164.77    181.62    hit finder, record order, descriptor ready
+==========  ========  ========  ========  ==========================================
+
+No worst path runs between the tile buffer and the shear reader, and a
+register on the buffer's read data (``7e2ed0c``) changed nothing beyond
+the spread between seeds, so it was taken out again. The descriptor and
+record handshakes are free ports of the wrapper, so the descriptor-ready
+paths are not the ones of the full design.

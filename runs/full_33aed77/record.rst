@@ -12,22 +12,22 @@ lost in an eth reset (R48), the held slot return (R54) and the normalizer's
 reset (R53). It was synthesized at 262,144 channels by ``flow/synth.sh`` and
 placed and routed by ``flow/pnr.sh`` on seeds 1 to 4 side by side, from a
 clean clone of the commit, with the router and placer of the release flow.
-Table 1 gives the achieved frequencies of seeds 2 to 4 in MHz.
+Table 1 gives the achieved frequencies in MHz.
 
-=============  ========  ========  ========  ========
-Clock          Target    Seed 2    Seed 3    Seed 4
-=============  ========  ========  ========  ========
-sdram_clk      133.33    139.86    145.54    134.73
-core_clk       120.00    144.49    138.50    143.25
-eth_clk        125.00    136.95    139.28    141.08
-link_clk       100.00    151.22    143.80    156.37
-rgmii_rx_clk   125.00    191.61    192.27    188.50
-link_eclk      200.00    478.47    516.80    499.00
-ref_clk        25.00     294.55    269.98    275.33
-Run time (s)             982       704       997
-=============  ========  ========  ========  ========
+=============  ========  ========  ========  ========  ========
+Clock          Target    Seed 1    Seed 2    Seed 3    Seed 4
+=============  ========  ========  ========  ========  ========
+sdram_clk      133.33    137.19    139.86    145.54    134.73
+core_clk       120.00    143.68    144.49    138.50    143.25
+eth_clk        125.00    144.18    136.95    139.28    141.08
+link_clk       100.00    147.73    151.22    143.80    156.37
+rgmii_rx_clk   125.00    183.99    191.61    192.27    188.50
+link_eclk      200.00    516.80    478.47    516.80    499.00
+ref_clk        25.00     284.25    294.55    269.98    275.33
+Run time (s)             3,552     982       704       997
+=============  ========  ========  ========  ========  ========
 
-Seeds 2 to 4 meet every clock. On each of them the crossing check gives 31
+Every seed meets every clock. On each of them the crossing check gives 31
 crossings and 0 failed, the hold check finds no violation, the interface
 budget check gives 0 checks not met and 0 open, and ecppack packed the
 routed design. Utilization is 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF and
@@ -36,13 +36,14 @@ routed design. Utilization is 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF and
 2 Seed 1
 ========
 
-Seed 1 placed normally but did not finish routing. The router's
-remaining arcs fell to about 22,000 after 140,000 iterations and then
-stayed there for batches of up to 625 s each, and after 50 minutes it was
-still routing (15,287 arcs left at 155,000 iterations)::
+Seed 1 placed normally but took 3,552 s to route, five times the other
+seeds. The router's remaining arcs fell to about 22,000 after 140,000
+iterations and then stayed there for batches of up to 625 s each, before
+it finished at 175,000 iterations::
 
   Info:     142000 |    17051     121761 |  630   370 |     22593|     625.11    1499.26|
   Info:     155000 |    19432     132376 |  179   821 |     15287|       1.24    1805.16|
+  Info:     175000 |    22616     147796 |   36   802 |       395|       0.75    3048.81|
 
 A stalled run like this one would have left the placer's estimates as the
 last clock lines of its log. ``tools/pnr_report.py`` now takes clock
@@ -83,5 +84,5 @@ at the core's record output. Neither was changed for this run.
 5 Not Checked
 =============
 
-Seed 1 has no figures. The netlist smoke test, the four-state run and the
+The cause of seed 1's slow routing was not found. The netlist smoke test, the four-state run and the
 full-length run belong to the release run and were not repeated here.

@@ -36,8 +36,8 @@ routed design. Utilization is 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF and
 2 Seed 1
 ========
 
-Seed 1 placed normally but took 3,552 s to route, five times the other
-seeds. The router's remaining arcs fell to about 22,000 after 140,000
+Seed 1 placed normally but took 3,552 s to route, four to five times
+the other seeds. The router's remaining arcs fell to about 22,000 after 140,000
 iterations and then stayed there for batches of up to 625 s each, before
 it finished at 175,000 iterations::
 
@@ -45,10 +45,12 @@ it finished at 175,000 iterations::
   Info:     155000 |    19432     132376 |  179   821 |     15287|       1.24    1805.16|
   Info:     175000 |    22616     147796 |   36   802 |       395|       0.75    3048.81|
 
-A stalled run like this one would have left the placer's estimates as the
-last clock lines of its log. ``tools/pnr_report.py`` now takes clock
-figures only after the router's end, and ``flow/pnr.sh`` stops a run after
-90 minutes, so such a run is reported failed.
+Read while it was still routing, the log's last clock lines were the
+placer's estimates, which the summary tool took as results.
+``tools/pnr_report.py`` now takes clock figures only after the router's
+end, and ``flow/pnr.sh`` stops a run after 90 minutes and reports it
+failed, so a run that stalls in routing can neither pass nor hold up
+``make full`` for good.
 
 3 Router
 ========

@@ -36,7 +36,7 @@ routed design. Utilization is 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF and
 2 Seed 1
 ========
 
-Seed 1 placed normally but took 3,552 s to route, four to five times
+Seed 1 placed normally but took 3,552 s to route, 3.6 to 5 times
 the other seeds. The router's remaining arcs fell to about 22,000 after 140,000
 iterations and then stayed there for batches of up to 625 s each, before
 it finished at 175,000 iterations::

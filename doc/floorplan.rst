@@ -81,8 +81,8 @@ are not confined.
 3 Placement
 ===========
 
-The picture ``runs/full_ffdb6f3/placement_seed1.png`` shows the committed
-seed 1 of the release run (red search core, blue block path and
+The picture ``runs/full_5467ac7/placement_seed1.png`` shows the committed
+seed 1 of the release 1.0 run (red search core, blue block path and
 controllers, green Ethernet, orange link receiver, magenta block RAMs, cyan
 multipliers, white I/O). Controller A is placed at the left end of its
 region on every seed, pulled toward its address pins. In the runs at

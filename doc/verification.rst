@@ -41,14 +41,14 @@ Table 2 gives the results and the commit of each run.
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            6ba7f3f      PASS, 96.1 % (3,197 of 3,326 lines) by
-                                      every CI testbench, each of the 129
-                                      unhit lines with a reason, 34 of them
+Line coverage            5467ac7      PASS, 96.3 % (3,284 of 3,411 lines) by
+                                      every CI testbench, each of the 127
+                                      unhit lines with a reason, 32 of them
                                       test gaps (Section 2.2)
-Netlist smoke test       65bd7cc      PASS, 19 passed, 0 failed
+Netlist smoke test       5467ac7      PASS, 19 passed, 0 failed
 Ethernet unit netlist    65bd7cc      PASS, no output difference in 394,803
                                       cycles, 157 registers compared
-Four-state run           cbce4c0      PASS, 106 passed, 0 failed
+Four-state run           5467ac7      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
 2 Top-Level Testbench and Line Coverage
@@ -129,15 +129,12 @@ with a class and a reason, and after an edit of the reasons
 unit (a directory of ``rtl``) and the coverage of every file, and
 ``missed.txt`` lists every unhit line with its reason.
 
-The run was made with ``JOBS=6 bash tests/release/coverage.sh`` on an
-export of commit ``6ba7f3f``, whose RTL is that of ``d076f3d``, and ended
-with 21 passed, 0 failed. It took 1,371 s (23 minutes) on a machine
-shared with other jobs, of which the top-level cases took 1,076 s, the
-management cases 111 s and the flash stages 46 s. An earlier run of the
-same RTL at ``ad7aa95`` took 2,276 s under a heavier load. A run with
-``JOBS=12`` was not made. All 26 top-level cases, the 5 management cases,
-the 18 flash checks and the 15 unit testbenches passed, and 159 runs wrote
-coverage data. The management and flash testbenches add no line to the
+The release run at ``5467ac7`` made it by ``make full``, with the
+script's default of three simulations at a time, and ended with 22
+passed, 0 failed in 2,624 s, of which the top-level cases took 2,103 s
+and the management cases 130 s. All 28 top-level cases, the 5 management
+cases, the flash checks and the 16 unit testbenches passed, and 164 runs
+wrote coverage data. With ``JOBS=6`` the run of ``6ba7f3f`` took 1,371 s. The management and flash testbenches add no line to the
 figure, because the eth unit testbench already reaches every line of the
 MDIO master and the flash updater.
 
@@ -146,25 +143,25 @@ Table 3 gives the coverage of each unit and its unhit lines by class.
 ===============  =======  =======  ==========  ===========  ======  ===
 Unit             Lines    Hit (%)  Unmeasured  Unreachable  Safety  Gap
 ===============  =======  =======  ==========  ===========  ======  ===
-rtl/block            770     97.3           0            0       7   14
-rtl/common           162    100.0           0            0       0    0
-rtl/core             557     99.5           0            0       2    1
-rtl/eth            1,064     92.1          78            0       0    6
-rtl/link             346     95.4           2            0       1   13
-rtl/sdram            264     99.6           0            0       1    0
-rtl/top              163     97.5           0            2       2    0
-Total              3,326     96.1          80            2      13   34
+rtl/block            752     97.9           0            0       7    9
+rtl/common           164    100.0           0            0       0    0
+rtl/core             593     99.0           0            0       2    4
+rtl/eth            1,079     92.2          78            0       0    6
+rtl/link             344     95.3           2            0       1   13
+rtl/sdram            291     99.7           0            0       1    0
+rtl/top              188     97.9           0            2       2    0
+Total              3,411     96.3          80            2      13   32
 ===============  =======  =======  ==========  ===========  ======  ===
 
 The 80 unmeasured lines are the ``template`` and ``template_table``
 functions of ``eth_tx.sv`` and ``reflect`` of ``link_frame.sv``, which run
 only during elaboration, and the case arms of ``decode`` in
-``reg_bank.sv``. They make ``eth_tx.sv`` the lowest file at 74.2 %. The
-34 lines of test gaps would be reached by the following tests:
+``reg_bank.sv``. They make ``eth_tx.sv`` the lowest file at 74.6 %. The
+32 lines of test gaps would be reached by the following tests:
 
 - a ``block_path`` case that stalls the tile reader for several blocks
   while link losses fill the gap queue to its threshold of 28 entries
-  (10 lines of ``buffer_manager.sv``)
+  (5 lines of ``buffer_manager.sv``)
 - a ``block_path`` case that loses the link between the header of a
   block's first row and the first word of that row (4 lines)
 - an ``eth`` unit case that stalls the frame parser until the receive
@@ -176,6 +173,9 @@ only during elaboration, and the case arms of ``decode`` in
   ``link_lane.sv``)
 - a testbench that clocks ``shear_reader`` before its first reset, the
   idle branch of a simulation check (1 line)
+- a search core case in which a second slot return waits while the
+  crossing has not yet taken the first (3 lines of ``search_core.sv``),
+  which the bring-up run ``search_core_free_wait`` reaches outside CI
 
 3 Netlist Smoke Test
 ====================
@@ -226,7 +226,9 @@ At commit ``65bd7cc`` the case passes with 19 checks. The card answers
 ARP and every register request, both blocks are searched, and the 30
 records that reach the host equal the model's. The simulation of 6 ms took
 220 s, after 3 minutes of synthesis and 7 minutes of Verilator build
-(two jobs). The whole script took 13.5 minutes.
+(two jobs). The whole script took 13.5 minutes. In the release run at
+``5467ac7`` the case again passed with 19 checks, its simulation taking
+167 s and the whole script 484 s.
 
 3.2 Header fault
 ----------------
@@ -421,7 +423,13 @@ At commit ``21af1be`` every domain left reset (ref_clk 2.860 us, sdram
 3.938 us, core 3.944 us, eth 3.948 us, link 6.763 us, each with its 8
 cycles), both SDRAM controllers were initialized at 12.037 us, and no
 watched signal was unknown (106 passed, 0 failed). The run takes about one
-minute.
+minute. The release run at ``5467ac7`` gave the same release times and
+the same result in 43 s. On the way to it, the record closer's list of
+unsent closing records (R55), which keeps its state through an eth reset
+and so has no reset, took an unknown from the closer's control registers
+in the cycles before the first reset, and ``fifo_rec_ready`` was unknown
+at 3.952 us (105 passed, 1 failed). Those registers now start at zero,
+as the device's registers do after configuration.
 
 The check was run on three bad inputs at the same commit:
 

@@ -746,11 +746,12 @@ hit of its block was received.
 A block or gap record that has left the record closer counts as received
 only when the packetizer reports it sent, 64 eth_clk cycles (512 ns) after
 the transmitter has ended its frame, so that the last bytes have left the
-PHY. The delay assumes a PHY transmit latency below 470 ns. An eth reset loses the records not yet reported. After the reset the
-record closer sends, for each of them in its original order and ahead of
-any other record, one gap record of cause 6 over the same blocks. The hits
-of those blocks that reached the host are void. At most four such records
-are outstanding, and the record closer holds the next block or gap record
+PHY. The delay assumes a PHY transmit latency below 470 ns. An eth reset
+loses the records not yet reported. After the reset the record closer
+sends, for each of them in its original order and ahead of any other
+record, one gap record of cause 6 over the same blocks. The hits of those
+blocks that reached the host are void. At most four such records are
+outstanding, and the record closer holds the next block or gap record
 until one of them is reported.
 
 An eth reset that begins less than 512 ns after the end of a frame can give

@@ -96,45 +96,50 @@ type as that of `eb44f99`.
 
 ## Known issues
 
-1. **Release 1.0 not cut.** `make full` has not been run from a clean
-   checkout with `build/` empty. Its full-length Verilator run alone takes
-   about three hours, and the full-length figures above come from the RTL
-   of `3369e9e`, before the SDRAM path, search core, crossing cells, link
-   receiver and Ethernet unit changed. The coverage script does not yet
-   take the management and flash testbenches, and 17 unhit lines of its
-   run at `15a7bfb` have no recorded reason.
-2. **Seeds 2 and 3 miss one clock each** at `eb44f99`: sdram_clk 130.0 MHz
-   on seed 2 (controller A's same-cycle write ready into its port, placed
-   52 tiles apart inside one wide region) and eth_clk 122.5 MHz on seed 3
-   (the transmit byte select over the record RAMs). The committed seed and
-   seed 4 meet every clock. Fixes are named in the run record.
-3. **An eth reset drops records that a block record then vouches for**
-   (review row R48, open): the record FIFO is emptied while the core goes
-   on with the same block. A gap event taken by the descriptor cell but not
-   by the core is reported with cause 6 after a core reset (R49,
-   documented only).
+1. **Seed 1 routes slowly:** the committed seed took about an hour to
+   route at `33aed77` and SEED1_RELEASE_TIME at `5467ac7`, four to eight
+   times the other seeds, with the router's remaining arcs stalled near
+   22,000 for half of that time. The cause was not found. `flow/pnr.sh`
+   stops a run after 90 minutes and reports it failed. Router2 routes the
+   same netlist in under two minutes but misses core_clk and sdram_clk on
+   every seed (`runs/full_33aed77/record.rst`).
+2. **Thin margins:** MARGIN_TEXT. The record closer's output registers have
+   no reset value inside a process with an asynchronous reset, so yosys
+   gates their load with the eth reset through LSR and that net crosses
+   the die (eth_clk's worst path on two seeds at `33aed77`). The core's
+   block-record replacement of R48 lies on core_clk's worst path, and the
+   command handshake between an SDRAM port and its controller is still
+   combinational (R57). None of them was changed for the release.
+3. **Eth reset and records:** an eth reset that begins less than 512 ns
+   after the frame of a block record ends gives that block both its block
+   record and a gap record of cause 6, and the host keeps the block record
+   (R55, Specification, Section 10.2). The 512 ns assumes a PHY transmit
+   latency below 470 ns. No test reaches that window, and no top-level
+   case combines an unreported block record with the open-block gap of
+   R48. `reset_eth_sent` is timed by row and word, so a change of the
+   search timing can move it out of its window, which its own check then
+   reports. A gap event taken by the descriptor cell but not by the core
+   is reported with cause 6 after a core reset (R49, documented only).
 4. **R4's 2 s forwarded-clock stop was not run.** The testbench simulates
    about 50 us a second during a stop, so 2 s would take about 11 hours. CI
    runs a 200 us stop; a 500 ms stop passed outside CI at `df71d8b`.
 5. **R8's recovery bound is met by 1.1 us** in `reset_boundary` (2.595 T
    after the release); counted from the read start it would be missed by
    2.9 us.
-6. **Search core:** 171.1 to 183.4 MHz out of context against 160 on
-   seeds 1 to 3 at `69f4941`, but 157.9 MHz with the tile buffer placed in
-   the same run. A full-size block at `69f4941` gave exact records and a
-   search of 36.042 ms against 83.879 ms. The bring-up test
-   `tests/unit/search_core_bringup` (not in CI) now fails its hit-finder
-   runs, 49 of 15,191 checks in Icarus, because its stimulus repeats a
-   column within four columns, which the removed column forwarding
-   supported and the shear reader never produces. Review rows R53 and R54
-   (normalizer words in flight during an sdram reset, an unread slot-return
-   ready) are open at low severity.
+6. **Search core out of context:** with the tile buffer placed in the same
+   run (`flow/ooc_core.sh`, heap placer, because the static placer does not
+   finish this netlist alone) core_clk reaches 170.1, 164.8 and 181.6 MHz
+   on seeds 1 to 3 at `58230f4` against 160. The earlier figure of
+   157.9 MHz was not reproduced, and `flow/ooc_core.sh` has not been seen
+   to fail. The bring-up test `tests/unit/search_core_bringup` passes
+   (7 runs, about 5 minutes) and is not in CI; its run with slot returns
+   held back is the only test of a second waiting return.
 7. **Assumed figures:** the DELAYF and DELAYG step (25 ps), the RGMII clock
    tree (1.0 to 2.0 ns, which leaves about 0.2 ns of RGMII receive margin),
-   the USRMCLK delay, the SPI NOR and SDRAM device figures and the board
-   delays are assumptions, marked as such in `doc/io_timing.rst`.
-   Clock-tree skew within a clock is checked by no tool, and the fast
-   corner is taken from the least routed delays.
+   the USRMCLK delay, the SPI NOR and SDRAM device figures, the PHY's
+   transmit latency and the board delays are assumptions, marked as such
+   in `doc/io_timing.rst`. Clock-tree skew within a clock is checked by no
+   tool, and the fast corner is taken from the least routed delays.
 8. **Flash:** RECONFIG from the field image loads the golden image (R51,
    assumed device behaviour); flash CS is low from the end of
    configuration until the first eth_clk edge, because its output register
@@ -144,22 +149,39 @@ type as that of `eb44f99`.
    eye and then centres one step per frame, and the four-cycle sample lag
    it relies on comes from the project's own cell models, not from a
    datasheet.
-10. **Murphi:** `make model` allows async_fifo only one reset after
-    power-up (more ran by hand, 352 s), and leaves the page in flight and
-    the liveness search out of the pipeline model (both ran by hand).
-    handoff.m and its assumption D13 still have the core keep its tiles
-    over an sdram reset, which the RTL no longer does (R26).
+10. **Murphi:** `make model` runs async_fifo with one reset after
+    power-up, and with one reset of each side from an empty start without
+    the progress drain. Two resets from power-up (372 s) and any number
+    (352 s) ran by hand, as did handoff.m's sdram and core resets together
+    (140 s) and the pipeline model's page in flight and liveness search.
+    The FIFO model's wr_far_clear check has one planted fault
+    (async_fifo_clear_never); the eth reset's effect on the core's block
+    record (R48) is covered by the top-level case alone.
 11. **Testbench limits:** in a request for several domains only the last
     release gets the first-cycle access check; the overlap window of R24
-    is reached only by the crossing unit test; the status snapshot test's
-    one earlier failure was a reset shorter than a destination cycle, and
-    its check was corrected to the three-cycle window that the test
-    already used elsewhere. Drivers that write in the time step of a
-    rising edge remain in tests where that was shown harmless
-    (`doc/verification.rst`, Section 7).
+    is reached only by the crossing unit test. Drivers that write in the
+    time step of a rising edge remain in tests where that was shown
+    harmless (`doc/verification.rst`, Section 7). The top-level SDRAM
+    model starts a write one cycle later than the controller can, so only
+    the SDRAM port testbench covers the write buffer's zero-slack start.
+    The Ethernet unit, bring-up and netlist testbenches do not check
+    closing_sent. The coverage figure counts no case arm inside a function
+    (a Verilator limit), and the unit lane does not check that each unit
+    testbench wrote coverage data.
 12. **Not built:** the field upgrade (block-to-block hit chaining and the
     host-loaded channel-group mask).
 13. **Device size:** the design uses about 24,000 LUT-and-carry cells at
     full size. The requirements' estimate of 49,300 LUTs assumed four
     RAM-based engines; this design streams one engine, and the count is
     reported as it comes out.
+14. **Coverage test gaps:** 32 reachable RTL lines are reached by no CI
+    test. Each is listed in `tests/release/coverage_reasons.txt` with the
+    test that would reach it (the gap queue full, a link loss between a
+    row header and its first word, the RGMII receive FIFO full, loss of
+    link lock without errors, a second waiting slot return).
+15. **Unread signals left:** the buffer manager's `last_started` and
+    `start_settings[72:8]`, the block writer's `update[2]`, the tile
+    reader's `sigma` (read by the tile gain testbench only), `trial[32]` in
+    the tile gain unit, the descriptor's epoch field (always zero), and the
+    parameters `FIELD_BYTES` of the transmitter and `RECORD_MAGIC` of the
+    Ethernet package. Yosys removes them; the source still carries them.

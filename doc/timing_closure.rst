@@ -464,7 +464,10 @@ sdram_ctrl      sdram_timer.sv, sdram_ctrl.sv (unchanged)       210.0     -
 The figures before the change come from the same command on the RTL of
 ``3369e9e``. With the registered write ready of ``cbb3407`` (Section 5.4)
 the same command gave 196.85 MHz for sdram_channel and 215.01 MHz for
-sdram_ctrl. The tile reader is limited by the normalizer's multipliers,
+sdram_ctrl. At the release commit ``5467ac7`` the same command on seeds 1
+to 3 gave 175.96, 182.98 and 167.56 MHz for buffer_manager and 172.89,
+179.05 and 176.96 MHz for block_writer, and 183.25 MHz for tile_reader on
+seed 1, so the spread between seeds is wider than the margin. The tile reader is limited by the normalizer's multipliers,
 which yosys maps to MULT18X18D without their internal registers (3.07 ns
 from input to product), so its margin is the smallest. The link receiver
 needs its pins for DELAYF and is timed only in the full design (link_clk

@@ -16,8 +16,10 @@ Rows R29 to R33 and R47 to R50 come from reviews of the restructured SDRAM
 path and of the reset epoch, made by working cases through each change
 before its RTL, and R30, R31 also from the job pipeline model. The other
 rows from R34 on come from the testbenches, the release checks and the
-timing and interface budget tools, and R55 from working the R48 fix
-through the record path. Each row gives the failing case, its severity, the fix or the
+timing and interface budget tools, R55 from working the R48 fix through
+the record path, and R58 to R64 from a review of the eth-reset record
+path as released, made by working cases through its RTL by hand and in
+small simulations. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
 the commit named in the README.
 
@@ -602,3 +604,73 @@ Table 1 lists the findings.
      - None. The command FIFO is placed beside the controller on every
        seed run so far.
      - Full-size runs of every seed.
+   * - R58
+     - After an eth reset the PHY renegotiates for seconds, but the
+       transmitter sends record frames from the first cycles after the
+       release, because nothing holds records until the link is up. Those
+       frames, the cause-6 gaps that the record closer replays (R55)
+       among them, are lost on the wire and still reported sent, so
+       blocks can end with no closing record. The same holds for a link
+       drop without a reset. Replays also go to the reset DEST_IP and
+       DEST_PORT.
+     - high
+     - None yet. The transmitter should hold record frames until the
+       link is up (in-band status, with an MDIO or register fallback),
+       and the PHY reset should have a stated minimum width.
+     - Not covered. The top-level testbench leaves phy_reset_n open and
+       its host receives every frame; a PHY model that drops frames while
+       in reset and renegotiating would show it.
+   * - R59
+     - If the first closing record after power-up (or after a sequence
+       restart) is lost in an eth reset while it is still held in the
+       record closer, the closer has no last block yet, so no skip gap
+       covers it and that block gets no closing record.
+     - high
+     - None yet. On the first record taken with no last block known, the
+       closer should take its number less one as the last block, so that
+       a lost record is covered by a skip gap.
+     - Not covered (a record closer unit case would reach it).
+   * - R60
+     - The record closer's list of unsent closing records and its last
+       block keep their state through an eth reset and sample inputs that
+       change when the reset asserts asynchronously, so an assertion in
+       the setup window of an append or a report can leave the list count
+       wrong through every later reset.
+     - medium
+     - None yet. The closer and the packer's report logic should take a
+       reset that asserts synchronously on eth_clk.
+     - Not covered.
+   * - R61
+     - The core's record counters count what the record FIFO takes,
+       including records an eth reset then drops, and count a replaced
+       block record as a gap. The record closer's own gap records are
+       counted nowhere, so the counters cannot be reconciled with what the
+       host receives.
+     - medium
+     - None yet. Each counter should be defined in the interface document,
+       with an eth-domain count of the closer's gap records.
+     - Not covered.
+   * - R62
+     - A core reset while a fully searched block still has records in the
+       record FIFO loses that block too, which Specification, Table 12
+       does not list. Its gap record of cause 6 comes from the record
+       closer, so the records stay correct.
+     - low
+     - None yet. Table 12 should name that block as well.
+     - Not covered.
+   * - R63
+     - The core's mark of a block whose hits an eth reset dropped is not
+       cleared when an sdram reset cuts that block, so after a sequence
+       restart onto the same number the new block's record would be
+       replaced by a gap.
+     - low
+     - None yet. The mark should also clear when any record of another
+       block is taken.
+     - Not covered.
+   * - R64
+     - A block record means every hit of its block was received only
+       when no frame was lost on the wire, and no document tells the host
+       to check the packet sequence for that.
+     - low
+     - None yet. The interface document should say so.
+     - Not covered.

@@ -36,7 +36,8 @@ It checks the tools, lints and elaborates the design, runs the model's own
 tests, its self-check at 4,096 channels and the check of every committed
 case, the pin plan, every unit testbench, the management testbench and the
 flash image checks, the top-level cases at 4,096 channels (every domain
-reset alone and overlapping, drifting link and RXC clocks, lane skew),
+reset alone and overlapping, an eth reset with hits waiting and with a
+block record in flight, drifting link and RXC clocks, lane skew),
 three planted design faults and one planted constraint fault, synthesis at
 262,144 channels and packing. It ends with `N passed, N failed`. Tests
 that fail today and are known are listed in `tests/known_misses.txt` and
@@ -68,58 +69,69 @@ again only when the content of its inputs changes.
 
 ## Status
 
-Release 1.0 is not marked yet: `make full` has not been run from a clean
-checkout at one commit. The figures below come from the runs named in each
-row; the RTL last changed at commit `cbce4c0`, whose only change after
-`eb44f99` is the form of two register copies in the search core.
-Synthesis of `b8bc396`, which holds it, gave the same cell counts of every
-type as that of `eb44f99`.
+**Release 1.0 is commit `5467ac7`.** Every figure in the rows marked
+"release run" comes from one `make full` in a clean checkout of that commit
+with `build/` empty (`runs/full_5467ac7/record.rst`). Later commits change
+documents and run records only. Rows with another run name it.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, all four reported | seeds 1 and 4 meet every clock (sdram_clk 146.1 and 150.9 MHz against 133.33, core_clk 157.4 and 160.9 against 120, eth_clk 153.3 and 140.3 against 125); seed 2 misses sdram_clk (130.0) and seed 3 eth_clk (122.5) | `runs/full_eb44f99/record.rst` |
-| Hold | nextpnr lists no violation on any seed; computed worst hold slack positive on every clock of every seed (0.088 ns least) | `eb44f99`, `tools/hold_check.py` |
-| Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | `eb44f99`, `tools/crossing_check.py` |
-| Interface timing budgets, assumed figures marked | LVDS, both SDRAMs (commands, write data, read capture at both corners), RGMII, flash and MDIO: 0 not met, 0 open on all four seeds | `eb44f99`, `doc/io_timing.rst` |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI step pinplan |
-| Bitstream packs | ecppack packed all four routed seeds | `eb44f99` |
-| Full-length runs in Verilator | three full-size blocks back to back, link +100 ppm, RXC -100 ppm, lane skew up to one bit: every record exact, no block dropped, search 36.04 ms per block against 83.879 ms | `beae0c5` and again at `23ec90c` (22 of 22, search 36.047 ms), both with the RTL of `3369e9e`; not rerun on the current RTL |
-| Line coverage of the RTL by the CI testbenches, at least 90 % | 96.1 % (3,197 of 3,326 lines) by the top-level cases and unit testbenches; 129 lines unhit, 17 of them without a recorded reason. The top level alone gave 90.4 % at `c92bf56` | `JOBS=12 bash tests/release/coverage.sh` at `15a7bfb` |
-| Smoke test on the synthesized netlist | 19 passed, 0 failed | `65bd7cc` and `dd34fd2` |
-| Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | `cbce4c0` |
-| Top-level testbench against the model in CI | 26 cases pass (every domain reset alone and overlapping, access in the first cycle after each release, drifting link and RXC clocks, lane skew, link errors, clock stop); whole CI 27 passed, 0 failed, 20 min 37 s on a clean clone | `a2ebae5` |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught; of 25 rows, 15 open faults all caught when last run, 10 shown equivalent | `tests/mutation/README.rst` |
-| Protocol models (`make model`) | 36 passed, 0 failed, 226 s of 300 s | `ccebeaf` |
-| Model self-check at 262,144 channels | 67,108,864 paths, tree equal to direct sums, 42 s | `01fe6a6` |
-| Out of context, a third faster than the clock | sdram path units 178.7 to 195.7 MHz against 178; Ethernet unit 178.6 to 187.8 against 166; search core 171.1 to 183.4 against 160 (known issue 6) | `ffdb6f3`, `dd34fd2`, `69f4941` |
-| Utilization (seed 1) | 23,959 TRELLIS_COMB, 28,078 TRELLIS_FF, 93 DP16KD, 4 MULT18X18D, 146 I/O, 3 PLLs | `eb44f99` |
+| Every clock met on the committed seed and one other, all four reported | every seed meets every clock: sdram_clk 137.19, 139.86, 145.54 and 134.73 MHz against 133.33; core_clk 138.50 to 144.49 against 120; eth_clk 136.95 to 144.18 against 125; link_clk 143.80 to 156.37 against 100; rgmii_rx_clk 183.99 to 192.27 against 125; link_eclk 478.47 to 516.80 against 200. No allow-fail or allow-unconstrained option | release run, seeds 1 (committed) to 4 |
+| Hold | nextpnr lists no violation on any seed; computed worst hold slack positive on every clock of every seed, 0.088 ns least | release run, `tools/hold_check.py` |
+| Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | release run, `tools/crossing_check.py` |
+| Interface timing budgets, assumed figures marked | LVDS, both SDRAMs (commands, write data, read capture at both corners, read capture setup margin 0.927 ns and hold margin 0.819 ns), RGMII, flash and MDIO: 0 not met, 0 open on all four seeds | release run, `doc/io_timing.rst` (generated from seed 1) |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI step pinplan at `f47b09d` |
+| Bitstream packs, flash image | ecppack packed all four routed seeds; FLASH_TEXT | release run |
+| Full-length runs in Verilator | FULL_TEXT | release run |
+| Line coverage of the RTL by the CI testbenches, at least 90 % | 96.3 % (3,284 of 3,411 lines) by every CI testbench (top-level cases, unit, management and flash testbenches); all 127 unhit lines carry a checked reason: 80 not measured by Verilator, 2 unreachable, 13 safety defaults, 32 test gaps (known issue 14) | release run, `tests/release/coverage.sh` |
+| Smoke test on the synthesized netlist | 19 passed, 0 failed | release run |
+| Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | release run |
+| Top-level testbench against the model in CI | 28 cases pass (every domain reset alone and overlapping, an eth reset with hits and with a block record in flight, access in the first cycle after each release, drifting link and RXC clocks, lane skew, link errors, clock stop); whole CI 28 passed, 0 failed, 21 min 51 s on a clean clone with an empty HOME, beside the release run | `.ci/run` at `f47b09d` |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught; of 25 rows, 15 open faults all caught when last run, 10 shown equivalent | CI at `f47b09d`, `tests/mutation/README.rst` |
+| Protocol models (`make model`) | 40 passed, 0 failed, 207 s of 300 s | release run |
+| Model self-check at 262,144 channels | 5 passed, tree equal to direct sums, 47.7 s | release run |
+| Out of context, a third faster than the clock | SDRAM channel 196.85 MHz and controller 215.01 against 178 (`cbb3407`); at the release commit on seeds 1 to 3 the buffer manager reaches 175.96, 182.98 and 167.56, the block writer 172.89, 179.05 and 176.96 (known issue 16), and the tile reader 183.25 on seed 1, against 178 (`5467ac7`); Ethernet unit 178.44, 175.16 and 184.67 against 166 (`42e13a4`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_core.sh` |
+| Utilization (seed 1) | 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF, 93 DP16KD, 4 MULT18X18D, 146 I/O, 3 PLLs | release run |
 
 ## Known issues
 
-1. **Seed 1 routes slowly:** the committed seed took about an hour to
-   route at `33aed77` and SEED1_RELEASE_TIME at `5467ac7`, four to eight
-   times the other seeds, with the router's remaining arcs stalled near
-   22,000 for half of that time. The cause was not found. `flow/pnr.sh`
-   stops a run after 90 minutes and reports it failed. Router2 routes the
-   same netlist in under two minutes but misses core_clk and sdram_clk on
-   every seed (`runs/full_33aed77/record.rst`).
-2. **Thin margins:** MARGIN_TEXT. The record closer's output registers have
-   no reset value inside a process with an asynchronous reset, so yosys
-   gates their load with the eth reset through LSR and that net crosses
-   the die (eth_clk's worst path on two seeds at `33aed77`). The core's
-   block-record replacement of R48 lies on core_clk's worst path, and the
-   command handshake between an SDRAM port and its controller is still
-   combinational (R57). None of them was changed for the release.
-3. **Eth reset and records:** an eth reset that begins less than 512 ns
-   after the frame of a block record ends gives that block both its block
-   record and a gap record of cause 6, and the host keeps the block record
-   (R55, Specification, Section 10.2). The 512 ns assumes a PHY transmit
-   latency below 470 ns. No test reaches that window, and no top-level
-   case combines an unreported block record with the open-block gap of
-   R48. `reset_eth_sent` is timed by row and word, so a change of the
-   search timing can move it out of its window, which its own check then
-   reports. A gap event taken by the descriptor cell but not by the core
-   is reported with cause 6 after a core reset (R49, documented only).
+1. **Seed 1 routes slowly:** the committed seed took 3,025 s to route
+   in the release run, 5 to 8 times the other seeds, with the router's
+   remaining arcs stalled near 22,000 for half of that time (about an
+   hour at `33aed77`, same placement). The cause was not found.
+   `flow/pnr.sh` stops a run after 90 minutes and reports it failed.
+   Router2 routes the same netlist in under two minutes but misses
+   core_clk and sdram_clk on every seed (`runs/full_33aed77/record.rst`).
+2. **Thin margins:** sdram_clk is met by 0.08 ns on seed 4 (134.73 MHz)
+   and by 0.21 ns on the committed seed (137.19 MHz), whose worst path is
+   the buffer manager's mismatch decision with 5.6 ns of route. The record
+   closer's output registers have no reset value inside a process with an
+   asynchronous reset, so yosys gates their load with the eth reset
+   through LSR and that net crosses the die (eth_clk's worst path on
+   seeds 2 and 4). The core's block-record replacement of R48 lies on
+   core_clk's worst path, and the command handshake between an SDRAM
+   port and its controller is still combinational (R57). None of them was
+   changed for the release.
+3. **Eth reset and records (open, high):** after an eth reset the PHY
+   renegotiates for seconds, but the transmitter sends record frames at
+   once, so those frames, the replayed cause-6 gaps of R55 among them, are
+   lost on the wire and still reported sent (R58); the same holds for a
+   link drop. If the first closing record after power-up is lost while the
+   record closer holds it, no gap covers its block (R59). The closer's list
+   that outlives an eth reset can be upset by the reset's asynchronous
+   assertion (R60), and the record counters cannot be reconciled with what
+   the host receives (R61). R62 to R64 are low. None is fixed in release
+   1.0, and the top-level testbench, whose host receives every frame, does
+   not show R58. Besides, an eth reset that begins less than 512 ns after
+   the frame of a block record ends gives that block both its block record
+   and a gap record of cause 6, and the host keeps the block record (R55,
+   Specification, Section 10.2). The 512 ns assumes a PHY transmit latency
+   below 470 ns. No test reaches that window, and no top-level case
+   combines an unreported block record with the open-block gap of R48.
+   `reset_eth_sent` is timed by row and word, so a change of the search
+   timing can move it out of its window, which its own check then reports.
+   A gap event taken by the descriptor cell but not by the core is reported
+   with cause 6 after a core reset (R49, documented only).
 4. **R4's 2 s forwarded-clock stop was not run.** The testbench simulates
    about 50 us a second during a stop, so 2 s would take about 11 hours. CI
    runs a 200 us stop; a 500 ms stop passed outside CI at `df71d8b`.
@@ -185,3 +197,11 @@ type as that of `eb44f99`.
     the tile gain unit, the descriptor's epoch field (always zero), and the
     parameters `FIELD_BYTES` of the transmitter and `RECORD_MAGIC` of the
     Ethernet package. Yosys removes them; the source still carries them.
+16. **Out-of-context margins of the block path:** at `5467ac7` the buffer
+    manager reaches 167.56 to 182.98 MHz and the block writer 172.89 to
+    179.05 MHz on seeds 1 to 3 of `flow/ooc.sh`, against the 178 MHz that
+    is a third above sdram_clk; `ffdb6f3` gave 182.6 and 182.3 on seed 1
+    alone. The buffer manager's worst path starts at its other-device
+    fact, the block writer's is the statistics square. In the full design
+    the buffer manager's mismatch decision is the worst sdram_clk path of
+    seeds 1 and 2 (known issue 2).

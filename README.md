@@ -81,8 +81,8 @@ documents and run records only. Rows with another run name it.
 | Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | release run, `tools/crossing_check.py` |
 | Interface timing budgets, assumed figures marked | LVDS, both SDRAMs (commands, write data, read capture at both corners, read capture setup margin 0.927 ns and hold margin 0.819 ns), RGMII, flash and MDIO: 0 not met, 0 open on all four seeds | release run, `doc/io_timing.rst` (generated from seed 1) |
 | Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI step pinplan at `f47b09d` |
-| Bitstream packs, flash image | ecppack packed all four routed seeds; FLASH_TEXT | release run |
-| Full-length runs in Verilator | FULL_TEXT | release run |
+| Bitstream packs, flash image | ecppack packed all four routed seeds; the flash image build and check of seed 1 come after the full-length run and are pending | release run |
+| Full-length runs in Verilator | pending: the release run's three full-size blocks were still running when this was written. The same command at `d076f3d` (RTL of `cbce4c0`) passed 22 of 22: every record exact, no block dropped, longest search 36.060 ms against 83.879 ms, link +100 ppm, RXC -100 ppm, lane skew up to one bit | `tests/top/README.rst`, Section 11.7 |
 | Line coverage of the RTL by the CI testbenches, at least 90 % | 96.3 % (3,284 of 3,411 lines) by every CI testbench (top-level cases, unit, management and flash testbenches); all 127 unhit lines carry a checked reason: 80 not measured by Verilator, 2 unreachable, 13 safety defaults, 32 test gaps (known issue 14) | release run, `tests/release/coverage.sh` |
 | Smoke test on the synthesized netlist | 19 passed, 0 failed | release run |
 | Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | release run |

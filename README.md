@@ -71,8 +71,11 @@ again only when the content of its inputs changes.
 
 **Release 1.0 is commit `5467ac7`.** Every figure in the rows marked
 "release run" comes from one `make full` in a clean checkout of that commit
-with `build/` empty (`runs/full_5467ac7/record.rst`). Later commits change
-documents and run records only. Rows with another run name it.
+with `build/` empty, which ended with exit 0 after 10,701 s and every step
+passing (`runs/full_5467ac7/record.rst`). Later commits change documents,
+test notes and run records only. Rows with another run name it. Known
+issue 3 lists open faults of the eth-reset record path that a review of
+the released RTL found.
 
 | Requirement | Figure | Run |
 |---|---|---|
@@ -81,8 +84,8 @@ documents and run records only. Rows with another run name it.
 | Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | release run, `tools/crossing_check.py` |
 | Interface timing budgets, assumed figures marked | LVDS, both SDRAMs (commands, write data, read capture at both corners, read capture setup margin 0.927 ns and hold margin 0.819 ns), RGMII, flash and MDIO: 0 not met, 0 open on all four seeds | release run, `doc/io_timing.rst` (generated from seed 1) |
 | Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI step pinplan at `f47b09d` |
-| Bitstream packs, flash image | ecppack packed all four routed seeds; the flash image build and check of seed 1 come after the full-length run and are pending | release run |
-| Full-length runs in Verilator | pending: the release run's three full-size blocks were still running when this was written. The same command at `d076f3d` (RTL of `cbce4c0`) passed 22 of 22: every record exact, no block dropped, longest search 36.060 ms against 83.879 ms, link +100 ppm, RXC -100 ppm, lane skew up to one bit | `tests/top/README.rst`, Section 11.7 |
+| Bitstream packs, flash image | ecppack packed all four routed seeds; the multiboot flash image built from seed 1 passed its check | release run |
+| Full-length runs in Verilator | three full-size blocks back to back, link +100 ppm, RXC -100 ppm, lane skew 0 to 2,500 ps: 82 of 82 records equal the model's, 96 rows good, 3 blocks complete, none lost; search 36.054 to 36.055 ms per block (last row to block record 36.059 ms at most) against T = 83.879 ms and the stream's block period of 67.13 ms, so the sustained 100,007,936 samples/s is kept | release run (10,354 s), `runs/full_5467ac7/record.rst` |
 | Line coverage of the RTL by the CI testbenches, at least 90 % | 96.3 % (3,284 of 3,411 lines) by every CI testbench (top-level cases, unit, management and flash testbenches); all 127 unhit lines carry a checked reason: 80 not measured by Verilator, 2 unreachable, 13 safety defaults, 32 test gaps (known issue 14) | release run, `tests/release/coverage.sh` |
 | Smoke test on the synthesized netlist | 19 passed, 0 failed | release run |
 | Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | release run |

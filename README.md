@@ -96,6 +96,12 @@ the released RTL found.
 | Out of context, a third faster than the clock | SDRAM channel 196.85 MHz and controller 215.01 against 178 (`cbb3407`); at the release commit on seeds 1 to 3 the buffer manager reaches 175.96, 182.98 and 167.56, the block writer 172.89, 179.05 and 176.96 (known issue 16), and the tile reader 183.25 on seed 1, against 178 (`5467ac7`); Ethernet unit 178.44, 175.16 and 184.67 against 166 (`42e13a4`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_core.sh` |
 | Utilization (seed 1) | 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF, 93 DP16KD, 4 MULT18X18D, 146 I/O, 3 PLLs | release run |
 
+Every bar in the table is met at the release commit, except that the
+buffer manager and the block writer are a third faster than sdram_clk out
+of context on some seeds only (known issue 16). Open faults and limits are
+listed below; the eth-reset record path (known issue 3) is the one of high
+severity.
+
 ## Known issues
 
 1. **Seed 1 routes slowly:** the committed seed took 3,025 s to route

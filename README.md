@@ -89,8 +89,8 @@ the released RTL found.
 | Line coverage of the RTL by the CI testbenches, at least 90 % | 96.3 % (3,284 of 3,411 lines) by every CI testbench (top-level cases, unit, management and flash testbenches); all 127 unhit lines carry a checked reason: 80 not measured by Verilator, 2 unreachable, 13 safety defaults, 32 test gaps (known issue 14) | release run, `tests/release/coverage.sh` |
 | Smoke test on the synthesized netlist | 19 passed, 0 failed | release run |
 | Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | release run |
-| Top-level testbench against the model in CI | 28 cases pass (every domain reset alone and overlapping, an eth reset with hits and with a block record in flight, access in the first cycle after each release, drifting link and RXC clocks, lane skew, link errors, clock stop); whole CI 28 passed, 0 failed, 21 min 51 s on a clean clone with an empty HOME, beside the release run | `.ci/run` at `f47b09d` |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught; of 25 rows, 15 open faults all caught when last run, 10 shown equivalent | CI at `f47b09d`, `tests/mutation/README.rst` |
+| Top-level testbench against the model in CI | 28 cases pass (every domain reset alone and overlapping, an eth reset with hits and with a block record in flight, access in the first cycle after each release, drifting link and RXC clocks, lane skew, link errors, clock stop); whole CI 28 passed, 0 failed, 20 min 1 s on a clean clone with an empty HOME (21 min 51 s at `f47b09d` beside the release run) | `.ci/run` at `73eaea3` |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught; of 25 rows, 15 open faults all caught when last run, 10 shown equivalent | CI at `73eaea3`, `tests/mutation/README.rst` |
 | Protocol models (`make model`) | 40 passed, 0 failed, 207 s of 300 s | release run |
 | Model self-check at 262,144 channels | 5 passed, tree equal to direct sums, 47.7 s | release run |
 | Out of context, a third faster than the clock | SDRAM channel 196.85 MHz and controller 215.01 against 178 (`cbb3407`); at the release commit on seeds 1 to 3 the buffer manager reaches 175.96, 182.98 and 167.56, the block writer 172.89, 179.05 and 176.96 (known issue 16), and the tile reader 183.25 on seed 1, against 178 (`5467ac7`); Ethernet unit 178.44, 175.16 and 184.67 against 166 (`42e13a4`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_core.sh` |

@@ -98,8 +98,13 @@ Table 1 lists the findings.
      - Link receiver unit testbench with clock stops of 5 and 20 us and
        runt pulses on return (tests/unit/link_rx). Top-level CI case
        link_stop_row17 (200 us stop at row 17, status reads answered from
-       the snapshot with its age). A 500 ms stop passed outside CI. The
-       2 s stop was not run (about 11 hours of simulation).
+       the snapshot with its age). Unit testbench tests/unit/clock_stop in
+       CI: a 2 s stop with runt pulses for the last 400 us, seen by the
+       reset controller, a clock monitor, the link status push and the
+       register bank's snapshot age (release held until 100 us of steady
+       clock, release order, age equal to the time since the snapshot,
+       no snapshot during the stop, a fresh one after). The 2 s stop at
+       the top level (about 11 hours of simulation) was not run.
    * - R5
      - After an odd number of slot handovers the core alone is reset. Its
        copy of the toggle returns to 0 while the sdram toggle stays at 1,

@@ -9,10 +9,11 @@ from typing import Dict, List, Optional
 import numpy as np
 
 from .blocks import search_block
+from .chain import Matcher, merge
 from .frames import build_frame, crc32_words, payload_words, split32
 from .params import ROWS, TRAIN_WORDS, Settings
 from .records import GAP_CRC, GAP_LINK, GAP_MISSING, GAP_SEQUENCE, gap_record, to_hex
-from .signals import clip16, key, noise, tone_bins
+from .signals import carrier_bin, clip16, key, noise, tone_bins
 
 FRAME_GAP      = 16
 CUT_STOP_NS    = 20000
@@ -28,7 +29,7 @@ TRAIN_ERROR_WORDS = range(2, 8)
 
 ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "host",
             "train_error", "sync_error"}
-CASE_KEYS = {"channels", "seed", "tones", "settings", "stream", "outcome", "derivation"}
+CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation"}
 HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status"}
 
 
@@ -138,6 +139,10 @@ def row_samples(case, seq, occurrence):
     row = seq % ROWS
     for start, drift, amplitude in case.get("tones", []):
         channel = int(tone_bins(start, drift)[row])
+        if 0 <= channel < channels:
+            data[0, channel] += amplitude
+    for start, drift, amplitude in case.get("carriers", []):
+        channel = carrier_bin(start, drift, seq)
         if 0 <= channel < channels:
             data[0, channel] += amplitude
     return clip16(data)[0]
@@ -333,7 +338,23 @@ def block_frames(events, number):
     return frames
 
 
-def block_outcome(stream, entry):
+def searched(samples, choices, number, matcher):
+    """Records of a block searched in full with one or two settings copies,
+    chained, and the matcher advanced past its block record."""
+    if len(choices) == 1:
+        records, table = search_block(samples, choices[0], number, matcher=matcher)
+        matcher.close(number, [table])
+        return records
+    alternatives = {}
+    tables = []
+    for settings in choices:
+        alternatives[settings.generation], table = search_block(samples, settings, number, matcher=matcher)
+        tables.append(table)
+    matcher.close(number, tables)
+    return [Alternatives(number, alternatives)]
+
+
+def block_outcome(stream, entry, matcher):
     number = int(entry["block"])
     frames = block_frames(stream.events, number)
     samples = np.stack([f.samples for f in frames])
@@ -341,27 +362,33 @@ def block_outcome(stream, entry):
         choices = [Settings.reset(stream.channels)]
     else:
         choices = snapshot(stream.events, frames[0].header, Settings.reset(stream.channels))
-    if entry.get("void"):
-        return [Void(number, search_block(samples, choices[-1], number)[:-1])]
-    if entry.get("cut"):
-        return [Void(number, search_block(samples, choices[-1], number)[:-1], cut=True)]
-    if len(choices) == 1:
-        return search_block(samples, choices[0], number)
-    return [Alternatives(number, {s.generation: search_block(samples, s, number) for s in choices})]
+    if entry.get("void") or entry.get("cut"):
+        records, _ = search_block(samples, choices[-1], number, matcher=matcher)
+        matcher.empty()
+        return [Void(number, records[:-1], cut=bool(entry.get("cut")))]
+    return searched(samples, choices, number, matcher)
 
 
-def outcome_records(stream, outcome):
+def outcome_records(stream, outcome, matcher=None):
     """Records of an outcome list, for cases whose block fates the scenario
-    runner cannot derive (domain resets)."""
+    runner cannot derive (domain resets). A reset entry empties the chain
+    tables without a record."""
+    matcher = Matcher() if matcher is None else matcher
     out = []
     for entry in outcome:
         if "gap" in entry:
             cause, first, count = entry["gap"]
             out.append(gap_record(cause, first, count))
+            matcher.empty()
         elif "block" in entry:
-            out.extend(block_outcome(stream, entry))
+            out.extend(block_outcome(stream, entry, matcher))
+        elif "reset" in entry:
+            matcher.empty()
         elif "either" in entry:
-            out.append(Choice([outcome_records(stream, option) for option in entry["either"]]))
+            branches = [matcher.copy() for _ in entry["either"]]
+            out.append(Choice([outcome_records(stream, option, branch)
+                               for option, branch in zip(entry["either"], branches)]))
+            matcher.previous = merge(branches).previous
         else:
             raise CaseError(f"unknown outcome entry {entry}")
     return out
@@ -374,16 +401,15 @@ def expected(case, channels=None):
     out = [Comment(line) for line in case.get("derivation", [])]
     if "outcome" in case:
         return stream, out + outcome_records(stream, case["outcome"])
+    matcher = Matcher()
     for outcome in accept(stream.events, stream.channels):
         if outcome[0] == "gap":
             _, cause, first, count = outcome
             out.append(gap_record(cause, first, count))
+            matcher.empty()
             continue
         _, number, samples, choices = outcome
-        if len(choices) == 1:
-            out.extend(search_block(samples, choices[0], number))
-        else:
-            out.append(Alternatives(number, {s.generation: search_block(samples, s, number) for s in choices}))
+        out.extend(searched(samples, choices, number, matcher))
     return stream, out
 
 

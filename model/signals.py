@@ -79,6 +79,14 @@ def tone_bins(start, drift, shape="path"):
     return start + np.sign(drift) * size
 
 
+def carrier_bin(start, drift, row):
+    """Channel of a carrier that drifts by D channels every 31 rows, in row
+    `row` counted from row 0 of block 0 (nearest channel, half away from
+    zero). Within one block it is a linear tone of drift D."""
+    size = (2 * abs(drift) * row + ROWS - 1) // (2 * (ROWS - 1))
+    return start + (size if drift >= 0 else -size)
+
+
 def add_tone(block, start, drift, amplitude, shape="path", rows=None):
     """Add a tone to a (32, N) int64 block in place. `rows` restricts it to
     some block rows (default all)."""

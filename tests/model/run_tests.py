@@ -10,17 +10,19 @@ import shutil
 import subprocess
 import sys
 import json
+import math
 import tempfile
 import traceback
 import zlib
 from dataclasses import replace
+from fractions import Fraction
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
 sys.path.insert(0, ROOT)
 
 import numpy as np                                           # noqa: E402
 
-from model import frames, normalize, records, scenario, search, taylor   # noqa: E402
+from model import chain, frames, normalize, records, scenario, search, taylor   # noqa: E402
 from model.blocks import random_q, search_block, tone_block  # noqa: E402
 from model.params import GAIN_G, Q0, ROWS, Settings          # noqa: E402
 
@@ -365,14 +367,13 @@ def replay(lines):
 def replayed_expected(lines):
     channels, events = replay(lines)
     out = []
+    matcher = chain.Matcher()
     for outcome in scenario.accept(events, channels):
         if outcome[0] == "gap":
             out.append(records.gap_record(*outcome[1:]))
-        elif len(outcome[3]) == 1:
-            out.extend(search_block(outcome[2], outcome[3][0], outcome[1]))
+            matcher.empty()
         else:
-            out.append(scenario.Alternatives(outcome[1], {s.generation: search_block(outcome[2], s, outcome[1])
-                                                          for s in outcome[3]}))
+            out.extend(scenario.searched(outcome[2], outcome[3], outcome[1], matcher))
     return scenario.expected_lines(out)
 
 
@@ -420,6 +421,374 @@ def vectors_agree_with_the_search():
         columns = np.array([[int(v, 16) for v in r] for r in read("columns.hex")])
         sums = np.array([[int(v, 16) for v in r] for r in read("sums.hex")])
         assert np.array_equal(taylor.tree(columns.T).T, sums)
+
+
+# ----------------------------------------------------------------------------
+# Channel-group mask
+# ----------------------------------------------------------------------------
+def exact_stats(values):
+    """mu and var of a list of samples in rational arithmetic."""
+    n = len(values)
+    if n == 0:
+        return 0, 0
+    mean = Fraction(sum(values), n)
+    square = Fraction(sum(v * v for v in values), n)
+    return math.floor(mean), math.floor(square - mean * mean)
+
+
+def sample_sets(groups, rng):
+    n = 2048 * groups
+    yield [rng.randrange(65536) for _ in range(n)]
+    yield [rng.randrange(1500, 2600) for _ in range(n)]
+    yield [0xFFFF] * n
+    yield [0xFFFF * (i & 1) for i in range(n)]
+    yield [0] * (n - 1) + [0xFFFF] * min(n, 1)
+    yield [(i * 40503) % 65536 for i in range(n)]
+
+
+@test
+def masked_statistics_against_exact_fractions():
+    rng = random.Random(11)
+    for groups in range(17):
+        for values in sample_sets(groups, rng):
+            s1 = sum(values)
+            s2 = sum(v * v for v in values)
+            s = normalize.tile_stats(s1, s2, groups)
+            assert (s.mu, s.var) == exact_stats(values), (groups, s.mu, s.var)
+            assert s1 < 1 << 31 and s2 < 1 << 47 and s.var < 1 << 31 and s.mu < 1 << 16
+            if groups == 0:
+                assert (s.mu, s.var, s.sigma, s.k, s.m) == (0, 0, 1, 1, 1 << 16)
+
+
+@test
+def sixteen_groups_give_release_statistics():
+    rng = random.Random(12)
+    for _ in range(5000):
+        values = [rng.randrange(65536) >> rng.randrange(16) for _ in range(8)]
+        s1 = sum(values) * 4096 + rng.randrange(4096)
+        s2 = sum(v * v for v in values) * 4096 + rng.randrange(1 << 20)
+        s = normalize.tile_stats(s1, s2, 16)
+        release = ((s2 << 15) - s1 * s1) >> 30
+        assert (s.mu, s.var) == (s1 >> 15, release), (s1, s2)
+    block = tone_block(5, 4096, [(300, 7, 4000), (2000, -90, 3000)])
+    q, stats = normalize.normalize(block)
+    q_masked, stats_masked = normalize.normalize(block, mask=0)
+    assert np.array_equal(q, q_masked) and stats == stats_masked
+
+
+def masked_reference(block, mask):
+    """Normalized block from Python integers and fractions, tile by tile."""
+    channels = block.shape[1]
+    q = np.full(block.shape, Q0, np.int64)
+    mus = []
+    for tile in range(channels // 1024):
+        home = range(1024 * tile, 1024 * tile + 1024)
+        kept = [c for c in home if not mask >> (c // 64) & 1]
+        values = [int(block[r, c]) for r in range(ROWS) for c in kept]
+        mu, var = exact_stats(values)
+        mus.append(mu)
+        sigma = max(math.isqrt(var), 1)
+        k = sigma.bit_length()
+        m = (1 << (15 + k)) // sigma
+        for c in kept:
+            for r in range(ROWS):
+                q[r, c] = min(max(Q0 + (((int(block[r, c]) - mu) * m) >> (k + 15 - GAIN_G)), 0), 255)
+    return q, mus
+
+
+@test
+def masked_normalization_against_python_integers():
+    block = tone_block(6, 4096, [(1100, 0, 30000), (1500, 20, 5000), (3000, -50, 4000)])
+    # groups 17 and 18 in tile 1, the whole of tile 2, the last group of tile 3
+    mask = (3 << 17) | (0xFFFF << 32) | (1 << 63)
+    q, stats = normalize.normalize(block, mask=mask)
+    reference, mus = masked_reference(block, mask)
+    assert np.array_equal(q, reference)
+    assert [s.mu for s in stats] == mus and [s.groups for s in stats] == [16, 14, 0, 15]
+    assert np.all(q[:, 2048:3072] == Q0) and stats[2].mu == 0
+    settings = replace(Settings.reset(4096), threshold=0, mask=mask)
+    out = search_block(block, settings, 0)
+    mus_seen = {records.decode(r)["start"] // 1024: records.decode(r)["mu"] for r in out[:-1]}
+    assert mus_seen[2] == 0 and mus_seen[1] == mus[1]
+
+
+@test
+def masked_group_hides_its_content():
+    # a strong tone in a masked group changes neither the statistics nor
+    # any hit, in its own tile or the next
+    quiet = tone_block(7, 4096, [(600, 5, 2600), (1900, -40, 2600)])
+    loud = tone_block(7, 4096, [(600, 5, 2600), (1900, -40, 2600), (1300, 0, 40000), (1310, 3, 40000)])
+    mask = 1 << (1300 // 64)
+    settings = replace(Settings.reset(4096), threshold=1800, mask=mask)
+    q_quiet, s_quiet = normalize.normalize(quiet, mask=mask)
+    q_loud, s_loud = normalize.normalize(loud, mask=mask)
+    assert s_quiet == s_loud and np.array_equal(q_quiet, q_loud)
+    assert search_block(quiet, settings, 3) == search_block(loud, settings, 3)
+    assert search_block(quiet, replace(settings, mask=0), 3) != search_block(loud, replace(settings, mask=0), 3)
+
+
+@test
+def mask_words_through_settings_writes():
+    s = Settings.reset(262144).write("mask0", 0x80000001).write("mask127", 1 << 31).write("mask0", 0x2)
+    assert s.mask == (1 << 1) | (1 << 4095)
+    assert s.masked_groups(4096) == [1] and s.mask_word(127) == 1 << 31
+    for bad in (("mask128", 1), ("mask3", 1 << 32), ("chain_chan_tol", 16), ("chain_enable", 2)):
+        try:
+            s.write(*bad)
+        except ValueError:
+            continue
+        raise AssertionError(f"{bad} accepted")
+
+
+# ----------------------------------------------------------------------------
+# Chaining
+# ----------------------------------------------------------------------------
+def nearest(value):
+    """Nearest integer of a fraction that is never a half."""
+    assert value.denominator != 2
+    return math.floor(value + Fraction(1, 2))
+
+
+@test
+def drift_step_for_every_drift():
+    for drift in range(-124, 125):
+        step = chain.drift_step(drift)
+        assert step == nearest(Fraction(drift, 31)), drift
+        # row 0 of the next block lies 32 rows on
+        assert drift + step == nearest(Fraction(32 * drift, 31)), drift
+        assert abs(drift + step) <= chain.REACH == 128
+        assert chain.prediction(1000, drift) == 1000 + drift + step
+    assert [chain.drift_step(d) for d in (15, 16, 46, 47, 77, 78, 108, 109, 124)] == [0, 1, 1, 2, 2, 3, 3, 4, 4]
+    assert [chain.drift_step(-d) for d in (15, 16, 124)] == [0, -1, -4]
+
+
+def brute_links(prior_hits, prior_block, first, hits, block, settings):
+    """Predecessor of every hit by checking the whole kept table, with the
+    prediction taken from rational arithmetic."""
+    if not settings.chain_enable or (prior_block + 1) % (1 << 27) != block:
+        return [None] * len(hits)
+    kept = sorted(prior_hits)[:1024]
+    out = []
+    for hit in hits:
+        best = None
+        for index, h in enumerate(kept):
+            predicted = h.start + nearest(Fraction(32 * h.drift, 31))
+            if abs(hit.drift - h.drift) > settings.chain_drift_tol or abs(hit.start - predicted) > settings.chain_chan_tol:
+                continue
+            key = (abs(hit.start - predicted), -h.power, h.start)
+            if best is None or key < best[0]:
+                best = (key, h, first[index])
+        out.append(None if best is None else (best[1].start, best[1].drift) + best[2])
+    return out
+
+
+def random_hits(rng, count, low, high, drifts, powers):
+    starts = sorted(rng.sample(range(low, high), count))
+    return [search.Hit(c, rng.choice(drifts), rng.choice(powers)) for c in starts]
+
+
+@test
+def chain_rule_against_brute_force():
+    rng = random.Random(21)
+    ties = full_ties = splits = linked = 0
+    for trial in range(240):
+        dense = trial % 8 == 0
+        width = 1400 if dense else 600
+        drifts = rng.choice([[0], [-1, 0, 1], list(range(-124, 125, 31)), list(range(-8, 9)), [-124, -47, 16, 124]])
+        powers = rng.choice([[2300], [2300, 2301], list(range(2200, 2260))])
+        prior = random_hits(rng, rng.randrange(1025, 1300) if dense else rng.randrange(0, 120), 0, width, drifts, powers)
+        hits = random_hits(rng, rng.randrange(0, 120), 0, width, drifts, powers)
+        settings = replace(Settings.reset(4096), chain_enable=int(trial % 10 != 9),
+                           chain_chan_tol=rng.randrange(16), chain_drift_tol=rng.randrange(16))
+        block = rng.choice([5, 5, 5, 6, 1 << 26])
+        first = [(rng.randrange(5), rng.randrange(4096)) for _ in prior[:1024]]
+
+        matcher = chain.Matcher()
+        matcher.close(4, [[chain.Entry(h.start, h.drift, h.power, *f) for h, f in zip(prior, first)]])
+        links, table, overflow = matcher.link(block, hits, settings)
+        got = [None if e is None else (e.start, e.drift, e.first_block, e.first_start) for e in links]
+        assert got == brute_links(prior, 4, first, hits, block, settings), trial
+        assert overflow == (bool(settings.chain_enable) and len(hits) > 1024)
+        assert len(table) == (min(len(hits), 1024) if settings.chain_enable else 0)
+
+        # ties on distance, and splits onto one predecessor
+        for hit, link in zip(hits, links):
+            if link is None:
+                continue
+            linked += 1
+            distance = abs(hit.start - chain.prediction(link.start, link.drift))
+            rivals = [e for e in matcher.prior(block, settings) if chain.candidate(e, hit, settings)
+                      and abs(hit.start - chain.prediction(e.start, e.drift)) == distance]
+            ties += len(rivals) > 1
+            full_ties += sum(e.power == link.power for e in rivals) > 1
+        named = [e.start for e in links if e is not None]
+        splits += len(named) - len(set(named))
+    assert ties > 100 and full_ties > 50 and splits > 100 and linked > 1000, (ties, full_ties, splits, linked)
+    print(f"  {linked} links, {ties} ties on distance, {full_ties} also on power, {splits} splits")
+
+
+@test
+def chain_tie_order_by_hand():
+    settings = replace(Settings.reset(4096), chain_enable=1, chain_chan_tol=3, chain_drift_tol=2)
+    matcher = chain.Matcher()
+    entries = [chain.Entry(96, 5, 2400, 1, 96), chain.Entry(100, 4, 2500, 1, 100), chain.Entry(102, 4, 2500, 2, 102),
+               chain.Entry(104, 5, 2500, 3, 104)]
+    matcher.close(9, [entries])
+    # predictions 101, 104, 106, 109
+    links, _, _ = matcher.link(10, [search.Hit(105, 6, 2600)], settings)
+    assert links[0].start == 100                    # 104 and 106 are 1 away, equal power, smaller c0
+    links, _, _ = matcher.link(10, [search.Hit(102, 6, 2600)], settings)
+    assert links[0].start == 96                     # 101 is nearest
+    links, _, _ = matcher.link(10, [search.Hit(103, 4, 2600)], settings)
+    assert links[0].start == 100                    # 101 and 104 are 2 and 1 away
+    links, _, _ = matcher.link(10, [search.Hit(103, 7, 2600)], settings)
+    assert links[0].start == 96                     # D 7 is 3 from D 4, 104 is 6 away
+    links, _, _ = matcher.link(10, [search.Hit(112, 5, 2600), search.Hit(113, 5, 2600)], settings)
+    assert [e.start if e else None for e in links] == [104, None]
+    entries[2] = chain.Entry(102, 4, 2400, 2, 102)
+    matcher.close(9, [entries])
+    links, _, _ = matcher.link(10, [search.Hit(105, 6, 2600)], settings)
+    assert links[0].start == 100                    # greater power
+    entries[1] = chain.Entry(100, 4, 2300, 1, 100)
+    matcher.close(9, [entries])
+    links, _, _ = matcher.link(10, [search.Hit(105, 6, 2600)], settings)
+    assert links[0].start == 102
+
+
+def chained_run(blocks, settings):
+    """Records of (number, hits) blocks through one matcher. A None entry is
+    a gap record."""
+    matcher = chain.Matcher()
+    out = []
+    stats = [normalize.TileStats(0, 0, 7, 0, 1, 1, 1 << 16)] * 256
+    for item in blocks:
+        if item is None:
+            matcher.empty()
+            out.append(records.gap_record(3, 0, 1))
+            continue
+        number, hits = item
+        links, table, overflow = matcher.link(number, hits, settings)
+        out.extend(records.block_records(number, hits, stats, 0, links, int(overflow)))
+        matcher.close(number, [table])
+    return [records.decode(r) for r in out]
+
+
+@test
+def chain_adjacency_across_the_wrap():
+    settings = replace(Settings.reset(4096), chain_enable=1, chain_chan_tol=1, chain_drift_tol=0)
+    last = (1 << 27) - 1
+    carrier = lambda b: [search.Hit(500 + 101 * b, 97, 3000)]       # p(h) = c0 + 100
+    numbers = [last - 2, last - 1, last, 0, 1, 2]
+    run = chained_run([(n, carrier(i)) for i, n in enumerate(numbers)], settings)
+    chains = [r for r in run if r["type"] == "chain"]
+    assert len(chains) == 5 and all(r["first_block"] == last - 2 and r["first_start"] == 500 for r in chains)
+    assert [chain.chain_length(n, last - 2) for n in numbers] == [1, 2, 3, 4, 5, 6]
+
+    # a restart, a block that repeats its number, a skipped number and a gap
+    for numbers in ([7, 8, 0, 1], [7, 8, 8, 9], [7, 8, 10, 11]):
+        run = chained_run([(n, carrier(i)) for i, n in enumerate(numbers)], settings)
+        assert [r["first_block"] for r in run if r["type"] == "chain"] == [7, numbers[2]], numbers
+    run = chained_run([(7, carrier(0)), None, (9, carrier(2)), (10, carrier(3))], settings)
+    assert [r["first_block"] for r in run if r["type"] == "chain"] == [9]
+
+
+@test
+def chaining_off_and_on_at_a_commit():
+    on = replace(Settings.reset(4096), chain_enable=1, chain_chan_tol=2, chain_drift_tol=2)
+    matcher = chain.Matcher()
+    hits = [search.Hit(300, 10, 2500)]
+    for number, settings in ((0, on), (1, replace(on, chain_enable=0)), (2, on), (3, replace(on, chain_chan_tol=3))):
+        links, table, _ = matcher.link(number, hits, settings)
+        assert (links[0] is not None) == (number == 3), number
+        matcher.close(number, [table])
+        hits = [search.Hit(hits[0].start + 10, 10, 2500)]
+
+
+def chain_count_blocks():
+    """Block n-1 hits only at c0 = 0 mod 4 with D = 0 (1,024 hits, the whole
+    table), block n hits at every start with D = 0."""
+    sparse = np.zeros((ROWS, 4096), np.uint8)
+    sparse[:, ::4] = 255
+    flat = np.full((ROWS, 4096), 255, np.uint8)
+    return sparse, flat
+
+
+@test
+def worst_chain_records_at_4096_channels():
+    settings = replace(Settings.reset(4096), threshold=8160, chain_enable=1, chain_chan_tol=15, chain_drift_tol=15)
+    sparse, flat = chain_count_blocks()
+    stats = normalize.block_stats(np.zeros((ROWS, 4096), np.uint16))
+    matcher = chain.Matcher()
+    out = []
+    for number, q in ((0, sparse), (1, flat)):
+        hits = search.tree_hits(q, settings)
+        assert hits == search.brute_hits(q, settings)
+        links, table, overflow = matcher.link(number, hits, settings)
+        out.append(records.block_records(number, hits, stats, 0, links, int(overflow)))
+        matcher.close(number, [table])
+    first, second = ([records.decode(r) for r in b] for b in out)
+    assert len(first) == 1025 and first[-1]["hits"] == 1024 and first[-1]["overflow"] == 0
+    assert all(r["drift"] == 0 and r["start"] % 4 == 0 for r in first[:-1])
+    kinds = [r["type"] for r in second]
+    assert kinds.count("hit") == 4096 and kinds.count("chain") == 4096 and len(second) == 8193
+    assert kinds[:4] == ["hit", "chain", "hit", "chain"]
+    named = [r["start"] for r in second if r["type"] == "chain"]
+    assert max(named.count(c) for c in set(named)) <= 31
+
+
+@test
+def worst_chain_records_at_full_size():
+    # H predecessors whose windows of 31 start channels do not overlap, and
+    # a next block that hits at every start channel
+    settings = replace(Settings.reset(262144), chain_enable=1, chain_chan_tol=15, chain_drift_tol=15)
+    prior = [search.Hit(c, 0, 3000) for c in range(15, 262144, 31)]
+    hits = [search.Hit(c, 0, 3000) for c in range(262144)]
+    matcher = chain.Matcher()
+    _, table, overflow = matcher.link(0, prior, settings)
+    assert overflow and len(table) == 1024
+    matcher.close(0, [table])
+    links, _, overflow = matcher.link(1, hits, settings)
+    chained = sum(link is not None for link in links)
+    total = len(hits) + chained + 1
+    packets = -(-total // 64)
+    assert (chained, total - 1, packets) == (31744, 293888, 4593)
+    wire_ms = packets * 1098 * 8 / 1e6
+    assert 40.3 <= wire_ms < 40.4 and 1 - wire_ms / 83.879 > 0.51
+
+    # matcher work: one cycle per hit and one per candidate read, at most
+    # 287 reads for each kept entry
+    dense = chain.Matcher()
+    _, table, _ = dense.link(0, [search.Hit(c, 0, 3000) for c in range(143, 262144)], settings)
+    dense.close(0, [table])
+    dense.reads = 0
+    dense.link(1, hits, settings)
+    assert dense.reads == 287 * 1024 == 293888
+    cycles = len(hits) + dense.reads
+    assert cycles == 556032 and 4.6 <= cycles / 120e3 < 4.7
+
+
+@test
+def chained_case_over_blocks():
+    # carriers at D = 100, -124 and 45 over five blocks, crossing seams; a
+    # mask commit at row 10 of block 2, a bad row in block 3, then block 4
+    case = {"channels": 4096, "seed": 31, "carriers": [[200, 100, 9000], [3900, -124, 9000], [1500, 45, 9000]],
+            "settings": {"threshold": 2600, "chain_enable": 1, "chain_chan_tol": 3, "chain_drift_tol": 3},
+            "stream": [{"rows": [0, 73]}, {"row": 74, "commit": {"mask40": 1}, "offset": 900},
+                       {"rows": [75, 109]}, {"row": 110, "crc_error": 40}, {"rows": [111, 159]}]}
+    stream, out = scenario.expected(case)
+    decoded = [records.decode(r) for r in out if isinstance(r, int)]
+    assert [r["block"] for r in decoded if r["type"] in ("block", "gap")] == [0, 1, 2, 3, 4]
+    assert decoded[[r["type"] for r in decoded].index("gap")]["cause"] == 1
+    by_block = {}
+    current = None
+    for r in decoded:
+        if r["type"] == "hit":
+            current = r
+        elif r["type"] == "chain":
+            by_block.setdefault(current["block"], []).append((r["first_block"], r["first_start"]))
+    assert sorted(by_block) == [1, 2], by_block
+    assert {f for f in by_block[2]} >= {(0, 200), (0, 3900), (0, 1500)}, by_block
+    assert replayed_expected(stream.lines) == scenario.expected_lines(out)
 
 
 # ----------------------------------------------------------------------------

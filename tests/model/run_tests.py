@@ -532,6 +532,8 @@ def mask_words_through_settings_writes():
     s = Settings.reset(262144).write("mask0", 0x80000001).write("mask127", 1 << 31).write("mask0", 0x2)
     assert s.mask == (1 << 1) | (1 << 4095)
     assert s.masked_groups(4096) == [1] and s.mask_word(127) == 1 << 31
+    s = Settings.reset(4096).write("mask2", 0xFFFFFFFF).write("mask1", 0xFFFFFFFF).write("mask2", 0)
+    assert s.mask == 0xFFFFFFFF << 32 and [s.mask_word(i) for i in range(4)] == [0, 0xFFFFFFFF, 0, 0]
     for bad in (("mask128", 1), ("mask3", 1 << 32), ("chain_chan_tol", 16), ("chain_enable", 2)):
         try:
             s.write(*bad)
@@ -846,9 +848,61 @@ def case_check_catches_an_edited_expected_file():
         assert result.returncode != 0 and "FAIL tones_shared_bin: differs from line 4" in result.stdout, result.stdout
 
 
+# Each new check of the mask and the chaining, run on a copy of the model
+# with one fault planted, must fail.
+PLANTS = [
+    ("normalize.py", "mu = (s1 >> 11) // groups", "mu = ((s1 >> 11) + groups // 2) // groups",
+     ["masked_statistics_against_exact_fractions", "sixteen_groups_give_release_statistics"]),
+    ("normalize.py", "    q[:, channel_mask(mask, channels)] = q0\n", "",
+     ["masked_normalization_against_python_integers", "masked_group_hides_its_content"]),
+    ("params.py", "0xFFFFFFFF << (32 * index)", "0xFFFFFFFF << (31 * index)", ["mask_words_through_settings_writes"]),
+    ("chain.py", "(abs(drift) + (ROWS - 1) // 2) // (ROWS - 1)", "abs(drift) // (ROWS - 1)",
+     ["drift_step_for_every_drift"]),
+    ("chain.py", "-entry.power, entry.start", "entry.power, entry.start",
+     ["chain_rule_against_brute_force", "chain_tie_order_by_hand"]),
+    ("chain.py", "block == (previous + 1) % BLOCK_MODULUS", "block == previous + 1",
+     ["chain_adjacency_across_the_wrap"]),
+    ("chain.py", "if settings.chain_enable and len(table) < CHAIN_TABLE:", "if len(table) < CHAIN_TABLE:",
+     ["chaining_off_and_on_at_a_commit"]),
+    ("chain.py", "CHAIN_TABLE   = 1024", "CHAIN_TABLE   = 1023",
+     ["worst_chain_records_at_4096_channels", "worst_chain_records_at_full_size"]),
+    ("scenario.py", "carrier_bin(start, drift, seq)", "carrier_bin(start, drift, seq % ROWS)",
+     ["chained_case_over_blocks"]),
+]
+
+
+@test
+def new_checks_catch_planted_faults():
+    for path, old, new, names in PLANTS:
+        with tempfile.TemporaryDirectory() as scratch:
+            shutil.copytree(os.path.join(ROOT, "model"), os.path.join(scratch, "model"),
+                            ignore=shutil.ignore_patterns("__pycache__", "protocol"))
+            os.makedirs(os.path.join(scratch, "tests", "model"))
+            shutil.copy(os.path.abspath(__file__), os.path.join(scratch, "tests", "model"))
+            target = os.path.join(scratch, "model", path)
+            with open(target) as handle:
+                text = handle.read()
+            assert text.count(old) == 1, f"patch site {old!r} not found once in {path}"
+            with open(target, "w") as handle:
+                handle.write(text.replace(old, new))
+            command = [sys.executable, os.path.join(scratch, "tests", "model", "run_tests.py"), "--only", ",".join(names)]
+            result = subprocess.run(command, cwd=scratch, capture_output=True, text=True, timeout=300)
+            for name in names:
+                assert f"FAIL {name}" in result.stdout, (path, new, result.stdout[-2000:])
+            print(f"  {path}: {new.strip() or 'line removed'}: {len(names)} of {len(names)} failed")
+
+
 def main():
+    only = None
+    if len(sys.argv) == 3 and sys.argv[1] == "--only":
+        only = set(sys.argv[2].split(","))
+    elif len(sys.argv) != 1:
+        print("usage: run_tests.py [--only NAME,...]")
+        return 2
     passed = failed = 0
     for function in TESTS:
+        if only is not None and function.__name__ not in only:
+            continue
         try:
             function()
         except Exception:

@@ -179,7 +179,7 @@ of the domain that keeps them.
 ===========  ======================  ======  ==============  ================================
 Address      Name                    Access  Reset           Content
 ===========  ======================  ======  ==============  ================================
-0x0000       ID                      R       0x0DED0001      design and protocol version
+0x0000       ID                      R       0x0DED0002      design and protocol version
 0x0001       CHANNELS                R       N               row length
 0x0008       CARD_MAC_HI             RW      0x000002DE      [15:0] MAC bytes 0-1
 0x0009       CARD_MAC_LO             RW      0xD0000001      MAC bytes 2-5
@@ -193,6 +193,9 @@ Address      Name                    Access  Reset           Content
 0x0012       DRIFT_MAX               RW      0x0000007C      [7:0] shadow, signed (124)
 0x0013       CHAN_LO                 RW      0               [17:0] shadow
 0x0014       CHAN_HI                 RW      N - 1           [17:0] shadow
+0x0015       CHAIN_ENABLE            RW      0               [0] shadow
+0x0016       CHAIN_CHAN_TOL          RW      2               [3:0] shadow
+0x0017       CHAIN_DRIFT_TOL         RW      2               [3:0] shadow
 0x0018       COMMIT                  W       0               any write commits the shadow
 0x0019       SETTINGS_STATUS         R       0               Table 7
 0x0020       C_THRESHOLD             R       2200            committed copy, as 0x0010
@@ -200,6 +203,9 @@ Address      Name                    Access  Reset           Content
 0x0022       C_DRIFT_MAX             R       0x0000007C      committed copy, as 0x0012
 0x0023       C_CHAN_LO               R       0               committed copy, as 0x0013
 0x0024       C_CHAN_HI               R       N - 1           committed copy, as 0x0014
+0x0025       C_CHAIN_ENABLE          R       0               committed copy, as 0x0015
+0x0026       C_CHAIN_CHAN_TOL        R       2               committed copy, as 0x0016
+0x0027       C_CHAIN_DRIFT_TOL       R       2               committed copy, as 0x0017
 0x0030       RESET_REQUEST           W       0               Table 8
 0x0031       RESET_STATE             R       0               Table 8, domains now in reset
 0x0032       CLOCK_STATUS            R       0               Table 9
@@ -239,6 +245,8 @@ Address      Name                    Access  Reset           Content
 0x0084       FLASH_CRC               R       0               CRC-32 of the last CRC command
 0x0088       RECONFIG                W       0               write 0x0000B007 to reconfigure
 0x0100-013F  FLASH_PAGE              RW      0               256-byte page buffer
+0x0200-027F  MASK                    RW      0               shadow mask, Table 22
+0x0280-02FF  C_MASK                  R       0               committed mask, as 0x0200-027F
 ===========  ======================  ======  ==============  ================================
 
 Every address not in Table 6 gives status ADDRESS. A write to an R register
@@ -249,10 +257,11 @@ a read of the counter includes the request that reads it.
 2.4 Settings
 ------------
 
-The settings registers 0x0010 to 0x0014 are shadow registers. Writing them
-changes nothing in the search. A write to COMMIT copies all five into the
-committed copy, which the eth domain keeps apart from the shadow, and
-increments the generation (8 bits, wrapping, 0 after an eth-domain reset).
+The settings registers 0x0010 to 0x0017 and the mask window MASK are
+shadow registers. Writing them changes nothing in the search. A write to
+COMMIT copies all of them into the committed copy, which the eth domain
+keeps apart from the shadow, and increments the generation (8 bits,
+wrapping, 0 after an eth-domain reset).
 The committed copy and its generation are sent to the sdram domain, and the
 block writer takes the copy it holds at each block's row 0 as that block's
 settings. A commit is accepted as written. An empty range (drift_min above
@@ -520,6 +529,12 @@ Commit while a block is being written       applies from the next block whose
 Commit while the sdram domain is in reset   delivered after the reset ends,
                                             before the first block starts
 Two commits during one transfer             only the newer copy is delivered
+Commit while the sdram domain reads a       the commit writes the other mask
+mask page                                   page, which the next transfer
+                                            names
+Request in the first 128 eth_clk cycles     not executed before the shadow and
+after an eth reset                          committed masks are cleared
+                                            (Section 6.1)
 Read of a domain in reset or clock stopped  last snapshot and its age
 Reset request for a domain in reset         ignored
 eth reset request                           reply sent first, then reset
@@ -670,3 +685,107 @@ ref_clk_25    25 MHz      A2        reference of the sdram, core and eth PLLs
 lvds_clk_p    200 MHz     H3        forwarded link clock, ECLKSYNCB, CLKDIVF
 rgmii_rxc     125 MHz     K23       RGMII receive, IDDRX1F
 ============  ==========  ========  ==========================================
+
+6 Mask and Chaining
+===================
+
+6.1 Mask registers
+------------------
+
+The mask has one bit for each group of 64 channels (Drift-Search Backend
+Specification, Section 13). The host writes it in the MASK window, two
+requests of 64 words for the whole mask, and commits it with COMMIT
+together with the other settings. C_MASK reads back the committed copy.
+Table 22 gives the layout of both windows.
+
+==================  =======  =====================================================
+Register            Bit      Group and channels
+==================  =======  =====================================================
+0x0200 + i          j        group 32i + j, channels 2048i + 64j to 2048i + 64j + 63
+==================  =======  =====================================================
+
+A set bit masks its group. At N = 4,096 only 0x0200 and 0x0201 apply, and
+the other words are kept and read back but have no effect. After an eth
+reset both windows read as zero. The eth domain clears them in the first
+128 eth_clk cycles after the reset ends, and executes no request before
+that, which costs nothing because the PHY renegotiates its link first.
+
+6.2 Chain records
+-----------------
+
+With CHAIN_ENABLE committed as 1, a hit that continues a hit of the block
+before is followed by a chain record of type 0x04 (Drift-Search Backend
+Specification, Section 14.4), which gives the predecessor's c0 and D and
+the first block and first c0 of the chain. A chain record belongs to the
+hit right before it in the record stream. A host that has not received
+that hit discards the chain record, which it can tell from a gap in the
+packet sequence number between the two or from a chain record that opens
+the first packet after the sequence restarted at 0. A chain is named by
+its first block and first c0, and after a split both branches carry the
+same name, so the predecessor links tell them apart. The block record
+still counts hits only, and bit 0 of its byte 1 is set when the block had
+more than 1,024 hits with chaining on, so that only its first 1,024 could
+be continued.
+
+6.3 Chains across commits, resets and lost records
+--------------------------------------------------
+
+Table 23 gives what the host sees wherever a commit, a reset or a lost
+record meets a chain. Blocks n-1, n and n+1 are consecutive, and chaining
+is on unless the case says otherwise.
+
+============================================  ==============================================
+Case                                          Seen by the host
+============================================  ==============================================
+Commit of any setting between two blocks      chains go on. Each block is chained with the
+                                              tolerances of its own copy, shown by the
+                                              generation of its records
+Commit near the row 0 of block n              block n runs with one of the two copies, as
+                                              its generation shows, and is chained with
+                                              that copy's tolerances
+Commit that turns chaining off                no chain record from the first block with the
+                                              new copy, and byte 1 of its block record is 0
+Commit that turns chaining on                 the first block with the new copy has no
+                                              chain record. Its hits start chains, and
+                                              chain records appear from the next block
+Commit that masks the bins of a chain         the hits of the tone end where its bins are
+                                              masked, and its chain ends with them
+Block n lost with a gap record of cause 1     no chain record of block n+1 names a hit of
+to 5                                          block n-1. The hits of block n+1 start chains
+                                              with first block n+1
+Sequence restart at a block boundary, or a    the first block after it starts new chains
+block number that skips
+Block number 2^27 - 1 followed by block 0     chains go on, and the chain length is taken
+                                              modulo 2^27
+sdram or core reset                           the blocks lost are reported with cause 6 as
+                                              for release 1.0. The first full block after
+                                              the reset uses the committed mask and
+                                              chaining settings and starts new chains
+eth reset while the hits of block n are       block n ends with a gap record of cause 6,
+being taken                                   and its hits and chain records received are
+                                              void. The committed settings return to their
+                                              reset values, so chaining is off from the
+                                              first block with that copy, and a block
+                                              still searched with the earlier copy starts
+                                              new chains
+eth reset after the block record of block n   the record closer covers block n with a gap
+was taken, before the host received it        record of cause 6. Block n+1, when it was
+                                              still searched with chaining on, can carry
+                                              chain records that name hits of block n. The
+                                              host keeps their chain names and treats their
+                                              predecessor links as pointing into a lost
+                                              block
+Records discarded while the PHY link is down  a gap record of cause 7 covers the blocks
+                                              whose records were discarded. Chain records
+                                              of the first block after can name hits of
+                                              the last of them, handled as above
+Packet lost on the wire                       the packet sequence number skips. A chain
+                                              record whose hit was lost is discarded, and
+                                              links of later blocks into lost hits are
+                                              handled as above
+Block n-1 with more than 1,024 hits           bit 0 of byte 1 of its block record is set.
+                                              Hits of block n that continue hits beyond
+                                              the first 1,024 start new chains
+Two hits of block n name one predecessor      both chain records carry the same chain name
+                                              and the same predecessor c0 and D
+============================================  ==============================================

@@ -16,6 +16,11 @@ records leave as UDP packets on the RGMII port, which also carries the
 host's register accesses and field image updates. The ports, registers and
 packet formats are given in the Drift-Search Backend Interfaces document.
 
+The field upgrade adds a host-loaded mask of 64-channel groups, which takes
+interference out of the statistics and the search (Section 13), and the
+chaining of hits from block to block (Section 14). Both are settings, and
+with the mask empty and chaining off the records are those of release 1.0.
+
 The device is the LFE5U-85F, speed grade 8, in the CABGA554 package.
 
 The row length N is a parameter. The shipping value is 262,144 channels and
@@ -52,15 +57,20 @@ Engine cycles per tile         8,440                        8 passes x 1,055 col
 Engine time per block          18.0 ms                      256 x 8,440 at 120 MHz
 Worst record output per block  4,194,304 bytes, 36.0 ms     262,144 records, 4,096 packets of
                                                             1,098 bytes on the wire at 1 Gb/s
+Worst record output, chaining  293,888 records, 40.3 ms     262,144 hits and 31,744 chain
+                                                            records, 4,593 packets (Section 14.5)
+Chain matcher per block        556,032 cycles, 4.6 ms       262,144 hits and 293,888 candidate
+                                                            reads at 120 MHz (Section 14.5)
 =============================  ===========================  ====================================
 
 A block is written to one device while the previous block is read from the
 other, so a device is never written and read in the same block period. The
 search of a block is paced by the SDRAM read and takes about 45 % of T. The
 worst record output, with every start channel hitting, also fits inside T,
-so a host that receives at line rate never causes a search abort. Every
-block's search must end within T of the block's last row, because row 0 of
-the block after next then needs its device (Section 5.4).
+with chaining on as well, so a host that receives at line rate never causes
+a search abort. Every block's search must end within T of the block's last
+row, because row 0 of the block after next then needs its device (Section
+5.4).
 
 2.2 Figures of the requirements that disagree
 ---------------------------------------------
@@ -101,7 +111,9 @@ select, RAS, CAS, WE, two bank pins, 13 address pins, four byte masks and
 
 Tile t has the home channels 1024t to 1024t+1023. Its statistics are taken
 over the block's 32 rows of home channels, 2^15 samples x of 16 bits, as
-given in Table 3.
+given in Table 3. With groups of the tile masked they are taken over the
+unmasked groups alone, and Section 13.2 gives the general forms, of which
+Table 3 is the case with no group masked.
 
 =========  ==========================================  =======
 Symbol     Definition                                  Width
@@ -121,8 +133,8 @@ Every sample x of channel c in home tile t becomes
 
 where ``>>>`` is an arithmetic shift (floor), Q0 = 48 and G = 4, so one
 sigma of noise spans 16 steps. Note that var is formed from the full sums
-and truncated only once, after the subtraction. A channel at or above N reads
-as Q0.
+and truncated only once, after the subtraction. A channel at or above N,
+and every channel of a masked group, reads as Q0.
 
 3.2 Paths
 ---------
@@ -424,16 +436,21 @@ searched only when its block record arrives.
 
 Table 8 gives the settings, their widths and reset values.
 
-============  ======  =========  =====================================
-Setting       Width   Reset      Meaning
-============  ======  =========  =====================================
-threshold     13      2200       minimum power of a hit
-drift_min     8       -124       lowest D searched
-drift_max     8       124        highest D searched
-chan_lo       18      0          lowest start channel
-chan_hi       18      N - 1      highest start channel
-generation    8       0          count of commits
-============  ======  =========  =====================================
+===============  ======  =========  =====================================
+Setting          Width   Reset      Meaning
+===============  ======  =========  =====================================
+threshold        13      2200       minimum power of a hit
+drift_min        8       -124       lowest D searched
+drift_max        8       124        highest D searched
+chan_lo          18      0          lowest start channel
+chan_hi          18      N - 1      highest start channel
+generation       8       0          count of commits
+mask             4,096   0          one bit per 64-channel group, set
+                                    to mask the group (Section 13)
+chain_enable     1       0          chaining on (Section 14)
+chain_chan_tol   4       2          greatest ``|c0' - p(h)|`` of a link
+chain_drift_tol  4       2          greatest ``|D' - D|`` of a link
+===============  ======  =========  =====================================
 
 The settings of a block are the committed copy at the block's row 0 and
 travel with its descriptors.
@@ -444,12 +461,14 @@ travel with its descriptors.
 The host writes shadow registers and commits them. The eth domain keeps
 the committed copy apart from the shadow registers and sends it to the
 sdram domain after every commit and after every reset of the sdram domain.
-The block writer takes the copy it holds when the ROW_START of a block's
-row 0 is taken from the link FIFO. After an sdram-domain reset no block
-starts until a copy has arrived, and rows that arrive before it are
-dropped. A commit therefore applies to every block whose row 0 reaches the
-block writer after the copy has arrived, and the generation in the block
-record shows which copy a block used.
+The copy holds every setting of Table 8, the mask and the chaining
+settings included (Section 13.1). The block writer takes the copy it holds
+when the ROW_START of a block's row 0 is taken from the link FIFO. After an
+sdram-domain reset no block starts until the whole copy has arrived, and
+rows that arrive before it are dropped. A commit therefore applies to
+every block whose row 0 reaches the block writer after the copy has
+arrived, and the generation in the block record shows which copy a block
+used.
 
 8 Block Acceptance and Loss
 ===========================
@@ -581,6 +600,7 @@ Descriptors            sdram         core          slot descriptors, gap events 
 Slot return            core          sdram         slot free, block done          toggle_xfer           7.5 ns
 Record FIFO            core          eth           hit, gap and block records     async_fifo, 128 bits  8.0 ns
 Settings               eth           sdram         committed copy, generation     toggle_xfer           7.5 ns
+Mask pages             eth           sdram         committed mask, two pages      dual-clock DP16KD     EBR
 Link snapshot          link          eth           status snapshot                toggle_xfer           8.0 ns
 SDRAM snapshot         sdram         eth           status snapshot                toggle_xfer           7.5 ns
 Core snapshot          core          eth           status snapshot                toggle_xfer           8.0 ns
@@ -1039,3 +1059,282 @@ unchanged (assumed device behaviour). ``tests/flash/run.sh`` cuts the
 power at each of these steps in the flash model and decides the boot with
 the model of ``tools/flash_image.py``.
 
+
+13 Channel-Group Mask
+=====================
+
+13.1 Mask and delivery
+----------------------
+
+The mask has one bit for every group of 64 channels, 4,096 bits at the
+shipping N. Bit g covers channels 64g to 64g+63, and a set bit masks the
+group. At N = 4,096 bits 0 to 63 apply, and the other bits are kept and
+read back but have no effect. The host writes the mask through a window of
+128 shadow registers, commits it with the other settings under one
+generation and can read back the committed copy through a second window
+(Drift-Search Backend Interfaces, Section 6.1). A write to the shadow
+window changes nothing in the search.
+
+The committed mask is held in a dual-clock DP16KD with two pages of 4,096
+bits, written in the eth domain and read in the sdram domain. A commit
+writes the page that the sdram domain is not reading, and the settings
+transfer names that page together with the rest of the copy. The sdram
+domain reads the named page into a copy of its own before it acknowledges
+the transfer, so a page is never read while it is written. When several
+commits are made during one transfer, the page of the newest is named by
+the next transfer. The eth domain sends the copy, page name and chaining
+settings included, after every commit and after every reset of the sdram
+domain, and the sdram domain starts no block until the whole copy has
+arrived (Section 7.2). A block is therefore never normalized with a mask
+other than the committed one, whatever domain was reset before it.
+
+The sdram domain keeps four copies of the mask. One is the latest copy
+that arrived in full, and a copy that is arriving is written to a copy
+that is neither the latest nor that of a block in flight. At a block's row
+0 the latest copy becomes the copy of that block, and it stays with the
+block until its last tile has been normalized. A block is thus normalized
+with the mask of its row 0 whatever commits follow. Four copies are
+needed because the block being written, the block being read and the
+latest copy can all differ while a fourth copy arrives.
+
+The block writer reads one mask bit every 32 sdram_clk cycles as a row
+streams in at two samples per cycle, and leaves the samples of masked
+groups out of the sums. It counts the unmasked groups g of each tile from
+the same copy. The normalizer reads the bits of a tile's home groups and
+of its overlap groups when it converts the tile.
+
+After an eth reset the shadow and committed masks read as zero. The eth
+domain clears both in the first 128 eth_clk cycles after the reset ends,
+before it sends the reset copy and before it executes a request.
+
+13.2 Statistics over unmasked groups
+------------------------------------
+
+The statistics of tile t are taken over the n = 2,048 g samples of its
+unmasked home groups, where g is the number of the tile's 16 groups that
+are not masked. Table 19 gives their integer forms. The quotients are
+floors of non-negative integers.
+
+=========  ==================================================  =======
+Symbol     Definition                                          Width
+=========  ==================================================  =======
+g          unmasked groups of the tile, 0 to 16                5 bits
+S1         sum of x over the unmasked samples                  31 bits
+S2         sum of x^2 over the unmasked samples                47 bits
+mu         (S1 >> 11) / g, and 0 when g = 0                    16 bits
+A          2048 g S2 - S1^2                                    62 bits
+var        ((A >> 22) / g) / g, and 0 when g = 0               31 bits
+sigma      floor(sqrt(var)), then 1 if it is 0                 16 bits
+k          bit length of sigma (1 to 16)                       5 bits
+m          floor(2^(15+k) / sigma)                             17 bits
+=========  ==================================================  =======
+
+A floor of a floor of a quotient is the floor of the whole quotient, so
+mu = floor(S1 / n) and var = floor((n S2 - S1^2) / n^2) exactly, the
+truncated mean and population variance of the unmasked samples. For g =
+16 the divisions by 16 and 256 are shifts by 4 and 8, which gives mu = S1
+>> 15 and var = (2^15 S2 - S1^2) >> 30, the forms of Table 3. A block with
+no group masked is therefore normalized exactly as in release 1.0.
+
+The tile gain divides by g with a restoring divider of a 5-bit divisor,
+three times per tile (once for mu and twice for var), which is exact for
+every dividend. It needs at most 40 + 40 + 20 cycles per tile, 25,600
+sdram_clk cycles (0.19 ms) for the 256 tiles of a block.
+
+A tile with every group masked has g = 0. Its mu and var are 0, sigma is
+1, k is 1 and m is 2^16, and every sample of the tile reads as Q0. Its
+hits, which need a threshold of at most 32 Q0 = 1,536, carry mu = 0.
+
+13.3 Normalized samples
+-----------------------
+
+Every sample of a masked group becomes Q0, in the home part of its tile
+and in the overlap part of the tile below alike, so each channel keeps
+exactly one normalized value and the normalized block still does not
+depend on the tiling. Samples of unmasked groups are converted with the
+mu, k and m of their home tile as in Section 3.1.
+
+The hit rule of Section 3.3 is unchanged. A path that crosses masked
+groups is summed with Q0 in those bins, and a start channel in a masked
+group can still give a hit when the rest of its path is strong enough. The
+content of a masked group changes neither the statistics of any tile nor
+any normalized sample, so it cannot change any record.
+
+14 Hit Chaining
+===============
+
+14.1 Prediction
+---------------
+
+With chaining on, each hit of a block is compared with the hits of the
+block before, and a hit that continues one of them is followed by a chain
+record that names it. A tone of drift D that starts at c0 in row 0 of
+block n-1 lies at c0 + D in row 31 and near c0 + 32D / 31 in row 0 of
+block n, 32 rows later. The predicted start of hit h = (c0, D) in the next
+block is
+
+``p(h) = c0 + D + R(D)``, with ``R(D) = sign(D) x floor((|D| + 15) / 31)``
+
+which is D / 31 rounded to the nearest integer. No D gives a half, so the
+rounding needs no tie rule. Table 20 gives R(D) for positive D, and R(-D)
+= -R(D). Note that ``|D + R(D)|`` is at most 128.
+
+============  ======
+``|D|``       R(D)
+============  ======
+0 to 15       0
+16 to 46      1
+47 to 77      2
+78 to 108     3
+109 to 124    4
+============  ======
+
+14.2 Chain rule
+---------------
+
+A hit h' = (c0', D') of block n continues a hit h = (c0, D) of block n-1
+when all of the following hold:
+
+* chaining is on in the settings of block n
+* the number of block n is that of block n-1 plus one, modulo 2^27
+* block n-1 was searched in full with chaining on, and its block record
+  left the core as a block record (Section 14.3)
+* h is one of the first 1,024 hits of block n-1 in ascending c0
+* ``|D' - D| <= chain_drift_tol`` and ``|c0' - p(h)| <= chain_chan_tol``,
+  both taken from the settings of block n.
+
+When several hits of block n-1 qualify, the predecessor of h' is the one
+with the least ``|c0' - p(h)|``, then the greater power, then the smaller
+c0. Every hit has at most one predecessor. Two hits of block n can name
+the same predecessor, which splits the chain.
+
+A chain is named by its first block and first c0. A hit without a
+predecessor starts a chain with its own block and c0, and a hit with one
+takes the name of its predecessor. After a split both branches carry the
+same name, so a name can cover several branches, and only the predecessor
+links tell them apart. At block n a chain is (n - first block) modulo 2^27
+plus one blocks long. Because block 2^27 - 1 is followed by block 0, the
+chains of a run continue across the wrap of the 32-bit row sequence
+number. A sequence restart at a block boundary gives a block number that
+does not follow, so the restarted run starts new chains.
+
+14.3 Chain tables
+-----------------
+
+The chain matcher sits in the core domain between the hit finder's record
+output and the core's record output, so the order, gap and block-record
+rules of release 1.0 act on its output unchanged. It holds two tables of
+1,024 entries, each with the c0, D, power, first block and first c0 of one
+hit. The current table takes the first 1,024 hits of the block being
+searched, and the previous table holds those of the block before,
+together with its number. For a hit at c0' the matcher reads, one per
+cycle, the entries of the previous table whose c0 lies from c0' - 128 -
+chain_chan_tol to c0' + 128 + chain_chan_tol, which include every
+candidate. Hits and entries both ascend in c0, so the window only moves
+forward. A FIFO decouples the matcher from the hit finder, and the matcher
+holds the search through the existing hold only while that FIFO is full.
+
+Table 21 gives what happens to the tables at each event. A block whose
+number does not follow that of the previous table finds no candidate, so
+skipped numbers and sequence restarts need no entry of their own.
+
+==============================================  ==================  ==================
+Event                                           Previous table      Current table
+==============================================  ==================  ==================
+first hit of a block                            unchanged           emptied, then takes
+                                                                    the first 1,024
+                                                                    hits of the block
+block record taken by the record FIFO, block    becomes the         emptied
+searched with chaining on                       current table,
+                                                with the block
+                                                number
+block record taken by the record FIFO, block    emptied             emptied
+searched with chaining off
+gap record of any cause taken by the record     emptied             emptied
+FIFO, including one that replaces a block
+record after an eth clear
+core reset, and the core's hold during an       emptied             emptied
+sdram reset (Section 10.3)
+commit of any setting                           unchanged           unchanged
+eth reset after the block record was taken      unchanged           unchanged
+==============================================  ==================  ==================
+
+A commit does not end a chain, because a drifting tone does not change
+with the settings. A block searched with chaining off leaves both tables
+empty, so the first block after it with chaining on starts new chains.
+
+The matcher decides the first hit of block n only after the closing record
+of block n-1 has left the core. The rule of Section 8.3 is extended for
+this, and the core takes the first tile of a block only when the
+matcher's FIFO and the record FIFO toward the eth domain are both empty.
+By then the block or gap record of block n-1 has been taken by the record
+FIFO and can no longer be replaced (Section 10.2), so no hit is ever
+chained to a block whose record is then replaced.
+
+A block with chaining on and more than 1,024 hits keeps its first 1,024
+in the current table and sets the overflow bit of its block record
+(Section 14.4). Its later hits cannot be named as predecessors, and hits
+of the next block that continue them start new chains.
+
+14.4 Chain record
+-----------------
+
+A hit that continues a chain is followed at once by a chain record, as the
+next record of its block. Table 22 gives the chain record.
+
+======  ======  ===========================================
+Byte    Bits    Field
+======  ======  ===========================================
+0       8       type = 0x04
+1       8       D of the predecessor, two's complement
+2-3     16      zero
+4-7     32      first block of the chain
+8-11    32      c0 of the predecessor
+12-15   32      first c0 of the chain
+======  ======  ===========================================
+
+The block of the predecessor is the block of the hit before, less one,
+modulo 2^27. Hits keep their ascending c0, and the block record follows
+the last hit or chain record of the block. It still counts hits only. Bit
+0 of byte 1 of the block record is the overflow bit, set when the block
+was searched with chaining on and had more than 1,024 hits. The other bits
+of byte 1 are zero. With chaining off no chain record is sent and byte 1
+of the block record is zero, so the records are those of release 1.0.
+
+A chain record counts as a hit for the rules of Sections 8.2 and 10.2. A
+block whose last record taken before an eth clear is a hit or a chain
+record therefore ends in a gap record of cause 6, and the record closer
+treats a block whose chain records have left without its block record as
+open. A chain record whose hit was taken before an eth clear is dropped,
+so no chain record leaves the core without its hit in front of it.
+
+14.5 Worst record output and matcher time
+-----------------------------------------
+
+A kept hit h can be named only by the start channels within
+chain_chan_tol of p(h), at most 31 of them, and every start channel gives
+at most one hit. A block therefore has at most 1,024 x 31 = 31,744 chain
+records. The matcher reads an entry of the previous table as a candidate
+only for c0' within 128 + 15 of its c0, at most 287 times, and spends one
+cycle on every hit besides. Table 23 gives the worst case at the shipping
+N with both tolerances at 15.
+
+=================================  ==================  =========================================
+Quantity                           Value               Derivation
+=================================  ==================  =========================================
+Chain records per block            31,744              1,024 kept hits x 31 start channels
+Records per block                  293,888 and the     262,144 hits and 31,744 chain records
+                                   block record
+Packets per block                  4,593               293,889 / 64, rounded up
+Record output on the wire          40.3 ms (48 % of    4,593 x 1,098 bytes at 1 Gb/s, 52 % of T
+                                   T)                  to spare
+Candidate reads per block          293,888             1,024 entries x 287
+Matcher cycles per block           556,032, 4.6 ms     262,144 hits + 293,888 reads at 120 MHz
+Longest hold of the search         2.45 ms             293,888 reads, all inside about 1,300
+                                                       consecutive hits
+=================================  ==================  =========================================
+
+The hit finder gives at most one hit per cycle, so only the candidate
+reads can hold the search. They add at most 2.45 ms to a block's search,
+which took at most 36.055 ms in the release full-length run at commit
+``5467ac7``, so the search ends within 38.6 ms, inside T.

@@ -154,10 +154,113 @@ sigma, which only tones far above the threshold reach. A path sum is at
 most 32 x 255 = 8,160 and fits the 13-bit power. The study gives no reason
 to change Q0, G or the threshold. Other values of Q0 and G were not run.
 
-6 Model Run Times
+6 Channel-Group Mask
+====================
+
+Table 5 shows what a strong carrier does to its tile and what the mask
+gives back. Each block of 4,096 channels has four tones of D = 10 in tile
+1, at channels 1480, 1620, 1760 and 1900. A carrier of 40,000 counts (40
+sigma) at D = 0 sits at channel 1300 in group 20 of the same tile. It is
+absent (clean), present with an empty mask (unmasked), or present with
+group 20 masked (masked). Each cell is 32 blocks (128 tones). The table
+also gives the mean sigma of tile 1 and the hits per block that start
+within 156 channels of the carrier. It was made at commit ``edd70ca``
+with seed 1 by::
+
+    python3 -m model detect mask --blocks 32 --jobs 3
+
+========  ==========  =================  ====  =  ====  ===  ====  ==  ===
+Carrier   Tile sigma  Hits near carrier  0.75  1  1.25  1.5  1.75  2   3
+========  ==========  =================  ====  =  ====  ===  ====  ==  ===
+clean     1005        0.0                0     0  7     45   84    99  100
+unmasked  1603        21.0               0     0  0     0    0     0   100
+masked    1006        0.0                0     0  7     44   84    99  100
+========  ==========  =================  ====  =  ====  ===  ====  ==  ===
+
+Unmasked, the carrier raises the sigma of its tile by 60 %, so every
+other tone of the tile loses that factor in normalized power and none of
+SNR 2 is found. Its own column also gives about 21 hits per block. With
+its group masked the statistics come from the other 15 groups (30,720
+samples), the sigma and the efficiency are those of the clean tile within
+the counting noise of 128 tones, and no hit starts near the carrier.
+
+7 Hit Chaining
+==============
+
+Table 6 gives the fraction of block pairs in which a long carrier is
+chained. A carrier drifts by D channels every 31 rows without a break
+across block boundaries, so in block b it is a linear tone of drift D
+that starts at the nearest channel to c + 32 D b / 31. Each run has 8
+consecutive blocks of 8,192 channels with carriers 512 channels apart,
+placed so that they stay inside the band, and each cell has 8 runs, about
+900 block pairs. A pair is linked when a hit of the carrier in the later
+block (within one channel of its start and two of its drift) names a hit
+of the carrier in the earlier block as its predecessor. The rows give the
+linked pairs in percent for three pairs of chain_chan_tol and
+chain_drift_tol, and the blocks in which the carrier was found. The
+threshold is 2200. The table was made at commit ``edd70ca`` with seed 1
+by::
+
+    python3 -m model detect chain --channels 8192 --blocks 8 --runs 8 --jobs 3 --snr 1.25,1.5,1.75,2,3 --drift 0,1,-3,10,-20,45,-77,100,-124 --tolerances 0:0,1:1,3:2
+
+====  ==========  ====  ===  ====  ===  ===
+D     Tolerances  1.25  1.5  1.75  2    3
+====  ==========  ====  ===  ====  ===  ===
+0     0, 0        10    66   99    100  100
+0     1, 1        10    66   99    100  100
+0     3, 2        10    66   99    100  100
+0     found       32    82   99    100  100
+1     0, 0        3     28   75    91   98
+1     1, 1        3     28   78    98   100
+1     3, 2        3     28   78    98   100
+1     found       15    51   87    99   100
+-3    0, 0        0     6    21    31   35
+-3    1, 1        0     9    45    86   100
+-3    3, 2        0     9    47    87   100
+-3    found       4     28   67    93   99
+10    0, 0        0     1    10    29   45
+10    1, 1        0     2    25    75   100
+10    3, 2        0     2    25    75   100
+10    found       3     18   53    87   100
+-20   0, 0        0     1    6     20   47
+-20   1, 1        0     5    29    77   100
+-20   3, 2        0     5    29    78   100
+-20   found       4     22   57    88   100
+45    0, 0        0     1    8     22   36
+45    1, 1        0     4    27    75   100
+45    3, 2        0     5    27    75   100
+45    found       3     24   58    88   100
+-77   0, 0        0     0    0     0    2
+-77   1, 1        4     44   90    100  100
+-77   3, 2        4     44   90    100  100
+-77   found       20    66   95    100  100
+100   0, 0        0     2    17    30   38
+100   1, 1        0     6    46    91   100
+100   3, 2        0     6    48    91   100
+100   found       4     25   69    96   100
+-124  0, 0        10    71   98    100  100
+-124  1, 1        10    71   98    100  100
+-124  3, 2        10    71   98    100  100
+-124  found       30    84   99    100  100
+====  ==========  ====  ===  ====  ===  ===
+
+With tolerances of 1 a pair is linked whenever the carrier is found in
+both blocks, so the linked fraction is close to the square of the found
+fraction (75 % against 0.87^2 = 76 % for D = 10 at SNR 2). Tolerances of 3
+and 2 link at most 2 % more pairs. With both tolerances at 0 only D = 0
+and D = -124 chain reliably. At other drifts the best path of a linear
+tone starts or drifts one step away from the prediction in many blocks,
+because the tree's path departs from the straight line and the start
+moves by 32 D / 31 rounded either way. The reset values of 2 for both
+tolerances lie one step above 1, the least value that links nearly every
+pair in which the carrier is found twice.
+Noise hits are too rare at the threshold of 2200 (Table 3) to give false
+links in any number.
+
+8 Model Run Times
 =================
 
-Table 5 gives the wall time of the self-check, which compares every tree
+Table 7 gives the wall time of the self-check, which compares every tree
 output with the direct sum along its path and the tree search with the
 brute-force search for four settings. It was measured on one core.
 

@@ -50,6 +50,7 @@ GROUPS_SHIP     = CHANNELS_SHIP // GROUP     # 4,096 mask bits
 GROUPS_PER_TILE = HOME // GROUP              # 16
 MASK_WORDS      = GROUPS_SHIP // 32          # 128 registers
 CHAIN_TOL_MAX   = 15
+CHAIN_TOL_RESET = 2
 
 SETTING_RANGES = {
     "threshold": (0, (1 << SUM_W) - 1),
@@ -75,8 +76,8 @@ class Settings:
     generation: int = 0
     mask: int = 0
     chain_enable: int = 0
-    chain_chan_tol: int = 0
-    chain_drift_tol: int = 0
+    chain_chan_tol: int = CHAIN_TOL_RESET
+    chain_drift_tol: int = CHAIN_TOL_RESET
 
     @staticmethod
     def reset(channels):

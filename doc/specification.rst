@@ -1142,8 +1142,10 @@ every dividend. It needs at most 40 + 40 + 20 cycles per tile, 25,600
 sdram_clk cycles (0.19 ms) for the 256 tiles of a block.
 
 A tile with every group masked has g = 0. Its mu and var are 0, sigma is
-1, k is 1 and m is 2^16, and every sample of the tile reads as Q0. Its
-hits, which need a threshold of at most 32 Q0 = 1,536, carry mu = 0.
+1, k is 1 and m is 2^16, and every sample of the tile reads as Q0. A hit
+that starts in the tile carries mu = 0. At a threshold above 1,536 it can
+only come from a path that leaves the tile, because a path inside the tile
+sums to 32 Q0 = 1,536.
 
 13.3 Normalized samples
 -----------------------

@@ -1246,6 +1246,7 @@ Event                                           Previous table      Current tabl
 first hit of a block                            unchanged           emptied, then takes
                                                                     the first 1,024
                                                                     hits of the block
+                                                                    when chaining is on
 block record taken by the record FIFO, block    becomes the         emptied
 searched with chaining on                       current table,
                                                 with the block
@@ -1253,8 +1254,9 @@ searched with chaining on                       current table,
 block record taken by the record FIFO, block    emptied             emptied
 searched with chaining off
 gap record of any cause taken by the record     emptied             emptied
-FIFO, including one that replaces a block
-record after an eth clear
+FIFO (a lost block, skipped numbers, an
+aborted search), including one that replaces
+a block record after an eth clear
 core reset, and the core's hold during an       emptied             emptied
 sdram reset (Section 10.3)
 commit of any setting                           unchanged           unchanged

@@ -372,14 +372,17 @@ def block_outcome(stream, entry, matcher):
 def outcome_records(stream, outcome, matcher=None):
     """Records of an outcome list, for cases whose block fates the scenario
     runner cannot derive (domain resets). A reset entry empties the chain
-    tables without a record."""
+    tables without a record. A gap entry marked "closer" comes from the
+    record closer after its block left the core whole, so the core keeps
+    its tables."""
     matcher = Matcher() if matcher is None else matcher
     out = []
     for entry in outcome:
         if "gap" in entry:
             cause, first, count = entry["gap"]
             out.append(gap_record(cause, first, count))
-            matcher.empty()
+            if not entry.get("closer"):
+                matcher.empty()
         elif "block" in entry:
             out.extend(block_outcome(stream, entry, matcher))
         elif "reset" in entry:

@@ -793,6 +793,19 @@ def chained_case_over_blocks():
     assert replayed_expected(stream.lines) == scenario.expected_lines(out)
 
 
+@test
+def outcome_gaps_keep_or_empty_the_tables():
+    # a gap of the record closer leaves the core's tables, a gap of the core
+    # or a reset entry empties them
+    case = {"channels": 4096, "seed": 5, "carriers": [[800, 100, 6000]], "settings": {"chain_enable": 1},
+            "stream": [{"rows": [0, 63]}]}
+    chained = []
+    for middle in ({"gap": [6, 0, 1], "closer": True}, {"gap": [6, 0, 1]}, {"reset": "core"}):
+        _, out = scenario.expected(dict(case, outcome=[{"block": 0}, middle, {"block": 1}]))
+        chained.append(sum(records.decode(r)["type"] == "chain" for r in out if isinstance(r, int)))
+    assert chained[0] > 0 and chained[1:] == [0, 0], chained
+
+
 # ----------------------------------------------------------------------------
 # Planted faults in a copy of the model
 # ----------------------------------------------------------------------------
@@ -868,6 +881,8 @@ PLANTS = [
      ["worst_chain_records_at_4096_channels", "worst_chain_records_at_full_size"]),
     ("scenario.py", "carrier_bin(start, drift, seq)", "carrier_bin(start, drift, seq % ROWS)",
      ["chained_case_over_blocks"]),
+    ("scenario.py", "            if not entry.get(\"closer\"):\n                matcher.empty()",
+     "            matcher.empty()", ["outcome_gaps_keep_or_empty_the_tables"]),
 ]
 
 

@@ -705,7 +705,9 @@ Register            Bit      Group and channels
 ==================  =======  =====================================================
 
 A set bit masks its group. At N = 4,096 only 0x0200 and 0x0201 apply, and
-the other words are kept and read back but have no effect. After an eth
+the other words are kept and read back but have no effect. A COMMIT copies
+the mask word by word in 128 eth_clk cycles before the request's reply is
+sent, so any later read of C_MASK returns the committed mask. After an eth
 reset both windows read as zero. The eth domain clears them in the first
 128 eth_clk cycles after the reset ends, and executes no request before
 that, which costs nothing because the PHY renegotiates its link first.

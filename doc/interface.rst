@@ -179,7 +179,7 @@ of the domain that keeps them.
 ===========  ======================  ======  ==============  ================================
 Address      Name                    Access  Reset           Content
 ===========  ======================  ======  ==============  ================================
-0x0000       ID                      R       0x0DED0002      design and protocol version
+0x0000       ID                      R       0x0DED0001      design and protocol version
 0x0001       CHANNELS                R       N               row length
 0x0008       CARD_MAC_HI             RW      0x000002DE      [15:0] MAC bytes 0-1
 0x0009       CARD_MAC_LO             RW      0xD0000001      MAC bytes 2-5
@@ -249,7 +249,9 @@ Address      Name                    Access  Reset           Content
 0x0280-02FF  C_MASK                  R       0               committed mask, as 0x0200-027F
 ===========  ======================  ======  ==============  ================================
 
-Every address not in Table 6 gives status ADDRESS. A write to an R register
+The registers 0x0015 to 0x0017 and 0x0025 to 0x0027 and the windows MASK
+and C_MASK belong to the field upgrade (Section 6). Without it they give
+status ADDRESS like every address not in Table 6. A write to an R register
 gives READ_ONLY. A read of a W register returns zero. A frame is counted in
 ETH_FRAMES_RECEIVED when it is accepted, before its request is executed, so
 a read of the counter includes the request that reads it.
@@ -688,6 +690,11 @@ rgmii_rxc     125 MHz     K23       RGMII receive, IDDRX1F
 
 6 Mask and Chaining
 ===================
+
+The mask and chaining are the field upgrade, release 1.1. The RTL of
+release 1.0 does not implement them: it answers the registers of this
+section with status ADDRESS and sends no chain record. A card with the
+upgrade reads 0x0DED0002 in ID.
 
 6.1 Mask registers
 ------------------

@@ -1063,6 +1063,10 @@ the model of ``tools/flash_image.py``.
 13 Channel-Group Mask
 =====================
 
+Sections 13 and 14 specify the field upgrade, release 1.1, which the RTL
+of release 1.0 does not implement. With the mask empty and chaining off
+the upgrade gives the records of release 1.0.
+
 13.1 Mask and delivery
 ----------------------
 

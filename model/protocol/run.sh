@@ -99,13 +99,28 @@ cut="PAGES=false"
 check pipeline                 pipeline.m pass $cut
 check pipeline_pop_as_planned  pipeline.m 'invariant "both devices marked as read" failed' $cut POP_WHEN_READY=false
 
+# mask pages between the eth and sdram domains, message level
+reused='invariant "page written while it is read" failed'
+check mask_pages                      mask_pages.m pass
+check mask_pages_take_at_arrival      mask_pages.m "$reused" TAKE_AT_ARRIVAL=true
+check mask_pages_settings_at_arrival  mask_pages.m "row 0 without a mask copy" SETTINGS_AT_ARRIVAL=true
+check mask_pages_other_than_newest    mask_pages.m "$reused" OTHER_THAN_NEWEST=true
+check mask_pages_offer_at_commit      mask_pages.m "$reused" OFFER_AT_COMMIT=true
+check mask_pages_write_before_up      mask_pages.m "$reused" WRITE_BEFORE_UP=true
+check mask_pages_mask_not_resent      mask_pages.m "row 0 without a mask copy" MASK_NOT_RESENT=true
+check mask_pages_any_free_copy        mask_pages.m 'invariant "copy of a block in flight overwritten" failed' ANY_FREE_COPY=true
+check mask_pages_resend_on_release    mask_pages.m 'invariant "newest commit neither sent nor on its way" failed' RESEND_ON_RELEASE=true
+check mask_pages_return_unseen        mask_pages.m 'liveness property "newest commit arrives" violated' RETURN_UNSEEN=true
+
 # ----------------------------------------------------------------------------
 # Builds
 # ----------------------------------------------------------------------------
 # Every verifier is generated and compiled first, several at a time. A build
 # that fails leaves its reason in NAME.fail. The passing runs use every core,
 # and a variant runs on one thread, because the violation that a
-# multithreaded search meets first can change from run to run.
+# multithreaded search meets first can change from run to run. The
+# verifiers print no trace, which takes a third off each compile, so a trace
+# is made by hand with --counterexample-trace full.
 build() {
   local index=$1
   local name=${names[$index]} model=${models[$index]}
@@ -129,8 +144,8 @@ build() {
     echo "time budget of $budget s spent before its build" > "$out/$name.fail"
     return
   fi
-  if ! timeout "$left" rumur --threads "$threads" --pack-state off --deadlock-detection off --quiet \
-         -o "$out/$name.c" "$source" > "$log" 2>&1 \
+  if ! timeout "$left" rumur --threads "$threads" --pack-state off --deadlock-detection off \
+         --counterexample-trace off --quiet -o "$out/$name.c" "$source" > "$log" 2>&1 \
      || ! timeout "$left" cc -O2 -mcx16 -o "$out/$name" "$out/$name.c" -lpthread >> "$log" 2>&1; then
     echo "rumur or cc failed or ran out of time, see $log" > "$out/$name.fail"
   fi
@@ -146,48 +161,74 @@ echo "builds done in $((SECONDS - start)) s"
 # ----------------------------------------------------------------------------
 # Runs
 # ----------------------------------------------------------------------------
-for index in "${!names[@]}"; do
-  name=${names[$index]}
-  expect=${expects[$index]}
-  log=$out/$name.log
+# Each run leaves its verdict in NAME.verdict. The variants run first, as
+# many at a time as there are cores, and the passing checks then one at a
+# time on every core.
+run() {
+  local index=$1
+  local name=${names[$index]} expect=${expects[$index]}
+  local log=$out/$name.log verdict=$out/$name.verdict left rc states
 
   if [ -f "$out/$name.fail" ] || [ ! -x "$out/$name" ]; then
-    echo "FAIL   $name ($(cat "$out/$name.fail" 2> /dev/null || echo "no verifier"))"
-    failed=$((failed + 1))
-    continue
+    echo "FAIL   $name ($(cat "$out/$name.fail" 2> /dev/null || echo "no verifier"))" > "$verdict"
+    return
   fi
 
   left=$((budget - (SECONDS - start)))
   if [ "$left" -le 0 ]; then
-    echo "FAIL   $name (time budget of $budget s spent before the run)"
-    failed=$((failed + 1))
-    continue
+    echo "FAIL   $name (time budget of $budget s spent before the run)" > "$verdict"
+    return
   fi
   timeout "$left" "$out/$name" > "$log" 2>&1
   rc=$?
 
   states=$(grep -Eo '^[[:space:]]*[0-9]+ states' "$log" | tail -n 1 | tr -s ' \t' ' ')
   if [ $rc -eq 124 ]; then
-    echo "FAIL   $name (time budget of $budget s ran out)"
-    failed=$((failed + 1))
+    echo "FAIL   $name (time budget of $budget s ran out)" > "$verdict"
   elif [ "$expect" = pass ]; then
     if [ $rc -eq 0 ] && grep -q "No error found" "$log"; then
-      echo "PASS   $name (${states# }, $((SECONDS - start)) s elapsed)"
-      passed=$((passed + 1))
+      echo "PASS   $name (${states# }, $((SECONDS - start)) s elapsed)" > "$verdict"
     else
-      echo "FAIL   $name (exit $rc)"
-      grep -m 3 -E "failed|violated|Assertion|error" "$log" | sed 's/^/       | /'
-      failed=$((failed + 1))
+      echo "FAIL   $name (exit $rc)" > "$verdict"
+      grep -m 3 -E "failed|violated|Assertion|error" "$log" | sed 's/^/       | /' >> "$verdict"
     fi
   else
     if [ $rc -ne 0 ] && grep -qF "$expect" "$log"; then
-      echo "PASS   $name (stops on: $expect, ${states# }, $((SECONDS - start)) s elapsed)"
-      passed=$((passed + 1))
+      echo "PASS   $name (stops on: $expect, ${states# }, $((SECONDS - start)) s elapsed)" > "$verdict"
     else
-      echo "FAIL   $name (expected to stop on: $expect, exit $rc)"
-      grep -m 3 -E "failed|violated|Assertion|error" "$log" | sed 's/^/       | /'
-      failed=$((failed + 1))
+      echo "FAIL   $name (expected to stop on: $expect, exit $rc)" > "$verdict"
+      grep -m 3 -E "failed|violated|Assertion|error" "$log" | sed 's/^/       | /' >> "$verdict"
     fi
+  fi
+}
+
+for index in "${!names[@]}"; do
+  rm -f "$out/${names[$index]}.verdict"
+done
+
+for index in "${!names[@]}"; do
+  [ "${expects[$index]}" = pass ] && continue
+  while [ "$(jobs -rp | wc -l)" -ge "$cores" ]; do wait -n; done
+  run "$index" &
+done
+wait
+for index in "${!names[@]}"; do
+  [ "${expects[$index]}" = pass ] || cat "$out/${names[$index]}.verdict"
+done
+
+for index in "${!names[@]}"; do
+  [ "${expects[$index]}" = pass ] || continue
+  run "$index"
+  cat "$out/${names[$index]}.verdict"
+done
+
+for index in "${!names[@]}"; do
+  verdict=$out/${names[$index]}.verdict
+  if [ -f "$verdict" ] && head -n 1 "$verdict" | grep -q '^PASS'; then
+    passed=$((passed + 1))
+  else
+    [ -f "$verdict" ] || echo "FAIL   ${names[$index]} (no verdict)"
+    failed=$((failed + 1))
   fi
 done
 

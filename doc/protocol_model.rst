@@ -11,7 +11,9 @@ checked with five Murphi models. ``model/protocol/run.sh`` compiles each
 model with rumur and reports every check. The message model was written
 before the RTL. The two register-level cell models, the present form of
 handoff.m and pipeline.m follow the RTL as built, and the cell models
-carried the reset epoch of D15 before it went into the RTL.
+carried the reset epoch of D15 before it went into the RTL. A sixth model,
+mask_pages.m, checks the mask pages of the field upgrade before their RTL
+(Section 10).
 
 Table 1 lists the models.
 
@@ -35,6 +37,9 @@ handoff.m        the buffer manager, the tile reader, the search core and the
 pipeline.m       the buffer manager's seven-cycle jobs with the device table
                  and the work queue, cycle by cycle on sdram_clk, with the
                  tile reader and the block writer as free inputs (Section 9)
+mask_pages.m     the two mask pages between the eth and sdram domains, the
+                 page writer, the settings cell at message level, the
+                 sdram-side copies and the blocks that hold them (Section 10)
 ===============  ==============================================================
 
 In the two cell models each side's clock edge is one rule, so the clocks
@@ -161,9 +166,14 @@ The command is ``model/protocol/run.sh`` (``make model``). It exits non-zero
 on any violation, a missing tool, a failed compile or a run past the budget
 of 300 s, and prints "N passed, N failed". A variant that must fail passes
 only when it stops on the named violation. The verifiers are generated and
-compiled three at a time. A passing check then runs on three threads, and
-a variant on one, because the violation that a multithreaded search meets
-first changes from run to run. Table 5 gives the run of commit 31e09f6, on
+compiled three at a time, without a counterexample trace, which takes about
+a third off each compile. A trace is made by hand with
+``--counterexample-trace full``. The variants then run three at a time on
+one thread each, because the violation that a multithreaded search meets
+first changes from run to run, and the passing checks one at a time on
+three threads. Before commit e9c17a1 the variants ran one at a time after
+the passing checks and the verifiers carried traces. Table 5 gives the run
+of commit 31e09f6, made in that way on
 a shared machine with a load of 20 to 30. It took 245 s, 62 s of them for
 the 39 compiles, and reported 39 passed, 0 failed. The verifier times are
 rounded to the second, and the planted faults of Table 6 are left out of
@@ -1166,3 +1176,458 @@ pipeline.m leaves out the following.
   hand (Table 12).
 * Reads are as short as one cycle, so the model meets timings that whole
   reads never give (F14), and nothing after ``row_decided`` is timed.
+
+10 Mask Pages
+=============
+
+10.1 Model
+----------
+
+The committed channel-group mask of the field upgrade goes from the eth
+domain to the sdram domain through a dual-clock DP16KD with two pages
+(Drift-Search Backend Architecture, Section 10.1). The eth domain writes a
+commit into one page and names that page in the settings word, which the
+settings cell carries with the other settings. The sdram domain copies the
+named page into one of three copies of its own, and each block takes the
+current copy at its row 0 and holds it until its device is freed.
+mask_pages.m checks this at message level, before the RTL.
+
+Table 22 lists what the model holds.
+
+==================  ==========================================================
+Part                State
+==================  ==========================================================
+Register bank       the newest commit, the page holding it, the page named by
+                    the last word, the pending flag and the up flag
+Page writer         idle or writing one page
+Mask RAM            the commit held by each page, or none while it is written
+Settings cell       each side's reset, handshake request, answer and view of
+                    the far request, and the word, which is offered, taken or
+                    absent
+Copy engine         idle or copying one page into one copy
+sdram copies        the commit held by each of three copies, the current
+                    index and the settings register
+Blocks              the copy index held by each of two devices
+==================  ==========================================================
+
+Every step is one rule and can fire at any time, so page writes, copies,
+offers and block starts overlap in every order. A commit is a single rule
+that takes the newest number and starts the page write, and a later rule
+ends it. Each reset is asserted in any state and released at any later
+time, on either side, alone or overlapping.
+
+The settings cell is reduced as in handoff.m. A side that is reset raises
+its request, and the far side sees it after any delay, clears its half at
+that point and answers. The request falls once the own reset has ended
+and the answer has come. A side is live while it is out of reset, its own
+request is low and it sees no far request. A word offered before an eth
+reset can therefore still be copied and taken by an sdram side that has
+not yet seen the reset, and is dropped when it does. toggle_xfer.m checks
+the cell itself for this behaviour (Section 6).
+
+Commits, including the reset mask written after each eth reset, are
+numbered in the order in which they are made. After every step the model
+keeps only the order and the equality of the numbers still held somewhere
+and renumbers them from 0, so any number of commits and resets is explored.
+At most seven numbers are held at once.
+
+The blocks are reduced to a row 0, which takes any device, and a block end
+on any device. A block already on the device taken by a row 0 is lost, as
+after an abort or a drop. Every state is also explored with resets,
+commits and row 0s stopped, so the progress property cannot lean on a
+reset to clear a stuck cell.
+
+10.2 Sizes
+----------
+
+Table 23 compares the sizes of the model with the design.
+
+====================  ===============================  ===========================
+Quantity              Model                            Design
+====================  ===============================  ===========================
+Mask pages            2                                2
+sdram-side copies     3                                3
+Devices               2, any device at a row 0         2, rules 1 to 3
+Commits               any number, 7 numbers held       any number
+Resets                any number on each side          any number
+Page write, copy      two steps each                   4,096 bits each
+Other settings        one number with the mask         five fields and the
+                                                       generation
+====================  ===============================  ===========================
+
+SERIALS = 6 stops on "more live commits than serials" and 7 passes. The run
+uses 8.
+
+10.3 Checks
+-----------
+
+Table 24 lists the checks of mask_pages.m. The run stops on the first that
+fails.
+
+==========  ==============================================  ==============================================
+Class       Check                                           Fails when
+==========  ==============================================  ==============================================
+Ownership   page written while it is read                   the page writer writes the page that the copy
+                                                            in progress reads
+            copy of a block in flight overwritten           a copy goes into the current copy or into a
+                                                            copy that a device holds
+Data        copied mask is not the one its word names       at the end of a copy the page did not hold the
+                                                            commit that the word names from start to end
+            mask of a block in flight changed               a copy held by a device differs from what its
+                                                            row 0 took
+            row 0 without a mask copy                       a row 0 finds the settings loaded and no
+                                                            current copy
+            block takes a mask of another commit than its   the current copy and the settings register
+            settings                                        hold different commits at a row 0
+            row 0 takes an older copy than the newest       the settings register at a row 0 is not the
+            arrived                                         newest word taken
+Order       offer names a page without the newest commit    a word names a page that does not hold the
+                                                            newest commit whole
+            settings copy older than one taken before       a word taken is older than one taken before,
+                                                            across sdram resets
+            newest commit neither sent nor on its way       the sdram side has taken an older commit and
+                                                            no page write, pending flag, word or copy
+                                                            carries the newest
+Progress    newest commit arrives (liveness)                a state with resets and commits stopped from
+                                                            which no path leads to both sides live with the
+                                                            newest commit in the settings register and the
+                                                            current copy
+==========  ==============================================  ==============================================
+
+The run also stops when more commits are held than SERIALS can number.
+Table 25 lists the cases that a run must reach. A cover that is never
+reached fails the run.
+
+==============================================  ================================================
+Cover                                           Case
+==============================================  ================================================
+page written while the other page is copied     a commit lands during a copy
+newer commit waits behind the word in flight    a commit lands while a word waits or is copied
+arriving copy waits for a free copy             two blocks in flight and the current copy hold
+                                                all three copies
+blocks in flight with masks of two commits      the two devices hold copies of two commits
+copy goes on after the eth reset                the sdram side copies a word offered before an
+                                                eth reset that it has not yet seen
+sdram reset with a word in flight               an sdram reset while a word waits or is taken
+both domains in reset after a copy arrived      overlapping resets after the first copy
+==============================================  ================================================
+
+10.4 Results
+------------
+
+``make model`` runs mask_pages.m once as it is and once for each variant of
+Table 26. The run of commit e9c17a1, with the other models unchanged, took
+278 s on a shared machine with a load of 12 to 18 and reported 50 passed,
+0 failed. The compiles took 77 s, and the ten checks of this model added
+about 10 s of compiles and 6 s of runs. The first run with these checks,
+with the variants already three at a time but the verifiers still built
+with traces, took 111 s for its compiles and used up the budget of 300 s
+with handoff_core_resets, pipeline and mask_pages not finished. The 40
+checks of commit 6f675b8 took 292 s on the same machine just before.
+
+Table 26 gives the checks of mask_pages.m in that run.
+
+===============================  ======  ==================================================
+Check                            States  Outcome
+===============================  ======  ==================================================
+mask_pages                       59,152  no error, every cover met, 4 s
+mask_pages_take_at_arrival       1,212   stops on "page written while it is read" (F16)
+mask_pages_settings_at_arrival   727     stops on "row 0 without a mask copy" (F17)
+mask_pages_other_than_newest     984     stops on "page written while it is read" (F18)
+mask_pages_offer_at_commit       529     stops on "page written while it is read" (F19)
+mask_pages_write_before_up       1,559   stops on "page written while it is read" (F20)
+mask_pages_mask_not_resent       974     stops on "row 0 without a mask copy" (F21)
+mask_pages_any_free_copy         3,398   stops on "copy of a block in flight overwritten"
+                                         (F22)
+mask_pages_resend_on_release     3,286   stops on "newest commit neither sent nor on its
+                                         way" (F23)
+mask_pages_return_unseen         58,548  stops on liveness "newest commit arrives"
+                                         (planted, the eth side never sees a word taken)
+===============================  ======  ==================================================
+
+The variants run on one thread with a breadth-first search, so each stops
+on a shortest counterexample. The checks that no variant reaches were each
+seen to fail on a fault planted by hand in a copy of mask_pages.m at
+commit e9c17a1, compiled as run.sh does. Table 27 gives them.
+
+=================================================  =================================================
+Fault                                              Stops on
+=================================================  =================================================
+ANY_FREE_COPY, with the check "copy of a block     "mask of a block in flight changed"
+in flight overwritten" removed
+OTHER_THAN_NEWEST, with the check "page written    "copied mask is not the one its word names"
+while it is read" removed
+current index kept after the first copy            "block takes a mask of another commit than its
+                                                   settings"
+settings register kept after the first word        "row 0 takes an older copy than the newest
+                                                   arrived"
+a resend names the page other than the newest,     "settings copy older than one taken before"
+with the check "newest commit neither sent nor
+on its way" removed
+page holding the newest commit kept after the      "offer names a page without the newest commit"
+first write
+SERIALS = 6                                        "more live commits than serials"
+a cover of a state never reached                   the cover, reported as not hit, exit 1
+=================================================  =================================================
+
+With run.sh in a scratch folder, an expected violation text that the
+variant does not print failed its check, a constant missing from the model
+failed at its build, and a budget of 24 s failed every check it could not
+finish. Each gave a non-zero exit.
+
+10.5 Decisions
+--------------
+
+The architecture leaves the following open. Table 28 gives the choice made
+in mask_pages.m, each in a form that the specification can take over.
+
+====  ==========================================================================
+No.   Decision
+====  ==========================================================================
+D23   A commit writes the page that the last word offered did not name. Only
+      that word's page can be read by the sdram side, or start to be read,
+      whether the word waits in the cell, is being copied or was withdrawn
+      by a reset. After an eth reset no page is named and either can be
+      written once D28 allows.
+D24   The sdram side takes the settings word (``dst_ready``) only in the
+      cycle in which its copy of the named page ends. The eth side sees
+      ``src_ready`` again only then, so a page stays named until it has been
+      read whole. Release 1.0 ties ``dst_ready`` high.
+D25   The settings register, ``settings_ok`` and the current copy index load
+      at the same sdram_clk edge, the one that takes the word. A row 0 then
+      takes settings and a mask of one commit, and the generation in its
+      records names its mask.
+D26   A commit's word is offered only after its page write has ended. The
+      register bank sets its pending flag at the end of the page write, not
+      in the cycle of the commit write.
+D27   The register bus holds a commit write while a page write is in
+      progress, so at most one page write runs at a time.
+D28   An eth reset cannot clear the committed mask, which is held in RAM.
+      After each eth reset the eth domain writes an all-zero page and names
+      it in its first word, with the reset values of the other settings.
+      The page writer starts only after ``src_ready`` of the settings cell
+      has been high once since the reset, because until the cell's reset
+      handshake ends the sdram side can still copy a page named before the
+      reset.
+D29   A word offered before an eth reset can still be copied and taken until
+      the sdram side sees the reset. Its commit then holds for every block
+      whose row 0 comes before the reset values arrive, as for the other
+      settings (Drift-Search Backend Specification, Section 10.2).
+D30   The sdram side ends its copy without taking the word at the edge at
+      which it sees the eth request, where ``dst_valid`` falls. The copy it
+      was filling is neither current nor held and stays unused.
+D31   The eth domain marks the settings for resending at the edge at which
+      its half of the settings cell sees the sdram request and withdraws the
+      word, not at the end of the reset controller's status as release 1.0
+      does.
+D32   Every word names a page and is taken only with a whole copy, resends
+      included. After an sdram reset no block starts until such a word has
+      been taken, and rows that arrive before it are dropped (Drift-Search
+      Backend Specification, Section 7.2).
+D33   The sdram domain holds three copies. Each device of the device table
+      keeps the index of its block's copy, loaded from the current index
+      when the row 0 applies and released when the device becomes FREE. A
+      word is copied only into a copy that is neither current nor held, and
+      it waits in the cell until one is free. A wait comes only when the two
+      blocks in flight hold copies of two commits and a word has already
+      arrived since the newer one's row 0. It ends when the older block's
+      read ends or is aborted, within one block period.
+D34   A device aborted under rule 2 takes the new block's copy index when
+      the row 0 applies, so the aborted block's copy can be overwritten
+      while the tile reader drains. The drained words and the tile gain of
+      that block are discarded, and nothing may use that copy afterwards.
+D35   Words arrive in commit order, and a resend never carries an older
+      commit than one taken before. The 8-bit generation restarts at 0 after
+      an eth reset and wraps after 256 commits, so it shows the order only
+      between eth resets.
+====  ==========================================================================
+
+D34 is not checked, because the model frees a device and loads it in one
+step. The block path testbench can check it (S24).
+
+10.6 Findings
+-------------
+
+F16 to F23 are forms of the rules that the model rejected on the way to
+D23 to D33, and each is kept in run.sh as a variant that must fail. F17,
+F19, F23 and the ``dst_ready`` of F16 are the forms of release 1.0, and F21
+is design review finding U2. Page A is the page of the first word in each trace and B the
+other.
+
+F16, word taken on arrival (TAKE_AT_ARRIVAL). The sdram side takes the word
+when it arrives, as the settings sink of release 1.0 does, and copies the
+page afterwards. Table 29 gives the trace.
+
+====  ==========================================================================
+Step  Event
+====  ==========================================================================
+1     The reset mask is written into page A and its word is offered.
+2     Commit 1 is written into page B.
+3     The copy of A starts, and the word is taken at once.
+4     The eth side sees ``src_ready`` and offers commit 1, naming B.
+5     Commit 2 writes A, which the last word did not name, while A is still
+      being copied.
+====  ==========================================================================
+
+The run stops in step 5 on "page written while it is read". D24 is the fix.
+
+F17, settings loaded on arrival (SETTINGS_AT_ARRIVAL). The settings
+register and ``settings_ok`` load when the word arrives, as in release 1.0,
+and the copy runs after. After power-up a row 0 that comes during the first
+copy starts a block with no mask copy, and the run stops on "row 0 without
+a mask copy". Once a copy exists, the same timing would give a block the
+settings and generation of one commit with the mask of the one before. D25
+is the fix.
+
+F18, page other than the newest (OTHER_THAN_NEWEST). A commit writes the
+page that does not hold the newest commit. The reset mask is written into A
+and its word waits in the cell. Commit 1 goes to B, and commit 2 to A, the
+page other than B, while the word naming A still waits. The copy of A then
+starts during the write, and the run stops on "page written while it is
+read". Two commits during one transfer are enough. D23 is the fix.
+
+F19, word offered at the commit (OFFER_AT_COMMIT). Release 1.0 raises its
+pending flag in the cycle of the commit write. With a page to write, the
+word names a page that is still being written, and the copy reads it
+during the write. The run stops on "page written while it is read" with the
+reset mask at power-up. D26 is the fix.
+
+F20, page written before the cell is up (WRITE_BEFORE_UP). An eth reset
+falls between the write of a page and the end of the handshake of its word.
+Table 30 gives the trace.
+
+====  ==========================================================================
+Step  Event
+====  ==========================================================================
+1     The reset mask is written into page B and its word is offered.
+2     An eth reset is asserted and released. The sdram side has not yet seen
+      the request.
+3     The eth side writes the new reset mask into B, since no page is named
+      after its reset.
+4     The sdram side starts to copy B for the word of step 1.
+====  ==========================================================================
+
+The run stops in step 4 on "page written while it is read". D28 is the fix.
+
+F21, mask not resent (MASK_NOT_RESENT). As design review finding U2 found
+the design, the word sent after an sdram reset carries the other settings
+alone, and the sdram copies keep their reset values. In the shortest trace
+the eth side sees the sdram side's power-up request only after it has
+written the reset mask, so its first word has no mask, and a row 0 starts a
+block with no mask copy. After an sdram reset alone, the block takes the
+all-zero mask while the host reads back the committed one. D32 is the fix.
+
+F22, any free copy (ANY_FREE_COPY). An arriving copy goes into any copy but
+the current one. Table 31 gives the trace.
+
+====  ==========================================================================
+Step  Event
+====  ==========================================================================
+1     The reset mask is copied into copy 2, which becomes current.
+2     Commit 1 is offered, and its copy into copy 1 starts.
+3     A row 0 takes copy 2 for a block on device 0.
+4     The copy of commit 1 ends, and copy 1 becomes current.
+5     Commit 2 is offered, and its copy starts into copy 2, which is not
+      current but is held by the block on device 0.
+====  ==========================================================================
+
+The run stops in step 5 on "copy of a block in flight overwritten". D33 is
+the fix.
+
+F23, resend on the reset status (RESEND_ON_RELEASE). Release 1.0 sets its
+pending flag when the reset controller's status shows the end of an sdram
+reset. Table 32 gives the trace.
+
+====  ==========================================================================
+Step  Event
+====  ==========================================================================
+1     Commit 1 is written and waits behind the word of the reset mask, so the
+      pending flag is set.
+2     The reset mask is copied, and its word is taken.
+3     An sdram reset is asserted and released, and the eth side sees the end
+      of the status, which sets the pending flag again.
+4     The eth side sees the word taken and offers commit 1 before its half of
+      the cell sees the sdram request.
+5     The eth side sees the request and withdraws the word. The pending flag
+      is clear.
+====  ==========================================================================
+
+The run stops in step 5 on "newest commit neither sent nor on its way".
+The sdram domain then has no settings and starts no block until the next
+commit. In release 1.0 this needs the eth side to see the end of the
+status, which lasts at least 32 ref_clk cycles (D8), before it sees the
+cell's request, which it sees within three eth_clk cycles of the start of
+the reset. Timing excludes
+it. D31 removes the dependence.
+
+The protocol of D23 to D33 passes with every cover met (Table 26).
+
+10.7 Scenarios for the Testbenches
+----------------------------------
+
+Each finding is restated below for the RTL. In every case the testbench
+flags a write of the eth port to the page that the sdram port is copying, a
+copy written into the current copy or into a copy that the device table
+holds, and a row 0 whose copy and settings generation belong to different
+commits. The hit, block and gap records are compared with the model's.
+
+S17 (F16, F18). In the mask page unit testbench, commit masks M1, M2 and M3
+(groups 100, 200 and 300 set) so that M2 comes while the copy of M1 runs and
+M3 while the word of M2 waits. Expected: the sdram side takes M1 and then
+M3, and M2 is never sent.
+
+S18 (F17). Commit a mask and sweep the ROW_START of a row 0 from 2 cycles
+before the word reaches the sdram side to 2 cycles after its copy ends.
+Expected: each block takes the old settings and mask or the new ones
+together, and its records carry the generation of its mask.
+
+S19 (F19). Commit a mask and sweep a row 0 across the page write in the
+eth domain. Expected: every block whose row 0 comes before the word is
+taken uses the previous mask and generation.
+
+S20 (F20). Reset the eth domain while the sdram side copies a page, with
+the reset swept over the cycles of the copy and the few before it starts,
+and a commit sent as early as the register bus allows after the reset.
+Expected: no eth write to the page being copied, blocks started before
+the reset values arrive keep the commit from before the reset, and later
+blocks use the all-zero mask with generation 0.
+
+S21 (F21). The test of design review finding U2. Commit a mask with group
+100 set and chaining on, reset the sdram domain alone in mid-block, and
+send a row 0 before the copy has arrived. Expected: rows before the copy
+are dropped, and the first block started after it is normalized with the
+mask and chained.
+
+S22 (F22). Block n-1 is read with commit 1, block n is written with commit
+2, which arrived before its row 0, and commit 3 lands during block n.
+Expected: the copy of commit 3 waits until the read of n-1 ends, n-1 is
+normalized with mask 1 to its last tile, n with mask 2 and n+1 with mask 3.
+
+S23 (F23). Request an sdram reset in the cycle after the sdram side takes
+a word, while a newer commit waits behind it. Expected: the newer commit
+arrives after the reset, and the first block after it uses that commit.
+
+S24 (D34). Abort the read of block n under rule 2 while a word is copied,
+so that its copy could go into the copy of n. Expected: one gap record
+with cause 5 for n, and block n+1 normalized with the mask of its row 0.
+
+10.8 Limits
+-----------
+
+mask_pages.m leaves out the following.
+
+* The length of a page write and of a copy, the word width, the RAM
+  latency and the ports. The block writer and the normalizer can read one
+  copy for two blocks at once, so the copies need two read ports beside
+  the copy's write port, which the model does not show.
+* The settings cell below message level, which toggle_xfer.m checks.
+* Rules 1 to 3 of the device choice, the drain of an aborted read (D34) and
+  the reads of the block writer and the normalizer. A block holds its copy
+  from its row 0 to the end of its device's use.
+* The shadow registers, the readback of the committed mask, the chaining
+  settings and the chain tables (design review finding U3), and the link
+  and core domains.
+* The 8-bit generation field (D35). Order is checked by commit.
+* The reset controller's status, except in the RESEND_ON_RELEASE variant.
+* A bound on time. The wait of D33 is shown to end, not bounded in the
+  model.

@@ -171,10 +171,13 @@ a third off each compile. A trace is made by hand with
 ``--counterexample-trace full``. The variants then run three at a time on
 one thread each, because the violation that a multithreaded search meets
 first changes from run to run, and the passing checks one at a time on
-three threads. Before commit e9c17a1 the variants ran one at a time after
-the passing checks and the verifiers carried traces. Table 5 gives the run
-of commit 31e09f6, made in that way on
-a shared machine with a load of 20 to 30. It took 245 s, 62 s of them for
+three threads. The planted faults of Tables 6 and 27 are built and run
+only with ``MODEL_PLANTED=1``, and then need a budget above 300 s, set
+with ``MODEL_BUDGET`` (900 s in Section 10.4). Before commit e9c17a1 the variants ran one at a time
+after the passing checks and the verifiers carried traces, and before
+commit 247b435 every make model ran the planted faults. Table 5 gives the
+run of commit 31e09f6, made in that way on a shared machine with a load of
+20 to 30. It took 245 s, 62 s of them for
 the 39 compiles, and reported 39 passed, 0 failed. The verifier times are
 rounded to the second, and the planted faults of Table 6 are left out of
 Table 5.
@@ -226,7 +229,8 @@ lists them. The toggle_xfer faults run with the epoch and the resets apart,
 the async_fifo faults with the epoch, one reset and a start with both
 sides live and empty (START_IDLE), and the handoff faults with sdram
 resets only, which keeps each under 6 s. Every one stopped on its
-violation in the run of Table 5.
+violation in the run of Table 5, and again in the run with
+``MODEL_PLANTED=1`` of Section 10.4.
 
 ==========================  ===================================  ====================================
 Check                       Fault                                Stops on
@@ -633,6 +637,7 @@ The models leave out the following.
   resets.
 * In run.sh, sdram and core resets in one run. That run was made by hand
   (Table 7).
+* In ``make model``, the planted faults, which run with ``MODEL_PLANTED=1``.
 * In run.sh, more than one reset after power-up for async_fifo.m, except
   from an empty start with at most one reset of each side and without the
   progress drain (async_fifo_both_resets). Cover statements fail that run
@@ -1315,17 +1320,34 @@ both domains in reset after a copy arrived      overlapping resets after the fir
 10.4 Results
 ------------
 
-``make model`` runs mask_pages.m once as it is and once for each variant of
-Table 26. The run of commit e9c17a1, with the other models unchanged, took
-278 s on a shared machine with a load of 12 to 18 and reported 50 passed,
-0 failed. The compiles took 77 s, and the ten checks of this model added
-about 10 s of compiles and 6 s of runs. The first run with these checks,
-with the variants already three at a time but the verifiers still built
-with traces, took 111 s for its compiles and used up the budget of 300 s
-with handoff_core_resets, pipeline and mask_pages not finished. The 40
-checks of commit 6f675b8 took 292 s on the same machine just before.
+``make model`` runs mask_pages.m once as it is and once for each of its
+eight protocol variants. The planted fault of Table 27 runs with
+``MODEL_PLANTED=1``. Every run below was made on the same shared machine
+on three cores, and Table 26 gives them in order. The load is the range
+of the 1-minute load average during the run.
 
-Table 26 gives the checks of mask_pages.m in that run.
+===========================  ======  ========  =======  ========  ========================
+Commit                       Checks  Compiles  Total    Load      Outcome
+===========================  ======  ========  =======  ========  ========================
+6f675b8                      40      69 s      292 s    4 to 16   40 passed
+e9c17a1 with traces          50      111 s     300 s    13 to 18  47 passed, 3 out of
+                                                                  budget
+e9c17a1                      50      77 s      278 s    12 to 18  50 passed
+ad1009a                      50      126 s     300 s    17 to 20  44 passed, 6 out of
+                                                                  budget
+247b435                      29      61 s      282 s    17 to 20  29 passed
+247b435, MODEL_PLANTED=1     50      99 s      318 s    21 to 23  50 passed, budget 900 s
+===========================  ======  ========  =======  ========  ========================
+
+The run of e9c17a1 that passed was made on its run.sh with mask_pages.m
+before a function and one message were renamed, which changes no state
+count. ad1009a has the same models and run.sh as e9c17a1. With the load
+above 17, the 50 checks no longer fit the budget, so commit 247b435 left
+the 21 planted faults out of the default run. The mask page checks take
+about 10 s of the compiles and 5 s of the runs.
+
+Table 27 gives the checks of mask_pages.m in the run of 247b435, and the
+planted fault from the run with ``MODEL_PLANTED=1``.
 
 ===============================  ======  ==================================================
 Check                            States  Outcome
@@ -1348,7 +1370,7 @@ mask_pages_return_unseen         58,548  stops on liveness "newest commit arrive
 The variants run on one thread with a breadth-first search, so each stops
 on a shortest counterexample. The checks that no variant reaches were each
 seen to fail on a fault planted by hand in a copy of mask_pages.m at
-commit e9c17a1, compiled as run.sh does. Table 27 gives them.
+commit f1c4341, compiled as run.sh does. Table 28 gives them.
 
 =================================================  =================================================
 Fault                                              Stops on
@@ -1378,7 +1400,7 @@ finish. Each gave a non-zero exit.
 10.5 Decisions
 --------------
 
-The architecture leaves the following open. Table 28 gives the choice made
+The architecture leaves the following open. Table 29 gives the choice made
 in mask_pages.m, each in a form that the specification can take over.
 
 ====  ==========================================================================
@@ -1456,7 +1478,7 @@ other.
 
 F16, word taken on arrival (TAKE_AT_ARRIVAL). The sdram side takes the word
 when it arrives, as the settings sink of release 1.0 does, and copies the
-page afterwards. Table 29 gives the trace.
+page afterwards. Table 30 gives the trace.
 
 ====  ==========================================================================
 Step  Event
@@ -1494,7 +1516,7 @@ reset mask at power-up. D26 is the fix.
 
 F20, page written before the cell is up (WRITE_BEFORE_UP). An eth reset
 falls between the write of a page and the end of the handshake of its word.
-Table 30 gives the trace.
+Table 31 gives the trace.
 
 ====  ==========================================================================
 Step  Event
@@ -1518,7 +1540,7 @@ block with no mask copy. After an sdram reset alone, the block takes the
 all-zero mask while the host reads back the committed one. D32 is the fix.
 
 F22, any free copy (ANY_FREE_COPY). An arriving copy goes into any copy but
-the current one. Table 31 gives the trace.
+the current one. Table 32 gives the trace.
 
 ====  ==========================================================================
 Step  Event
@@ -1536,7 +1558,7 @@ the fix.
 
 F23, resend on the reset status (RESEND_ON_RELEASE). Release 1.0 sets its
 pending flag when the reset controller's status shows the end of an sdram
-reset. Table 32 gives the trace.
+reset. Table 33 gives the trace.
 
 ====  ==========================================================================
 Step  Event
@@ -1560,7 +1582,7 @@ cell's request, which it sees within three eth_clk cycles of the start of
 the reset. Timing excludes
 it. D31 removes the dependence.
 
-The protocol of D23 to D33 passes with every cover met (Table 26).
+The protocol of D23 to D33 passes with every cover met (Table 27).
 
 10.7 Scenarios for the Testbenches
 ----------------------------------

@@ -173,14 +173,15 @@ one thread each, because the violation that a multithreaded search meets
 first changes from run to run, and the passing checks one at a time on
 three threads. The planted faults of Tables 6 and 27 are built and run
 only with ``MODEL_PLANTED=1``, and then need a budget above 300 s, set
-with ``MODEL_BUDGET`` (900 s in Section 10.4). Before commit e9c17a1 the variants ran one at a time
-after the passing checks and the verifiers carried traces, and before
-commit 247b435 every make model ran the planted faults. Table 5 gives the
-run of commit 31e09f6, made in that way on a shared machine with a load of
-20 to 30. It took 245 s, 62 s of them for
-the 39 compiles, and reported 39 passed, 0 failed. The verifier times are
-rounded to the second, and the planted faults of Table 6 are left out of
-Table 5.
+with ``MODEL_BUDGET`` (900 s in Section 10.4).
+
+Before commit e9c17a1 the variants ran one at a time after the passing
+checks and the verifiers carried traces, and before commit 247b435 every
+make model ran the planted faults. Table 5 gives the run of commit
+31e09f6, made in that way on a shared machine with a load of 20 to 30. It
+took 245 s, 62 s of them for the 39 compiles, and reported 39 passed, 0
+failed. The verifier times are rounded to the second, and the planted
+faults of Table 6 are left out of Table 5.
 
 =========================  ==========  ========  ===========================================
 Check                      States      Verifier  Outcome

@@ -1474,8 +1474,8 @@ step. The block path testbench can check it (S24).
 F16 to F23 are forms of the rules that the model rejected on the way to
 D23 to D33, and each is kept in run.sh as a variant that must fail. F17,
 F19, F23 and the ``dst_ready`` of F16 are the forms of release 1.0, and F21
-is design review finding U2. Page A is the page of the first word in each trace and B the
-other.
+is design review finding U2. Page A is the page of the first word in each
+trace and B the other.
 
 F16, word taken on arrival (TAKE_AT_ARRIVAL). The sdram side takes the word
 when it arrives, as the settings sink of release 1.0 does, and copies the
@@ -1580,8 +1580,7 @@ The sdram domain then has no settings and starts no block until the next
 commit. In release 1.0 this needs the eth side to see the end of the
 status, which lasts at least 32 ref_clk cycles (D8), before it sees the
 cell's request, which it sees within three eth_clk cycles of the start of
-the reset. Timing excludes
-it. D31 removes the dependence.
+the reset. Timing excludes it, and D31 removes the dependence.
 
 The protocol of D23 to D33 passes with every cover met (Table 27).
 
@@ -1596,8 +1595,8 @@ commits. The hit, block and gap records are compared with the model's.
 
 S17 (F16, F18). In the mask page unit testbench, commit masks M1, M2 and M3
 (groups 100, 200 and 300 set) so that M2 comes while the copy of M1 runs and
-M3 while the word of M2 waits. Expected: the sdram side takes M1 and then
-M3, and M2 is never sent.
+M3 while M2 still waits to be offered. Expected: the sdram side takes M1
+and then M3, and M2 is never sent.
 
 S18 (F17). Commit a mask and sweep the ROW_START of a row 0 from 2 cycles
 before the word reaches the sdram side to 2 cycles after its copy ends.

@@ -1338,6 +1338,7 @@ ad1009a                      50      126 s     300 s    17 to 20  44 passed, 6 o
                                                                   budget
 247b435                      29      61 s      282 s    17 to 20  29 passed
 247b435, MODEL_PLANTED=1     50      99 s      318 s    21 to 23  50 passed, budget 900 s
+96ac036                      29      63 s      262 s    15 to 19  29 passed
 ===========================  ======  ========  =======  ========  ========================
 
 The run of e9c17a1 that passed was made on its run.sh with mask_pages.m

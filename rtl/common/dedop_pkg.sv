@@ -67,6 +67,7 @@ package dedop_pkg;
   localparam logic [7:0] GAP_LINK     = 8'd4;
   localparam logic [7:0] GAP_ABORT    = 8'd5;
   localparam logic [7:0] GAP_RESET    = 8'd6;
+  localparam logic [7:0] GAP_ETH_LINK = 8'd7;
 
   typedef logic [127:0] record_t;
 

@@ -7,7 +7,9 @@ module eth_top
   import dedop_pkg::*;
   import eth_pkg::*;
 #(
-  parameter int CHANNELS = 262144
+  parameter int CHANNELS         = 262144,
+  parameter int PHY_RESET_CYCLES = 1250000,
+  parameter int POLL_CYCLES      = 125000
 ) (
   input  logic                      eth_clk,
   input  logic                      eth_rst,
@@ -32,11 +34,18 @@ module eth_top
   input  logic                      flash_miso,
   output logic                      reconfig_n,
 
-  // records from the core
+  // records from the record closer
+  output logic                      record_rst,
   input  logic                      rec_valid,
   output logic                      rec_ready,
   input  logic [127:0]              rec_data,
   output logic                      closing_sent,
+  output logic                      closing_lost,
+  output logic                      records_lost,
+  input  logic                      loss_request,
+  input  logic                      record_taken,
+  input  logic                      record_dropped,
+  input  logic                      gap_issued,
 
   // committed settings toward the sdram domain
   output logic                      settings_valid,
@@ -59,9 +68,36 @@ module eth_top
   // ==========================================================================
   // PHY reset
   // ==========================================================================
+  // The PHY is held in reset for PHY_RESET_CYCLES after the eth reset ends,
+  // the width its datasheet is assumed to need.
+  localparam int PHY_RESET_W = $clog2(PHY_RESET_CYCLES + 1);
+
+  logic [PHY_RESET_W-1:0] phy_hold;
+  logic                   phy_released;
+
   always_ff @(posedge eth_clk or posedge eth_rst)
-    if (eth_rst) phy_reset_n <= 1'b0;
-    else         phy_reset_n <= 1'b1;
+    if (eth_rst) begin
+      phy_hold     <= PHY_RESET_W'(PHY_RESET_CYCLES);
+      phy_released <= 1'b0;
+    end else begin
+      if (phy_hold != 0) phy_hold <= phy_hold - 1'b1;
+      phy_released <= phy_hold == 0;
+    end
+
+  assign phy_reset_n = phy_released;
+
+  // ==========================================================================
+  // Record path reset
+  // ==========================================================================
+  // The packer and the record closer take the eth reset through two flops,
+  // so that it asserts on an eth_clk edge. Their state kept through the
+  // reset then never samples an input that the reset is changing.
+  sync_bits #(.W(1)) record_reset (
+    .clk (eth_clk),
+    .rst (1'b0),
+    .d   (eth_rst),
+    .q   (record_rst)
+  );
 
   // ==========================================================================
   // Receive
@@ -85,6 +121,23 @@ module eth_top
     .inband_status (inband_status),
     .dropped       (rx_dropped)
   );
+
+  // ==========================================================================
+  // Link status for records
+  // ==========================================================================
+  // The in-band link bit decides once it has been seen up since the reset,
+  // and the MDIO status poll decides before that, for a PHY that sends no
+  // in-band status. RXC must be present and the PHY out of reset.
+  logic inband_seen, poll_link, link_up;
+
+  always_ff @(posedge eth_clk or posedge eth_rst)
+    if (eth_rst) begin
+      inband_seen <= 1'b0;
+      link_up     <= 1'b0;
+    end else begin
+      if (inband_status[0]) inband_seen <= 1'b1;
+      link_up <= clock_status[4] && phy_released && (inband_seen ? inband_status[0] : poll_link);
+    end
 
   logic        parser_write;
   logic [5:0]  parser_write_address;
@@ -166,6 +219,9 @@ module eth_top
   logic        access_write, access_refused;
   logic [31:0] mdio_read_data, flash_read_data;
   logic [7:0]  mdio_write_status, flash_write_status;
+  logic [4:0]  phy_poll;
+  logic        frame_discarded;
+  logic [6:0]  discarded_count;
 
   reg_bank #(.CHANNELS(CHANNELS)) registers (
     .clk                  (eth_clk),
@@ -215,6 +271,13 @@ module eth_top
     .packet_sent          (packet_sent),
     .packet_count         (packet_count),
     .packet_seq           (packet_seq),
+    .link_state           ({records_lost, poll_link, inband_seen, link_up}),
+    .phy_poll             (phy_poll),
+    .record_taken         (record_taken),
+    .record_dropped       (record_dropped),
+    .frame_discarded      (frame_discarded),
+    .discarded_count      (discarded_count),
+    .gap_issued           (gap_issued),
     .access_address       (access_address),
     .access_data          (access_data),
     .access_write         (access_write),
@@ -228,25 +291,33 @@ module eth_top
   // ==========================================================================
   // Record packets
   // ==========================================================================
-  logic         packet_valid, packet_buffer;
+  logic         packet_valid, packet_buffer, packet_discarded;
   logic         record_write;
   logic [6:0]   record_write_address;
   logic [5:0]   record_read_address;
   logic [127:0] record_read_data;
 
   record_packer packer (
-    .clk           (eth_clk),
-    .rst           (eth_rst),
-    .rec_valid     (rec_valid),
-    .rec_ready     (rec_ready),
-    .rec_data      (rec_data),
-    .write_enable  (record_write),
-    .write_address (record_write_address),
-    .packet_valid  (packet_valid),
-    .packet_buffer (packet_buffer),
-    .packet_count  (packet_count),
-    .packet_sent   (packet_sent),
-    .closing_sent  (closing_sent)
+    .clk              (eth_clk),
+    .rst              (record_rst),
+    .rec_valid        (rec_valid),
+    .rec_ready        (rec_ready),
+    .rec_data         (rec_data),
+    .write_enable     (record_write),
+    .write_address    (record_write_address),
+    .packet_valid     (packet_valid),
+    .packet_buffer    (packet_buffer),
+    .packet_count     (packet_count),
+    .packet_sent      (packet_sent),
+    .packet_discarded (packet_discarded),
+    .record_active    (record_active),
+    .link_up          (link_up),
+    .loss_request     (loss_request),
+    .records_lost     (records_lost),
+    .frame_discarded  (frame_discarded),
+    .discarded_count  (discarded_count),
+    .closing_sent     (closing_sent),
+    .closing_lost     (closing_lost)
   );
 
   // One RAM per 32-bit word, so that the transmitter can pick a byte
@@ -267,35 +338,37 @@ module eth_top
   logic [7:0] tx_byte;
 
   eth_tx transmit (
-    .clk            (eth_clk),
-    .rst            (eth_rst),
-    .card_mac       (card_mac),
-    .card_ip        (card_ip),
-    .dest_mac       (dest_mac),
-    .dest_ip        (dest_ip),
-    .dest_port      (dest_port),
-    .reply_valid    (reply_valid),
-    .reply_arp      (reply_arp),
-    .peer_mac       (peer_mac),
-    .peer_ip        (peer_ip),
-    .peer_port      (peer_port),
-    .reply_header   (reply_header),
-    .reply_words    (reply_words),
-    .reply_active   (reply_active),
-    .reply_sent     (reply_sent),
-    .buffer_address (buffer_tx_address),
-    .buffer_data    (buffer_read_data),
-    .hold_records   (job_valid),
-    .packet_valid   (packet_valid),
-    .packet_count   (packet_count),
-    .record_active  (record_active),
-    .packet_sent    (packet_sent),
-    .record_address (record_read_address),
-    .record_data    (record_read_data),
-    .packet_seq     (packet_seq),
-    .frame_sent     (frame_sent),
-    .tx_en          (tx_en),
-    .tx_byte        (tx_byte)
+    .clk              (eth_clk),
+    .rst              (eth_rst),
+    .card_mac         (card_mac),
+    .card_ip          (card_ip),
+    .dest_mac         (dest_mac),
+    .dest_ip          (dest_ip),
+    .dest_port        (dest_port),
+    .reply_valid      (reply_valid),
+    .reply_arp        (reply_arp),
+    .peer_mac         (peer_mac),
+    .peer_ip          (peer_ip),
+    .peer_port        (peer_port),
+    .reply_header     (reply_header),
+    .reply_words      (reply_words),
+    .reply_active     (reply_active),
+    .reply_sent       (reply_sent),
+    .buffer_address   (buffer_tx_address),
+    .buffer_data      (buffer_read_data),
+    .hold_records     (job_valid),
+    .link_up          (link_up),
+    .packet_valid     (packet_valid),
+    .packet_count     (packet_count),
+    .record_active    (record_active),
+    .packet_sent      (packet_sent),
+    .packet_discarded (packet_discarded),
+    .record_address   (record_read_address),
+    .record_data      (record_read_data),
+    .packet_seq       (packet_seq),
+    .frame_sent       (frame_sent),
+    .tx_en            (tx_en),
+    .tx_byte          (tx_byte)
   );
 
   rgmii_tx tx_pins (
@@ -313,7 +386,7 @@ module eth_top
   // ==========================================================================
   logic mdio_out, mdio_enable, mdio_in;
 
-  mdio_master management (
+  mdio_master #(.POLL_CYCLES(POLL_CYCLES)) management (
     .clk            (eth_clk),
     .rst            (eth_rst),
     .access_address (access_address),
@@ -321,6 +394,8 @@ module eth_top
     .access_write   (access_write),
     .read_data      (mdio_read_data),
     .write_status   (mdio_write_status),
+    .poll_address   (phy_poll),
+    .poll_link      (poll_link),
     .mdc            (phy_mdc),
     .mdio_out       (mdio_out),
     .mdio_enable    (mdio_enable),

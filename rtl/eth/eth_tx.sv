@@ -31,10 +31,12 @@ module eth_tx
 
   // record packets
   input  logic         hold_records,
+  input  logic         link_up,
   input  logic         packet_valid,
   input  logic [6:0]   packet_count,
   output logic         record_active,
   output logic         packet_sent,
+  output logic         packet_discarded,
   output logic [5:0]   record_address,
   input  logic [127:0] record_data,
   output logic [31:0]  packet_seq,
@@ -151,22 +153,24 @@ module eth_tx
   // ==========================================================================
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      phase         <= IDLE;
-      arp           <= 1'b0;
-      record        <= 1'b0;
-      kind          <= KIND_ARP;
-      remaining     <= '0;
-      reply_active  <= 1'b0;
-      record_active <= 1'b0;
-      reply_sent    <= 1'b0;
-      packet_sent   <= 1'b0;
-      frame_sent    <= 1'b0;
-      packet_seq    <= '0;
+      phase            <= IDLE;
+      arp              <= 1'b0;
+      record           <= 1'b0;
+      kind             <= KIND_ARP;
+      remaining        <= '0;
+      reply_active     <= 1'b0;
+      record_active    <= 1'b0;
+      reply_sent       <= 1'b0;
+      packet_sent      <= 1'b0;
+      packet_discarded <= 1'b0;
+      frame_sent       <= 1'b0;
+      packet_seq       <= '0;
     end else begin
-      reply_sent  <= 1'b0;
-      packet_sent <= 1'b0;
-      frame_sent  <= 1'b0;
-      remaining   <= remaining - 1'b1;
+      reply_sent       <= 1'b0;
+      packet_sent      <= 1'b0;
+      packet_discarded <= 1'b0;
+      frame_sent       <= 1'b0;
+      remaining        <= remaining - 1'b1;
 
       case (phase)
         IDLE: begin
@@ -177,12 +181,18 @@ module eth_tx
             record       <= 1'b0;
             kind         <= reply_arp ? KIND_ARP : KIND_REPLY;
             reply_active <= 1'b1;
-          end else if (packet_valid && !hold_records) begin
+          end else if (packet_valid && !hold_records && link_up) begin
             phase         <= PREAMBLE;
             arp           <= 1'b0;
             record        <= 1'b1;
             kind          <= KIND_RECORD;
             record_active <= 1'b1;
+          end else if (packet_valid && !hold_records) begin
+            // No link, so the packet is dropped whole. The short gap lets
+            // the packer release the buffer before the next choice.
+            phase            <= GAP;
+            remaining        <= 11'd2;
+            packet_discarded <= 1'b1;
           end
         end
 

@@ -5,7 +5,9 @@
 
 module mdio_master
   import eth_pkg::*;
-(
+#(
+  parameter int POLL_CYCLES = 125000
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -15,6 +17,9 @@ module mdio_master
   output logic [31:0] read_data,
   output logic [7:0]  write_status,
 
+  input  logic [4:0]  poll_address,
+  output logic        poll_link,
+
   output logic        mdc,
   output logic        mdio_out,
   output logic        mdio_enable,
@@ -23,19 +28,26 @@ module mdio_master
 
   localparam logic [15:0] MDIO_ADDRESS = 16'h0078;
   localparam int          HALF_PERIOD  = 25;
+  localparam int          POLL_W       = $clog2(POLL_CYCLES + 1);
 
-  logic        busy;
+  // Host access fields
+  logic        host_busy, host_waiting;
   logic [1:0]  operation;
   logic [4:0]  phy_address, register_address;
   logic [15:0] data;
+
+  // Access in progress, host or status poll
+  logic        busy, polling, reading;
   logic [5:0]  bit_index;
   logic [4:0]  count;
   logic        count_first, count_last;
   logic        last_bit, frame_bits, read_bits;
   logic [31:0] frame;
   logic        input_bit;
+  logic [15:0] poll_value;
 
-  assign read_data = {busy, 3'b000, operation, phy_address, register_address, data};
+  assign host_busy = host_waiting || busy && !polling;
+  assign read_data = {host_busy, 3'b000, operation, phy_address, register_address, data};
 
   // The status and the address match are registered, since the register
   // bank takes them cycles after the address and data are stable.
@@ -48,9 +60,25 @@ module mdio_master
       selected     <= 1'b0;
       start        <= 1'b0;
     end else begin
-      write_status <= busy || start ? STATUS_BUSY : STATUS_OK;
+      write_status <= host_busy || start ? STATUS_BUSY : STATUS_OK;
       selected     <= access_address == MDIO_ADDRESS;
       start        <= access_write && selected;
+    end
+
+  // ==========================================================================
+  // Status poll timer
+  // ==========================================================================
+  logic [POLL_W-1:0] poll_timer;
+  logic              poll_due;
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      poll_timer <= POLL_W'(POLL_CYCLES - 1);
+      poll_due   <= 1'b0;
+    end else begin
+      poll_timer <= poll_timer == 0 ? POLL_W'(POLL_CYCLES - 1) : poll_timer - 1'b1;
+      if (poll_timer == 0) poll_due <= 1'b1;
+      else if (busy && polling) poll_due <= 1'b0;
     end
 
   // count_first and count_last are registered copies of count == 0 and
@@ -61,18 +89,37 @@ module mdio_master
   always_ff @(posedge clk) begin
     last_bit   <= bit_index == 6'd63;
     frame_bits <= bit_index >= 6'd32;
-    read_bits  <= operation == 2'd2 && bit_index >= 6'd48;
+    read_bits  <= reading && bit_index >= 6'd48;
   end
 
-  // One bit per two half periods. The output changes with the falling edge
-  // of MDC, and read data is taken at the rising edge after the PHY drove it.
+  // ==========================================================================
+  // Access sequencer
+  // ==========================================================================
+  // A host access that finds a poll running waits for its end, and then
+  // goes ahead of the next poll. One bit takes two half periods. The output
+  // changes with the falling edge of MDC, and read data is taken at the
+  // rising edge after the PHY drove it.
+  logic       launch_host, launch_poll;
+  logic [1:0] launch_operation;
+  logic [9:0] launch_address;
+
+  assign launch_host      = !busy && (host_waiting || start && (access_data[27:26] == 2'd1 ||
+                                                                access_data[27:26] == 2'd2));
+  assign launch_poll      = !busy && !launch_host && !host_waiting && !start && poll_due;
+  assign launch_operation = launch_poll ? 2'd2 : host_waiting ? operation : access_data[27:26];
+  assign launch_address   = launch_poll ? {poll_address, 5'd1}
+                          : host_waiting ? {phy_address, register_address} : access_data[25:16];
+
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
-      busy             <= 1'b0;
+      host_waiting     <= 1'b0;
       operation        <= '0;
       phy_address      <= '0;
       register_address <= '0;
       data             <= '0;
+      busy             <= 1'b0;
+      polling          <= 1'b0;
+      reading          <= 1'b0;
       bit_index        <= '0;
       count            <= '0;
       count_first      <= 1'b1;
@@ -82,6 +129,8 @@ module mdio_master
       mdio_out         <= 1'b1;
       mdio_enable      <= 1'b0;
       input_bit        <= 1'b1;
+      poll_value       <= '1;
+      poll_link        <= 1'b0;
     end else begin
       input_bit <= mdio_in;
 
@@ -90,16 +139,22 @@ module mdio_master
         phy_address      <= access_data[25:21];
         register_address <= access_data[20:16];
         data             <= access_data[15:0];
-        if (access_data[27:26] == 2'd1 || access_data[27:26] == 2'd2) begin
-          busy        <= 1'b1;
-          bit_index   <= '0;
-          count       <= '0;
-          count_first <= 1'b1;
-          count_last  <= 1'b0;
-          mdc         <= 1'b0;
-          frame       <= {2'b01, access_data[27:26], access_data[25:16],
-                          access_data[27:26] == 2'd1 ? {2'b10, access_data[15:0]} : 18'h3FFFF};
-        end
+        host_waiting     <= busy && (access_data[27:26] == 2'd1 || access_data[27:26] == 2'd2);
+      end
+
+      if (launch_host || launch_poll) begin
+        if (launch_host) host_waiting <= 1'b0;
+        busy        <= 1'b1;
+        polling     <= launch_poll;
+        reading     <= launch_operation == 2'd2;
+        bit_index   <= '0;
+        count       <= '0;
+        count_first <= 1'b1;
+        count_last  <= 1'b0;
+        mdc         <= 1'b0;
+        frame       <= {2'b01, launch_operation, launch_address,
+                        launch_operation == 2'd1 ? {2'b10, host_waiting ? data : access_data[15:0]}
+                                                 : 18'h3FFFF};
       end else if (busy) begin
         count       <= count_last ? 5'd0 : count + 1'b1;
         count_first <= count_last;
@@ -112,19 +167,21 @@ module mdio_master
               busy        <= 1'b0;
               mdio_enable <= 1'b0;
               mdio_out    <= 1'b1;
+              if (polling) poll_link <= poll_value[2] && poll_value != 16'hFFFF;
             end else begin
               bit_index <= bit_index + 1'b1;
               if (frame_bits) frame <= {frame[30:0], 1'b1};
             end
-          end else begin
+          end else if (read_bits) begin
             // rising edge
-            if (read_bits) data <= {data[14:0], input_bit};
+            if (polling) poll_value <= {poll_value[14:0], input_bit};
+            else         data       <= {data[14:0], input_bit};
           end
         end
         // 32 preamble bits, then the frame from its top bit
         if (count_first && !mdc) begin
           mdio_out    <= bit_index < 6'd32 || frame[31];
-          mdio_enable <= operation == 2'd1 || bit_index < 6'd46;
+          mdio_enable <= !reading || bit_index < 6'd46;
         end
       end
     end

@@ -1,6 +1,6 @@
 // ============================================================================
 // record_packer.sv
-// Record packet buffers and flush rules
+// Record packet buffers, flush and discard rules
 // ============================================================================
 
 module record_packer
@@ -23,15 +23,28 @@ module record_packer
   output logic         packet_buffer,
   output logic [6:0]   packet_count,
   input  logic         packet_sent,
+  input  logic         packet_discarded,
+  input  logic         record_active,
 
-  output logic         closing_sent
+  input  logic         link_up,
+  input  logic         loss_request,
+  output logic         records_lost,
+  output logic         frame_discarded,
+  output logic [6:0]   discarded_count,
+
+  output logic         closing_sent,
+  output logic         closing_lost
 );
 
-  logic       fill, send;
-  logic [1:0] full;
-  logic [6:0] count [2];
+  // rst is asserted synchronously, so the reports and records_lost, which
+  // the record closer samples into state kept through the reset, change
+  // only at clock edges.
+  logic        fill, send;
+  logic [1:0]  full;
+  logic [6:0]  count [2];
   logic [16:0] waited;
-  logic       accept, last, expired, flush;
+  logic        accept, last, expired, flush;
+  logic        discard, release_send;
 
   assign rec_ready     = !full[fill];
   assign accept        = rec_valid && rec_ready;
@@ -39,16 +52,20 @@ module record_packer
   assign write_address = {fill, count[fill][5:0]};
 
   // A block or gap record closes its packet, so the host sees it at once.
+  // While records are lost every packet is closed at once and discarded.
   assign last    = count[fill] == 7'd63 || rec_data[127:120] == REC_GAP
                                         || rec_data[127:120] == REC_BLOCK;
-  assign expired = waited == 17'(TIMEOUT - 1) && count[fill] != 0 && !full[fill];
+  assign expired = (waited == 17'(TIMEOUT - 1) || records_lost) && count[fill] != 0 && !full[fill];
   assign flush   = (accept && last) || expired;
 
-  assign packet_valid  = full[send];
+  assign discard      = packet_discarded || (records_lost && full[send] && !record_active);
+  assign release_send = packet_sent || discard;
+
+  assign packet_valid  = full[send] && !records_lost;
   assign packet_buffer = send;
   assign packet_count  = count[send];
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
       fill     <= 1'b0;
       send     <= 1'b0;
@@ -67,7 +84,7 @@ module record_packer
       if (flush || count[fill] == 0 || full[fill]) waited <= '0;
       else                                          waited <= waited + 1'b1;
 
-      if (packet_sent) begin
+      if (release_send) begin
         full[send]  <= 1'b0;
         count[send] <= '0;
         send        <= !send;
@@ -75,29 +92,56 @@ module record_packer
     end
 
   // ==========================================================================
-  // Closing records sent
+  // Records lost
+  // ==========================================================================
+  // Set by a frame discarded for want of link, or by the record closer after
+  // an eth reset that lost closing records. It clears once the link is up
+  // and both buffers are empty.
+  always_ff @(posedge clk)
+    if (rst) begin
+      records_lost    <= 1'b0;
+      frame_discarded <= 1'b0;
+    end else begin
+      if (packet_discarded || loss_request)
+        records_lost <= 1'b1;
+      else if (link_up && full == 2'b00 && count[0] == 0 && count[1] == 0)
+        records_lost <= 1'b0;
+
+      frame_discarded <= discard;
+    end
+
+  always_ff @(posedge clk) discarded_count <= count[send];
+
+  // ==========================================================================
+  // Closing records sent or lost
   // ==========================================================================
   // A block or gap record is reported SETTLE cycles after its frame ends, so
   // that its last bytes have left the transmit pipeline and the PHY before
-  // the record closer stops covering its blocks. A shift register is used
-  // because the next frame can end while one report still waits.
-  logic              closing [2] = '{1'b0, 1'b0};
-  logic [SETTLE-1:0] settle      = '0;
+  // the record closer stops covering its blocks. A discarded one is reported
+  // lost through the same delay, which keeps the reports in order. Shift
+  // registers are used because the next frame can end while one report
+  // still waits.
+  logic              closing [2];
+  logic [SETTLE-1:0] settle_sent;
+  logic [SETTLE-1:0] settle_lost;
 
-  assign closing_sent = settle[SETTLE-1];
+  assign closing_sent = settle_sent[SETTLE-1];
+  assign closing_lost = settle_lost[SETTLE-1];
 
-  always_ff @(posedge clk or posedge rst)
+  always_ff @(posedge clk)
     if (rst) begin
-      closing[0] <= 1'b0;
-      closing[1] <= 1'b0;
-      settle     <= '0;
+      closing[0]  <= 1'b0;
+      closing[1]  <= 1'b0;
+      settle_sent <= '0;
+      settle_lost <= '0;
     end else begin
       if (accept && last)
         closing[fill] <= rec_data[127:120] == REC_GAP || rec_data[127:120] == REC_BLOCK;
-      if (packet_sent)
+      if (release_send)
         closing[send] <= 1'b0;
 
-      settle <= {settle[SETTLE-2:0], packet_sent && closing[send]};
+      settle_sent <= {settle_sent[SETTLE-2:0], packet_sent && closing[send]};
+      settle_lost <= {settle_lost[SETTLE-2:0], discard && closing[send]};
     end
 
 endmodule

@@ -71,6 +71,15 @@ module reg_bank
   input  logic [6:0]                packet_count,
   input  logic [31:0]               packet_seq,
 
+  // record path
+  input  logic [3:0]                link_state,
+  output logic [4:0]                phy_poll,
+  input  logic                      record_taken,
+  input  logic                      record_dropped,
+  input  logic                      frame_discarded,
+  input  logic [6:0]                discarded_count,
+  input  logic                      gap_issued,
+
   // MDIO and flash registers
   output logic [15:0]               access_address,
   output logic [31:0]               access_data,
@@ -120,6 +129,7 @@ module reg_bank
   logic [6:0]  microsecond;
 
   logic [31:0] frames_received, frames_sent, records_sent;
+  logic [31:0] records_taken, records_discarded, frames_discarded, closer_gaps;
   logic [15:0] rx_errors, repeats;
 
   // ==========================================================================
@@ -149,7 +159,8 @@ module reg_bank
       9'h040, 9'h041, 9'h042, 9'h043, 9'h044, 9'h047,
       9'h050, 9'h051, 9'h052, 9'h053, 9'h054, 9'h055, 9'h057,
       9'h060, 9'h061, 9'h062, 9'h063, 9'h064, 9'h065, 9'h067,
-      9'h070, 9'h071, 9'h072, 9'h073, 9'h074, 9'h075, 9'h076, 9'h077:
+      9'h070, 9'h071, 9'h072, 9'h073, 9'h074, 9'h075, 9'h076, 9'h077,
+      9'h079, 9'h07B, 9'h07C, 9'h07D, 9'h07E:
                return READ;
       9'h008:  return local_access(1'b1, 4'd1);
       9'h009:  return local_access(1'b1, 4'd2);
@@ -165,6 +176,7 @@ module reg_bank
       9'h014:  return local_access(1'b1, 4'd12);
       9'h018:  return local_access(1'b0, 4'd13);
       9'h030:  return local_access(1'b0, 4'd14);
+      9'h07A:  return local_access(1'b1, 4'd15);
       9'h078:  return '{1'b1, 1'b1, 1'b1, 1'b1, 1'b0, 4'd0};
       9'h080,
       9'h081:  return '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 4'd0};
@@ -179,7 +191,7 @@ module reg_bank
   // Readable registers kept here, as address and value lists. The select
   // is decoded one cycle ahead, so the read multiplexer is an AND-OR of
   // registered selects.
-  localparam int READS = 50;
+  localparam int READS = 56;
 
   // The list is one flat vector with entry 0 in the top bits, because
   // Icarus takes no array parameters.
@@ -190,7 +202,7 @@ module reg_bank
     9'h042, 9'h043, 9'h044, 9'h047, 9'h050, 9'h051, 9'h052, 9'h053,
     9'h054, 9'h055, 9'h057, 9'h060, 9'h061, 9'h062, 9'h063, 9'h064,
     9'h065, 9'h067, 9'h070, 9'h071, 9'h072, 9'h073, 9'h074, 9'h075,
-    9'h076, 9'h077
+    9'h076, 9'h077, 9'h079, 9'h07A, 9'h07B, 9'h07C, 9'h07D, 9'h07E
   };
 
   logic [31:0]      read_values [READS];
@@ -247,6 +259,12 @@ module reg_bank
     read_values[47] = packet_seq;
     read_values[48] = records_sent;
     read_values[49] = 32'(repeats);
+    read_values[50] = 32'(link_state);
+    read_values[51] = 32'(phy_poll);
+    read_values[52] = records_taken;
+    read_values[53] = records_discarded;
+    read_values[54] = frames_discarded;
+    read_values[55] = closer_gaps;
   end
 
   // The OR runs over two cycles, in four partial words first.
@@ -437,7 +455,7 @@ module reg_bank
   // Register writes
   // ==========================================================================
   logic        local_write;
-  logic [14:1] written;
+  logic [15:1] written = '0;
   logic [4:0]  reset_bits;
 
   assign local_write = word_good && !reading && !access.mdio && !access.flash;
@@ -449,7 +467,7 @@ module reg_bank
   always_ff @(posedge clk or posedge rst)
     if (rst) written <= '0;
     else
-      for (int target = 1; target <= 14; target++)
+      for (int target = 1; target <= 15; target++)
         written[target] <= local_write && access.target == 4'(target);
 
   always_ff @(posedge clk or posedge rst)
@@ -458,9 +476,6 @@ module reg_bank
       card_ip_value     <= CARD_IP_RESET;
       card_mac          <= CARD_MAC_RESET;
       card_ip           <= CARD_IP_RESET;
-      dest_mac          <= DEST_MAC_RESET;
-      dest_ip           <= DEST_IP_RESET;
-      dest_port         <= RECORD_PORT;
       threshold         <= THRESHOLD_RESET;
       drift_min         <= 8'(-MAX_DRIFT);
       drift_max         <= 8'(MAX_DRIFT);
@@ -486,10 +501,6 @@ module reg_bank
       if (written[1])  card_mac_value[47:32] <= write_word[15:0];
       if (written[2])  card_mac_value[31:0]  <= write_word;
       if (written[3])  card_ip_value         <= write_word;
-      if (written[4])  dest_mac[47:32]       <= write_word[15:0];
-      if (written[5])  dest_mac[31:0]        <= write_word;
-      if (written[6])  dest_ip               <= write_word;
-      if (written[7])  dest_port             <= write_word[15:0];
       if (written[8])  threshold             <= write_word[SUM_W-1:0];
       if (written[9])  drift_min             <= write_word[7:0];
       if (written[10]) drift_max             <= write_word[7:0];
@@ -519,6 +530,31 @@ module reg_bank
 
   assign settings_valid = pending;
   assign settings       = committed;
+
+  // ==========================================================================
+  // Registers kept through an eth reset
+  // ==========================================================================
+  // The destination and the poll address take their reset values at
+  // power-up only, so the gap records that follow an eth reset still reach
+  // the host. The strobes start cleared from configuration and are cleared
+  // by the reset, and write_word holds still across it.
+  logic [47:0] dest_mac_value  = DEST_MAC_RESET;
+  logic [31:0] dest_ip_value   = DEST_IP_RESET;
+  logic [15:0] dest_port_value = RECORD_PORT;
+  logic [4:0]  phy_poll_value  = 5'd0;
+
+  always_ff @(posedge clk) begin
+    if (written[4])  dest_mac_value[47:32] <= write_word[15:0];
+    if (written[5])  dest_mac_value[31:0]  <= write_word;
+    if (written[6])  dest_ip_value         <= write_word;
+    if (written[7])  dest_port_value       <= write_word[15:0];
+    if (written[15]) phy_poll_value        <= write_word[4:0];
+  end
+
+  assign dest_mac  = dest_mac_value;
+  assign dest_ip   = dest_ip_value;
+  assign dest_port = dest_port_value;
+  assign phy_poll  = phy_poll_value;
 
   // ==========================================================================
   // Reset requests
@@ -606,6 +642,22 @@ module reg_bank
       if (frame_sent)     frames_sent     <= frames_sent + 1'b1;
       if (frame_error)    rx_errors       <= rx_errors + 1'b1;
       if (packet_sent)    records_sent    <= records_sent + 32'(packet_count);
+    end
+
+  // record path counters
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      records_taken     <= '0;
+      records_discarded <= '0;
+      frames_discarded  <= '0;
+      closer_gaps       <= '0;
+    end else begin
+      if (record_taken)    records_taken    <= records_taken + 1'b1;
+      if (frame_discarded) frames_discarded <= frames_discarded + 1'b1;
+      if (gap_issued)      closer_gaps      <= closer_gaps + 1'b1;
+      if (record_dropped || frame_discarded)
+        records_discarded <= records_discarded + 32'(record_dropped)
+                           + (frame_discarded ? 32'(discarded_count) : 32'd0);
     end
 
 endmodule

@@ -8,7 +8,9 @@ module dedop_top
 #(
   parameter int CHANNELS      = 262144,
   parameter int STABLE_CYCLES = 2500,
-  parameter int SDRAM_INIT_CYCLES = 26667
+  parameter int SDRAM_INIT_CYCLES = 26667,
+  parameter int PHY_RESET_CYCLES  = 1250000,
+  parameter int PHY_POLL_CYCLES   = 125000
 ) (
   input  logic        ref_clk_25,
 
@@ -599,7 +601,9 @@ module dedop_top
   logic [127:0] fifo_rec_data;
   logic         eth_rec_valid, eth_rec_ready;
   logic [127:0] eth_rec_data;
-  logic         eth_closing_sent;
+  logic         eth_closing_sent, eth_closing_lost;
+  logic         record_rst, records_lost, loss_request;
+  logic         record_taken, record_dropped, gap_issued;
 
   async_fifo #(.W(128), .DEPTH_LOG2(9)) record_fifo (
     .wr_clk       (core_clk),
@@ -618,14 +622,20 @@ module dedop_top
 
   record_closer closer (
     .clk            (eth_clk),
-    .rst            (eth_rst),
+    .rst            (record_rst),
     .in_valid       (fifo_rec_valid),
     .in_ready       (fifo_rec_ready),
     .in_data        (fifo_rec_data),
     .out_valid      (eth_rec_valid),
     .out_ready      (eth_rec_ready),
     .out_data       (eth_rec_data),
-    .closing_sent   (eth_closing_sent)
+    .closing_sent   (eth_closing_sent),
+    .closing_lost   (eth_closing_lost),
+    .records_lost   (records_lost),
+    .loss_request   (loss_request),
+    .record_taken   (record_taken),
+    .record_dropped (record_dropped),
+    .gap_issued     (gap_issued)
   );
 
   // ==========================================================================
@@ -677,7 +687,11 @@ module dedop_top
   // ==========================================================================
   // Ethernet
   // ==========================================================================
-  eth_top #(.CHANNELS(CHANNELS)) ethernet (
+  eth_top #(
+    .CHANNELS         (CHANNELS),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .POLL_CYCLES      (PHY_POLL_CYCLES)
+  ) ethernet (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),
     .eth_tx_clk         (eth_tx_clk),
@@ -694,10 +708,17 @@ module dedop_top
     .flash_mosi         (flash_mosi),
     .flash_miso         (flash_miso),
     .reconfig_n         (reconfig_n),
+    .record_rst         (record_rst),
     .rec_valid          (eth_rec_valid),
     .rec_ready          (eth_rec_ready),
     .rec_data           (eth_rec_data),
     .closing_sent       (eth_closing_sent),
+    .closing_lost       (eth_closing_lost),
+    .records_lost       (records_lost),
+    .loss_request       (loss_request),
+    .record_taken       (record_taken),
+    .record_dropped     (record_dropped),
+    .gap_issued         (gap_issued),
     .settings_valid     (eth_settings_valid),
     .settings_ready     (eth_settings_ready),
     .settings           (eth_settings),

@@ -1,6 +1,6 @@
 // ============================================================================
 // record_closer.sv
-// Gap records for blocks left open or skipped
+// Gap records for blocks left open, skipped or lost
 // ============================================================================
 
 module record_closer
@@ -16,19 +16,30 @@ module record_closer
   output logic    out_valid,
   input  logic    out_ready,
   output record_t out_data,
-  input  logic    closing_sent
+  input  logic    closing_sent,
+  input  logic    closing_lost,
+
+  input  logic    records_lost,
+  output logic    loss_request,
+
+  output logic    record_taken,
+  output logic    record_dropped,
+  output logic    gap_issued
 );
 
   // Every block number must end in one block record or be covered by one gap
   // record. A block whose hits have left but whose block record never comes,
   // because a core or sdram reset cut it, is closed here with cause 6, and
-  // so is any number skipped before the next record. The last number and the
-  // open block are kept through an eth reset, which loses the records in
-  // flight, and only power-up clears them.
+  // so is any number skipped before the next record. Records lost on the way
+  // to the host, in an eth reset or in frames discarded while the link is
+  // down, are covered by one gap from the last block delivered.
   //
-  // Each record is held in a register first, so the FIFO's read data and the
-  // packetizer never meet in one combinational path.
-  logic        held    = 1'b0;
+  // rst is asserted synchronously. The state below the pipeline is kept
+  // through it and only configuration clears it, so it never samples an
+  // input while the reset changes.
+  logic        held     = 1'b0;
+  logic        compared = 1'b0;
+  logic        decided  = 1'b0;
   record_t     record;
   logic [7:0]  kind;
   logic [31:0] number;
@@ -38,146 +49,167 @@ module record_closer
   assign number = record[95:64];
   assign count  = record[63:32];
 
-  logic        known      = 1'b0;
-  logic [31:0] last       = '0;
-  logic        open       = 1'b0;
-  logic [31:0] open_block = '0;
-
   // ==========================================================================
-  // Closing records not yet sent
+  // Block numbers kept through an eth reset
   // ==========================================================================
-  // Every block or gap record passed on stays listed here, in order, until
-  // the packer reports its frame sent. An eth reset loses the listed ones,
-  // and each is then sent again as a gap record of cause 6 over the same
-  // blocks, ahead of any new record. The list survives the reset.
-  logic [31:0] unsent_first [4];
-  logic [31:0] unsent_count [4];
-  logic [1:0]  unsent_head    = '0;
-  logic [2:0]  unsent_size    = '0;
-  logic [1:0]  replay_pointer = '0;
-  logic [2:0]  replay_left    = '0;
+  logic        known         = 1'b0;
+  logic [31:0] last          = '0;
+  logic        open          = 1'b0;
+  logic [31:0] open_block    = '0;
+  logic [31:0] delivered     = '0;
+  logic [31:0] target        = '0;
+  logic        pending       = 1'b0;
+  logic        pending_reset = 1'b0;
+  logic        reset_loss    = 1'b0;
 
-  logic        fresh;
-  logic        replay;
+  // Closing records passed on and not yet reported, by last block covered.
+  logic [31:0] unsent_last [4];
+  logic [1:0]  unsent_head = '0;
+  logic [2:0]  unsent_size = '0;
 
   // ==========================================================================
   // Decision
   // ==========================================================================
   // The decision for the held record takes two cycles after it is loaded,
-  // or after each record sent: compares first, then the record chosen.
-  logic        decided = 1'b0;
-  logic        compared;
-  logic        close_open;
-  logic        close_skip;
-  logic [31:0] skip_first;
-  logic [31:0] skip_count;
+  // or after each gap sent ahead of it: compares first, then the output.
+  logic        take, drop_taken;
+  logic        resume, resume_drop;
+  logic        close_open, close_skip;
+  logic [31:0] gap_first, gap_count;
+  logic        drop, gap;
   logic        closing;
-  logic [31:0] closing_first;
-  logic [31:0] closing_count;
+  logic [31:0] closing_last;
+  logic        passed;
 
-  assign in_ready  = !rst && !held && !fresh && replay_left == 0;
-  assign out_valid = held && decided && (!closing || unsent_size != 3'd4);
+  assign take       = in_valid && in_ready;
+  assign drop_taken = take && records_lost;
+  assign in_ready   = !rst && !held && !reset_loss;
+  assign out_valid  = !rst && held && decided && !drop && (!closing || unsent_size != 3'd4);
+  assign passed     = out_valid && out_ready;
+  assign loss_request = reset_loss;
 
-  always_ff @(posedge clk or posedge rst) begin
+  always_ff @(posedge clk)
     if (rst) begin
       held     <= 1'b0;
-      decided  <= 1'b0;
       compared <= 1'b0;
-      replay   <= 1'b0;
-      fresh    <= 1'b1;
+      decided  <= 1'b0;
     end else begin
-      fresh <= 1'b0;
+      if (take && !records_lost) held <= 1'b1;
 
-      if (in_valid && in_ready) begin
-        held   <= 1'b1;
-        record <= in_data;
-      end
+      if (held && !compared) compared <= 1'b1;
 
-      if (!held && !fresh && replay_left != 0) begin
-        held   <= 1'b1;
-        replay <= 1'b1;
-        record <= gap_record(GAP_RESET, unsent_first[replay_pointer],
-                             unsent_count[replay_pointer]);
-      end
+      if (held && compared && !decided) decided <= 1'b1;
 
-      if (held && !compared) begin
-        compared   <= 1'b1;
-        close_open <= !replay && open && number != open_block;
-        close_skip <= !replay && known && !open && number > last + 32'd1;
-        skip_first <= last + 32'd1;
-        skip_count <= number - last - 32'd1;
-      end
-
-      if (held && compared && !decided) begin
-        decided       <= 1'b1;
-        out_data      <= close_open ? gap_record(GAP_RESET, open_block, 32'd1) :
-                         close_skip ? gap_record(GAP_RESET, skip_first, skip_count) : record;
-        closing       <= !replay && (close_open || close_skip || kind != REC_HIT);
-        closing_first <= close_open ? open_block : close_skip ? skip_first : number;
-        closing_count <= close_open ? 32'd1 : close_skip ? skip_count :
-                         kind == REC_BLOCK ? 32'd1 : count;
-      end
-
-      if (out_valid && out_ready) begin
-        decided  <= 1'b0;
+      if (passed || (decided && drop)) begin
         compared <= 1'b0;
-        if (!close_open && !close_skip) begin
-          held   <= 1'b0;
-          replay <= 1'b0;
-        end
+        decided  <= 1'b0;
+        if (!gap) held <= 1'b0;
       end
+    end
+
+  // output registers, without reset
+  always_ff @(posedge clk) begin
+    if (take) record <= in_data;
+
+    if (held && !compared) begin
+      resume      <= pending;
+      resume_drop <= pending && number == target;
+      close_open  <= !pending && open && number != open_block;
+      close_skip  <= !pending && !open && number > last + 32'd1;
+      gap_first   <= pending ? delivered + 32'd1 : open ? open_block : last + 32'd1;
+      gap_count   <= pending ? (number > target ? number - 32'd1 : target) - delivered :
+                     open ? 32'd1 : number - last - 32'd1;
+    end
+
+    if (held && compared && !decided) begin
+      drop         <= resume_drop;
+      gap          <= !resume_drop && (resume || close_open || close_skip);
+      out_data     <= resume ? gap_record(pending_reset ? GAP_RESET : GAP_ETH_LINK, gap_first, gap_count) :
+                      close_open || close_skip ? gap_record(GAP_RESET, gap_first, gap_count) : record;
+      closing      <= resume || close_open || close_skip || kind != REC_HIT;
+      closing_last <= resume || close_open || close_skip ? gap_first + gap_count - 32'd1 :
+                      kind == REC_BLOCK ? number : number + count - 32'd1;
     end
   end
 
   // ==========================================================================
-  // Block numbers sent, outside the reset
+  // Kept state
   // ==========================================================================
+  // In reset the closing records not yet reported are lost with the packet
+  // buffers, and a block with hits passed but no closing record is cut. Both
+  // start a loss of cause 6, and the packer is asked to raise records_lost.
   always_ff @(posedge clk)
-    if (out_valid && out_ready && !replay) begin
-      if (close_open) begin
-        open  <= 1'b0;
-        known <= 1'b1;
-        last  <= open_block;
-      end else if (close_skip) begin
-        last <= number - 32'd1;
-      end else begin
-        unique case (kind)
-          REC_HIT: begin
-            open       <= 1'b1;
-            open_block <= number;
-          end
-          REC_BLOCK: begin
-            open  <= 1'b0;
-            known <= 1'b1;
-            last  <= number;
-          end
-          default: begin
-            open  <= 1'b0;
-            known <= 1'b1;
-            last  <= number + count - 32'd1;
-          end
-        endcase
+    if (rst) begin
+      if (unsent_size != 0 || open) begin
+        reset_loss <= 1'b1;
+        if (!pending) begin
+          pending       <= 1'b1;
+          pending_reset <= 1'b1;
+        end
       end
+      unsent_head <= '0;
+      unsent_size <= '0;
+    end else begin
+      // R59: the first number seen sets the last block delivered
+      if (take && !known) begin
+        known     <= 1'b1;
+        last      <= in_data[95:64] - 32'd1;
+        delivered <= in_data[95:64] - 32'd1;
+      end
+
+      if (drop_taken) target <= in_data[95:64];
+
+      if (passed) begin
+        if (resume) begin
+          pending <= 1'b0;
+          open    <= 1'b0;
+          last    <= gap_first + gap_count - 32'd1;
+        end else if (close_open) begin
+          open <= 1'b0;
+          last <= open_block;
+        end else if (close_skip) begin
+          last <= number - 32'd1;
+        end else begin
+          target <= number;
+          unique case (kind)
+            REC_HIT: begin
+              open       <= 1'b1;
+              open_block <= number;
+            end
+            REC_BLOCK: begin
+              open <= 1'b0;
+              last <= number;
+            end
+            default: begin
+              open <= 1'b0;
+              last <= number + count - 32'd1;
+            end
+          endcase
+        end
+      end
+
+      // a loss that begins with a discarded frame
+      if (records_lost) reset_loss <= 1'b0;
+      if (records_lost && !(pending && !(passed && resume))) begin
+        pending       <= 1'b1;
+        pending_reset <= 1'b0;
+      end
+
+      // closing records and their reports, in order
+      if (passed && closing)
+        unsent_last[2'(unsent_head + unsent_size)] <= closing_last;
+      unsent_size <= unsent_size + 3'(passed && closing) - 3'(closing_sent || closing_lost);
+      if (closing_sent || closing_lost) unsent_head <= unsent_head + 1'b1;
+      if (closing_sent) delivered <= unsent_last[unsent_head];
     end
 
-  // list of closing records, outside the reset
+  // ==========================================================================
+  // Counter events
+  // ==========================================================================
   always_ff @(posedge clk) begin
-    if (out_valid && out_ready && closing) begin
-      unsent_first[2'(unsent_head + unsent_size)] <= closing_first;
-      unsent_count[2'(unsent_head + unsent_size)] <= closing_count;
-    end
-
-    unsent_size <= unsent_size + (out_valid && out_ready && closing)
-                               - closing_sent;
-    if (closing_sent) unsent_head <= unsent_head + 1'b1;
-
-    if (fresh) begin
-      replay_pointer <= unsent_head;
-      replay_left    <= unsent_size;
-    end else if (out_valid && out_ready && replay) begin
-      replay_pointer <= replay_pointer + 1'b1;
-      replay_left    <= replay_left - 1'b1;
-    end
+    record_taken   <= !rst && take;
+    record_dropped <= !rst && (drop_taken || (held && decided && drop));
+    gap_issued     <= !rst && passed && gap;
   end
 
 endmodule

@@ -68,14 +68,14 @@ module mdio_phy #(
           if (header[12] !== 1'b1) begin errors++; $display("MDIO ERROR start bits"); end
         end
       end else if (position == 15) begin
-        if (!reading && sample !== 1'b1) begin errors++; $display("MDIO ERROR write turnaround"); end
+        if (last_op == 2'b01 && sample !== 1'b1) begin errors++; $display("MDIO ERROR write turnaround"); end
         if (reading) begin
           drive <= #(OUTPUT_PS) 1'b1;
           level <= #(OUTPUT_PS) 1'b0;
         end
       end else if (position == 16) begin
         if (reading) level <= #(OUTPUT_PS) registers[last_register][15];
-        else if (sample !== 1'b0) begin errors++; $display("MDIO ERROR write turnaround"); end
+        else if (last_op == 2'b01 && sample !== 1'b0) begin errors++; $display("MDIO ERROR write turnaround"); end
       end else if (position <= 32) begin
         data = {data[14:0], sample};
         if (reading && position < 32) level <= #(OUTPUT_PS) registers[last_register][31 - position];
@@ -83,7 +83,7 @@ module mdio_phy #(
           if (reading) drive <= #(OUTPUT_PS) 1'b0;
           else if (last_op == 2'b01 && last_phy == PHY_ADDRESS) registers[last_register] = data;
           last_data = reading ? registers[last_register] : data;
-          frames++;
+          if (last_phy == PHY_ADDRESS) frames++;
           position = -1;
         end
       end

@@ -34,7 +34,9 @@ module tb_eth;
   logic         flash_cs_n, flash_mosi, flash_miso, reconfig_n;
   logic         rec_valid = 1'b0, rec_ready;
   logic [127:0] rec_data  = '0;
-  logic         closing_sent;
+  logic         closing_sent, closing_lost, records_lost, record_rst;
+  logic         loss_request = 1'b0;
+  logic         record_taken = 1'b0, record_dropped = 1'b0, gap_issued = 1'b0;
   logic         settings_valid, settings_ready = 1'b1;
   settings_t    settings;
   logic         sdram_in_reset = 1'b0;
@@ -48,7 +50,9 @@ module tb_eth;
 
   pullup (phy_mdio);
 
-  eth_top #(.CHANNELS(CHANNELS)) dut (.*);
+  // The PHY reset is shortened so that a request in the first cycles after
+  // an eth reset is answered while the PHY model is enabled.
+  eth_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(8)) dut (.*);
 
   rgmii_phy phy (
     .enable (phy_reset_n),
@@ -618,7 +622,7 @@ module tb_eth;
   endtask
 
   logic [15:0] holes [$] = '{16'h0002, 16'h0007, 16'h000B, 16'h0015, 16'h001A, 16'h0025, 16'h0033, 16'h0045,
-                             16'h0046, 16'h0048, 16'h0056, 16'h0066, 16'h0079, 16'h0085, 16'h0089, 16'h00FF,
+                             16'h0046, 16'h0048, 16'h0056, 16'h0066, 16'h007F, 16'h0085, 16'h0089, 16'h00FF,
                              16'h0140, 16'hFFFF};
 
   task automatic test_registers();
@@ -852,7 +856,7 @@ module tb_eth;
       exchange(request_payload(reset_seq, 8'h02, 8'd1, 16'h0018, one), reply);
       expect_reply(reply, 8'h82, 0, 1, "first request after an eth reset, with the stored sequence number");
       expect_value(16'h0019, 32'h0000_0001, "SETTINGS_STATUS after the first request");
-      expect_value(16'h000E, 32'hC0A8_0A01, "DEST_IP back to its reset value");
+      expect_value(16'h000E, 32'hC0A8_0A63, "DEST_IP kept through the eth reset");
       expect_value(16'h0010, 2200, "THRESHOLD back to its reset value");
       expect_value(16'h0075, 0, "ETH_PACKET_SEQ after reset");
     end

@@ -27,12 +27,18 @@ module tb_record_closer;
   logic    out_valid, out_ready = 0;
   record_t out_data;
   logic    closing_sent = 0;
+  logic    closing_lost = 0;
+  logic    records_lost = 0;
+  logic    loss_request;
+  logic    record_taken, record_dropped, gap_issued;
 
   record_closer dut (
     .clk, .rst,
     .in_valid, .in_ready, .in_data,
     .out_valid, .out_ready, .out_data,
-    .closing_sent
+    .closing_sent, .closing_lost,
+    .records_lost, .loss_request,
+    .record_taken, .record_dropped, .gap_issued
   );
 
   // ---------------------------------------------------------------------------
@@ -42,7 +48,7 @@ module tb_record_closer;
                         "in_ready_low_in_reset", "out_valid_low_in_reset",
                         "first_cycle_access", "closed_open_count",
                         "closed_skipped_count", "unsent_bound", "all_reported",
-                        "replayed_after_reset", "directed_replay"};
+                        "gaps_after_reset", "directed_reset_gap"};
   int    misses [string];
   int    errors = 0;
 
@@ -141,22 +147,31 @@ module tb_record_closer;
   // ---------------------------------------------------------------------------
   // The closer's view after each expected record has been sent, so that a
   // reset, which loses the records not yet sent, returns the reference to
-  // the view after the last record that left.
+  // the view after the last record that left. A reset that loses closing
+  // records, or the hits of a block not yet closed, leaves a loss pending.
+  // Records taken while records_lost is set are dropped, and the first one
+  // after it clears is preceded by one gap record of cause 6 from the last
+  // block delivered.
   typedef struct {
     bit          known;
     logic [31:0] last;
     bit          open;
     logic [31:0] open_block;
+    logic [31:0] target;
+    bit          pending;
   } view_t;
 
   record_t     expected [$];
-  bit          expected_replay [$];
+  bit          expected_loss_gap [$];
   view_t       views [$];
-  view_t       sent_view = '{0, '0, 0, '0};
+  view_t       sent_view = '{0, '0, 0, '0, '0, 0};
   bit          known = 0;
   logic [31:0] last;
   bit          open = 0;
   logic [31:0] open_block;
+  logic [31:0] target = '0;
+  bit          pending = 0;
+  logic [31:0] delivered = '0;
   int          opens_closed = 0;
   int          skips_closed = 0;
   int          opens_since_reset = 0;
@@ -166,38 +181,66 @@ module tb_record_closer;
   int          passed_in = 0;
   int          passed_out = 0;
   int          lost_in_reset = 0;
+  int          dropped = 0;
 
-  task automatic reference(input record_t record);
+  function automatic view_t view_now();
+    return '{known, last, open, open_block, target, pending};
+  endfunction
+
+  task automatic reference(input record_t record, input bit lost);
     logic [7:0]  kind   = record[127:120];
     logic [31:0] number = record[95:64];
     logic [31:0] count  = record[63:32];
 
-    if (known) begin
-      if (open && number != open_block) begin
-        expected.push_back(gap_record(GAP_RESET, open_block, 1));
-        expected_replay.push_back(0);
-        opens_closed++;
-        opens_since_reset++;
-        last = open_block;
-        open = 0;
-        views.push_back('{known, last, open, open_block});
-      end
-      if (number > last + 1 && last != 32'hFFFF_FFFF) begin
-        expected.push_back(gap_record(GAP_RESET, last + 1, number - last - 1));
-        expected_replay.push_back(0);
-        skips_closed++;
-        skips_since_reset++;
-        last = number - 1;
-        views.push_back('{known, last, open, open_block});
-      end
+    if (!known) begin
+      known          = 1;
+      last           = number - 1;
+      delivered      = number - 1;
+      sent_view.known = 1;
+      sent_view.last  = last;
+    end
+
+    if (lost || pending && number == target) begin
+      target = number;
+      dropped++;
+      sent_view = view_now();
+      return;
+    end
+
+    if (pending) begin
+      logic [31:0] stop = number > target ? number - 1 : target;
+      expected.push_back(gap_record(GAP_RESET, delivered + 1, stop - delivered));
+      expected_loss_gap.push_back(1);
+      pending = 0;
+      open    = 0;
+      last    = stop;
+      views.push_back(view_now());
+    end
+
+    if (open && number != open_block) begin
+      expected.push_back(gap_record(GAP_RESET, open_block, 1));
+      expected_loss_gap.push_back(0);
+      opens_closed++;
+      opens_since_reset++;
+      last = open_block;
+      open = 0;
+      views.push_back(view_now());
+    end
+    if (!open && number > last + 1) begin
+      expected.push_back(gap_record(GAP_RESET, last + 1, number - last - 1));
+      expected_loss_gap.push_back(0);
+      skips_closed++;
+      skips_since_reset++;
+      last = number - 1;
+      views.push_back(view_now());
     end
 
     expected.push_back(record);
-    expected_replay.push_back(0);
+    expected_loss_gap.push_back(0);
+    target = number;
 
     case (kind)
       REC_HIT: begin
-        if (!known) last = number - 1;
         open       = 1;
         open_block = number;
       end
@@ -210,39 +253,36 @@ module tb_record_closer;
         open = 0;
       end
     endcase
-    known = 1;
-    views.push_back('{known, last, open, open_block});
+    views.push_back(view_now());
   endtask
 
   // ---------------------------------------------------------------------------
   // Packer reports
   // ---------------------------------------------------------------------------
   // Each closing record that leaves is reported sent after a random wait, in
-  // order. Those not reported before a reset must come again as gap records
-  // of cause 6 over the same blocks, ahead of any new record.
+  // order. Those not reported before a reset are lost, and the blocks from
+  // the last one delivered are then covered by one gap record of cause 6.
   logic [31:0] unsent_first [$];
   logic [31:0] unsent_count [$];
   longint      report_due [$];
   longint      last_due = 0;
-  int          replayed = 0;
-  int          replays_expected = 0;
+  int          loss_gaps = 0;
+  int          dut_loss_gaps = 0;
   bit          hold_reports = 0;
   bit          watching = 0;
   logic [31:0] watch_block;
   int          watch_gaps = 0;
   int          watch_blocks = 0;
+  int          lost_cycles = 0;
 
-  task automatic closing_left(input record_t record, input bit replay);
+  task automatic closing_left(input record_t record, input bit loss_gap);
     longint due;
     if (record[127:120] == REC_HIT) return;
-    if (!replay) begin
-      unsent_first.push_back(record[95:64]);
-      unsent_count.push_back(record[127:120] == REC_BLOCK ? 32'd1 : record[63:32]);
-      if (unsent_first.size() > 4)
-        fail("unsent_bound", $sformatf("%0d closing records unsent", unsent_first.size()));
-    end else begin
-      replayed++;
-    end
+    unsent_first.push_back(record[95:64]);
+    unsent_count.push_back(record[127:120] == REC_BLOCK ? 32'd1 : record[63:32]);
+    if (unsent_first.size() > 4)
+      fail("unsent_bound", $sformatf("%0d closing records unsent", unsent_first.size()));
+    if (loss_gap) loss_gaps++;
     due = cycle_count + $urandom_range(1, report_max);
     if (due <= last_due) due = last_due + 1;
     last_due = due;
@@ -254,12 +294,14 @@ module tb_record_closer;
   // ---------------------------------------------------------------------------
   // Inputs change 1 ps after an edge and are sampled 1 ps before the next.
   bit      in_ready_seen  = 0;
+  bit      loss_request_seen = 0;
   bit      out_waiting    = 0;
   record_t out_waiting_data;
   longint  cycle_count    = 0;
 
   task automatic sample();
     in_ready_seen = in_ready;
+    loss_request_seen = loss_request;
     if (rst) begin
       if (in_ready)  fail("in_ready_low_in_reset", "in_ready high in reset");
       if (out_valid) fail("out_valid_low_in_reset", "out_valid high in reset");
@@ -273,27 +315,30 @@ module tb_record_closer;
       fail("output_held", "out_data changed before the record was taken");
 
     if (in_valid && in_ready) begin
-      reference(in_data);
+      reference(in_data, records_lost);
       passed_in++;
     end
 
     if (closing_sent) begin
       void'(report_due.pop_front());
+      delivered = unsent_first[0] + unsent_count[0] - 1;
       void'(unsent_first.pop_front());
       void'(unsent_count.pop_front());
     end
 
     if (out_valid && out_ready) begin
+      if (dut.resume)          dut_loss_gaps++;
       if (dut.close_open)      closed_open++;
       else if (dut.close_skip) closed_skipped++;
       if (expected.size() == 0)
         fail("output_exact", $sformatf("unexpected %s", show(out_data)));
       else begin
         record_t want = expected.pop_front();
-        closing_left(out_data, expected_replay.pop_front());
-        if (watching && out_data[95:64] == watch_block) begin
-          if (out_data[127:112] == {REC_GAP, GAP_RESET} && out_data[63:32] == 1) watch_gaps++;
-          else if (out_data[127:120] == REC_BLOCK) watch_blocks++;
+        closing_left(out_data, expected_loss_gap.pop_front());
+        if (watching) begin
+          if (out_data[127:112] == {REC_GAP, GAP_RESET} && out_data[95:64] <= watch_block
+              && watch_block - out_data[95:64] < out_data[63:32]) watch_gaps++;
+          else if (out_data[127:120] == REC_BLOCK && out_data[95:64] == watch_block) watch_blocks++;
         end
         sent_view = views.pop_front();
         if (out_data !== want)
@@ -322,6 +367,18 @@ module tb_record_closer;
     out_ready = want_ready;
     closing_sent = !rst && !hold_reports && report_due.size() != 0
                    && report_due[0] <= cycle_count;
+
+    // packer stand-in: records_lost follows a loss request for a while
+    if (rst) begin
+      records_lost = 0;
+    end else if (loss_request_seen && !records_lost) begin
+      records_lost = 1;
+      lost_cycles  = $urandom_range(0, 40);
+    end else if (records_lost && lost_cycles == 0) begin
+      records_lost = 0;
+    end else if (records_lost) begin
+      lost_cycles--;
+    end
   endtask
 
   task automatic cycle(input bit want_valid, input bit want_ready);
@@ -340,7 +397,8 @@ module tb_record_closer;
   // Reset in mid-traffic
   // ---------------------------------------------------------------------------
   // Records taken but not yet sent are lost with the reset, and the stimulus
-  // record on offer stays on offer through it.
+  // record on offer stays on offer through it. Closing records not yet
+  // reported, or hits of a block not yet closed, leave a loss pending.
   int resets = 0;
   int first_waits = 0;
 
@@ -360,18 +418,17 @@ module tb_record_closer;
     if (out_valid) fail("out_valid_low_in_reset", "out_valid high just after reset assertion");
     lost_in_reset += expected.size();
     expected.delete();
-    expected_replay.delete();
+    expected_loss_gap.delete();
     views.delete();
-    foreach (unsent_first[i]) begin
-      expected.push_back(gap_record(GAP_RESET, unsent_first[i], unsent_count[i]));
-      expected_replay.push_back(1);
-      views.push_back(sent_view);
-      replays_expected++;
-    end
+    if (unsent_first.size() != 0 || sent_view.open) sent_view.pending = 1;
+    unsent_first.delete();
+    unsent_count.delete();
     known      = sent_view.known;
     last       = sent_view.last;
     open       = sent_view.open;
     open_block = sent_view.open_block;
+    target     = sent_view.target;
+    pending    = sent_view.pending;
     opens_since_reset = 0;
     skips_since_reset = 0;
     closed_open       = 0;
@@ -402,7 +459,7 @@ module tb_record_closer;
     sample();
     #1;
     seen = passed_in != taken_before;
-    allowed = 8 + 5 * unsent_first.size();
+    allowed = 8;
     for (int i = 0; i < allowed && !seen; i++) begin
       cycle(0, 1);
       seen = passed_in != taken_before;
@@ -412,12 +469,12 @@ module tb_record_closer;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Directed replay
+  // Directed reset gap
   // ---------------------------------------------------------------------------
   // A hit and the block record of one block leave, the reset comes before
-  // either is reported sent, and exactly one gap record of cause 6 for that
-  // block must follow before the next block.
-  task automatic directed_replay();
+  // either is reported sent, and exactly one gap record of cause 6 covering
+  // that block must follow once records_lost has cleared.
+  task automatic directed_reset_gap();
     logic [31:0] block = next_block;
 
     while (stimulus.size() != 0 || in_valid) cycle(1, 1);
@@ -432,13 +489,14 @@ module tb_record_closer;
     watching = 1;
     reset_for(3);
     hold_reports = 0;
+    while (records_lost || loss_request) cycle(0, 1);
     stimulus.push_back(block_record(next_block, 0, generation));
     next_block++;
-    for (int i = 0; i < 60; i++) cycle(1, 1);
+    for (int i = 0; i < 200; i++) cycle(1, 1);
     watching = 0;
     if (watch_gaps != 1 || watch_blocks != 0)
-      fail("directed_replay", $sformatf("block %0d: %0d gap records of cause 6, %0d block records after the reset",
-                                        block, watch_gaps, watch_blocks));
+      fail("directed_reset_gap", $sformatf("block %0d: %0d gap records of cause 6, %0d block records after the reset",
+                                           block, watch_gaps, watch_blocks));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -461,7 +519,7 @@ module tb_record_closer;
     while (stimulus.size() == 0) add_episode();
     for (int i = 0; i < 4; i++) cycle(1, 1);
     reset_for(0);
-    directed_replay();
+    directed_reset_gap();
 
     while (passed_in < records) begin
       if (stimulus.size() < 8) add_episode();
@@ -479,9 +537,9 @@ module tb_record_closer;
 
     if (unsent_first.size() != 0)
       fail("all_reported", $sformatf("%0d closing records never reported sent", unsent_first.size()));
-    if (replayed != replays_expected)
-      fail("replayed_after_reset", $sformatf("%0d gap records replayed, %0d expected", replayed,
-                                             replays_expected));
+    if (dut_loss_gaps != loss_gaps)
+      fail("gaps_after_reset", $sformatf("%0d loss gap records, %0d expected", dut_loss_gaps,
+                                         loss_gaps));
 
     if (expected.size() != 0) begin
       fail("nothing_lost", $sformatf("%0d records never came out, first %s",
@@ -496,8 +554,8 @@ module tb_record_closer;
       fail("closed_skipped_count", $sformatf("closed_skipped %0d, expected %0d", closed_skipped,
                                              skips_since_reset));
 
-    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset, %0d replayed",
-             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset, replayed);
+    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset, %0d dropped, %0d loss gaps",
+             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset, dropped, loss_gaps);
     summary();
     $finish;
   end

@@ -16,9 +16,11 @@ writes from the host (Section 2.5), because the MAC has no other mode.
 1.1 Addresses and ports
 -----------------------
 
-Table 1 gives the addresses and ports. The card addresses are registers
-(Section 2) and take the reset values below after every reset of the eth
-domain.
+Table 1 gives the addresses and ports. The addresses are registers
+(Section 2). The card addresses take the reset values below after every
+reset of the eth domain. The record destination takes them at power-up
+only and keeps its value through an eth reset, so the records that follow
+an eth reset still reach the host that set it.
 
 ==========================  ==========================  ======================
 Item                        Reset value                 Register
@@ -81,7 +83,8 @@ never sends an ARP request and keeps no ARP cache.
 
 A frame is never interrupted. When a reply and a record packet are both
 waiting, the reply is sent first. A reply leaves within 50 us of the end of
-its request frame.
+its request frame. A record packet is sent only while the link is up, and
+is otherwise discarded (Section 3.1).
 
 2 Register Protocol
 ===================
@@ -229,9 +232,17 @@ Address      Name                    Access  Reset           Content
 0x0073       ETH_RX_ERRORS           R       0               [15:0] bad FCS or length
 0x0074       ETH_RX_DROPPED          R       0               [15:0] receive FIFO full
 0x0075       ETH_PACKET_SEQ          R       0               next record packet sequence
-0x0076       ETH_RECORDS_SENT        R       0               records sent
+0x0076       ETH_RECORDS_SENT        R       0               records in record packets sent
 0x0077       ETH_REPEATS             R       0               [15:0] repeated requests seen
 0x0078       MDIO                    RW      0               Table 12
+0x0079       ETH_LINK                R       0               [0] link up for records [1] in-band
+                                                             link seen [2] poll link bit
+                                                             [3] records lost
+0x007A       PHY_POLL                RW      0               [4:0] PHY address of the poll
+0x007B       ETH_RECORDS_TAKEN       R       0               records taken from the core
+0x007C       ETH_RECORDS_DISCARDED   R       0               records dropped or discarded
+0x007D       ETH_FRAMES_DISCARDED    R       0               record packets discarded
+0x007E       ETH_CLOSER_GAPS         R       0               gap records of the record closer
 0x0080       FLASH_ADDRESS           RW      0               [23:0] byte address
 0x0081       FLASH_LENGTH            RW      0               [24:0] byte count for CRC
 0x0082       FLASH_COMMAND           W       0               Table 14
@@ -244,7 +255,11 @@ Address      Name                    Access  Reset           Content
 Every address not in Table 6 gives status ADDRESS. A write to an R register
 gives READ_ONLY. A read of a W register returns zero. A frame is counted in
 ETH_FRAMES_RECEIVED when it is accepted, before its request is executed, so
-a read of the counter includes the request that reads it.
+a read of the counter includes the request that reads it. DEST_MAC_HI,
+DEST_MAC_LO, DEST_IP, DEST_PORT and PHY_POLL take their reset values at
+power-up only and keep their values through an eth reset. PHY_POLL is
+0 at power-up, the PHY address that the board is assumed to strap (a).
+The record counters from 0x0075 on are defined in Section 3.1.
 
 2.4 Settings
 ------------
@@ -350,9 +365,15 @@ Bits   Content
 Table 12 gives MDIO, a Clause 22 management access at 2.5 MHz. A write
 starts one access and a write while one is running gives BUSY. A read from a
 PHY address at which no PHY answers returns 0xFFFF, because the board is
-assumed to pull MDIO up. The PHY is reset with the eth domain, so its
-registers return to their strapped values after an eth reset and MDIO
-writes must then be repeated.
+assumed to pull MDIO up. The PHY is reset with the eth domain and held in
+reset for 10 ms after it, so its registers return to their strapped
+values after an eth reset and MDIO writes must then be repeated.
+
+Between host accesses the card reads basic status register 1 of the PHY
+at address PHY_POLL every 1 ms for the link status of Section 3.1. A host
+write that finds such a read running is answered OK, shows busy and
+starts when the read ends, so it waits for at most one read of 25.6 us.
+The polls leave the MDIO register unchanged.
 
 =======  ========================================================
 Bits     Content
@@ -477,9 +498,14 @@ Bytes   Field      Value
 ======  =========  ==========================================================
 
 The packet sequence number is 0 for the first packet after an eth-domain
-reset and increases by one per packet, wrapping at 2^32. A host that sees
-a gap in it has lost packets on the wire. The card does not resend them.
-A full packet is a UDP payload of 1,032 bytes and a frame of 1,078 bytes.
+reset and increases by one per packet sent, wrapping at 2^32. A host that
+sees a gap in it has lost packets on the wire. The card does not resend
+them, and it reports the records in them as sent. A block record
+therefore means that every hit of its block was received only when no
+packet is missing between the restart of the sequence at 0 and the packet
+that holds it, and a host must check the sequence number before it trusts
+a block record. A full packet is a UDP payload of 1,032 bytes and a frame
+of 1,078 bytes.
 
 A packet is sent when the first of these holds:
 
@@ -498,6 +524,51 @@ close or while the closed packet is being sent. When the other buffer
 still holds a packet that has not left, the record waits in the record
 FIFO until that packet has been sent. The 1 ms time-out runs from the
 cycle in which the first record of a packet is taken.
+
+3.1 Link loss and record counters
+---------------------------------
+
+Records are sent only while the link is up. The card takes the link as up
+when the RGMII receive clock is present, the PHY is out of reset and the
+PHY reports the link up, in its RGMII in-band status once that has shown
+the link up since the eth reset, and before that in bit 2 of the basic
+status register read by the MDIO poll (ETH_LINK). A record packet whose
+frame would start while the link is down is discarded, and ETH_LINK bit 3
+is then set. While it is set every record is discarded, without holding
+the search back, until the link is up and no packet is held. The next
+record is then preceded by one gap record from the block after the last
+one whose closing record was sent. Its cause is 7 when the loss began with
+a discarded packet and 6 when it began with an eth reset. The rules are
+given in the Drift-Search Backend Specification, Sections 8.2 and 10.2.
+Packets sent after the link dropped at the PHY and before the card saw it
+are lost on the wire and counted as sent, and the host sees them only as a
+gap in the packet sequence number.
+
+The record counters of Table 6 count in the eth domain from its last
+reset, as follows:
+
+* ETH_RECORDS_TAKEN counts the records that the record closer takes from
+  the core's record FIFO.
+* ETH_CLOSER_GAPS counts the gap records that the record closer issues
+  itself, for open or skipped blocks and for lost records.
+* ETH_RECORDS_DISCARDED counts the records that the record closer drops
+  and the records in discarded packets.
+* ETH_FRAMES_DISCARDED counts the discarded record packets.
+* ETH_RECORDS_SENT counts the records in record packets sent.
+* ETH_PACKET_SEQ is the sequence number of the next record packet, which
+  is the number of record packets sent.
+
+With no eth reset since the counters were read together and no record
+between the record FIFO and the wire, the counters satisfy
+
+    ETH_RECORDS_SENT = ETH_RECORDS_TAKEN + ETH_CLOSER_GAPS - ETH_RECORDS_DISCARDED
+
+and, when no frame was lost on the wire, ETH_RECORDS_SENT equals the
+number of records that the host received since the packet sequence
+restarted at 0. The core's CORE_HIT_RECORDS and CORE_GAP_RECORDS count
+what it writes into the record FIFO, including records that an eth reset
+then empties from it, and a block record that the core replaced with a gap
+counts as a gap there.
 
 4 Meeting Requests
 ==================
@@ -526,6 +597,10 @@ eth reset request                           reply sent first, then reset
 Destination change while records flow       used from the next packet
 Card MAC or IP change                       used after the reply is sent
 Reply and record packet both waiting        reply first, no frame cut
+Host MDIO write during a status poll        OK and busy, the access starts
+                                            when the poll ends
+Record packet due while the link is down    discarded whole, a frame that has
+                                            started is finished
 Flash command while the updater is busy     BUSY, running command continues
 FLASH_PAGE write during PROGRAM             BUSY, page unchanged
 FLASH_ADDRESS or FLASH_LENGTH while busy    BUSY, value unchanged
@@ -538,10 +613,12 @@ ARP and register request                    one frame at a time, in arrival
 
 An eth-domain reset returns every register of Table 6 that the eth domain
 keeps to its reset value, including the committed settings, which are then
-sent to the sdram domain with generation 0. FLASH_PAGE reads as zero
-until each word is written again. Records in the record FIFO and
-the packet buffers at that moment are lost, and the host sees the packet
-sequence number restart at 0.
+sent to the sdram domain with generation 0, but not the record destination
+and PHY_POLL. FLASH_PAGE reads as zero until each word is written again.
+Records in the record FIFO and the packet buffers at that moment are lost,
+and the host sees the packet sequence number restart at 0. The blocks
+whose records were lost are covered by one gap record of cause 6 once the
+link is up again (Section 3.1).
 
 5 Pins and Banks
 ================

@@ -459,14 +459,23 @@ eth_clk, eth_rst           in   125 MHz domain clock and reset
 eth_tx_clk                 in   eth_clk shifted 90 degrees, forwarded as TXC
 rgmii_*                    io   the RGMII pins (rgmii_rxc is its own domain)
 phy_mdc, phy_mdio          io   management pins, phy_mdio bidirectional
-phy_reset_n                out  low while eth_rst is asserted
+phy_reset_n                out  low while eth_rst is asserted and for
+                                PHY_RESET_CYCLES after it
 flash_cs_n, flash_mosi     out  configuration flash, clock through USRMCLK
 flash_miso                 in
 reconfig_n                 out  PROGRAMN request, active low
-rec_valid, rec_ready       in   records from the core, 128 bits, in order
-rec_data[127:0]            in
+record_rst                 out  eth_rst through two flip-flops, the
+                                synchronous reset of the record closer
+rec_valid, rec_ready       in   records from the record closer, 128 bits, in
+rec_data[127:0]            in   order
 closing_sent               out  one pulse for each block or gap record sent,
                                 64 cycles after its frame ends
+closing_lost               out  the same for a block or gap record discarded
+records_lost               out  records are being discarded
+loss_request               in   the closer asks for records_lost after a reset
+record_taken               in   one pulse per record the closer takes, drops
+record_dropped                  or issues as a gap, for the counters
+gap_issued
 settings_valid             out  committed copy offered to the sdram domain
 settings_ready             in
 settings[$bits(settings_t)] out committed copy and its generation
@@ -476,7 +485,7 @@ host_reset_toggle[3:0]     out  one toggle per domain {eth, core, sdram, link},
                                 no reset on these flip-flops
 reset_state[3:0]           in   domains now in reset, synchronized
 clock_status[4:0]          in   CLOCK_STATUS bits, synchronized
-link_status_valid          in   snapshot pulses and data (Table 9)
+link_status_valid          in   snapshot pulses and data (Table 10)
 link_status[LINK_STATUS_W]
 sdram_status_valid         in
 sdram_status[SDRAM_STATUS_W]
@@ -484,20 +493,54 @@ core_status_valid          in
 core_status[CORE_STATUS_W]
 =========================  ===  ==============================================
 
-The packetizer marks a packet buffer that ends in a block or gap record
-and, when the transmitter reports that buffer's frame sent, shifts a pulse
-into a 64-stage register whose output is ``closing_sent``. The register
-is cleared by ``eth_rst``, which drops the reports still waiting.
+Table 9 gives the parameters of ``eth_top``. ``dedop_top`` passes its own
+parameters of the same meaning, PHY_RESET_CYCLES and PHY_POLL_CYCLES, and
+a testbench shortens both.
 
-The record closer lists every block or gap record that it passes on, as its
-first block and block count, in a four-entry queue that has no reset. Each
-``closing_sent`` pulse removes the oldest entry. In the first cycle after
-an eth reset the closer copies the queue head and size to a replay pointer,
-and before it takes a new record it sends one gap record of cause 6 for
-every listed entry, which stays listed until it is reported again. The
-closer holds a closing record while the queue is full.
+================  =========  ===================================================
+Parameter         Default    Meaning
+================  =========  ===================================================
+CHANNELS          262,144    row length, read back in CHANNELS
+PHY_RESET_CYCLES  1,250,000  eth_clk cycles of PHY reset after eth_rst, 10 ms
+POLL_CYCLES       125,000    eth_clk cycles between MDIO status polls, 1 ms
+================  =========  ===================================================
 
-Table 9 gives the snapshot words, packed most significant field first. The
+``link_up`` is a register of ``eth_top``. It is high when CLOCK_STATUS bit
+4 shows RXC, ``phy_reset_n`` is high and the PHY's link bit is set, taken
+from the synchronized in-band status once its link bit has been seen set
+since eth_rst and from ``mdio_master``'s last status poll before that. The
+MDIO master runs a poll of register 1 at the PHY_POLL address whenever its
+timer has expired and no host access is waiting, and a host access that
+arrives during a poll waits in ``host_waiting``. Only the host access
+loads the MDIO register's fields.
+
+The packetizer marks a packet buffer that ends in a block or gap record.
+When the transmitter reports that buffer's frame sent, it shifts a pulse
+into a 64-stage register whose output is ``closing_sent``. In IDLE the
+transmitter takes a waiting packet as a frame only while ``link_up`` is
+high, and otherwise pulses ``packet_discarded``. The packetizer then frees
+the buffer, sets ``records_lost`` and shifts a pulse for its closing
+record into a second 64-stage register, whose output is ``closing_lost``,
+so that the two kinds of report keep their order. While ``records_lost``
+is set the packetizer masks ``packet_valid``, closes a partial packet at
+once and frees every full buffer that is not being sent. The packetizer
+takes ``record_rst``, which asserts synchronously.
+
+The record closer lists every block or gap record that it passes on, by the
+last block it covers, in a four-entry queue kept through the reset. Each
+report removes the oldest entry, and ``closing_sent`` also copies it to
+the last block delivered. The closer holds a closing record while the
+queue is full. Its decision takes two cycles after a record is loaded or a
+gap record is sent: compares first, then the output registers
+``out_data``, ``closing`` and ``closing_last``, which have no reset. The
+state kept through the reset (last block, open block, last block
+delivered, last block taken, pending loss and its cause, and the queue)
+has no reset either and ignores every input while ``record_rst`` is
+asserted. In that reset it empties the queue and, when the queue held
+entries or a block was open, sets the pending loss and ``loss_request``,
+which holds ``in_ready`` low until ``records_lost`` is seen.
+
+Table 10 gives the snapshot words, packed most significant field first. The
 widths are localparams of ``dedop_pkg``.
 
 ========  ====================================================================
@@ -521,7 +564,7 @@ RAM holds one 32-bit word of the 128-bit record, and the RAMs and the
 template are addressed a cycle ahead of the byte offset. The record byte is
 then chosen in two steps, first within each RAM and then among the four
 RAMs, so that no select spans the RAMs and the byte register in one cycle.
-Table 10 gives the stages, counted from the cycle in which the byte offset
+Table 11 gives the stages, counted from the cycle in which the byte offset
 is held.
 
 =====  ==============================================  =======================================

@@ -401,7 +401,8 @@ Byte    Bits    Field
 Gap record: byte 0 = 0x02, byte 1 = cause, bytes 4-7 = first lost block,
 bytes 8-11 = number of consecutive blocks lost (at least 1), other bytes
 zero. Causes: 1 CRC error, 2 missing row, 3 sequence jump or restart, 4
-link loss, 5 search abort, 6 domain reset or unknown.
+link loss, 5 search abort, 6 domain reset or unknown, 7 Ethernet link
+down, records discarded.
 
 Block record: byte 0 = 0x03, bytes 4-7 = block number, bytes 8-11 = number
 of hits, byte 14 = settings generation, other bytes zero.
@@ -411,10 +412,12 @@ record. A lost block gives one gap record. Blocks appear in ascending order.
 
 A block whose search was cut short by an abort or a reset can have sent
 some hits before its gap record. Such hits are void, and the block has no
-block record. A block whose hits were dropped by an eth reset ends in the
-same way, and a run of its hits can be missing between those sent before
-and after the reset (Section 10.2). A host must therefore treat a block as
-searched only when its block record arrives.
+block record. A block whose hits were dropped by an eth reset, or
+discarded while the Ethernet link was down, ends in the same way, and a
+run of its hits can be missing between those sent before and after the
+loss (Section 10.2). A host must therefore treat a block as searched only
+when its block record arrives and no record packet is missing before it
+(Interfaces, Section 3).
 
 7 Settings
 ==========
@@ -509,11 +512,35 @@ one gap record with cause 6 for blocks L+1 to m-1. This covers a block cut
 by a core or sdram reset after some of its hits had left, and a block whose
 state was lost in an sdram reset, for example one complete after its row 31
 but not yet handed to the reader. When m <= L the sequence restarted and
-nothing is issued. The closer keeps L and the open block through an eth
-reset, and only power-up clears them. A block whose records were lost in
-that reset, or that a core or sdram reset cut meanwhile, is therefore
-closed like any other. The core keeps the same check on its own descriptors, so most such
-gaps are already issued there, and the closer then finds no hole.
+nothing is issued. The core keeps the same check on its own descriptors, so
+most such gaps are already issued there, and the closer then finds no hole.
+
+Records can also be lost after the closer, in an eth reset or in record
+frames discarded while the Ethernet link is down (Section 10.2). The
+closer therefore also keeps the number D of the last block delivered,
+which is the last block covered by a closing record (a block or gap
+record) that the packetizer has reported sent, and the number T of the
+block named by the last record that it passed on or dropped. When it takes
+a record and no block number is known yet, it first sets L and D to that
+record's block number less one, so that a first record lost is covered
+too.
+
+A loss begins with an eth reset (cause 6) or with a discarded frame (cause
+7), and keeps the cause with which it began. While ``records_lost`` is set
+the closer takes every record from the record FIFO and drops it. Once
+``records_lost`` has cleared, the next record taken, naming block m, ends
+the loss as follows:
+
+* m = T: the record is dropped too, as the rest of a block whose earlier
+  records were lost, and the loss stays pending.
+* m > T: one gap record of the loss cause for blocks D+1 to m-1, then the
+  record.
+* m < T (sequence restart): one gap record of the loss cause for blocks
+  D+1 to T, then the record.
+
+The gap counts as a closing record like any other. L, D, T, the open
+block and a pending loss are kept through an eth reset, and only power-up
+clears them.
 
 8.3 Link loss, back-pressure and order
 --------------------------------------
@@ -710,12 +737,13 @@ core     shear reader, engine, hit       the buffer manager reports      the blo
          finder, search control,         the block being read lost       cause 6                     1.28 us after a request
          tile-buffer read side           and frees its device. The
                                          record FIFO is emptied
-eth      MAC, ARP, UDP, register bus,    the record FIFO is emptied and  the block whose hits the    when the reset ends and the
-         packetizer, flash updater,      the search stalls. The sdram    FIFO had taken, cause 6     PHY link is up again
-         rgmii_rx front end, committed   domain keeps its copy until     from the core. Records not
-         settings (to reset values)      the reset values arrive         yet sent are lost, and the
-                                                                         packet sequence restarts
-                                                                         at 0
+eth      MAC, ARP, UDP, register bus,    the record FIFO is emptied.     the block whose hits the    when the reset ends and the
+         packetizer, flash updater,      Records are dropped until the   FIFO had taken, cause 6     PHY link is up again
+         rgmii_rx front end, committed   PHY link is up. The sdram       from the core. Records not
+         settings (to reset values),     domain keeps its copy until     yet sent are lost and
+         PHY                             the reset values arrive         covered by one gap, cause
+                                                                         6. The packet sequence
+                                                                         restarts at 0
 ref      everything, power-up only       every domain                    every block in progress     after the PLLs lock
 =======  ==============================  ==============================  ==========================  ============================
 
@@ -743,34 +771,75 @@ clear follow the order rules of Section 6 unchanged. A block record never
 follows a lost hit of its block, so a block record still means that every
 hit of its block was received.
 
-A block or gap record that has left the record closer counts as received
+A block or gap record that has left the record closer counts as delivered
 only when the packetizer reports it sent, 64 eth_clk cycles (512 ns) after
 the transmitter has ended its frame, so that the last bytes have left the
-PHY. The delay assumes a PHY transmit latency below 470 ns. An eth reset
-loses the records not yet reported. After the reset the record closer
-sends, for each of them in its original order and ahead of any other
-record, one gap record of cause 6 over the same blocks. The hits of those
-blocks that reached the host are void. At most four such records are
-outstanding, and the record closer holds the next block or gap record
-until one of them is reported.
+PHY. The delay assumes a PHY transmit latency below 470 ns. A closing
+record in a packet that is discarded is reported lost through the same
+delay, so the reports keep their order. At most four closing records are
+outstanding, and the record closer holds the next one until one of them
+is reported.
 
-An eth reset that begins less than 512 ns after the end of a frame can give
-a block both its block record and a gap record of cause 6, which then
-arrives after the packet sequence has restarted at 0. The host keeps the
-block record in that case, because a block record still means that every
-hit of its block was received. The gap records sent after an eth reset can
-go out broadcast, since DEST_MAC holds its reset value until the host
-writes it again.
+An eth reset loses the packet buffers and the reports still waiting. When
+closing records had been passed on and not reported sent, or hits of a
+block had been passed on whose closing record had not, the record closer
+begins a loss of cause 6 and has ``records_lost`` set after the reset. The
+PHY is then held in reset and renegotiates, so records are dropped until
+its link is up, and the loss is then covered by one gap record (Section
+8.2). The hits of the blocks it covers that reached the host are void. An
+eth reset that begins less than 512 ns after the end of a frame can give a
+block both its block record and that gap record, which then arrives after
+the packet sequence has restarted at 0. The host keeps the block record in
+that case, because a block record still means that every hit of its block
+was received. DEST_MAC, DEST_IP and DEST_PORT keep their values through
+an eth reset, so the gap record goes to the destination that the host set.
 
-The PHY reset follows the eth-domain reset, so frames flow again only
-after the PHY has renegotiated its link, which takes seconds. Records wait
-and the search stalls meanwhile, and a stall longer than one block period
-aborts a search (Section 8.3). A flash command in progress when the eth
-domain is reset ends at once. The flash ignores a command that was not
-sent in full, and an erase or program that was sent runs to its end inside
-the flash, which the next command waits for. A field image left incomplete
-fails to load, and the device then falls back to the golden image
-(Section 12).
+The record closer and the packetizer take the eth reset through two
+eth_clk flip-flops, so that it asserts on a clock edge. The state that the
+closer keeps through the reset ignores the packetizer's reports while the
+reset is asserted, so a reset that begins in the setup window of an
+append or a report cannot leave the list of closing records wrong.
+
+The PHY reset (``phy_reset_n``) is held low from the start of the eth
+reset until PHY_RESET_CYCLES eth_clk cycles after its end, 1,250,000
+cycles or 10 ms, the minimum that the PHY is assumed to need (a). The link
+is down meanwhile, and the PHY then renegotiates, which takes seconds.
+
+Records use the link status ``link_up``, which is high when RXC is
+present, the PHY is out of reset and the PHY reports its link up. The link
+bit is the RGMII in-band status once that has been seen with the link up
+since the eth reset. Before that it is bit 2 of basic status register 1,
+which the MDIO master reads from the PHY at address PHY_POLL every 1 ms
+(POLL_CYCLES) whenever the host is not using MDIO. A host access waits
+for at most one such read, and a read of 0xFFFF, where no PHY answers,
+counts as link down.
+
+The transmitter never holds records back for want of a link, so the
+search never stalls on it. A record frame whose first byte would start
+while ``link_up`` is low is discarded whole, and a frame that has started
+is finished. A discarded frame sets ``records_lost``. While it is set the
+packetizer discards every packet that it holds or completes and reports
+its closing record lost, and the record closer drops every record that it
+takes without holding the record FIFO back. ``records_lost`` clears when
+``link_up`` is high, both packet buffers are empty and no frame is being
+discarded. The loss is then covered by one gap record of cause 7 (Section
+8.2).
+
+Frames sent between a link drop at the PHY and the card's detection of it
+are lost on the wire and still reported sent, and no design can close
+that window. It lasts the PHY's link-fail detection time, assumed to be at
+most 750 ms (a), plus the in-band sampling latency, which is the wait for
+the next idle RXD, 11 RXC cycles of receive pipeline and 3 eth_clk cycles
+of synchronizer and ``link_up`` register. On the MDIO fallback it lasts the
+detection time plus up to one poll period of 1 ms and two MDIO accesses of
+25.6 us, a host access and the poll. The host sees such frames as a gap in
+the packet sequence number (Interfaces, Section 3).
+
+A flash command in progress when the eth domain is reset ends at once.
+The flash ignores a command that was not sent in full, and an erase or
+program that was sent runs to its end inside the flash, which the next
+command waits for. A field image left incomplete fails to load, and the
+device then falls back to the golden image (Section 12).
 
 10.3 Tiles held at an sdram reset
 ---------------------------------

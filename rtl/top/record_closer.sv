@@ -63,9 +63,18 @@ module record_closer
   logic        reset_loss    = 1'b0;
 
   // Closing records passed on and not yet reported, by last block covered.
-  logic [31:0] unsent_last [4];
+  // The list is kept in registers. As LUT RAM it shared its slices with
+  // reset registers, whose second LSR input the RAM's write enable takes,
+  // and the eth reset's routing into those slices stalled the router.
+  (* ram_style = "logic" *) logic [31:0] unsent_last [4];
   logic [1:0]  unsent_head = '0;
   logic [2:0]  unsent_size = '0;
+
+  // A sequence restart starts the numbers delivered again below it. The
+  // reports of closing records passed before the restart, stale, then no
+  // longer move the last block delivered.
+  logic [2:0]  stale = '0;
+  logic        restart, drop_restart;
 
   // ==========================================================================
   // Decision
@@ -86,6 +95,9 @@ module record_closer
   assign in_ready   = !rst && !held && !reset_loss;
   assign out_valid  = !rst && held && decided && !drop && (!closing || unsent_size != 3'd4);
   assign passed     = out_valid && out_ready;
+  assign restart    = passed && !resume && !close_open && !close_skip && known && number <= last
+                      && !(open && number == open_block);
+  assign drop_restart = drop_taken && in_data[95:64] < target;
   assign loss_request = reset_loss;
 
   always_ff @(posedge clk)
@@ -149,6 +161,7 @@ module record_closer
       end
       unsent_head <= '0;
       unsent_size <= '0;
+      stale       <= '0;
     end else begin
       // R59: the first number seen sets the last block delivered
       if (take && !known) begin
@@ -200,7 +213,14 @@ module record_closer
         unsent_last[2'(unsent_head + unsent_size)] <= closing_last;
       unsent_size <= unsent_size + 3'(passed && closing) - 3'(closing_sent || closing_lost);
       if (closing_sent || closing_lost) unsent_head <= unsent_head + 1'b1;
-      if (closing_sent) delivered <= unsent_last[unsent_head];
+
+      if (restart || drop_restart) begin
+        delivered <= (restart ? number : in_data[95:64]) - 32'd1;
+        stale     <= unsent_size - 3'(closing_sent || closing_lost);
+      end else begin
+        if ((closing_sent || closing_lost) && stale != 0) stale <= stale - 1'b1;
+        if (closing_sent && stale == 0) delivered <= unsent_last[unsent_head];
+      end
     end
 
   // ==========================================================================

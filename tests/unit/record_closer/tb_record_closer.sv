@@ -48,7 +48,7 @@ module tb_record_closer;
                         "in_ready_low_in_reset", "out_valid_low_in_reset",
                         "first_cycle_access", "closed_open_count",
                         "closed_skipped_count", "unsent_bound", "all_reported",
-                        "gaps_after_reset", "directed_reset_gap"};
+                        "gaps_after_reset", "directed_reset_gap", "gap_count_valid"};
   int    misses [string];
   int    errors = 0;
 
@@ -201,6 +201,11 @@ module tb_record_closer;
     end
 
     if (lost || pending && number == target) begin
+      if (number < target) begin
+        delivered = number - 1;
+        stale     = unsent_first.size();
+        restarts++;
+      end
       target = number;
       dropped++;
       sent_view = view_now();
@@ -275,6 +280,44 @@ module tb_record_closer;
   int          watch_blocks = 0;
   int          lost_cycles = 0;
 
+  // Output side of a sequence restart: a record that is not a loss gap and
+  // names a block at or below the last one closed, outside the open block,
+  // restarts the numbers delivered at its own, and the reports of closing
+  // records that left before it no longer count.
+  bit          out_known = 0;
+  logic [31:0] out_last = '0;
+  bit          out_open = 0;
+  logic [31:0] out_open_block = '0;
+  int          stale = 0;
+  int          restarts = 0;
+
+  task automatic output_side(input record_t record, input bit loss_gap);
+    logic [31:0] number = record[95:64];
+    if (!out_known) begin
+      out_known = 1;
+      out_last  = number - 1;
+    end
+    if (!loss_gap && number <= out_last && !(out_open && number == out_open_block)) begin
+      delivered = number - 1;
+      stale     = unsent_first.size();
+      restarts++;
+    end
+    case (record[127:120])
+      REC_HIT: begin
+        out_open       = 1;
+        out_open_block = number;
+      end
+      REC_BLOCK: begin
+        out_last = number;
+        out_open = 0;
+      end
+      default: begin
+        out_last = number + record[63:32] - 1;
+        out_open = 0;
+      end
+    endcase
+  endtask
+
   task automatic closing_left(input record_t record, input bit loss_gap);
     longint due;
     if (record[127:120] == REC_HIT) return;
@@ -321,7 +364,8 @@ module tb_record_closer;
 
     if (closing_sent) begin
       void'(report_due.pop_front());
-      delivered = unsent_first[0] + unsent_count[0] - 1;
+      if (stale != 0) stale--;
+      else            delivered = unsent_first[0] + unsent_count[0] - 1;
       void'(unsent_first.pop_front());
       void'(unsent_count.pop_front());
     end
@@ -334,7 +378,11 @@ module tb_record_closer;
         fail("output_exact", $sformatf("unexpected %s", show(out_data)));
       else begin
         record_t want = expected.pop_front();
-        closing_left(out_data, expected_loss_gap.pop_front());
+        bit      loss_gap = expected_loss_gap.pop_front();
+        if (out_data[127:120] == REC_GAP && (out_data[63:32] == 0 || out_data[63:32] >= 32'h0800_0000))
+          fail("gap_count_valid", $sformatf("gap count out of range in %s", show(out_data)));
+        output_side(out_data, loss_gap);
+        closing_left(out_data, loss_gap);
         if (watching) begin
           if (out_data[127:112] == {REC_GAP, GAP_RESET} && out_data[95:64] <= watch_block
               && watch_block - out_data[95:64] < out_data[63:32]) watch_gaps++;
@@ -423,6 +471,7 @@ module tb_record_closer;
     if (unsent_first.size() != 0 || sent_view.open) sent_view.pending = 1;
     unsent_first.delete();
     unsent_count.delete();
+    stale      = 0;
     known      = sent_view.known;
     last       = sent_view.last;
     open       = sent_view.open;
@@ -554,8 +603,9 @@ module tb_record_closer;
       fail("closed_skipped_count", $sformatf("closed_skipped %0d, expected %0d", closed_skipped,
                                              skips_since_reset));
 
-    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset, %0d dropped, %0d loss gaps",
-             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset, dropped, loss_gaps);
+    $display("record_closer: %0d records in, %0d out, %0d open blocks closed, %0d skips closed, %0d resets, %0d lost in reset, %0d dropped, %0d loss gaps, %0d restarts",
+             passed_in, passed_out, opens_closed, skips_closed, resets - 1, lost_in_reset, dropped, loss_gaps,
+             restarts);
     summary();
     $finish;
   end

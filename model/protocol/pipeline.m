@@ -72,6 +72,8 @@ type
     choice     : dev_t;
     aborts     : boolean;
     drops      : boolean;
+    retried    : boolean;   -- header sent round again at the decision
+    refused    : boolean;   -- gap of the job refused at the decision
 
     -- registered levels
     reader_idle      : boolean;
@@ -222,8 +224,49 @@ begin
   end;
 end;
 
--- Rules 1 to 3 of the device choice on the table as it stands, with a read
--- that has ended counted as ended.
+-- Queue entries that the action of a job pushes, before gap events are
+-- refused near full.
+procedure job_pushes(t : state_t; var first_push : boolean; var first_entry : entry_t;
+                     var next_push : boolean; var next_entry : entry_t);
+begin
+  switch t.action
+  case ACT_END_CRC, ACT_END_MISMATCH:
+    first_push := true;
+    first_entry.kind := GAP;
+    first_entry.tag  := t.current_tag;
+
+  case ACT_END_COMPLETE:
+    first_push := true;
+    first_entry.kind   := READ;
+    first_entry.device := t.device;
+    first_entry.tag    := t.current_tag;
+
+  case ACT_END_START:
+    if t.had_active then
+      first_push := true;
+      first_entry.kind := GAP;
+      first_entry.tag  := t.current_tag;
+    end;
+    if t.row_ok & t.skip_needed then
+      next_push := true;
+      next_entry.kind := SKIP;
+    end;
+
+  case ACT_LINK:
+    if t.active & (t.row_kind != ROW_START | t.had_active) then
+      first_push := true;
+      first_entry.kind := GAP;
+      first_entry.tag  := t.current_tag;
+    end;
+
+  else
+  end;
+end;
+
+-- Rules 1 to 3 of the device choice on the table as it stands at the apply.
+-- A read that ended before the apply counts as ended, and one whose end is
+-- registered in the apply cycle itself still counts as read, because the
+-- table shows it as read until the job of the read end.
 procedure expect_choice(t : state_t);
 var free : array [dev_t] of boolean;
     read : array [dev_t] of boolean;
@@ -231,7 +274,7 @@ var free : array [dev_t] of boolean;
     aborts, drops : boolean;
 begin
   for d : dev_t do
-    read[d] := being_read(t, d);
+    read[d] := being_read(t, d) | (t.table[d] = READING & t.read_done);
     free[d] := t.table[d] = FREE | t.table[d] = WRITING
                | (t.table[d] = READING & !read[d]);
   end;
@@ -428,7 +471,7 @@ ruleset step : writer_step_t; taken : reader_step_t do
       undefine n.job;
     end;
 
-    -- A read that ends between the launch and the apply of a row header
+    -- A read that ends between the launch and the decision of a row header
     -- sends the header round again.
     retry := RETRY & s.phase = 3 & s.job = JOB_START & (s.want_done | s.read_done);
 
@@ -548,9 +591,56 @@ ruleset step : writer_step_t; taken : reader_step_t do
     end;
 
     -- ----------------------------------------------------------------------
-    -- Job cycle 3, apply
+    -- Job cycle 3, decision
     -- ----------------------------------------------------------------------
+    -- The retry and the queue writes of the job are registered here, and
+    -- the entries are written in cycles 4 and 5.
     if s.phase = 3 then
+      n.retried := retry;
+      job_pushes(s, first_push, first_entry, next_push, next_entry);
+
+      -- Gap events are refused near full, and the record closer reports
+      -- those blocks by number.
+      n.refused := false;
+      if s.gaps_blocked then
+        if first_push & first_entry.kind = GAP then
+          first_push := false;
+          n.refused  := true;
+        end;
+        next_push := false;
+      end;
+
+      -- rule 3 turns the dropped block's read entry into its gap
+      if s.action = ACT_BEGIN & !retry & s.drops then
+        n.write_valid  := true;
+        n.write_append := false;
+        n.write_index  := s.read_index[s.older];
+        n.write_entry.kind := GAP;
+        undefine n.write_entry.device;
+        n.write_entry.tag  := s.block[s.older];
+      end;
+
+      if first_push | next_push then
+        if s.used = DEPTH then error "work queue overflow"; end;
+        n.write_valid  := true;
+        n.write_append := true;
+        n.write_index  := s.used;
+        n.second_valid := first_push & next_push;
+        if first_push then
+          n.write_entry := first_entry;
+          if next_push then n.second_entry := next_entry; end;
+        else
+          n.write_entry := next_entry;
+        end;
+      end;
+    end;
+
+    -- ----------------------------------------------------------------------
+    -- Job cycle 4, apply
+    -- ----------------------------------------------------------------------
+    if s.phase = 4 then
+      if s.refused then closing[s.current_tag] := true; end;
+
       switch s.action
       case ACT_DONE:
         for d : dev_t do
@@ -559,22 +649,12 @@ ruleset step : writer_step_t; taken : reader_step_t do
 
       -- row header
       case ACT_BEGIN:
-        if !retry then
+        if !s.retried then
           expect_choice(s);
           n.row_decided := true;
           if s.aborts then
             n.read_abort := true;
             if !LOST_IF_BUSY then lost_event := true; end;
-          end;
-
-          -- rule 3 turns the dropped block's read entry into its gap
-          if s.drops then
-            n.write_valid  := true;
-            n.write_append := false;
-            n.write_index  := s.read_index[s.older];
-            n.write_entry.kind := GAP;
-            undefine n.write_entry.device;
-            n.write_entry.tag  := s.block[s.older];
           end;
 
           assert s.open < TAGS "more open blocks than tags";
@@ -591,7 +671,7 @@ ruleset step : writer_step_t; taken : reader_step_t do
         end;
 
       case ACT_CONTINUE:
-        if !retry then
+        if !s.retried then
           n.row_decided := true;
           n.row_kind    := ROW_CONTINUE;
           n.row_accept  := true;
@@ -599,13 +679,13 @@ ruleset step : writer_step_t; taken : reader_step_t do
         end;
 
       case ACT_MISMATCH:
-        if !retry then
+        if !s.retried then
           n.row_decided := true;
           n.row_kind    := ROW_MISMATCH;
         end;
 
       case ACT_IGNORE:
-        if !retry then
+        if !s.retried then
           n.row_decided := true;
           n.row_kind    := ROW_NONE;
         end;
@@ -614,9 +694,6 @@ ruleset step : writer_step_t; taken : reader_step_t do
       case ACT_END_CRC, ACT_END_MISMATCH:
         n.row_decided := true;
         n.row_kind    := ROW_NONE;
-        first_push    := true;
-        first_entry.kind := GAP;
-        first_entry.tag  := s.current_tag;
         n.table[s.device] := FREE;
         n.active          := false;
 
@@ -631,10 +708,6 @@ ruleset step : writer_step_t; taken : reader_step_t do
       case ACT_END_COMPLETE:
         n.row_decided := true;
         n.row_kind    := ROW_NONE;
-        first_push    := true;
-        first_entry.kind   := READ;
-        first_entry.device := s.device;
-        first_entry.tag    := s.current_tag;
         n.read_index[s.device] := s.used;
         n.older           := (s.table[1 - s.device] = COMPLETE ? 1 - s.device : s.device);
         n.table[s.device] := COMPLETE;
@@ -644,16 +717,9 @@ ruleset step : writer_step_t; taken : reader_step_t do
         n.row_decided := true;
         n.row_kind    := ROW_NONE;
         if s.had_active then
-          first_push := true;
-          first_entry.kind := GAP;
-          first_entry.tag  := s.current_tag;
           if s.device != s.start_device then n.table[s.device] := FREE; end;
         end;
         if s.row_ok then
-          if s.skip_needed then
-            next_push := true;
-            next_entry.kind := SKIP;
-          end;
           n.active       := true;
           n.device       := s.start_device;
           n.current_tag  := s.start_tag;
@@ -678,11 +744,6 @@ ruleset step : writer_step_t; taken : reader_step_t do
         elsif s.active then
           n.table[s.device] := FREE;
         end;
-        if s.active & (s.row_kind != ROW_START | s.had_active) then
-          first_push := true;
-          first_entry.kind := GAP;
-          first_entry.tag  := s.current_tag;
-        end;
         n.active := false;
 
       -- queue head
@@ -699,30 +760,6 @@ ruleset step : writer_step_t; taken : reader_step_t do
         shift_queue(n, s);
 
       case ACT_POP_NONE:
-      end;
-
-      -- Gap events are refused near full, and the record closer reports
-      -- those blocks by number.
-      if s.gaps_blocked then
-        if first_push & first_entry.kind = GAP then
-          first_push := false;
-          closing[first_entry.tag] := true;
-        end;
-        next_push := false;
-      end;
-
-      if first_push | next_push then
-        if s.used = DEPTH then error "work queue overflow"; end;
-        n.write_valid  := true;
-        n.write_append := true;
-        n.write_index  := s.used;
-        n.second_valid := first_push & next_push;
-        if first_push then
-          n.write_entry := first_entry;
-          if next_push then n.second_entry := next_entry; end;
-        else
-          n.write_entry := next_entry;
-        end;
       end;
     end;
 
@@ -885,11 +922,15 @@ ruleset step : writer_step_t; taken : reader_step_t do
     -- Idle fields
     -- ----------------------------------------------------------------------
     if n.phase != 2 then undefine n.head_fact; end;
-    if n.phase != 3 then
+    if n.phase != 3 & n.phase != 4 then
       undefine n.action;
       undefine n.choice;
       undefine n.aborts;
       undefine n.drops;
+    end;
+    if n.phase != 4 then
+      undefine n.retried;
+      undefine n.refused;
     end;
     for d : dev_t do
       if n.table[d] != WRITING & n.table[d] != COMPLETE then undefine n.block[d]; end;
@@ -952,7 +993,7 @@ invariant "table shows a read that is not in progress"
     s.table[d] != READING
     | (s.reader != R_IDLE & s.read_dev = d)
     | s.read_start | s.read_done | s.want_done
-    | (s.phase >= 1 & s.phase <= 3 & s.job = JOB_DONE)
+    | (s.phase >= 1 & s.phase <= 4 & s.job = JOB_DONE)
   end;
 
 invariant "device written while the reader reads it"
@@ -1034,7 +1075,7 @@ cover "read end in job cycle 3 of a row 0"
   s.read_done & s.phase = 3 & s.job = JOB_START & s.writer = W_DECIDE & (s.header = H_ZERO | s.header = H_ZERO_SKIP);
 
 cover "read end in job cycle 4 of a row 0"
-  s.read_done & s.phase = 4 & s.job = JOB_START & s.row_kind = ROW_START;
+  s.read_done & s.phase = 4 & s.job = JOB_START & s.writer = W_DECIDE & (s.header = H_ZERO | s.header = H_ZERO_SKIP);
 
 cover "read end in job cycle 5 of a row 0"
   s.read_done & s.phase = 5 & s.job = JOB_START & s.row_kind = ROW_START;
@@ -1060,7 +1101,7 @@ cover "skipped numbers in the second queue write"
   s.second_valid;
 
 cover "complete block dropped unqueued"
-  s.phase = 3 & s.action = ACT_END_UNQUEUED;
+  s.phase = 4 & s.action = ACT_END_UNQUEUED;
 
 cover "queue at its deepest"
   s.used = DEPTH - RESERVE + 1;

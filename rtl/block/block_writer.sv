@@ -50,7 +50,6 @@ module block_writer
 );
 
   localparam int ROW_WORDS = CHANNELS / 2;
-  localparam int TILES     = CHANNELS / HOME;
   localparam int WORD_W    = $clog2(ROW_WORDS);
 
   localparam logic [1:0] ROW_START = 2'd0;
@@ -302,21 +301,21 @@ module block_writer
   logic [77:0] stats_ram [512];
   logic [77:0] stats_read;
   logic [77:0] stats_old;
-  logic [2:0]  update;
-  logic [8:0]  update_address [3];
-  logic [2:0]  update_first;
-  logic [25:0] update_sum [3];
-  logic [41:0] update_squares [3];
+  logic [1:0]  update;
+  logic [8:0]  update_address [2];
+  logic [1:0]  update_first;
+  logic [25:0] update_sum [2];
+  logic [41:0] update_squares [2];
 
   always_ff @(posedge clk) begin
     stats_read        <= stats_ram[flush_address];
     stats_old         <= stats_read;
-    update            <= {update[1:0], flush};
+    update            <= {update[0], flush};
     update_address[0] <= flush_address;
     update_first[0]   <= flush_first;
     update_sum[0]     <= tile_sum;
     update_squares[0] <= tile_squares;
-    for (int stage = 1; stage < 3; stage++) begin
+    for (int stage = 1; stage < 2; stage++) begin
       update_address[stage] <= update_address[stage-1];
       update_first[stage]   <= update_first[stage-1];
       update_sum[stage]     <= update_sum[stage-1];

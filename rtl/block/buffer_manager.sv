@@ -71,8 +71,7 @@ module buffer_manager
   logic [BLOCK_W-1:0] current;
   logic [4:0]         next_row;
   logic               started_valid;
-  logic [BLOCK_W-1:0] last_started;
-  logic [BLOCK_W-1:0] expected;       // last_started + 1
+  logic [BLOCK_W-1:0] expected;       // last block started, plus one
 
   assign writing = active;
   assign reading = (state[0] == READING) || (state[1] == READING);
@@ -153,8 +152,9 @@ module buffer_manager
   // --------------------------------------------------------------------------
   // Jobs
   // --------------------------------------------------------------------------
-  // One job at a time, each seven cycles long: launch, facts, action, apply,
-  // two queue writes and the head read. A waiting end of a read goes first,
+  // One job at a time, each seven cycles long: launch, facts, action,
+  // decision, apply with the first queue write, the second queue write and
+  // the head read. A waiting end of a read goes first,
   // because a read that has ended no longer counts at the next row 0.
   typedef enum logic [2:0] {
     JOB_DONE,
@@ -228,9 +228,9 @@ module buffer_manager
   logic               start_device;
   logic [BLOCK_W-1:0] start_block;
   logic               had_active;
-  settings_t          start_settings;
+  logic [7:0]         start_generation;
 
-  assign start_settings = snapshot[start_device];
+  assign start_generation = snapshot[start_device].generation;
 
   // --------------------------------------------------------------------------
   // Facts
@@ -335,9 +335,9 @@ module buffer_manager
   assign do_end   = step[1] && job == JOB_END;
   assign do_pop   = step[1] && job == JOB_POP;
 
-  // A read that ends between the facts and the apply of a row header would
-  // leave its choice made from a stale table, so the header is dropped
-  // before it applies and asked for again after the end of the read.
+  // A read that ends between the facts and the decision of a row header
+  // would leave its choice made from a stale table, so the header is
+  // dropped at the decision and asked for again after the end of the read.
   assign start_retry = step[2] && job == JOB_START && (want_done || read_done);
 
   always_ff @(posedge clk or posedge rst)
@@ -378,20 +378,76 @@ module buffer_manager
     end
 
   // --------------------------------------------------------------------------
-  // Apply
+  // Decision
   // --------------------------------------------------------------------------
+  // The outcome and the queue writes of a job are registered here, one cycle
+  // ahead of the apply, so the read end that sends a header round reaches
+  // only these flags and the queue write valid.
+  logic apply_done;
   logic apply_begin;
   logic apply_continue;
   logic apply_mismatch;
   logic apply_ignore;
+  logic apply_end_crc;
+  logic apply_end_unqueued;
+  logic apply_end_complete;
+  logic apply_end_next;
+  logic apply_end_mismatch;
+  logic apply_end_start;
+  logic apply_end_other;
+  logic apply_link;
+  logic apply_pop_gap;
+  logic apply_pop_read;
+  logic apply_pop_stale;
+  logic apply_device;
+  logic apply_aborts;
+  logic apply_drops;
 
-  assign apply_begin    = act_begin && !start_retry;
-  assign apply_continue = act_continue && !start_retry;
-  assign apply_mismatch = act_mismatch && !start_retry;
-  assign apply_ignore   = act_ignore && !start_retry;
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      apply_done         <= 1'b0;
+      apply_begin        <= 1'b0;
+      apply_continue     <= 1'b0;
+      apply_mismatch     <= 1'b0;
+      apply_ignore       <= 1'b0;
+      apply_end_crc      <= 1'b0;
+      apply_end_unqueued <= 1'b0;
+      apply_end_complete <= 1'b0;
+      apply_end_next     <= 1'b0;
+      apply_end_mismatch <= 1'b0;
+      apply_end_start    <= 1'b0;
+      apply_end_other    <= 1'b0;
+      apply_link         <= 1'b0;
+      apply_pop_gap      <= 1'b0;
+      apply_pop_read     <= 1'b0;
+      apply_pop_stale    <= 1'b0;
+    end else begin
+      apply_done         <= act_done;
+      apply_begin        <= act_begin && !start_retry;
+      apply_continue     <= act_continue && !start_retry;
+      apply_mismatch     <= act_mismatch && !start_retry;
+      apply_ignore       <= act_ignore && !start_retry;
+      apply_end_crc      <= act_end_crc;
+      apply_end_unqueued <= act_end_unqueued;
+      apply_end_complete <= act_end_complete;
+      apply_end_next     <= act_end_next;
+      apply_end_mismatch <= act_end_mismatch;
+      apply_end_start    <= act_end_start;
+      apply_end_other    <= act_end_other;
+      apply_link         <= act_link;
+      apply_pop_gap      <= act_pop_gap;
+      apply_pop_read     <= act_pop_read;
+      apply_pop_stale    <= act_pop_stale;
+    end
 
-  // Queue entries made here are written in the next two cycles through the
-  // single write port, the second one held in second_* meanwhile.
+  always_ff @(posedge clk) begin
+    apply_device <= choice;
+    apply_aborts <= choice_aborts;
+    apply_drops  <= choice_drops;
+  end
+
+  // Queue entries of a job, at most two, go through the single write port in
+  // the apply cycle and the one after it, the second held in second_*.
   logic                  write_valid;
   logic                  write_append;
   logic [DEPTH_LOG2-1:0] write_index;
@@ -399,10 +455,38 @@ module buffer_manager
   logic                  second_valid;
   logic [ENTRY_W-1:0]    second_entry;
 
+  logic               drop_push;
   logic               first_push;
+  logic [7:0]         first_cause;
   logic [ENTRY_W-1:0] first_entry;
   logic               next_push;
   logic [ENTRY_W-1:0] next_entry;
+
+  // Rule 3 turns the dropped block's read entry into its gap, in place.
+  // Gap events are refused when the queue is nearly full, and the record
+  // closer in the eth domain then reports those blocks with cause 6. A job
+  // pushes at most two entries, so the queue never holds more than the
+  // threshold plus one, 29 of its 32 entries.
+  always_comb begin
+    drop_push = act_begin && choice_drops && !start_retry;
+
+    first_push = act_end_crc || act_end_complete || act_end_mismatch || (act_end_start && had_active)
+                 || (act_link && active && (row_kind != ROW_START || had_active));
+    if (act_end_mismatch)   first_cause = row_ok ? mismatch_cause : GAP_CRC;
+    else if (act_end_start) first_cause = row_ok ? GAP_SEQUENCE : GAP_CRC;
+    else if (act_link)      first_cause = GAP_LINK;
+    else                    first_cause = GAP_CRC;
+    first_entry = act_end_complete ? {1'b0, device, current, 32'd0, 8'd0}
+                                   : gap_entry(current, 32'd1, first_cause);
+
+    next_push  = act_end_start && row_ok && skip_needed;
+    next_entry = gap_entry(skip_first, skip_count, GAP_SEQUENCE);
+
+    if (gaps_blocked) begin
+      if (!act_end_complete) first_push = 1'b0;
+      next_push = 1'b0;
+    end
+  end
 
   // status counters count registered events, away from the decisions
   logic       blocks_lost_event;
@@ -415,7 +499,6 @@ module buffer_manager
     if (rst) begin
       current         <= '0;
       had_active      <= '0;
-      last_started    <= '0;
       expected        <= BLOCK_W'(1);
       mismatch_cause  <= '0;
       skip_count      <= '0;
@@ -468,13 +551,9 @@ module buffer_manager
       rows_dropped_event    = 1'b0;
       blocks_complete_event = 1'b0;
       blocks_started_event  = 1'b0;
-      first_push  = 1'b0;
-      first_entry = '0;
-      next_push   = 1'b0;
-      next_entry  = '0;
 
       // end of a read
-      if (act_done) begin
+      if (apply_done) begin
         if (state[0] == READING) state[0] <= FREE;
         if (state[1] == READING) state[1] <= FREE;
       end
@@ -487,28 +566,20 @@ module buffer_manager
       if (apply_begin || apply_continue || apply_mismatch || apply_ignore) row_decided <= 1'b1;
 
       if (apply_begin) begin
-        if (choice_aborts) read_abort <= 1'b1;
+        if (apply_aborts) read_abort <= 1'b1;
+        if (apply_drops)  blocks_lost_event = 1'b1;
 
-        // the dropped block's read entry becomes its gap, in place
-        if (choice_drops) begin
-          write_valid       <= 1'b1;
-          write_append      <= 1'b0;
-          write_index       <= read_index[older];
-          write_entry       <= gap_entry(block[older], 32'd1, GAP_ABORT);
-          blocks_lost_event = 1'b1;
-        end
-
-        state[choice]    <= WRITING;
-        row_kind         <= ROW_START;
-        skip_needed      <= fact_skip;
-        skip_first       <= expected;
-        skip_count       <= fact_skip_count;
-        start_device     <= choice;
-        start_block      <= fact_block;
-        had_active       <= active;
-        row_accept       <= 1'b1;
-        row_device       <= choice;
-        row_first        <= 1'b1;
+        state[apply_device] <= WRITING;
+        row_kind            <= ROW_START;
+        skip_needed         <= fact_skip;
+        skip_first          <= expected;
+        skip_count          <= fact_skip_count;
+        start_device        <= apply_device;
+        start_block         <= fact_block;
+        had_active          <= active;
+        row_accept          <= 1'b1;
+        row_device          <= apply_device;
+        row_first           <= 1'b1;
       end
 
       if (apply_continue) begin
@@ -529,15 +600,13 @@ module buffer_manager
       end
 
       // row end
-      if (act_end_crc || act_end_unqueued || act_end_complete || act_end_next || act_end_mismatch ||
-          act_end_start || act_end_other) begin
+      if (apply_end_crc || apply_end_unqueued || apply_end_complete || apply_end_next || apply_end_mismatch ||
+          apply_end_start || apply_end_other) begin
         row_decided <= 1'b1;
         row_kind    <= ROW_NONE;
       end
 
-      if (act_end_crc) begin
-        first_push        = 1'b1;
-        first_entry       = gap_entry(current, 32'd1, GAP_CRC);
+      if (apply_end_crc) begin
         state[device]     <= FREE;
         active            <= 1'b0;
         blocks_lost_event = 1'b1;
@@ -546,15 +615,13 @@ module buffer_manager
       // With the queue nearly full, as under a long core stall in which rule
       // 3 keeps turning read entries into gaps, a complete block is dropped
       // unqueued. The record closer reports it.
-      if (act_end_unqueued) begin
+      if (apply_end_unqueued) begin
         state[device]         <= FREE;
         active                <= 1'b0;
         blocks_complete_event = 1'b1;
       end
 
-      if (act_end_complete) begin
-        first_push            = 1'b1;
-        first_entry           = {1'b0, device, current, 32'd0, 8'd0};
+      if (apply_end_complete) begin
         read_index[device]    <= tail;
         blocks_complete_event = 1'b1;
         older                 <= (state[!device] == COMPLETE) ? !device : device;
@@ -562,39 +629,30 @@ module buffer_manager
         active                <= 1'b0;
       end
 
-      if (act_end_next) next_row <= next_row + 1'b1;
+      if (apply_end_next) next_row <= next_row + 1'b1;
 
-      if (act_end_mismatch) begin
-        first_push        = 1'b1;
-        first_entry       = gap_entry(current, 32'd1, row_ok ? mismatch_cause : GAP_CRC);
+      if (apply_end_mismatch) begin
         state[device]     <= FREE;
         active            <= 1'b0;
         blocks_lost_event = 1'b1;
       end
 
-      if (act_end_start) begin
+      if (apply_end_start) begin
         if (had_active) begin
-          first_push        = 1'b1;
-          first_entry       = gap_entry(current, 32'd1, row_ok ? GAP_SEQUENCE : GAP_CRC);
           blocks_lost_event = 1'b1;
           if (fact_other_device) state[device] <= FREE;
         end
 
         if (row_ok) begin
-          if (skip_needed) begin
-            next_push  = 1'b1;
-            next_entry = gap_entry(skip_first, skip_count, GAP_SEQUENCE);
-          end
           active               <= 1'b1;
           device               <= start_device;
           current              <= start_block;
           next_row             <= 5'd1;
           started_valid        <= 1'b1;
-          last_started         <= start_block;
           expected             <= start_block + 1'b1;
           blocks_started_event = 1'b1;
           last_block           <= start_block;
-          last_generation      <= start_settings.generation;
+          last_generation      <= start_generation;
         end else begin
           state[start_device] <= FREE;
           active              <= 1'b0;
@@ -603,7 +661,7 @@ module buffer_manager
       end
 
       // link loss
-      if (act_link) begin
+      if (apply_link) begin
         row_decided <= 1'b1;
         row_kind    <= ROW_NONE;
         if (row_kind == ROW_START) begin
@@ -613,54 +671,32 @@ module buffer_manager
         end else if (active) begin
           state[device] <= FREE;
         end
-        if (active && (row_kind != ROW_START || had_active)) begin
-          first_push        = 1'b1;
-          first_entry       = gap_entry(current, 32'd1, GAP_LINK);
-          blocks_lost_event = 1'b1;
-        end
+        if (active && (row_kind != ROW_START || had_active)) blocks_lost_event = 1'b1;
         active <= 1'b0;
       end
 
       // queue head
-      if (act_pop_gap) gap_valid <= 1'b1;
+      if (apply_pop_gap) gap_valid <= 1'b1;
 
       // A read starts only after the block writer's last page of the block
       // has been written, so the device is never written and read at once. A
       // complete device has exactly one read entry in the queue, so the state
       // alone shows that this entry is current.
-      if (act_pop_read) begin
+      if (apply_pop_read) begin
         state[head_device] <= READING;
         read_start         <= 1'b1;
       end
 
-      if (act_pop_gap || act_pop_read || act_pop_stale) begin
+      if (apply_pop_gap || apply_pop_read || apply_pop_stale) begin
         head <= head + 1'b1;
         used <= used - 1'b1;
       end
 
-      // Gap events are refused when the queue is nearly full, and the record
-      // closer in the eth domain then reports those blocks with cause 6. A
-      // complete block is then dropped unqueued as well (act_end_unqueued).
-      // A job pushes at most two entries, so the queue never holds more than
-      // the threshold plus one, 29 of its 32 entries.
-      if (gaps_blocked) begin
-        if (first_push && first_entry[ENTRY_W-1]) first_push = 1'b0;
-        next_push = 1'b0;
-      end
       gaps_blocked <= (used >= (DEPTH_LOG2+1)'(DEPTH - 4));
 
       events <= {blocks_lost_event, rows_dropped_event, blocks_complete_event, blocks_started_event};
 
       // queue writes, one per cycle
-      if (first_push || next_push) begin
-        write_valid  <= 1'b1;
-        write_append <= 1'b1;
-        write_index  <= tail;
-        write_entry  <= first_push ? first_entry : next_entry;
-        second_valid <= first_push && next_push;
-        second_entry <= next_entry;
-      end
-
       if (write_valid) begin
         write_valid  <= second_valid;
         write_index  <= write_append ? tail + 1'b1 : tail;
@@ -670,6 +706,14 @@ module buffer_manager
           tail <= tail + 1'b1;
           used <= used + 1'b1;
         end
+      end else begin
+        write_valid  <= drop_push || first_push || next_push;
+        write_append <= !act_begin;
+        write_index  <= act_begin ? read_index[older] : tail;
+        write_entry  <= act_begin ? gap_entry(block[older], 32'd1, GAP_ABORT)
+                                  : first_push ? first_entry : next_entry;
+        second_valid <= first_push && next_push;
+        second_entry <= next_entry;
       end
 
       if (step[5]) head_entry <= queue[head];
@@ -684,8 +728,8 @@ module buffer_manager
 
   always_ff @(posedge clk)
     if (apply_begin) begin
-      block[choice]    <= fact_block;
-      snapshot[choice] <= header_settings;
+      block[apply_device]    <= fact_block;
+      snapshot[apply_device] <= header_settings;
     end
 
   always_ff @(posedge clk)

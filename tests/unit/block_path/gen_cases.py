@@ -547,7 +547,7 @@ def sdram_reset():
 # Read ends against the job of a row event
 # ----------------------------------------------------------------------------
 JOB_CYCLES = 7
-ANSWER     = 4            # job cycle of row_decided
+ANSWER     = 5            # job cycle of row_decided
 RETRY_LAST = 3            # last job cycle in which a read end sends a header round
 
 
@@ -677,9 +677,9 @@ def decision_bound():
     # Device B reads m-2 with the slot returns held while m-1 completes on A.
     # Row 0 of m comes in the cycle in which the queue job of m-1 launches
     # (c0, seven cycles after the job of the read end of m-2), and a core
-    # reset from c6 ends the read of m-1 in c10, job cycle 3 of the row 0
+    # reset from c5 ends the read of m-1 in c10, job cycle 3 of the row 0
     # job. The header waits for the queue job, goes round again and waits
-    # for the job of the read end, so row_decided comes in c25, the bound.
+    # for the job of the read end, so row_decided comes in c26, the bound.
     case = Case("decision_bound", 220, SEAM_TONES)
     s = initial(case)
     case.rows_of(400)
@@ -687,7 +687,7 @@ def decision_bound():
     case.command("hold 1")
     case.rows_of(402)
     case.command("hold 0")
-    case.sweep(403, 0, 401, -(JOB_CYCLES + 1), 3 * JOB_CYCLES + ANSWER, reset_at=6, reset_length=400)
+    case.sweep(403, 0, 401, -(JOB_CYCLES + 1), 3 * JOB_CYCLES + ANSWER, reset_at=5, reset_length=400)
     case.rows_of(403)
     case.rows_of(404)
     case.searched(400, s)

@@ -701,15 +701,19 @@ module tb_block_path;
   int            choice_errors = 0;
   int            choices = 0;
 
+  // The choice is taken from the states of the apply cycle, one cycle
+  // before row_accept, so a read that ends in that cycle still counts.
+  device_state_t apply_state [2] = '{FREE, FREE};
+
   function automatic int expected_device(output int rule);
-    bit free0 = device_state[0] inside {FREE, WRITTEN};
-    bit free1 = device_state[1] inside {FREE, WRITTEN};
+    bit free0 = apply_state[0] inside {FREE, WRITTEN};
+    bit free1 = apply_state[1] inside {FREE, WRITTEN};
     rule = 1;
     if (free0) return 0;
     if (free1) return 1;
-    if (device_state[0] == READ && device_state[1] == COMPLETE) begin rule = 2; return 0; end
-    if (device_state[1] == READ && device_state[0] == COMPLETE) begin rule = 2; return 1; end
-    if (device_state[0] == COMPLETE && device_state[1] == COMPLETE) begin
+    if (apply_state[0] == READ && apply_state[1] == COMPLETE) begin rule = 2; return 0; end
+    if (apply_state[1] == READ && apply_state[0] == COMPLETE) begin rule = 2; return 1; end
+    if (apply_state[0] == COMPLETE && apply_state[1] == COMPLETE) begin
       rule = 3;
       return completed_at[0] < completed_at[1] ? 0 : 1;
     end
@@ -719,6 +723,7 @@ module tb_block_path;
 
   always @(posedge clk) begin
     int want, rule;
+    apply_state = device_state;
     if (rst) begin
       device_state   = '{FREE, FREE};
       writing_valid  = 1'b0;
@@ -740,8 +745,8 @@ module tb_block_path;
         choices++;
         if (want < 0 || row_device !== want[0]) begin
           $display("FAIL cycle %0d: block %0d starts on device %0d, rule %0d gives device %0d (states %s, %s)",
-                   cycle, started_seq >> 5, row_device, rule, want, device_state[0].name(),
-                   device_state[1].name());
+                   cycle, started_seq >> 5, row_device, rule, want, apply_state[0].name(),
+                   apply_state[1].name());
           choice_errors++;
         end else if (rule != 1) begin
           $display("cycle %0d: block %0d takes device %0d under rule %0d", cycle, started_seq >> 5, want, rule);
@@ -859,7 +864,7 @@ module tb_block_path;
   // then takes every descriptor at once. Each sweep is checked against the
   // cycles that were meant, so a change in either delay fails the sweep
   // instead of moving it.
-  localparam int DECISION_BOUND   = 25;
+  localparam int DECISION_BOUND   = 26;
   localparam int SWEEP_LEAD       = 69;   // offer delay for a read end in c0
   localparam int SWEEP_LEAD_STALL = 2;    // the same after a stall release
   localparam int SWEEP_CHECK      = 40;

@@ -191,7 +191,14 @@ module sdram_ctrl #(
     end
   end
 
-  assign cmd_ready = running && !next_valid && refresh_debt == '0;
+  // cmd_ready is a register, loaded from the next values of the slot and
+  // the refresh debt, so it is high only while the slot is free and no
+  // refresh is owed.
+  logic       take;
+  logic       slot_next;
+  logic [1:0] debt_next;
+
+  assign take = cmd_valid && cmd_ready;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -205,6 +212,15 @@ module sdram_ctrl #(
   assign issue_terminate = burst_last && !chain;
   assign close_now       = plan_q.precharge_all ? 4'hF : plan_q.precharge ? plan_bank_q : 4'h0;
   assign open_now        = plan_q.active ? plan_bank_q : 4'h0;
+
+  // A command is started only from the slot, so a slot taken at an edge is
+  // never started at the same edge.
+  assign slot_next = take || (next_valid && !issue_rw);
+
+  always_comb
+    if (refresh_tick && !plan_q.refresh && refresh_debt != 2'd3) debt_next = refresh_debt + 1'b1;
+    else if (!refresh_tick && plan_q.refresh)                    debt_next = refresh_debt - 1'b1;
+    else                                                         debt_next = refresh_debt;
 
   // --------------------------------------------------------------------------
   // Spacing timers
@@ -271,6 +287,7 @@ module sdram_ctrl #(
       chain          <= 1'b0;
       refresh_timer  <= '0;
       refresh_debt   <= '0;
+      cmd_ready      <= 1'b0;
     end else begin
       if (init_count != '0) init_count <= init_count - 1'b1;
 
@@ -279,10 +296,8 @@ module sdram_ctrl #(
 
       // refresh requests
       if (running) refresh_timer <= refresh_tick ? '0 : refresh_timer + 1'b1;
-      if (refresh_tick && !plan_q.refresh && refresh_debt != 2'd3)
-        refresh_debt <= refresh_debt + 1'b1;
-      else if (!refresh_tick && plan_q.refresh)
-        refresh_debt <= refresh_debt - 1'b1;
+      refresh_debt <= debt_next;
+      cmd_ready    <= running && !slot_next && debt_next == '0;
 
       // burst progress
       if (burst_on && !burst_last) begin
@@ -298,7 +313,7 @@ module sdram_ctrl #(
         chain <= next_hit && next_rw_ok && next_write == burst_write && refresh_debt == '0;
 
       // accept a command
-      if (cmd_valid && cmd_ready) begin
+      if (take) begin
         next_valid <= 1'b1;
         next_write <= cmd_write;
         next_bank  <= cmd_page[1:0];
@@ -454,6 +469,14 @@ module sdram_ctrl #(
   always @(posedge clk)
     if (!rst && write_on != (burst_on && burst_write))
       $error("sdram_ctrl: write_on differs from burst_on && burst_write");
+
+  always @(posedge clk)
+    if (!rst && cmd_ready && (next_valid || refresh_debt != '0))
+      $error("sdram_ctrl: cmd_ready with the slot full or a refresh owed");
+
+  always @(posedge clk)
+    if (!rst && take && issue_rw)
+      $error("sdram_ctrl: command taken in the cycle the slot starts");
 `endif
 
 endmodule

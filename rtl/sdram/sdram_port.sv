@@ -46,30 +46,42 @@ module sdram_port #(
   logic [SLOT_W:0]   slots_used;
   logic [1:0]        pages_ready;
   logic              page_landed;
-  logic              write_taken;
+  logic              head_write;
+  logic              head_ready;
+  logic              offer_load;
 
   always_ff @(posedge clk)
     if (command_valid) slots[slot_write] <= command;
 
-  assign {cmd_write, cmd_page, cmd_col, cmd_len} = slots[slot_read];
-
   // A write waits for its whole page, so its burst never waits for data.
-  assign cmd_valid     = slots_used != '0 && (!cmd_write || pages_ready != '0);
-  assign command_taken = cmd_valid && cmd_ready;
-  assign write_taken   = command_taken && cmd_write;
-  assign page_landed   = item_valid && item_kind == LAST;
+  assign head_write  = slots[slot_read][33];
+  assign head_ready  = slots_used != '0 && (!head_write || pages_ready != '0);
+  assign page_landed = item_valid && item_kind == LAST;
+
+  // The command offered to the controller is held in registers, and the
+  // controller's ready is a register too, so no path runs through the logic
+  // of both. A slot and its page are given up when the command moves to
+  // the offer, which is also when its credit goes back.
+  assign offer_load    = head_ready && (!cmd_valid || cmd_ready);
+  assign command_taken = offer_load;
+
+  always_ff @(posedge clk)
+    if (offer_load) {cmd_write, cmd_page, cmd_col, cmd_len} <= slots[slot_read];
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
+      cmd_valid   <= 1'b0;
       slot_write  <= '0;
       slot_read   <= '0;
       slots_used  <= '0;
       pages_ready <= '0;
     end else begin
+      if (offer_load)     cmd_valid <= 1'b1;
+      else if (cmd_ready) cmd_valid <= 1'b0;
       if (command_valid) slot_write <= slot_write + 1'b1;
-      if (command_taken) slot_read <= slot_read + 1'b1;
-      slots_used  <= slots_used + (SLOT_W+1)'(command_valid) - (SLOT_W+1)'(command_taken);
-      pages_ready <= pages_ready + 2'(page_landed) - 2'(write_taken);
+      if (offer_load) slot_read <= slot_read + 1'b1;
+      slots_used  <= slots_used + (SLOT_W+1)'(command_valid) - (SLOT_W+1)'(offer_load);
+      pages_ready <= pages_ready + 2'(page_landed) - 2'(offer_load && head_write);
     end
 
   // --------------------------------------------------------------------------
@@ -99,7 +111,7 @@ module sdram_port #(
   // They see wr_ready only through ready_seen, one cycle late, so wr_ready
   // drives the output buffer alone and the buffer can be placed by the
   // controller. The first word of a page reaches wr_data three edges after
-  // its commit, exactly when the controller can first take it. A write
+  // its commit, one cycle before the controller can first take it. A write
   // burst that starts sooner after its command would find the buffer empty.
   logic        ram_full;
   logic [31:0] ram_word;
@@ -191,7 +203,7 @@ module sdram_port #(
       $error("sdram_port: page FIFO overflow");
 
   always @(posedge clk)
-    if (!rst && pages_ready == 2'd3 && page_landed && !write_taken)
+    if (!rst && pages_ready == 2'd3 && page_landed && !(offer_load && head_write))
       $error("sdram_port: more than three committed pages");
 
   always @(posedge clk)

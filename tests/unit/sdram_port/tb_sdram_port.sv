@@ -15,6 +15,7 @@ module tb_sdram_port;
   localparam int COMMANDS     = 4;
   localparam int FIFO_DEPTH   = 1024;
   localparam int FASTEST      = 3;      // cycles from taking a command to its first wr_ready
+  localparam int OFFER        = 2;      // cycles from a page commit to the first take of its command
   localparam int RESET_PAGE   = 1200;
 
   logic clk = 1'b0;
@@ -174,7 +175,7 @@ module tb_sdram_port;
       if (burst_left == 0 && job_queue.size() > 0 && cycle >= job_queue[0].earliest) begin
         burst_write = job_queue[0].write;
         burst_left  = job_queue[0].length;
-        if (burst_write && cycle == job_queue[0].commit + 1 + FASTEST) fastest_bursts++;
+        if (burst_write && cycle == job_queue[0].commit + OFFER + FASTEST) fastest_bursts++;
         void'(job_queue.pop_front());
         bursts++;
       end

@@ -212,45 +212,60 @@ module block_writer
   // --------------------------------------------------------------------------
   // Tile statistics
   // --------------------------------------------------------------------------
-  logic [15:0] sample_low;
-  logic [15:0] sample_high;
-  logic [15:0] factor_low;
-  logic [15:0] factor_high;
-  logic        stage1_valid;
-  logic        stage1_last;
-  logic        factor_valid;
-  logic        factor_last;
-  logic [31:0] square_low;
-  logic [31:0] square_high;
-  logic [16:0] pair_sum;
-  logic        stage2_valid;
-  logic        stage2_last;
-  logic [8:0]  stage_tile;
-  logic [8:0]  tile_delay [3];
+  // The squares are summed from partial products in the fabric over five
+  // register stages. A MULT18X18D without its own registers took 3.07 ns,
+  // and with the routes to and from its column the path missed 178 MHz.
+  // Each stage below is one adder deep. Row i of a square is x[i] times
+  // {x >> (i + 1), 2'b01}, placed at bit 2i.
+  localparam int STAGES = 6;   // push to the squares of a word
 
-  // A second input register lets the multipliers sit away from the stream.
+  logic [15:0]       sample [2];
+  logic [19:0]       pair_part [2][8];
+  logic [23:0]       quad_part [2][4];
+  logic [31:0]       half_part [2][2];
+  logic [31:0]       square [2];
+  logic [32:0]       square_sum;
+  logic [16:0]       sample_sum [STAGES];
+  logic [STAGES-1:0] valid_line;
+  logic [STAGES-1:0] last_line;
+  logic [8:0]        tile_line [STAGES];
+  logic [16:0]       pair_sum;
+  logic              squares_valid;
+  logic              squares_last;
+  logic [8:0]        squares_tile;
+
+  function automatic logic [17:0] square_row(input logic [15:0] x, input int i);
+    return x[i] ? {2'b00, x >> (i + 1)} << 2 | 18'd1 : 18'd0;
+  endfunction
+
   always_ff @(posedge clk) begin
-    stage1_valid  <= push;
-    stage1_last   <= page_done;
-    sample_low    <= lf_data[15:0];
-    sample_high   <= lf_data[31:16];
-    tile_delay[0] <= {device, 8'(word >> 9)};
+    valid_line   <= {valid_line[STAGES-2:0], push};
+    last_line    <= {last_line[STAGES-2:0], page_done};
+    tile_line[0] <= {device, 8'(word >> 9)};
+    for (int stage = 1; stage < STAGES; stage++) tile_line[stage] <= tile_line[stage-1];
 
-    factor_valid  <= stage1_valid;
-    factor_last   <= stage1_last;
-    factor_low    <= sample_low;
-    factor_high   <= sample_high;
-    tile_delay[1] <= tile_delay[0];
+    sample[0]     <= lf_data[15:0];
+    sample[1]     <= lf_data[31:16];
+    sample_sum[0] <= 17'(lf_data[15:0]) + 17'(lf_data[31:16]);
+    for (int stage = 1; stage < STAGES; stage++) sample_sum[stage] <= sample_sum[stage-1];
 
-    stage2_valid  <= factor_valid;
-    stage2_last   <= factor_last;
-    square_low    <= factor_low * factor_low;
-    square_high   <= factor_high * factor_high;
-    pair_sum      <= {1'b0, factor_low} + {1'b0, factor_high};
-    tile_delay[2] <= tile_delay[1];
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int part = 0; part < 8; part++)
+        pair_part[lane][part] <= 20'(square_row(sample[lane], 2 * part))
+                               + (20'(square_row(sample[lane], 2 * part + 1)) << 2);
+      for (int part = 0; part < 4; part++)
+        quad_part[lane][part] <= 24'(pair_part[lane][2 * part]) + (24'(pair_part[lane][2 * part + 1]) << 4);
+      for (int part = 0; part < 2; part++)
+        half_part[lane][part] <= 32'(quad_part[lane][2 * part]) + (32'(quad_part[lane][2 * part + 1]) << 8);
+      square[lane] <= half_part[lane][0] + (half_part[lane][1] << 16);
+    end
+    square_sum <= 33'(square[0]) + 33'(square[1]);
   end
 
-  assign stage_tile = tile_delay[2];
+  assign squares_valid = valid_line[STAGES-1];
+  assign squares_last  = last_line[STAGES-1];
+  assign squares_tile  = tile_line[STAGES-1];
+  assign pair_sum      = sample_sum[STAGES-1];
 
   logic [25:0] local_sum;
   logic [41:0] local_squares;
@@ -271,18 +286,18 @@ module block_writer
       flush         <= 1'b0;
     end else begin
       flush <= 1'b0;
-      if (stage2_valid) begin
-        if (stage2_last) begin
+      if (squares_valid) begin
+        if (squares_last) begin
           tile_sum      <= local_sum + 26'(pair_sum);
-          tile_squares  <= local_squares + 42'(square_low) + 42'(square_high);
+          tile_squares  <= local_squares + 42'(square_sum);
           flush         <= 1'b1;
-          flush_address <= stage_tile;
+          flush_address <= squares_tile;
           flush_first   <= first_row;
           local_sum     <= '0;
           local_squares <= '0;
         end else begin
           local_sum     <= local_sum + 26'(pair_sum);
-          local_squares <= local_squares + 42'(square_low) + 42'(square_high);
+          local_squares <= local_squares + 42'(square_sum);
         end
       end
       if (state == DECIDE) begin

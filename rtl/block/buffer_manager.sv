@@ -540,6 +540,10 @@ module buffer_manager
       gaps_blocked    <= 1'b0;
       last_block      <= '0;
       last_generation <= '0;
+      blocks_lost_event     = 1'b0;
+      rows_dropped_event    = 1'b0;
+      blocks_complete_event = 1'b0;
+      blocks_started_event  = 1'b0;
     end else begin
       row_decided <= 1'b0;
       row_accept  <= 1'b0;

@@ -181,7 +181,8 @@ start column and moves ``len`` words (1 to 512) within that page.
 =================  ===  ================================================
 Port               Dir  Meaning
 =================  ===  ================================================
-cmd_valid/ready    in   command handshake
+cmd_valid          in   command offered, from a register of the port
+cmd_ready          out  command taken at this edge if offered, from a register
 cmd_write          in   1 write, 0 read
 cmd_page[13:0]     in   page: bank = page[1:0], row = page[13:2]
 cmd_col[8:0]       in   first column
@@ -195,6 +196,15 @@ busy               out  a command or refresh is in progress
 
 The controller owns refresh and initialization. Its pin side goes to
 ``sdram_phy``, which holds the I/O registers and the forwarded clock.
+
+A command moves on an edge at which ``cmd_valid`` and ``cmd_ready`` are
+both high. Each of the two comes straight from a register, and so do the
+command fields, so no path runs through the logic of both the port and the
+controller. ``cmd_ready`` is loaded from the next values of the look-ahead
+slot and the refresh debt. It is therefore high in the cycle after the slot
+empties, as the decoded ready was, and low in the cycle after a command is
+taken. The controller stops the simulation if ``cmd_ready`` is high while
+the slot is full or a refresh is owed.
 
 4.1 Channel
 -----------
@@ -244,8 +254,11 @@ Read data       controller to reader   33     none, the reader takes every word
 Initialized     controller to manager  1      none, a level
 ==============  =====================  =====  =========================================
 
-A command credit is free again four cycles after the controller takes the
-command (launch, relay, landing, counter), and a command sent on it lands
+The port moves the command at the head of its FIFO into its offer
+registers when the offer is empty or being taken, and the FIFO slot and its
+credit are freed in that cycle. A write moves only when the FIFO holds a
+committed page for it. A credit is free again four cycles after its slot
+is freed (launch, relay, landing, counter), and a command sent on it lands
 in the command FIFO four cycles later. Each command holds the controller
 for at least 64 cycles (an overlap read), and the controller keeps one
 command in its look-ahead slot, so two credits keep it busy. The FIFO has
@@ -280,12 +293,18 @@ which fill a two-word output buffer (``wr_data`` and ``spare_word``).
 ``wr_ready`` reaches only the output buffer. The read side sees it one
 cycle later as ``ready_seen`` and sends words against its own count of
 free places in the buffer (``room``), so no combinational path runs from
-the controller to the block RAMs. In a burst a place freed at one edge is refilled at the next,
-so two words hold the full rate. The first word of a committed page
-reaches ``wr_data`` three edges after the commit. The controller asserts
-``wr_ready`` at the earliest in the third cycle after it takes the command
-(take, plan, issue), and it cannot take the command before the commit, so
-a burst never waits for data. The port stops the simulation if
+the controller to the block RAMs. In a burst a place freed at one edge is
+refilled at the next, so two words hold the full rate.
+
+Counted from the cycle in which the last word of a page is at the landing
+register (cycle 0), the port counts the page and moves its write command
+to the offer in cycle 1, and the controller can take the command in cycle
+2, plan in cycle 3 and issue in cycle 4. ``wr_ready`` is high from cycle 5
+at the earliest, and the first word of the page is at ``wr_data`` from
+cycle 4, so a burst never waits for data. A read command, or a write whose
+page is already counted, is likewise offered in the cycle after it lands
+and can be taken in the next. Each of these steps takes one cycle more
+than with the decoded handshake. The port stops the simulation if
 ``wr_ready`` finds the buffer empty or if ``room`` disagrees with the
 buffer.
 
@@ -307,9 +326,11 @@ takes nothing from the link FIFO until the buffer manager answers with
 
 The buffer manager runs one job at a time. Table 7 gives the cycles of a
 job. The work of each cycle is registered at its end, so ``row_decided``,
-``read_start``, ``read_abort`` and ``gap_valid`` are high in cycle 4, and
-the next job can be chosen in cycle 7. The work queue has one write port,
-so it maps to distributed RAM.
+``read_start``, ``read_abort`` and ``gap_valid`` are high in cycle 5, and
+the next job can be chosen in cycle 7. The decision cycle registers the
+outcome of the job and its queue writes, so the apply and the queue write
+port start from flags alone. The work queue has one write port, so it maps
+to distributed RAM.
 
 =====  ==================  ===========================================================
 Cycle  Step                Work
@@ -317,9 +338,10 @@ Cycle  Step                Work
 0      launch              the job is chosen from registered requests
 1      facts               header compares, device choice and head entry checks
 2      action              one flag per outcome
-3      apply               device table, row state, ``row_decided``, ``read_start``,
-                           ``read_abort``, ``gap_valid``
-4      first queue write   a read or gap entry, or a dropped block's entry made a gap
+3      decision            a row header sent round again, apply flags, queue writes
+4      apply, first queue  device table, row state, ``row_decided``, ``read_start``,
+       write               ``read_abort``, ``gap_valid``. A read or gap entry, or a
+                           dropped block's entry made a gap
 5      second queue write  the gap of skipped block numbers
 6      head                the new head entry is read into its register
 =====  ==================  ===========================================================
@@ -338,8 +360,16 @@ whatever the row and whether or not the device choice would change. The
 job of the read end then goes first, so a row 0 always takes its device
 from the table as it stands at the apply. The choice logic of the facts
 cycle also counts a read that has ended as ended, which changes no outcome,
-because such a header is sent round again. An abort counts as a lost block
-only if ``read_abort`` finds the reader still busy.
+because such a header is sent round again. A read whose ``read_done`` is
+high in cycle 4 still counts as read at the apply, because the table shows
+it until the job of the read end. Under rule 2 its abort then finds the
+reader idle. An abort counts as a lost block only if ``read_abort`` finds
+the reader still busy.
+
+With the manager free, ``row_decided`` is high in the sixth cycle after the
+row event. A row event that waits for a job in progress, a header sent
+round again and the job of a read end is answered within 26 cycles (7, 7,
+7 and 5), which the block path testbench checks.
 
 5 Tile Buffer and Shear Reader
 ==============================

@@ -15,6 +15,7 @@ GAP_SEQUENCE = 3
 GAP_LINK     = 4
 GAP_ABORT    = 5
 GAP_RESET    = 6
+GAP_ETH_LINK = 7
 
 
 def _pack(*fields):

@@ -28,8 +28,9 @@ TRAIN_ERROR_WORDS = range(2, 8)
 
 ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "host",
             "train_error", "sync_error"}
-CASE_KEYS = {"channels", "seed", "tones", "settings", "stream", "outcome", "derivation"}
-HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status"}
+CASE_KEYS = {"channels", "seed", "tones", "settings", "stream", "outcome", "derivation", "phy"}
+HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down"}
+PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path"}
 
 
 class CaseError(ValueError):
@@ -67,6 +68,7 @@ class Void:
     block: int
     records: List[int]
     cut: bool = False
+    lost: bool = False
 
 
 @dataclass
@@ -218,6 +220,10 @@ def build_stream(case, channels=None):
     if channels is not None:
         case["channels"] = channels
     stream = Stream(case["channels"])
+    for name, value in case.get("phy", {}).items():
+        if name not in PHY_SETTINGS:
+            raise CaseError(f"unknown PHY setting {name!r}")
+        stream.lines.append(f"C phy_{name} {int(value)}")
     if case.get("settings"):
         stream.settings(case["settings"], True)
     stream.idle(LEAD_IDLE)
@@ -345,6 +351,8 @@ def block_outcome(stream, entry):
         return [Void(number, search_block(samples, choices[-1], number)[:-1])]
     if entry.get("cut"):
         return [Void(number, search_block(samples, choices[-1], number)[:-1], cut=True)]
+    if entry.get("lost"):
+        return [Void(number, search_block(samples, choices[-1], number), lost=True)]
     if len(choices) == 1:
         return search_block(samples, choices[0], number)
     return [Alternatives(number, {s.generation: search_block(samples, s, number) for s in choices})]
@@ -401,7 +409,7 @@ def expected_lines(records):
                 lines.extend(expected_lines(option))
             lines.append("end")
         elif isinstance(item, Void):
-            lines.append(f"{'cut' if item.cut else 'void'} {item.block}")
+            lines.append(f"{'lost' if item.lost else 'cut' if item.cut else 'void'} {item.block}")
             lines.extend(to_hex(r) for r in item.records)
             lines.append("end")
         elif isinstance(item, Comment):

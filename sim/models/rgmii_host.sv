@@ -521,9 +521,15 @@ module rgmii_host #(
   task automatic write_registers(input logic [15:0] address, input logic [31:0] words [$],
                                  output logic [7:0] status);
     reply_t reply;
+    int     sent_again;
+
+    // A write resent after its reply was lost is answered with op C2, as
+    // done once.
+    sent_again = resends;
     transaction(8'h02, address, words, words.size(), reply);
     status = reply.status;
-    if (reply.op != 8'h82 || reply.status != 8'd0 || reply.done != 8'(words.size()))
+    if (!(reply.op == 8'h82 || reply.op == 8'hC2 && resends != sent_again)
+        || reply.status != 8'd0 || reply.done != 8'(words.size()))
       error($sformatf("write of %0d words at %04h: reply op %02h status %0d done %0d",
                       words.size(), address, reply.op, reply.status, reply.done));
   endtask

@@ -169,7 +169,7 @@ if ! verilator --binary --timing -O1 -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP
      -GCHANNELS=4096 -GSTABLE_CYCLES=50 +incdir+"$library" +incdir+"$out" --Mdir "$out/obj" -o sim \
      -j "${JOBS:-3}" rtl/common/dedop_pkg.sv tests/release/TRELLIS_IO.sv sim/ecp5/*.sv \
      "$out/primitives/DP16KD_NETLIST.sv" "$out/primitives/DP16KD_PROJECT.sv" tests/release/DP16KD_X36.sv \
-     "$out/eth_netlist.v" "$library/cells_sim.v" $files sim/models/*.sv tests/top/tb_top.sv \
+     "$out/eth_netlist.v" "$library/cells_sim.v" $files sim/models/*.sv tests/top/phy_model.sv tests/top/tb_top.sv \
      tests/release/eth_compare.sv > "$out/build.log" 2>&1
 then
   grep -m 10 "%Error" "$out/build.log"

@@ -73,7 +73,8 @@ done
 models=()
 for file in "$root"/sim/ecp5/*.sv "$root"/sim/models/*.sv; do models+=("${file#$root/}"); done
 for file in sim/models/channelizer_link.sv sim/models/sdr_sdram.sv sim/models/rgmii_host.sv \
-            tests/top/tb_top.sv tests/top/eth_top_stub.sv tests/top/cases.txt tests/top/clocks.txt; do
+            tests/top/tb_top.sv tests/top/phy_model.sv tests/top/eth_top_stub.sv tests/top/cases.txt \
+            tests/top/clocks.txt; do
   [ -f "$root/$file" ] || { fail "missing $file"; finish; }
 done
 
@@ -138,7 +139,8 @@ rm -f "$obj/sim"
 if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
      -GCHANNELS=$channels -GSTABLE_CYCLES=50 "${defines[@]}" "${coverage_options[@]}" \
      --Mdir "$obj" -o sim -j "$jobs" \
-     "${build_sources[@]}" "${models[@]}" tests/top/tb_top.sv > "$out/build_$variant.log" 2>&1
+     "${build_sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
+     > "$out/build_$variant.log" 2>&1
 then
   grep -m 10 "%Error" "$out/build_$variant.log"
   fail "build, see $out/build_$variant.log"

@@ -170,13 +170,34 @@ module tb_top
 
   localparam logic [47:0] HOST_MAC = 48'h02_00_5E_00_00_20;
 
+  logic       host_txc, host_tx_ctl, host_rxc, host_rx_ctl;
+  logic [3:0] host_txd, host_rxd;
+
   rgmii_host #(.HOST_MAC(HOST_MAC)) host (
-    .txc    (rgmii_txc),
-    .tx_ctl (rgmii_tx_ctl),
-    .txd    (rgmii_txd),
-    .rxc    (rgmii_rxc),
-    .rx_ctl (rgmii_rx_ctl),
-    .rxd    (rgmii_rxd)
+    .txc    (host_txc),
+    .tx_ctl (host_tx_ctl),
+    .txd    (host_txd),
+    .rxc    (host_rxc),
+    .rx_ctl (host_rx_ctl),
+    .rxd    (host_rxd)
+  );
+
+  phy_model phy (
+    .reset_n     (phy_reset_n),
+    .card_txc    (rgmii_txc),
+    .card_tx_ctl (rgmii_tx_ctl),
+    .card_txd    (rgmii_txd),
+    .card_rxc    (rgmii_rxc),
+    .card_rx_ctl (rgmii_rx_ctl),
+    .card_rxd    (rgmii_rxd),
+    .host_txc    (host_txc),
+    .host_tx_ctl (host_tx_ctl),
+    .host_txd    (host_txd),
+    .host_rxc    (host_rxc),
+    .host_rx_ctl (host_rx_ctl),
+    .host_rxd    (host_rxd),
+    .mdc         (phy_mdc),
+    .mdio        (phy_mdio)
   );
 
   // ==========================================================================
@@ -200,8 +221,6 @@ module tb_top
       tap_clears.push_back(tap_records.size());
   end
 
-  // gap records issued by the record closer, counted through every reset
-  int closer_inserted = 0;
   bit in_flight_expected = 1'b0;
 
   // An eth reset returns DEST_MAC to broadcast until the host writes it
@@ -214,10 +233,38 @@ module tb_top
         && dut.closer.out_data[127:120] != REC_HIT)
       $display("%0.3f us: record closer passes on record type %0d block %0d", $realtime / 1.0e6,
                dut.closer.out_data[127:120], dut.closer.out_data[95:64]);
-    if (dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1
-        && (dut.closer.close_open === 1'b1 || dut.closer.close_skip === 1'b1
-            || dut.closer.replay === 1'b1))
-      closer_inserted++;
+  end
+
+  // ==========================================================================
+  // Record closer at its ports
+  // ==========================================================================
+  // A record that leaves the closer is either one it took, in order, or a
+  // gap record of its own. Records it took and never passed on were dropped.
+  localparam logic [7:0] GAP_ETH_LINK_CAUSE = 8'd7;
+
+  logic [127:0] closer_pending [$];
+  logic [127:0] closer_taken   [$];   // since the last eth reset
+  int           closer_inserted = 0;               // through every reset
+  int           closer_inserted_since_reset = 0;
+  int           phy_replies_at_access = 0;
+
+  always @(negedge dut.eth_clk) begin
+    if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
+      closer_pending.push_back(dut.closer.in_data);
+      closer_taken.push_back(dut.closer.in_data);
+    end
+    if (dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1) begin
+      int found;
+      found = -1;
+      foreach (closer_pending[i])
+        if (found < 0 && closer_pending[i] === dut.closer.out_data) found = i;
+      if (found >= 0) begin
+        repeat (found + 1) void'(closer_pending.pop_front());
+      end else begin
+        closer_inserted++;
+        closer_inserted_since_reset++;
+      end
+    end
   end
 
   // ==========================================================================
@@ -449,6 +496,9 @@ module tb_top
     end
 
     if (domain == 3) begin
+      closer_taken.delete();
+      closer_inserted_since_reset = 0;
+      phy_replies_at_access = phy.replies_dropped;
       broadcast_at_eth_reset = host.broadcast_packets;
       records_before_eth_reset = host.records.size();
       host.expect_packet_restart();
@@ -792,9 +842,12 @@ module tb_top
       words = {32'(HOST_MAC[47:32]), HOST_MAC[31:0]};
       host.write_registers(16'h000C, words, status);
       broadcast_before_dest += host.broadcast_packets - broadcast_at_eth_reset;
-      check(status == 8'd0 && host.timeouts == timeouts,
-            $sformatf("DEST_MAC written by a request starting %0.1f ns after the eth reset ended",
-                      (started - released) / 1.0e3));
+      // The PHY renegotiates after the eth reset and drops the replies
+      // meanwhile, so the host resends the write once per dropped reply.
+      check(status == 8'd0 && host.timeouts - timeouts <= phy.replies_dropped - phy_replies_at_access,
+            $sformatf("DEST_MAC written by a request starting %0.1f ns after the eth reset ended, %0d resends after %0d replies the PHY dropped",
+                      (started - released) / 1.0e3, host.timeouts - timeouts,
+                      phy.replies_dropped - phy_replies_at_access));
     end else begin
       host.read_registers(16'h0031, 2, words);
       check(words.size() == 2 && words[0][domain] == 1'b0 && host.timeouts == timeouts,
@@ -925,6 +978,11 @@ module tb_top
         request_reset(4'(value), 1'b0);
         return;
       end
+      if (field == "phy_link_down") begin
+        fork phy.link_drop(value * 1_000_000); join_none
+        return;
+      end
+      if (field.substr(0, 3) == "phy_") return;
       if (field == "read_status") begin
         read_status(int'(value));
         return;
@@ -1013,6 +1071,10 @@ module tb_top
   int alt_count [$];
   int item_void  [$];     // record count of a void group, else -1
   bit item_cut   [$];     // void group of a block whose records an eth reset dropped
+  bit item_lost  [$];     // void group of a block whose records the Ethernet unit discarded
+  logic [127:0] lost_records [$];
+  int lost_expected = 0;  // records of lost groups not received
+  int lost_groups   = 0;
   int expected_terminals = 0;
   logic [127:0] final_record;
   bit           final_known = 1'b0;
@@ -1044,7 +1106,8 @@ module tb_top
       if (!in_group && block_limit > 0 && expected_terminals >= block_limit) break;
       if (line.len() > 0 && line[line.len() - 1] == "\n") line = line.substr(0, line.len() - 2);
       if (line.len() == 0 || line[0] == "#") continue;
-      if ($sscanf(line, "void %d", block) == 1 || $sscanf(line, "cut %d", block) == 1) begin
+      if ($sscanf(line, "void %d", block) == 1 || $sscanf(line, "cut %d", block) == 1
+          || $sscanf(line, "lost %d", block) == 1) begin
         if (in_group || in_void) good = 1'b0;
         in_void = 1'b1;
         item_alt.push_back(-1);
@@ -1052,6 +1115,8 @@ module tb_top
         item_alts.push_back(0);
         item_void.push_back(0);
         item_cut.push_back(line.substr(0, 2) == "cut");
+        item_lost.push_back(line.substr(0, 3) == "lost");
+        if (line.substr(0, 3) == "lost") lost_groups++;
       end else if (line == "either" || line == "or" || $sscanf(line, "alt %d", generation) == 1) begin
         // Alternatives of an either group are told apart by their first
         // record and carry generation -1.
@@ -1063,6 +1128,7 @@ module tb_top
           item_alts.push_back(0);
           item_void.push_back(-1);
           item_cut.push_back(1'b0);
+          item_lost.push_back(1'b0);
           group_terminals = 0;
         end
         in_group = 1'b1;
@@ -1080,6 +1146,7 @@ module tb_top
         expected_records.push_back(record);
         if (in_void) begin
           item_void[item_void.size() - 1]++;
+          if (item_lost[item_lost.size() - 1]) lost_records.push_back(record);
         end else if (in_group) begin
           alt_count[alt_count.size() - 1]++;
           if (alt_count.size() - 1 == item_alt[item_alt.size() - 1] && terminal(record))
@@ -1090,6 +1157,7 @@ module tb_top
           item_alts.push_back(0);
           item_void.push_back(-1);
           item_cut.push_back(1'b0);
+          item_lost.push_back(1'b0);
           if (terminal(record)) expected_terminals++;
         end
       end else begin
@@ -1150,6 +1218,21 @@ module tb_top
                && got[position] === expected_records[item_first[item] + sent]) begin
           sent++;
           position++;
+        end
+        // Lost group
+        // The records of a block that the Ethernet unit discarded. Any
+        // prefix of them may have been sent before the loss, but never the
+        // block record, because a gap record covers the block.
+        if (item_lost[item]) begin
+          $display("NOTE %0d of %0d records of a lost block sent before the loss", sent,
+                   item_void[item]);
+          lost_expected += item_void[item] - sent;
+          if (sent == item_void[item]) begin
+            $display("MISMATCH %s record %0d, block record of a lost block received", source,
+                     position - 1);
+            good = 1'b0;
+          end
+          continue;
         end
         if (!item_cut[item]) begin
           $display("NOTE %0d of %0d hits of a cut block sent before its gap record", sent,
@@ -1357,6 +1440,114 @@ module tb_top
   endtask
 
   // ==========================================================================
+  // PHY and record path
+  // ==========================================================================
+  // The case's PHY settings are stimulus lines C phy_<name> <value>, read
+  // before the stream starts. Only the link drop is timed by the stream.
+  bit record_path_checks = 1'b0;
+
+  task automatic phy_settings(input string path);
+    int     handle;
+    string  line;
+    string  name;
+    longint value;
+    handle = $fopen(path, "r");
+    if (handle != 0) begin
+      while ($fgets(line, handle) != 0)
+        if ($sscanf(line, "C phy_%s %d", name, value) == 2)
+          case (name)
+            "renegotiate_us": phy.renegotiate_ps = value * 1_000_000;
+            "inband":         phy.inband_status  = value != 0;
+            "mdio":           phy.mdio_answers   = value != 0;
+            "record_path":    record_path_checks = value != 0;
+            default: ;
+          endcase
+      $fclose(handle);
+    end
+    $display("PHY renegotiation %0.1f us, in-band status %0d, MDIO answered %0d, record path checks %0d",
+             real'(phy.renegotiate_ps) / 1.0e6, phy.inband_status, phy.mdio_answers,
+             record_path_checks);
+  endtask
+
+  // The reset of the record closer must assert on an eth_clk edge after the
+  // eth reset request, so that no state kept over the reset samples an
+  // input while the reset asserts.
+  realtime eth_clk_rise = -1.0;
+  realtime eth_request_rise = -1.0;
+  int      closer_resets = 0;
+  int      closer_resets_unaligned = 0;
+
+  always @(posedge dut.eth_clk) eth_clk_rise = $realtime;
+  always @(posedge dut.eth_reset_request) eth_request_rise = $realtime;
+
+  always @(posedge dut.closer.rst) if (resets_armed) begin
+    closer_resets++;
+    if (eth_clk_rise != $realtime || eth_request_rise < 0.0 || eth_request_rise >= $realtime) begin
+      closer_resets_unaligned++;
+      $display("%0.3f us: record closer reset asserts %0.3f ns after the eth reset request, %s an eth_clk edge",
+               $realtime / 1.0e6, ($realtime - eth_request_rise) / 1.0e3,
+               eth_clk_rise == $realtime ? "on" : "off");
+    end
+  end
+
+  function automatic logic [31:0] count_of(input logic [127:0] records [$], input logic [127:0] record);
+    count_of = 0;
+    foreach (records[i]) if (records[i] === record) count_of++;
+  endfunction
+
+  // Counters against the records taken, issued and received since the last
+  // eth reset, and against the records the model lists as lost.
+  task automatic record_path_final_checks();
+    logic [31:0]  sent, taken, discarded, frames, gaps, link;
+    logic [127:0] received [$];
+    logic [127:0] missing  [$];
+    int           unlisted;
+    int           aborts;
+
+    for (int i = records_before_eth_reset; i < host.records.size(); i++) received.push_back(host.records[i]);
+    foreach (closer_taken[i])
+      if (count_of(received, closer_taken[i]) == 0) missing.push_back(closer_taken[i]);
+    unlisted = 0;
+    foreach (missing[i]) if (count_of(lost_records, missing[i]) == 0) unlisted++;
+    aborts = 0;
+    foreach (host.records[i])
+      if (host.records[i][127:120] == REC_GAP && host.records[i][119:112] == GAP_ABORT) aborts++;
+
+    host.read_register(16'h0076, sent);
+    host.read_register(16'h007B, taken);
+    host.read_register(16'h007C, discarded);
+    host.read_register(16'h007D, frames);
+    host.read_register(16'h007E, gaps);
+    host.read_register(16'h0079, link);
+    $display("ETH_RECORDS_SENT %0d, ETH_RECORDS_TAKEN %0d, ETH_RECORDS_DISCARDED %0d, ETH_FRAMES_DISCARDED %0d, ETH_CLOSER_GAPS %0d, ETH_LINK %04b",
+             sent, taken, discarded, frames, gaps, link[3:0]);
+
+    check(taken == 32'(closer_taken.size()),
+          $sformatf("ETH_RECORDS_TAKEN %0d, %0d records taken by the record closer since the last eth reset",
+                    taken, closer_taken.size()));
+    check(gaps == 32'(closer_inserted_since_reset),
+          $sformatf("ETH_CLOSER_GAPS %0d, %0d gap records issued by the record closer since the last eth reset",
+                    gaps, closer_inserted_since_reset));
+    check(sent == taken + gaps - discarded,
+          $sformatf("ETH_RECORDS_SENT %0d = ETH_RECORDS_TAKEN %0d + ETH_CLOSER_GAPS %0d - ETH_RECORDS_DISCARDED %0d",
+                    sent, taken, gaps, discarded));
+    check(discarded == 32'(missing.size()) && unlisted == 0,
+          $sformatf("ETH_RECORDS_DISCARDED %0d, %0d records taken since the last eth reset never received, %0d of them not lost in the model",
+                    discarded, missing.size(), unlisted));
+    if (resets_begun[3] == 0)
+      check(discarded == 32'(lost_expected),
+            $sformatf("ETH_RECORDS_DISCARDED %0d, %0d records of lost blocks not received", discarded,
+                      lost_expected));
+    if (lost_groups > 0 && resets_begun[3] == 0)
+      check(frames > 0, $sformatf("ETH_FRAMES_DISCARDED %0d after a link drop that lost records", frames));
+    check(link[0] == 1'b1 && link[3] == 1'b0 && link[1] == phy.inband_status
+          && link[2] == phy.mdio_answers,
+          $sformatf("ETH_LINK %04b, link up, records not lost, in-band status %0d, MDIO link bit %0d",
+                    link[3:0], phy.inband_status, phy.mdio_answers));
+    check(aborts == 0, $sformatf("%0d gap records of cause 5, no search aborted", aborts));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   bit directives_done = 1'b0;
@@ -1427,6 +1618,8 @@ module tb_top
              link_ppm, rx_ppm, lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3],
              lane_skew[4], CHANNELS);
 
+    phy_settings(stimulus_path);
+
     fork
       channelizer.play_file(stimulus_path);
       begin
@@ -1494,8 +1687,17 @@ module tb_top
           lost += tap_clears[clear] - taken;
           taken = tap_clears[clear] + 1;
           clear++;
-        end else if (host.records[i][127:120] == REC_GAP && host.records[i][119:112] == 8'd6) begin
+        end else if (host.records[i][127:120] == REC_GAP && (host.records[i][119:112] == 8'd6
+                     || host.records[i][119:112] == GAP_ETH_LINK_CAUSE)) begin
           inserted++;
+        end else if (record_path_checks && taken < tap_records.size()
+                     && count_of(tap_records[taken:$], host.records[i]) != 0) begin
+          // records the record closer dropped, counted in ETH_RECORDS_DISCARDED
+          while (host.records[i] !== tap_records[taken]) begin
+            taken++;
+            lost++;
+          end
+          taken++;
         end else begin
           same = 1'b0;
         end
@@ -1512,8 +1714,17 @@ module tb_top
                       closer_inserted));
       rgmii_final_checks();
       check(host.errors == 0, $sformatf("RGMII host saw %0d frame errors", host.errors));
-      check(host.timeouts == 0, $sformatf("%0d register requests after ARP resent after 60 us",
-                                          host.timeouts));
+      check(host.timeouts <= phy.replies_dropped,
+            $sformatf("%0d register requests after ARP resent after 60 us, %0d replies dropped by the PHY",
+                      host.timeouts, phy.replies_dropped));
+      check(phy.records_dropped == 0,
+            $sformatf("PHY dropped %0d record packets (%0d frames dropped, %0d passed, %0d link drops, %0d renegotiations)",
+                      phy.records_dropped, phy.frames_dropped, phy.frames_passed, phy.drops,
+                      phy.renegotiations));
+      check(closer_resets_unaligned == 0,
+            $sformatf("record closer reset asserted on an eth_clk edge after the eth reset request, %0d of %0d resets not",
+                      closer_resets_unaligned, closer_resets));
+      if (record_path_checks) record_path_final_checks();
       check(host.broadcast_packets == broadcast_before_dest,
             $sformatf("%0d record packets broadcast after DEST_MAC was set, %0d before it was set again after an eth reset",
                       host.broadcast_packets - broadcast_before_dest, broadcast_before_dest));

@@ -75,5 +75,45 @@ for run in "${runs[@]}"; do
   fi
 done
 
+# ---------------------------------------------------------------------------
+# Loss, resume and reset rules, one run per scenario from power-up
+# ---------------------------------------------------------------------------
+rules=$build/rules
+rm -rf "$rules"
+mkdir -p "$rules"
+if [ ! -f "$tb/tb_closer_rules.sv" ]; then
+  echo "FAIL missing file: $tb/tb_closer_rules.sv"
+  failed=$((failed + 1))
+elif ! verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
+       --Mdir "$rules/obj" --top-module tb_closer_rules \
+       "$rtl/common/dedop_pkg.sv" "$rtl/top/record_closer.sv" "$tb/tb_closer_rules.sv" \
+       > "$rules/build.log" 2>&1; then
+  echo "FAIL rules build, see $rules/build.log"
+  grep -m 5 "%Error" "$rules/build.log" | sed 's/^/       /'
+  failed=$((failed + 1))
+else
+  for scenario in r59_held r59_held_restart r59_passed resume_same resume_later resume_restart \
+                  resume_reset r60_sweep; do
+    log=$rules/$scenario.log
+    timeout 120 "$rules/obj/Vtb_closer_rules" +scenario=$scenario > "$log" 2>&1
+    rc=$?
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
+    if [ $rc -ne 0 ] || [ -z "$summary" ]; then
+      echo "FAIL $scenario (exit $rc, no summary), see $log"
+      failed=$((failed + 1))
+      continue
+    fi
+    read -r good _ bad _ <<< "$summary"
+    passed=$((passed + good))
+    failed=$((failed + bad))
+    if [ "$bad" -eq 0 ]; then
+      echo "PASS $scenario: $summary"
+    else
+      echo "FAIL $scenario: $summary, see $log"
+      grep -E "^FAIL" "$log" | sed 's/^/       /'
+    fi
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -89,6 +89,16 @@ module mdio_phy #(
 
   assign mdio = drive ? level : 1'bz;
 
+  // A PHY in reset also drops a management frame it was decoding.
+  initial forever begin
+    @(reset_n);
+    if (reset_n !== 1'b1) begin
+      position = -1;
+      ones     = 0;
+      drive    = 1'b0;
+    end
+  end
+
   // ==========================================================================
   // Clock and line timing
   // ==========================================================================

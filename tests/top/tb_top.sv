@@ -8,8 +8,10 @@
 module tb_top
   import dedop_pkg::*;
 #(
-  parameter int CHANNELS      = 4096,
-  parameter int STABLE_CYCLES = 50
+  parameter int CHANNELS         = 4096,
+  parameter int STABLE_CYCLES    = 50,
+  parameter int PHY_RESET_CYCLES = 1250,    // 10 us, the PHY's 10 ms shortened
+  parameter int PHY_POLL_CYCLES  = 6250     // 50 us, the 1 ms status poll shortened
 );
 
   // ==========================================================================
@@ -75,8 +77,10 @@ module tb_top
   logic [3:0]  led;
 
   dedop_top #(
-    .CHANNELS      (CHANNELS),
-    .STABLE_CYCLES (STABLE_CYCLES)
+    .CHANNELS         (CHANNELS),
+    .STABLE_CYCLES    (STABLE_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
+    .PHY_POLL_CYCLES  (PHY_POLL_CYCLES)
   ) dut (
     .ref_clk_25   (ref_clk),
     .lvds_clk_p   (lvds_clk),
@@ -238,32 +242,35 @@ module tb_top
   // ==========================================================================
   // Record closer at its ports
   // ==========================================================================
-  // A record that leaves the closer is either one it took, in order, or a
-  // gap record of its own. Records it took and never passed on were dropped.
+  // The closer takes a record only when it holds none, so a record that
+  // leaves it is either the last one it took or a gap record of its own.
+  // A record taken and never passed on was dropped.
   localparam logic [7:0] GAP_ETH_LINK_CAUSE = 8'd7;
 
-  logic [127:0] closer_pending [$];
-  logic [127:0] closer_taken   [$];   // since the last eth reset
-  int           closer_inserted = 0;               // through every reset
+  logic [127:0] closer_taken  [$];    // since the last eth reset
+  bit           closer_passed [$];
+  logic [127:0] closer_unpassed [$];  // taken and never passed on, through every reset
+  bit           closer_holding = 1'b0;
+  int           closer_inserted = 0;  // through every reset
   int           closer_inserted_since_reset = 0;
   int           phy_replies_at_access = 0;
 
   always @(negedge dut.eth_clk) begin
-    if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
-      closer_pending.push_back(dut.closer.in_data);
-      closer_taken.push_back(dut.closer.in_data);
-    end
     if (dut.closer.out_valid === 1'b1 && dut.closer.out_ready === 1'b1) begin
-      int found;
-      found = -1;
-      foreach (closer_pending[i])
-        if (found < 0 && closer_pending[i] === dut.closer.out_data) found = i;
-      if (found >= 0) begin
-        repeat (found + 1) void'(closer_pending.pop_front());
+      if (closer_holding && closer_taken.size() > 0
+          && dut.closer.out_data === closer_taken[closer_taken.size() - 1]) begin
+        closer_passed[closer_passed.size() - 1] = 1'b1;
+        closer_holding = 1'b0;
       end else begin
         closer_inserted++;
         closer_inserted_since_reset++;
       end
+    end
+    if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
+      if (closer_holding) closer_unpassed.push_back(closer_taken[closer_taken.size() - 1]);
+      closer_taken.push_back(dut.closer.in_data);
+      closer_passed.push_back(1'b0);
+      closer_holding = 1'b1;
     end
   end
 
@@ -496,7 +503,10 @@ module tb_top
     end
 
     if (domain == 3) begin
+      if (closer_holding) closer_unpassed.push_back(closer_taken[closer_taken.size() - 1]);
       closer_taken.delete();
+      closer_passed.delete();
+      closer_holding = 1'b0;
       closer_inserted_since_reset = 0;
       phy_replies_at_access = phy.replies_dropped;
       broadcast_at_eth_reset = host.broadcast_packets;
@@ -1490,6 +1500,25 @@ module tb_top
     end
   end
 
+  function automatic bit covers_lost(input logic [127:0] record);
+    if (record[127:120] != REC_GAP) return 1'b0;
+    for (longint b = record[95:64]; b < longint'(record[95:64]) + longint'(record[63:32]); b++) begin
+      bit found;
+      found = 1'b0;
+      foreach (lost_records[i]) if (longint'(lost_records[i][95:64]) == b) found = 1'b1;
+      if (!found) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Every FIFO record from index first up to the next copy of record was
+  // taken by the closer and never passed on.
+  function automatic bit unpassed_before(input int first, input logic [127:0] record);
+    for (int k = first; k < tap_records.size() && tap_records[k] !== record; k++)
+      if (count_of(closer_unpassed, tap_records[k]) == 0) return 1'b0;
+    return 1'b1;
+  endfunction
+
   function automatic logic [31:0] count_of(input logic [127:0] records [$], input logic [127:0] record);
     count_of = 0;
     foreach (records[i]) if (records[i] === record) count_of++;
@@ -1499,16 +1528,21 @@ module tb_top
   // eth reset, and against the records the model lists as lost.
   task automatic record_path_final_checks();
     logic [31:0]  sent, taken, discarded, frames, gaps, link;
-    logic [127:0] received [$];
-    logic [127:0] missing  [$];
+    int           received;
+    int           dropped;
     int           unlisted;
     int           aborts;
 
-    for (int i = records_before_eth_reset; i < host.records.size(); i++) received.push_back(host.records[i]);
-    foreach (closer_taken[i])
-      if (count_of(received, closer_taken[i]) == 0) missing.push_back(closer_taken[i]);
+    // Records the closer dropped must belong to lost blocks, a gap record
+    // of the core over lost blocks included.
+    received = host.records.size() - records_before_eth_reset;
+    dropped  = 0;
     unlisted = 0;
-    foreach (missing[i]) if (count_of(lost_records, missing[i]) == 0) unlisted++;
+    foreach (closer_taken[i])
+      if (!closer_passed[i]) begin
+        dropped++;
+        if (count_of(lost_records, closer_taken[i]) == 0 && !covers_lost(closer_taken[i])) unlisted++;
+      end
     aborts = 0;
     foreach (host.records[i])
       if (host.records[i][127:120] == REC_GAP && host.records[i][119:112] == GAP_ABORT) aborts++;
@@ -1531,9 +1565,11 @@ module tb_top
     check(sent == taken + gaps - discarded,
           $sformatf("ETH_RECORDS_SENT %0d = ETH_RECORDS_TAKEN %0d + ETH_CLOSER_GAPS %0d - ETH_RECORDS_DISCARDED %0d",
                     sent, taken, gaps, discarded));
-    check(discarded == 32'(missing.size()) && unlisted == 0,
-          $sformatf("ETH_RECORDS_DISCARDED %0d, %0d records taken since the last eth reset never received, %0d of them not lost in the model",
-                    discarded, missing.size(), unlisted));
+    check(discarded == 32'(closer_taken.size() - (received - closer_inserted_since_reset)),
+          $sformatf("ETH_RECORDS_DISCARDED %0d, %0d records taken since the last eth reset, %0d of them received",
+                    discarded, closer_taken.size(), received - closer_inserted_since_reset));
+    check(unlisted == 0, $sformatf("%0d records dropped by the record closer, %0d of them not of a lost block",
+                                   dropped, unlisted));
     if (resets_begun[3] == 0)
       check(discarded == 32'(lost_expected),
             $sformatf("ETH_RECORDS_DISCARDED %0d, %0d records of lost blocks not received", discarded,
@@ -1669,14 +1705,17 @@ module tb_top
       int inserted;
       int lost;
       int clear;
+      int dropped;
 
       // The record closer sits behind the record FIFO and can add gap
-      // records of cause 6, which it counts. An eth reset can drop one run
-      // of records that ends at a clear of the FIFO.
+      // records of cause 6 or 7, and drop records it takes while records
+      // are lost. An eth reset can drop one run of records that ends at a
+      // clear of the FIFO.
       same     = 1'b1;
       taken    = 0;
       inserted = 0;
       lost     = 0;
+      dropped  = 0;
       clear    = 0;
       foreach (host.records[i]) begin
         while (clear < tap_clears.size() && tap_clears[clear] <= taken) clear++;
@@ -1690,12 +1729,13 @@ module tb_top
         end else if (host.records[i][127:120] == REC_GAP && (host.records[i][119:112] == 8'd6
                      || host.records[i][119:112] == GAP_ETH_LINK_CAUSE)) begin
           inserted++;
-        end else if (record_path_checks && taken < tap_records.size()
-                     && count_of(tap_records[taken:$], host.records[i]) != 0) begin
-          // records the record closer dropped, counted in ETH_RECORDS_DISCARDED
+        end else if (taken < tap_records.size()
+                     && count_of(tap_records[taken:$], host.records[i]) != 0
+                     && unpassed_before(taken, host.records[i])) begin
+          // records the record closer took and never passed on
           while (host.records[i] !== tap_records[taken]) begin
             taken++;
-            lost++;
+            dropped++;
           end
           taken++;
         end else begin
@@ -1708,10 +1748,15 @@ module tb_top
         lost += tap_records.size() - taken;
         taken = tap_records.size();
       end
+      // records still in the closer's hands at the end were dropped too
+      while (taken < tap_records.size() && count_of(closer_unpassed, tap_records[taken]) != 0) begin
+        taken++;
+        dropped++;
+      end
       check(same && taken == tap_records.size() && inserted == closer_inserted,
-            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d lost at %0d FIFO clears and %0d gap records from the closer, which issued %0d",
-                      host.records.size(), tap_records.size(), lost, tap_clears.size(), inserted,
-                      closer_inserted));
+            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d lost at %0d FIFO clears, %0d dropped by the closer and %0d gap records from the closer, which issued %0d",
+                      host.records.size(), tap_records.size(), lost, tap_clears.size(), dropped,
+                      inserted, closer_inserted));
       rgmii_final_checks();
       check(host.errors == 0, $sformatf("RGMII host saw %0d frame errors", host.errors));
       check(host.timeouts <= phy.replies_dropped,

@@ -249,7 +249,7 @@ module tb_top
 
   logic [127:0] closer_taken  [$];    // since the last eth reset
   bit           closer_passed [$];
-  logic [127:0] closer_unpassed [$];  // taken and never passed on, through every reset
+  logic [127:0] closer_took [$];      // through every reset
   bit           closer_holding = 1'b0;
   int           closer_inserted = 0;  // through every reset
   int           closer_inserted_since_reset = 0;
@@ -267,7 +267,7 @@ module tb_top
       end
     end
     if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
-      if (closer_holding) closer_unpassed.push_back(closer_taken[closer_taken.size() - 1]);
+      closer_took.push_back(dut.closer.in_data);
       closer_taken.push_back(dut.closer.in_data);
       closer_passed.push_back(1'b0);
       closer_holding = 1'b1;
@@ -503,7 +503,6 @@ module tb_top
     end
 
     if (domain == 3) begin
-      if (closer_holding) closer_unpassed.push_back(closer_taken[closer_taken.size() - 1]);
       closer_taken.delete();
       closer_passed.delete();
       closer_holding = 1'b0;
@@ -1512,10 +1511,10 @@ module tb_top
   endfunction
 
   // Every FIFO record from index first up to the next copy of record was
-  // taken by the closer and never passed on.
-  function automatic bit unpassed_before(input int first, input logic [127:0] record);
+  // taken by the closer.
+  function automatic bit taken_before(input int first, input logic [127:0] record);
     for (int k = first; k < tap_records.size() && tap_records[k] !== record; k++)
-      if (count_of(closer_unpassed, tap_records[k]) == 0) return 1'b0;
+      if (count_of(closer_took, tap_records[k]) == 0) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1708,9 +1707,9 @@ module tb_top
       int dropped;
 
       // The record closer sits behind the record FIFO and can add gap
-      // records of cause 6 or 7, and drop records it takes while records
-      // are lost. An eth reset can drop one run of records that ends at a
-      // clear of the FIFO.
+      // records of cause 6 or 7. Records it took can be dropped by it or
+      // lost behind it, which the record path checks count, and an eth
+      // reset can drop one run of records that ends at a clear of the FIFO.
       same     = 1'b1;
       taken    = 0;
       inserted = 0;
@@ -1731,8 +1730,8 @@ module tb_top
           inserted++;
         end else if (taken < tap_records.size()
                      && count_of(tap_records[taken:$], host.records[i]) != 0
-                     && unpassed_before(taken, host.records[i])) begin
-          // records the record closer took and never passed on
+                     && taken_before(taken, host.records[i])) begin
+          // records the closer dropped, or that were lost behind it
           while (host.records[i] !== tap_records[taken]) begin
             taken++;
             dropped++;
@@ -1748,13 +1747,13 @@ module tb_top
         lost += tap_records.size() - taken;
         taken = tap_records.size();
       end
-      // records still in the closer's hands at the end were dropped too
-      while (taken < tap_records.size() && count_of(closer_unpassed, tap_records[taken]) != 0) begin
+      // records taken by the closer at the end and never received
+      while (taken < tap_records.size() && count_of(closer_took, tap_records[taken]) != 0) begin
         taken++;
         dropped++;
       end
       check(same && taken == tap_records.size() && inserted == closer_inserted,
-            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d lost at %0d FIFO clears, %0d dropped by the closer and %0d gap records from the closer, which issued %0d",
+            $sformatf("RGMII records equal the record FIFO input (%0d and %0d) with %0d lost at %0d FIFO clears, %0d taken by the closer and not received, and %0d gap records from the closer, which issued %0d",
                       host.records.size(), tap_records.size(), lost, tap_clears.size(), dropped,
                       inserted, closer_inserted));
       rgmii_final_checks();

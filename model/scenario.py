@@ -29,8 +29,10 @@ TRAIN_ERROR_WORDS = range(2, 8)
 
 ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "host",
             "train_error", "sync_error"}
-CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation"}
-HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status"}
+CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation",
+             "phy"}
+HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down"}
+PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path"}
 
 
 class CaseError(ValueError):
@@ -68,6 +70,7 @@ class Void:
     block: int
     records: List[int]
     cut: bool = False
+    lost: bool = False
 
 
 @dataclass
@@ -223,6 +226,10 @@ def build_stream(case, channels=None):
     if channels is not None:
         case["channels"] = channels
     stream = Stream(case["channels"])
+    for name, value in case.get("phy", {}).items():
+        if name not in PHY_SETTINGS:
+            raise CaseError(f"unknown PHY setting {name!r}")
+        stream.lines.append(f"C phy_{name} {int(value)}")
     if case.get("settings"):
         stream.settings(case["settings"], True)
     stream.idle(LEAD_IDLE)
@@ -366,6 +373,9 @@ def block_outcome(stream, entry, matcher):
         records, _ = search_block(samples, choices[-1], number, matcher=matcher)
         matcher.empty()
         return [Void(number, records[:-1], cut=bool(entry.get("cut")))]
+    if entry.get("lost"):
+        # lost after its block record left the core, so the tables move on
+        return [Void(number, searched(samples, choices[-1:], number, matcher), lost=True)]
     return searched(samples, choices, number, matcher)
 
 
@@ -430,7 +440,7 @@ def expected_lines(records):
                 lines.extend(expected_lines(option))
             lines.append("end")
         elif isinstance(item, Void):
-            lines.append(f"{'cut' if item.cut else 'void'} {item.block}")
+            lines.append(f"{'lost' if item.lost else 'cut' if item.cut else 'void'} {item.block}")
             lines.extend(to_hex(r) for r in item.records)
             lines.append("end")
         elif isinstance(item, Comment):

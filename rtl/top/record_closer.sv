@@ -152,13 +152,20 @@ module record_closer
   // start a loss of cause 6, and the packer is asked to raise records_lost.
   always_ff @(posedge clk)
     if (rst) begin
-      if (unsent_size != 0 || open) begin
+      if (unsent_size != 0 || open || held) begin
         reset_loss <= 1'b1;
         if (!pending) begin
           pending       <= 1'b1;
           pending_reset <= 1'b1;
         end
       end
+
+      // A record taken but not yet passed on is lost with the pipeline, and
+      // its block is the last one taken. When it restarts the sequence, the
+      // blocks delivered restart below it.
+      if (held) target <= number;
+      if (held && (pending ? number < target : open ? number < open_block : number <= last))
+        delivered <= number - 32'd1;
       unsent_head <= '0;
       unsent_size <= '0;
       stale       <= '0;

@@ -187,10 +187,15 @@ module tb_record_closer;
     return '{known, last, open, open_block, target, pending};
   endfunction
 
+  logic [31:0] last_taken = '0;
+  bit          last_taken_restart = 0;
+
   task automatic reference(input record_t record, input bit lost);
     logic [7:0]  kind   = record[127:120];
     logic [31:0] number = record[95:64];
     logic [31:0] count  = record[63:32];
+
+    last_taken = number;
 
     if (!known) begin
       known          = 1;
@@ -240,6 +245,7 @@ module tb_record_closer;
       views.push_back(view_now());
     end
 
+    last_taken_restart = number <= last && !(open && number == open_block);
     expected.push_back(record);
     expected_loss_gap.push_back(0);
     target = number;
@@ -451,6 +457,7 @@ module tb_record_closer;
   int first_waits = 0;
 
   task automatic reset_for(input int length);
+    bit  held_lost;
     int  taken_before;
     int  allowed;
     bit  seen;
@@ -464,6 +471,7 @@ module tb_record_closer;
     #1;
     if (in_ready)  fail("in_ready_low_in_reset", "in_ready high just after reset assertion");
     if (out_valid) fail("out_valid_low_in_reset", "out_valid high just after reset assertion");
+    held_lost = expected.size() != 0;
     lost_in_reset += expected.size();
     expected.delete();
     expected_loss_gap.delete();
@@ -478,6 +486,15 @@ module tb_record_closer;
     open_block = sent_view.open_block;
     target     = sent_view.target;
     pending    = sent_view.pending;
+
+    // a record taken and not yet passed on is lost in the pipeline
+    if (held_lost) begin
+      if (last_taken_restart) delivered = last_taken - 1;
+      pending           = 1;
+      target            = last_taken;
+      sent_view.pending = 1;
+      sent_view.target  = last_taken;
+    end
     opens_since_reset = 0;
     skips_since_reset = 0;
     closed_open       = 0;

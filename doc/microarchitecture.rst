@@ -422,7 +422,10 @@ keeps the block of the last record taken by the FIFO. When the pulse comes
 and that record was a hit, the block is marked, and its block record is
 replaced by a gap record of cause 6 as it leaves the two-entry record
 output, including a block record that is already waiting there. The mark is
-cleared by the next gap or block record taken. The status counters count
+cleared by the next gap or block record taken, and by an sdram reset that
+cuts the open block while no block record waits in the two entries. Records
+formed before such a cut cannot set the mark later, so a block restarted
+onto the same number keeps its block record. The status counters count
 records as the FIFO takes them, so a replaced block record counts as a gap
 record.
 

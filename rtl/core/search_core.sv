@@ -462,11 +462,21 @@ module search_core
   // block goes on here. If hits of the open block were among them, its block
   // record is replaced by a gap record of cause 6 as it leaves, which also
   // covers a block record already waiting in the two entries.
+  //
+  // An sdram reset that cuts the open block ends it here without a block
+  // record. Unless that block record already waits in the two entries, the
+  // flush clears the mark, and records formed before the flush can no longer
+  // set it. Otherwise a block restarted onto the same number would lose its
+  // block record to the old mark.
   record_t            out_head;
+  logic [1:0]         out_cut;
+  logic               block_waiting;
   logic               sent_hit, dropped;
   logic [BLOCK_W-1:0] sent_block, dropped_block;
 
-  assign out_head = out_queue[out_read[0]];
+  assign out_head      = out_queue[out_read[0]];
+  assign block_waiting = (rec_valid && out_head[127:120] == REC_BLOCK)
+                         || (!out_free && out_queue[!out_read[0]][127:120] == REC_BLOCK);
   assign rec_data = dropped && out_head[127:120] == REC_BLOCK && out_head[95:64] == dropped_block
                     ? gap_record(GAP_RESET, dropped_block, 32'd1) : out_head;
 
@@ -476,9 +486,13 @@ module search_core
       sent_block    <= '0;
       dropped       <= 1'b0;
       dropped_block <= '0;
+      out_cut       <= '0;
     end else begin
+      if (push)
+        out_cut[out_write[0]] <= 1'b0;
+
       if (rec_valid && rec_ready) begin
-        sent_hit   <= rec_data[127:120] == REC_HIT;
+        sent_hit   <= rec_data[127:120] == REC_HIT && !out_cut[out_read[0]];
         sent_block <= rec_data[95:64];
         if (rec_data[127:120] != REC_HIT)
           dropped <= 1'b0;
@@ -487,6 +501,13 @@ module search_core
       if (rec_dropped && sent_hit) begin
         dropped       <= 1'b1;
         dropped_block <= sent_block;
+      end
+
+      // open block cut by the flush
+      if (flushing && !block_waiting) begin
+        out_cut  <= 2'b11;
+        sent_hit <= 1'b0;
+        dropped  <= 1'b0;
       end
     end
   end

@@ -137,6 +137,11 @@ run search_core_free_wait tb_search_core -GFREE_WAIT=20000 -GSEED="${SEED:-1}" -
   "$root/rtl/common/dedop_pkg.sv" "$here/shear_reader_model.sv" "$root/rtl/core/taylor_engine.sv" \
   "$root/sim/ecp5/DP16KD.sv" "$core/hit_finder.sv" "$core/search_core.sv" "$here/tb_search_core.sv"
 
+# eth and sdram resets around the mark of a block whose hits were dropped
+run search_core_resets tb_search_core -GRESETS=1 -GSEED="${SEED:-1}" -- \
+  "$root/rtl/common/dedop_pkg.sv" "$here/shear_reader_model.sv" "$root/rtl/core/taylor_engine.sv" \
+  "$root/sim/ecp5/DP16KD.sv" "$core/hit_finder.sv" "$core/search_core.sv" "$here/tb_search_core.sv"
+
 # the same with the project's shear reader
 if [ -f "$root/rtl/core/shear_reader.sv" ]; then
   run search_core_shear_reader tb_search_core -GDRAIN_PERCENT=2 -GREAD_LATENCY=2 -GSEED="${SEED:-1}" -- \

@@ -14,6 +14,7 @@ module tb_search_core;
   parameter int SEED          = 1;
   parameter int READ_LATENCY  = 0;
   parameter int FREE_WAIT     = 12;
+  parameter bit RESETS        = 1'b0;
 
   localparam int TILES = CHANNELS / HOME;
 
@@ -34,11 +35,14 @@ module tb_search_core;
   logic        rec_ready  = 1'b0;
   record_t     rec_data;
   logic        rec_fifo_empty;
+  logic        rec_dropped = 1'b0;
+  logic        sdram_reset = 1'b0;
   logic [CORE_STATUS_W-1:0] status;
 
   search_core #(.CHANNELS(CHANNELS)) dut (
     .clk             (clk),
     .rst             (rst),
+    .sdram_reset     (sdram_reset),
     .desc_valid      (desc_valid),
     .desc_ready      (desc_ready),
     .desc            (desc),
@@ -53,6 +57,7 @@ module tb_search_core;
     .rec_ready       (rec_ready),
     .rec_data        (rec_data),
     .rec_fifo_empty  (rec_fifo_empty),
+    .rec_dropped     (rec_dropped),
     .status          (status)
   );
 
@@ -129,12 +134,27 @@ module tb_search_core;
   int      failed   = 0;
   int      received = 0;
   int      frees    = 0;
+  logic    stall    = 1'b0;
+
+  // Hits of a block cut by an sdram reset can leave up to the cut, so they
+  // are counted apart. They carry a generation of their own.
+  int      cut_block      = -1;
+  int      cut_generation = -1;
+  int      cut_hits       = 0;
+
+  function automatic logic cut_hit(input record_t record);
+    return record[127:120] == REC_HIT && int'(record[95:64]) == cut_block
+           && int'(record[15:8]) == cut_generation;
+  endfunction
 
   assign rec_fifo_empty = fifo.size() == 0;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if (rec_valid && rec_ready) begin
+      if (rec_valid && rec_ready && cut_hit(rec_data)) begin
+        cut_hits++;
+        fifo.push_back(rec_data);
+      end else if (rec_valid && rec_ready) begin
         if (received >= expected.size()) begin
           failed++;
           $display("FAIL extra record %032h", rec_data);
@@ -161,7 +181,7 @@ module tb_search_core;
       end
       if (fifo.size() != 0 && $urandom_range(99) < DRAIN_PERCENT)
         void'(fifo.pop_front());
-      rec_ready <= $urandom_range(99) < READY_PERCENT;
+      rec_ready <= !stall && $urandom_range(99) < READY_PERCENT;
     end
   end
 
@@ -179,9 +199,10 @@ module tb_search_core;
   logic free_offered_index;
   int   free_wait    = 0;
   int   wait_next;
+  logic resetting    = 1'b0;
 
   always @(posedge clk) begin
-    if (!rst && free_offered && (slot_free !== 1'b1 || slot_free_index !== free_offered_index)) begin
+    if (!rst && !resetting && free_offered && (slot_free !== 1'b1 || slot_free_index !== free_offered_index)) begin
       failed++;
       $display("FAIL slot %0d return withdrawn before it was taken", free_offered_index);
     end
@@ -197,7 +218,7 @@ module tb_search_core;
   end
 
   always @(posedge clk) begin
-    if (!rst && slot_free && slot_free_ready) begin
+    if (!rst && !resetting && slot_free && slot_free_ready) begin
       frees++;
       if (expected_free.size() == 0 || slot_free_index !== expected_free[0]) begin
         failed++;
@@ -222,7 +243,8 @@ module tb_search_core;
   endtask
 
   task automatic send_tile(input int block, input int tile, input int value, input int threshold,
-                           input int chan_lo, input int chan_hi, input int generation);
+                           input int chan_lo, input int chan_hi, input int generation,
+                           input bit cut = 1'b0);
     descriptor_t item;
     while (busy[slot]) @(posedge clk);
     level[slot] = 8'(value);
@@ -241,7 +263,12 @@ module tb_search_core;
     item.slot                = slot;
     item.first_tile          = tile == 0;
     item.last_tile           = tile == TILES - 1;
-    expect_tile(item, value);
+    if (cut) begin
+      last_block = block;
+      known      = 1'b1;
+    end else begin
+      expect_tile(item, value);
+    end
     expected_free.push_back(slot);
     slot = !slot;
     offer(item);
@@ -265,6 +292,87 @@ module tb_search_core;
   endtask
 
   // ==========================================================================
+  // Resets
+  // ==========================================================================
+  // An eth reset clears the record FIFO and pulses rec_dropped. An sdram
+  // reset frees both slots on the tile reader's side, and the core drops the
+  // tiles it holds without a slot return.
+  task automatic eth_reset();
+    @(negedge clk);
+    rec_dropped = 1'b1;
+    fifo.delete();
+    @(negedge clk);
+    rec_dropped = 1'b0;
+  endtask
+
+  task automatic sdram_reset_pulse();
+    @(negedge clk);
+    sdram_reset = 1'b1;
+    resetting   = 1'b1;
+    repeat (40) @(negedge clk);
+    busy[0] = 1'b0;
+    busy[1] = 1'b0;
+    expected_free.delete();
+    sdram_reset = 1'b0;
+    repeat (4) @(negedge clk);
+    resetting = 1'b0;
+  endtask
+
+  task automatic wait_cut_hits();
+    for (int i = 0; i < 100000 && cut_hits == 0; i++)
+      @(posedge clk);
+    if (cut_hits == 0) begin
+      failed++;
+      $display("FAIL no hit of block %0d left before its cut", cut_block);
+    end
+  endtask
+
+  // Block 1 loses hits in an eth reset and ends with a gap record. Block 2
+  // loses hits, is cut by an sdram reset and comes again after a sequence
+  // restart, and its block record must stand. Block 3 is cut with hits
+  // waiting in the core, and eth resets follow the cut, before and after
+  // those hits leave.
+  task automatic reset_sequence();
+    send_block(1, 0, TILES - 1, 70, 100, 3000);
+    if (received == 0 || received >= expected.size() - 1) begin
+      failed++;
+      $display("FAIL eth reset of block 1 not inside its hits, %0d of %0d records taken",
+               received, expected.size());
+    end
+    eth_reset();
+    expected[expected.size() - 1] = gap_record(GAP_RESET, 32'd1, 32'd1);
+
+    cut_block      = 2;
+    cut_generation = 8'h52;
+    send_tile(2, 0, 70, 2200, 100, 3000, cut_generation, 1'b1);
+    send_tile(2, 1, 70, 2200, 100, 3000, cut_generation, 1'b1);
+    wait_cut_hits();
+    eth_reset();
+    sdram_reset_pulse();
+    send_block(2, 0, TILES - 1, 70, 100, 3000);
+
+    cut_block      = 3;
+    cut_generation = 8'h53;
+    cut_hits       = 0;
+    send_tile(3, 0, 70, 2200, 100, 3000, cut_generation, 1'b1);
+    send_tile(3, 1, 70, 2200, 100, 3000, cut_generation, 1'b1);
+    wait_cut_hits();
+    stall = 1'b1;
+    repeat (200) @(negedge clk);
+    if (rec_valid !== 1'b1) begin
+      failed++;
+      $display("FAIL no hit of block 3 waiting in the core at its cut");
+    end
+    sdram_reset_pulse();
+    eth_reset();
+    stall = 1'b0;
+    repeat (200) @(negedge clk);
+    eth_reset();
+    send_block(3, 0, TILES - 1, 70, 100, 3000);
+    send_block(4, 0, TILES - 1, 70, 100, 3000);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   int seed_value;
@@ -283,16 +391,20 @@ module tb_search_core;
     rst <= 1'b0;
     @(posedge clk);
 
-    send_block(5, 0, TILES - 1, 70, 100, 3000);
-    send_gap(6, GAP_CRC, 1);
-    send_block(8, 0, TILES - 1, 60, 0, CHANNELS - 1);          // no hits, one skipped block
-    send_gap(9, GAP_SEQUENCE, 3);
-    send_block(12, 0, TILES - 1, 80, 0, CHANNELS - 1);
-    send_block(3, 0, 1, 70, 0, CHANNELS - 1);                   // restart, then aborted
-    send_gap(3, GAP_ABORT, 1);
-    send_block(4, 0, TILES - 1, 70, 2000, 2100);
-    send_block(20, 1, TILES - 1, 70, 0, CHANNELS - 1);          // no tile 0, no block record
-    send_block(21, 0, TILES - 1, 72, 0, CHANNELS - 1);
+    if (RESETS) begin
+      reset_sequence();
+    end else begin
+      send_block(5, 0, TILES - 1, 70, 100, 3000);
+      send_gap(6, GAP_CRC, 1);
+      send_block(8, 0, TILES - 1, 60, 0, CHANNELS - 1);        // no hits, one skipped block
+      send_gap(9, GAP_SEQUENCE, 3);
+      send_block(12, 0, TILES - 1, 80, 0, CHANNELS - 1);
+      send_block(3, 0, 1, 70, 0, CHANNELS - 1);                 // restart, then aborted
+      send_gap(3, GAP_ABORT, 1);
+      send_block(4, 0, TILES - 1, 70, 2000, 2100);
+      send_block(20, 1, TILES - 1, 70, 0, CHANNELS - 1);        // no tile 0, no block record
+      send_block(21, 0, TILES - 1, 72, 0, CHANNELS - 1);
+    end
 
     for (int i = 0; i < 200000 && (received < expected.size() || fifo.size() != 0
                                    || expected_free.size() != 0); i++)
@@ -318,7 +430,8 @@ module tb_search_core;
       $display("FAIL status last block %0d, expected %0d", status[31:0], last_block);
     end
 
-    $display("%0d records, %0d slot frees, last block %0d", received, frees, status[31:0]);
+    $display("%0d records, %0d hits of cut blocks, %0d slot frees, last block %0d", received, cut_hits,
+             frees, status[31:0]);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

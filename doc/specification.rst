@@ -707,9 +707,11 @@ sdram    controllers, block writer,      rows are dropped by the         the blo
          side, settings copy             10.3). The eth domain resends   (Section 8.2)               for power-up only) and the
                                          the settings                                                arrival of the settings copy
 core     shear reader, engine, hit       the buffer manager reports      the block being searched,   when the reset ends,
-         finder, search control,         the block being read lost       cause 6                     1.28 us after a request
-         tile-buffer read side           and frees its device. The
-                                         record FIFO is emptied
+         finder, search control,         the block being read lost       cause 6, and a block        1.28 us after a request
+         tile-buffer read side           and frees its device. The       searched in full whose
+                                         record FIFO is emptied          records the FIFO still
+                                                                         holds, cause 6 from the
+                                                                         record closer
 eth      MAC, ARP, UDP, register bus,    the record FIFO is emptied and  the block whose hits the    when the reset ends and the
          packetizer, flash updater,      the search stalls. The sdram    FIFO had taken, cause 6     PHY link is up again
          rgmii_rx front end, committed   domain keeps its copy until     from the core. Records not

@@ -58,8 +58,14 @@ module tile_gain (
   end
 
   // Restoring square root, two result bits per step pair
-  logic [33:0] trial;
-  assign trial = {remainder, variance[31:30]} - {16'b0, root, 2'b01};
+  logic [33:0] shifted_remainder, subtrahend;
+  logic [31:0] trial;
+  logic        fits;
+
+  assign shifted_remainder = {remainder, variance[31:30]};
+  assign subtrahend        = {16'b0, root, 2'b01};
+  assign fits              = shifted_remainder >= subtrahend;
+  assign trial             = 32'(shifted_remainder - subtrahend);
 
   // Restoring division of 2**(15+k) by sigma
   logic [17:0] shifted;
@@ -150,8 +156,8 @@ module tile_gain (
       end
 
       ROOT: begin
-        if (!trial[33]) begin
-          remainder <= trial[31:0];
+        if (fits) begin
+          remainder <= trial;
           root      <= {root[14:0], 1'b1};
         end else begin
           remainder <= {remainder[29:0], variance[31:30]};

@@ -92,7 +92,6 @@ module tile_reader
   logic               gain_abort;
   logic               gain_done;
   logic [15:0]        mu;
-  logic [15:0]        sigma;
   logic [4:0]         k;
   logic [16:0]        m;
 
@@ -116,7 +115,7 @@ module tile_reader
     .sum_squares (stats_sum_squares),
     .done        (gain_done),
     .mu          (mu),
-    .sigma       (sigma),
+    .sigma       (),
     .k           (k),
     .m           (m)
   );

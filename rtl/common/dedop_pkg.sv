@@ -17,7 +17,6 @@ package dedop_pkg;
   localparam int PASSES        = 8;
   localparam int MAX_DRIFT     = 124;
 
-  localparam int SAMPLE_W = 16;
   localparam int Q_W      = 8;
   localparam int SUM_W    = 13;
   localparam int CHAN_W   = 18;   // enough for 262,144 channels
@@ -34,7 +33,6 @@ package dedop_pkg;
   // Link frame
   // ---------------------------------------------------------------------------
   localparam int           LINK_W         = 20;
-  localparam int           TRAIN_WORDS    = 64;
   localparam logic [19:0]  LINK_TRAIN     = 20'h11111;
   localparam logic [19:0]  LINK_SYNC      = 20'hA5C3E;
   localparam logic [19:0]  LINK_IDLE      = 20'h00000;
@@ -106,7 +104,6 @@ package dedop_pkg;
     logic [TILE_W-1:0]  tile;
     logic [15:0]        mu;
     settings_t          settings;
-    logic [3:0]         epoch;
     logic               slot;
     logic               first_tile;
     logic               last_tile;

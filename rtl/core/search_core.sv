@@ -469,14 +469,14 @@ module search_core
   // set it. Otherwise a block restarted onto the same number would lose its
   // block record to the old mark.
   record_t            out_head;
-  logic [1:0]         out_cut;
+  logic [1:0]         out_cut, out_block;
   logic               block_waiting;
   logic               sent_hit, dropped;
   logic [BLOCK_W-1:0] sent_block, dropped_block;
 
   assign out_head      = out_queue[out_read[0]];
-  assign block_waiting = (rec_valid && out_head[127:120] == REC_BLOCK)
-                         || (!out_free && out_queue[!out_read[0]][127:120] == REC_BLOCK);
+  assign block_waiting = (rec_valid && out_block[out_read[0]])
+                         || (!out_free && out_block[!out_read[0]]);
   assign rec_data = dropped && out_head[127:120] == REC_BLOCK && out_head[95:64] == dropped_block
                     ? gap_record(GAP_RESET, dropped_block, 32'd1) : out_head;
 
@@ -487,9 +487,12 @@ module search_core
       dropped       <= 1'b0;
       dropped_block <= '0;
       out_cut       <= '0;
+      out_block     <= '0;
     end else begin
-      if (push)
-        out_cut[out_write[0]] <= 1'b0;
+      if (push) begin
+        out_cut[out_write[0]]   <= 1'b0;
+        out_block[out_write[0]] <= push_data[127:120] == REC_BLOCK;
+      end
 
       if (rec_valid && rec_ready) begin
         sent_hit   <= rec_data[127:120] == REC_HIT && !out_cut[out_read[0]];

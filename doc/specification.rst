@@ -649,8 +649,7 @@ Link gearing           link_eclk     link_clk      lane bits                    
 =====================  ============  ============  =============================  ====================  =========
 
 The crossing cells keep a slot descriptor of an earlier reset period out
-of the core (Section 10.1), so a descriptor needs no reset epoch. Its
-4-bit epoch field is unused and always zero.
+of the core (Section 10.1), so a descriptor carries no reset epoch.
 
 The bound is the period of the faster of the two clocks for gray pointers,
 toggles and the reset epochs and echoes of Section 10.1, and for the data
@@ -754,9 +753,11 @@ sdram    controllers, block writer,      rows are dropped by the         the blo
          side, settings copy             10.3). The eth domain resends   (Section 8.2)               for power-up only) and the
                                          the settings                                                arrival of the settings copy
 core     shear reader, engine, hit       the buffer manager reports      the block being searched,   when the reset ends,
-         finder, search control,         the block being read lost       cause 6                     1.28 us after a request
-         tile-buffer read side           and frees its device. The
-                                         record FIFO is emptied
+         finder, search control,         the block being read lost       cause 6, and a block        1.28 us after a request
+         tile-buffer read side           and frees its device. The       searched in full whose
+                                         record FIFO is emptied          records the FIFO still
+                                                                         holds, cause 6 from the
+                                                                         record closer
 eth      MAC, ARP, UDP, register bus,    the record FIFO is emptied.     the block whose hits the    when the reset ends and the
          packetizer, flash updater,      Records are dropped until the   FIFO had taken, cause 6     PHY link is up again
          rgmii_rx front end, committed   PHY link is up. The sdram       from the core. Records not

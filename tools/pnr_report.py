@@ -7,9 +7,39 @@
 utilization and run time. Exits non-zero when the log is missing or holds
 no routed timing figures, so a crashed run never reads as a result."""
 
+import json
 import os
 import re
 import sys
+
+
+def pips(routing):
+    """Pips of a ROUTING attribute, a list of wire;pip;strength triples."""
+    fields = routing.split(";")
+    return [fields[index + 1] for index in range(0, len(fields) - 2, 3) if fields[index + 1]]
+
+
+def unrouted_globals(folder):
+    """Names of the nets driven by a global clock buffer that carry no
+    routing in routed.json. nextpnr skips a global net for which it finds
+    no free line without an error, and still reports its clock as met."""
+    path = os.path.join(folder, "routed.json")
+    routed = json.load(open(path))
+    module = next(iter(routed["modules"].values()))
+    names = {}
+    for name, net in module["netnames"].items():
+        for bit in net.get("bits", []):
+            if isinstance(bit, int) and (bit not in names or not net.get("hide_name")):
+                names.setdefault(bit, []).append(net)
+    buffers = [cell for cell in module["cells"].values() if cell["type"] == "DCCA"]
+    missing = []
+    for cell in buffers:
+        bit = cell["connections"]["CLKO"][0]
+        nets = names.get(bit, [])
+        if not any(pips(net.get("attributes", {}).get("ROUTING", "")) for net in nets):
+            label = [name for name, net in module["netnames"].items() if bit in net.get("bits", [])]
+            missing.append(label[0] if label else str(bit))
+    return len(buffers), missing
 
 
 def main(folder):
@@ -51,6 +81,14 @@ def main(folder):
     if not clocks:
         print("pnr_report: no routed clock figures in the log")
         return 1
+    if not os.path.exists(os.path.join(folder, "routed.json")):
+        print("pnr_report: routed.json missing, global clock routing not checked")
+        return 1
+    buffers, missing = unrouted_globals(folder)
+    if buffers == 0 or missing:
+        print(f"pnr_report: {buffers} global clock buffers, unrouted: {', '.join(missing) or 'none found'}")
+        return 1
+    print(f"global clock nets routed: {buffers} of {buffers}")
     return 0
 
 

@@ -20,6 +20,8 @@ module clock_gen #(
   output logic eth_locked
 );
 
+  logic sdram_pll_op, capture_pll_os, core_pll_op, eth_pll_op, eth_tx_pll_os;
+
   // The output divider of every PLL here is 5, so one coarse phase step is
   // 72 degrees and one fine step is 9 degrees. CLKOP sits at coarse phase 2.
   localparam int CAPTURE_CPHASE  = 2 + CAPTURE_STEPS / 8;
@@ -56,9 +58,9 @@ module clock_gen #(
     .FEEDBK_PATH      ("CLKOP")
   ) sdram_pll (
     .CLKI         (ref_clk),
-    .CLKFB        (sdram_clk),
-    .CLKOP        (sdram_clk),
-    .CLKOS        (capture_clk),
+    .CLKFB        (sdram_pll_op),
+    .CLKOP        (sdram_pll_op),
+    .CLKOS        (capture_pll_os),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (sdram_locked),
@@ -103,8 +105,8 @@ module clock_gen #(
     .FEEDBK_PATH      ("CLKOP")
   ) core_pll (
     .CLKI         (ref_clk),
-    .CLKFB        (core_clk),
-    .CLKOP        (core_clk),
+    .CLKFB        (core_pll_op),
+    .CLKOP        (core_pll_op),
     .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),
@@ -155,9 +157,9 @@ module clock_gen #(
     .FEEDBK_PATH      ("CLKOP")
   ) eth_pll (
     .CLKI         (ref_clk),
-    .CLKFB        (eth_clk),
-    .CLKOP        (eth_clk),
-    .CLKOS        (eth_tx_clk),
+    .CLKFB        (eth_pll_op),
+    .CLKOP        (eth_pll_op),
+    .CLKOS        (eth_tx_pll_os),
     .CLKOS2       (),
     .CLKOS3       (),
     .LOCK         (eth_locked),
@@ -177,5 +179,18 @@ module clock_gen #(
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0)
   );
+
+  // --------------------------------------------------------------------------
+  // Global clock buffers
+  // --------------------------------------------------------------------------
+  // The buffers are placed here, and the flow turns nextpnr's own promotion
+  // off, because nextpnr gives its fabric-capable global lines out in cell
+  // order and silently left core_clk without one when it promoted nine nets.
+  // The feedback stays on each PLL's own output ahead of its buffer.
+  DCCA sdram_buffer   (.CLKI(sdram_pll_op),   .CE(1'b1), .CLKO(sdram_clk));
+  DCCA capture_buffer (.CLKI(capture_pll_os), .CE(1'b1), .CLKO(capture_clk));
+  DCCA core_buffer    (.CLKI(core_pll_op),    .CE(1'b1), .CLKO(core_clk));
+  DCCA eth_buffer     (.CLKI(eth_pll_op),     .CE(1'b1), .CLKO(eth_clk));
+  DCCA eth_tx_buffer  (.CLKI(eth_tx_pll_os),  .CE(1'b1), .CLKO(eth_tx_clk));
 
 endmodule

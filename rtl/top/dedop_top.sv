@@ -66,6 +66,12 @@ module dedop_top
   // Clocks and resets
   // ==========================================================================
   logic sdram_clk, capture_clk, core_clk, eth_clk, eth_tx_clk, link_clk;
+  logic ref_clk, rgmii_rx_clk;
+
+  // The PLLs take the reference pin directly, the ref-domain logic its buffer
+  DCCA ref_buffer (.CLKI(ref_clk_25), .CE(1'b1), .CLKO(ref_clk));
+  DCCA rx_buffer  (.CLKI(rgmii_rxc),  .CE(1'b1), .CLKO(rgmii_rx_clk));
+
   logic sdram_locked, core_locked, eth_locked;
 
   clock_gen clocks (
@@ -86,7 +92,7 @@ module dedop_top
   logic       link_clock_present;
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) resets (
-    .ref_clk            (ref_clk_25),
+    .ref_clk            (ref_clk),
     .lvds_clk           (lvds_clk_p),
     .sdram_locked       (sdram_locked),
     .core_locked        (core_locked),
@@ -111,9 +117,9 @@ module dedop_top
   logic rx_clock_present;
 
   clock_monitor rx_monitor (
-    .ref_clk     (ref_clk_25),
+    .ref_clk     (ref_clk),
     .ref_rst     (1'b0),
-    .watched_clk (rgmii_rxc),
+    .watched_clk (rgmii_rx_clk),
     .present     (rx_clock_present)
   );
 
@@ -684,7 +690,7 @@ module dedop_top
     .rgmii_txc          (rgmii_txc),
     .rgmii_tx_ctl       (rgmii_tx_ctl),
     .rgmii_txd          (rgmii_txd),
-    .rgmii_rxc          (rgmii_rxc),
+    .rgmii_rxc          (rgmii_rx_clk),
     .rgmii_rx_ctl       (rgmii_rx_ctl),
     .rgmii_rxd          (rgmii_rxd),
     .phy_mdc            (phy_mdc),

@@ -49,7 +49,7 @@ pass "synthesis at 4,096 channels ($(grep -c '^ *TRELLIS_FF ' "$out/dedop_top_ne
 # primitives.py adds the netlist's extra parameters to copies of the
 # project's models and writes the block RAM wrapper and the multiplier.
 project_models=()
-for cell in CLKDIVF DELAYF DELAYG ECLKSYNCB EHXPLLL IDDRX1F IDDRX2F ODDRX1F USRMCLK; do
+for cell in CLKDIVF DCCA DELAYF DELAYG ECLKSYNCB EHXPLLL IDDRX1F IDDRX2F ODDRX1F USRMCLK; do
   project_models+=("sim/ecp5/$cell.sv")
 done
 

@@ -44,12 +44,17 @@ module link_rx #(
     .ECLKO (link_eclk)
   );
 
+  logic divided_clk;
+
   CLKDIVF #(.DIV("2.0")) eclk_divider (
     .CLKI    (link_eclk),
     .RST     (div_rst),
     .ALIGNWD (1'b0),
-    .CDIVX   (link_clk)
+    .CDIVX   (divided_clk)
   );
+
+  // global buffer, placed here because the flow turns nextpnr's promotion off
+  DCCA link_buffer (.CLKI(divided_clk), .CE(1'b1), .CLKO(link_clk));
 
   // ---------------------------------------------------------------------------
   // Lane input cells

@@ -19,7 +19,7 @@ sources=(rtl/common/dedop_pkg.sv)
 for file in rtl/common/*.sv rtl/link/*.sv; do
   [ "$file" = rtl/common/dedop_pkg.sv ] || sources+=("$file")
 done
-sources+=(sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv sim/ecp5/DELAYF.sv sim/ecp5/IDDRX2F.sv
+sources+=(sim/ecp5/ECLKSYNCB.sv sim/ecp5/CLKDIVF.sv sim/ecp5/DCCA.sv sim/ecp5/DELAYF.sv sim/ecp5/IDDRX2F.sv
           sim/models/channelizer_link.sv tests/unit/link_rx/tb_link_rx.sv)
 for file in "${sources[@]}" rtl/link/link_rx.sv; do
   [ -f "$root/$file" ] || { fail "missing $file"; echo "$passed passed, $failed failed"; exit 1; }

@@ -66,11 +66,20 @@ module dedop_top
   // Clocks and resets
   // ==========================================================================
   logic sdram_clk, capture_clk, core_clk, eth_clk, eth_tx_clk, link_clk;
-  logic ref_clk, rgmii_rx_clk;
+  logic ref_clk, rgmii_rx_clk, lvds_clk;
 
-  // The PLLs take the reference pin directly, the ref-domain logic its buffer
-  DCCA ref_buffer (.CLKI(ref_clk_25), .CE(1'b1), .CLKO(ref_clk));
-  DCCA rx_buffer  (.CLKI(rgmii_rxc),  .CE(1'b1), .CLKO(rgmii_rx_clk));
+  // Global clock buffers of the pin clocks. The PLLs take the reference pin
+  // directly. The forwarded clock reaches ECLKSYNCB through its buffer too,
+  // because nextpnr's router stops on a pin net that feeds both an edge
+  // clock and fabric.
+  //
+  // nextpnr hands out its eight fabric-capable global lines in descending
+  // order of buffer instance name, and a buffer that drives only clock pins
+  // may take one of them. With these nine names every buffer that needs one
+  // gets one, and flow/pnr.sh fails a run in which a global is not routed.
+  DCCA ref_buffer  (.CLKI(ref_clk_25), .CE(1'b1), .CLKO(ref_clk));
+  DCCA rx_buffer   (.CLKI(rgmii_rxc),  .CE(1'b1), .CLKO(rgmii_rx_clk));
+  DCCA lvds_buffer (.CLKI(lvds_clk_p), .CE(1'b1), .CLKO(lvds_clk));
 
   logic sdram_locked, core_locked, eth_locked;
 
@@ -93,7 +102,7 @@ module dedop_top
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) resets (
     .ref_clk            (ref_clk),
-    .lvds_clk           (lvds_clk_p),
+    .lvds_clk           (lvds_clk),
     .sdram_locked       (sdram_locked),
     .core_locked        (core_locked),
     .eth_locked         (eth_locked),
@@ -137,7 +146,7 @@ module dedop_top
   logic [15:0] link_crc_errors, link_length_errors, link_align_losses;
 
   link_rx #(.CHANNELS(CHANNELS)) link (
-    .lvds_clk      (lvds_clk_p),
+    .lvds_clk      (lvds_clk),
     .lvds_data     (lvds_data_p),
     .eclk_stop     (eclk_stop),
     .div_rst       (div_rst),

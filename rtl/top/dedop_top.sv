@@ -68,6 +68,21 @@ module dedop_top
   // Clocks and resets
   // ==========================================================================
   logic sdram_clk, capture_clk, core_clk, eth_clk, eth_tx_clk, link_clk;
+  logic ref_clk, rgmii_rx_clk, lvds_clk;
+
+  // Global clock buffers of the pin clocks. The PLLs take the reference pin
+  // directly. The forwarded clock reaches ECLKSYNCB through its buffer too,
+  // because nextpnr's router stops on a pin net that feeds both an edge
+  // clock and fabric.
+  //
+  // nextpnr hands out its eight fabric-capable global lines in descending
+  // order of buffer instance name, and a buffer that drives only clock pins
+  // may take one of them. With these nine names every buffer that needs one
+  // gets one, and flow/pnr.sh fails a run in which a global is not routed.
+  DCCA ref_buffer  (.CLKI(ref_clk_25), .CE(1'b1), .CLKO(ref_clk));
+  DCCA rx_buffer   (.CLKI(rgmii_rxc),  .CE(1'b1), .CLKO(rgmii_rx_clk));
+  DCCA lvds_buffer (.CLKI(lvds_clk_p), .CE(1'b1), .CLKO(lvds_clk));
+
   logic sdram_locked, core_locked, eth_locked;
 
   clock_gen clocks (
@@ -88,8 +103,8 @@ module dedop_top
   logic       link_clock_present;
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) resets (
-    .ref_clk            (ref_clk_25),
-    .lvds_clk           (lvds_clk_p),
+    .ref_clk            (ref_clk),
+    .lvds_clk           (lvds_clk),
     .sdram_locked       (sdram_locked),
     .core_locked        (core_locked),
     .eth_locked         (eth_locked),
@@ -113,9 +128,9 @@ module dedop_top
   logic rx_clock_present;
 
   clock_monitor rx_monitor (
-    .ref_clk     (ref_clk_25),
+    .ref_clk     (ref_clk),
     .ref_rst     (1'b0),
-    .watched_clk (rgmii_rxc),
+    .watched_clk (rgmii_rx_clk),
     .present     (rx_clock_present)
   );
 
@@ -133,7 +148,7 @@ module dedop_top
   logic [15:0] link_crc_errors, link_length_errors, link_align_losses;
 
   link_rx #(.CHANNELS(CHANNELS)) link (
-    .lvds_clk      (lvds_clk_p),
+    .lvds_clk      (lvds_clk),
     .lvds_data     (lvds_data_p),
     .eclk_stop     (eclk_stop),
     .div_rst       (div_rst),
@@ -698,7 +713,7 @@ module dedop_top
     .rgmii_txc          (rgmii_txc),
     .rgmii_tx_ctl       (rgmii_tx_ctl),
     .rgmii_txd          (rgmii_txd),
-    .rgmii_rxc          (rgmii_rxc),
+    .rgmii_rxc          (rgmii_rx_clk),
     .rgmii_rx_ctl       (rgmii_rx_ctl),
     .rgmii_rxd          (rgmii_rxd),
     .phy_mdc            (phy_mdc),

@@ -19,7 +19,11 @@ rows from R34 on come from the testbenches, the release checks and the
 timing and interface budget tools, R55 from working the R48 fix through
 the record path, and R58 to R64 from a review of the eth-reset record
 path as released, made by working cases through its RTL by hand and in
-small simulations. Each row gives the failing case, its severity, the fix or the
+small simulations. R65 and R66 come from the testbenches of the R58
+fix, R67 and R68 from the routed netlists, and R69 and R70 from the block
+path testbench. Table 2 lists the findings of the review of the field
+upgrade (U1 to U5) and of its protocol model.
+Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
 the commit named in the README.
 
@@ -578,17 +582,17 @@ Table 1 lists the findings.
        The closer has already counted the block as closed, so the block
        gets no closing record at all.
      - high
-     - The packer pulses closing_sent 64 eth_clk cycles after the frame
-       of each block or gap record ends. The record closer keeps up to
-       four unreported closing records through the reset and then sends
-       one gap record of cause 6 for each, in order, ahead of any new
-       record (Specification, Section 10.2). An eth reset that begins less
+     - The packer reports each closing record sent 64 eth_clk cycles after
+       its frame ends, or lost when its frame is discarded. The record
+       closer keeps the last block delivered through the reset, and the
+       blocks from the one after it are covered by one gap record of cause
+       6 once the link is up again (R58). An eth reset that begins less
        than 512 ns after such a frame ends gives its block both records,
        and the host keeps the block record.
-     - Record closer unit testbench (random report delays, a directed
-       replay; fails with the replay disabled) and top-level CI case
-       reset_eth_sent (block 0 gets no record without the fix). The
-       window of two records is covered by no test.
+     - Record closer unit testbenches (random reports and resets, rule
+       scenarios resume_reset and r59_held) and top-level CI case
+       reset_eth_sent under the PHY model (block 0 had no closing record
+       before the fix). The window of two records is covered by no test.
    * - R56
      - The SDRAM controller's write ready was taken by its port in the
        same cycle and crossed the placement region to the page FIFO load,
@@ -602,80 +606,321 @@ Table 1 lists the findings.
        testbench, full-size seeds 1 to 4 at cbb3407 (sdram_clk 142.2 to
        156.3 MHz).
    * - R57
-     - The command handshake between an SDRAM port and its controller is
-       still combinational, and it was the worst sdram_clk path of seed 1
-       at cbb3407 (6.50 ns, placed within four tiles).
+     - The command handshake between an SDRAM port and its controller was
+       combinational, and it was the worst sdram_clk path of seed 1 at
+       cbb3407 (6.50 ns, placed within four tiles).
      - low
-     - None. The command FIFO is placed beside the controller on every
-       seed run so far.
-     - Full-size runs of every seed.
+     - The port moves the command FIFO's head into offer registers and the
+       controller's cmd_ready is a register loaded from the next state of
+       its slot and refresh debt, so a command is taken two cycles after
+       it lands. Assertions in the controller check that ready is never
+       high with the slot full or a refresh owed.
+     - SDRAM port (3 of 3) and controller (19 of 19) unit testbenches,
+       block path testbench, full-size run runs/full_1775105 on seeds 1 to
+       4.
    * - R58
      - After an eth reset the PHY renegotiates for seconds, but the
-       transmitter sends record frames from the first cycles after the
-       release, because nothing holds records until the link is up. Those
-       frames, the cause-6 gaps that the record closer replays (R55)
-       among them, are lost on the wire and still reported sent, so
-       blocks can end with no closing record. The same holds for a link
-       drop without a reset. Replays also go to the reset DEST_IP and
-       DEST_PORT.
+       transmitter sent record frames from the first cycles after the
+       release, because nothing held records until the link was up. Those
+       frames, the closer's replayed gaps among them, were lost on the
+       wire and still reported sent, so blocks could end with no closing
+       record. The same held for a link drop without a reset, and replays
+       went to the reset DEST_IP and DEST_PORT.
      - high
-     - None yet. The transmitter should hold record frames until the
-       link is up (in-band status, with an MDIO or register fallback),
-       and the PHY reset should have a stated minimum width.
-     - Not covered. The top-level testbench leaves phy_reset_n open and
-       its host receives every frame; a PHY model that drops frames while
-       in reset and renegotiating would show it.
+     - Record frames leave only while the link is up: RXC present, the PHY
+       out of reset and the in-band link bit, or the link bit of a 1 ms
+       MDIO poll of the PHY's status register while no in-band status has
+       been seen. A frame that would start with the link down is discarded
+       whole and sets records_lost. While it is set, the packer discards its
+       packets and reports their closing records lost and the record
+       closer drops every record. When the link is up and the buffers are
+       empty, one gap record of cause 7 (cause 6 after an eth reset)
+       covers the blocks from the last one delivered. The search is never
+       held back by the PHY. phy_reset_n is held 10 ms (assumed PHY
+       figure), and the destination registers keep their values through an
+       eth reset.
+     - PHY model in the top-level testbench (drops frames in reset,
+       renegotiation and link down, in-band status, MDIO status). CI cases
+       reset_eth_hits, reset_eth_sent, link_drop_blocks and
+       link_drop_short, and extended case link_drop_mdio; the four CI
+       cases fail on the release 1.0 RTL and pass now.
    * - R59
-     - If the first closing record after power-up (or after a sequence
-       restart) is lost in an eth reset while it is still held in the
-       record closer, the closer has no last block yet, so no skip gap
-       covers it and that block gets no closing record.
+     - If the first closing record after power-up, or after a sequence
+       restart, is lost in an eth reset while the record closer still
+       holds it, the closer has no last block yet, so no gap covers that
+       block.
      - high
-     - None yet. On the first record taken with no last block known, the
-       closer should take its number less one as the last block, so that
-       a lost record is covered by a skip gap.
-     - Not covered (a record closer unit case would reach it).
+     - On the first record taken with no block number known, the closer
+       sets its last block and its last block delivered to the record's
+       number less one.
+     - Record closer rule scenarios r59_held and r59_passed (block 5 had
+       no closing record before the fix).
    * - R60
-     - The record closer's list of unsent closing records and its last
-       block keep their state through an eth reset and sample inputs that
-       change when the reset asserts asynchronously, so an assertion in
-       the setup window of an append or a report can leave the list count
-       wrong through every later reset.
+     - The record closer's kept state sampled inputs that change when the
+       eth reset asserts asynchronously, so an assertion in the setup
+       window of an append or a report could leave the list count wrong
+       through every later reset.
      - medium
-     - None yet. The closer and the packer's report logic should take a
-       reset that asserts synchronously on eth_clk.
-     - Not covered.
+     - The closer and the packer's report logic take the eth reset through
+       two eth_clk flops, so it asserts and releases synchronously, and
+       the kept state ignores reports while it is asserted.
+     - A top-level check in every case that the closer's reset asserts on
+       an eth_clk edge after the reset request (fails on the release RTL
+       in every eth-reset case). Rule scenario r60_sweep puts a reset in
+       each of 194 cycles around an append and its report; a two-state
+       simulation cannot show the setup-window fault itself.
    * - R61
-     - The core's record counters count what the record FIFO takes,
-       including records an eth reset then drops, and count a replaced
-       block record as a gap. The record closer's own gap records are
-       counted nowhere, so the counters cannot be reconciled with what the
-       host receives.
+     - The core's record counters counted what the record FIFO takes,
+       including records an eth reset then drops, and counted a replaced
+       block record as a gap. The closer's own gap records were counted
+       nowhere, so the counters could not be reconciled with what the host
+       receives.
      - medium
-     - None yet. Each counter should be defined in the interface document,
-       with an eth-domain count of the closer's gap records.
-     - Not covered.
+     - Every record counter is defined in the interface document.
+       ETH_RECORDS_TAKEN, ETH_RECORDS_DISCARDED, ETH_FRAMES_DISCARDED and
+       ETH_CLOSER_GAPS are added, and ETH_RECORDS_SENT = ETH_RECORDS_TAKEN
+       + ETH_CLOSER_GAPS - ETH_RECORDS_DISCARDED with nothing in flight.
+     - The counter balance and discard checks of the five record-path
+       cases; planted faults (closer gap count tied to zero, resume
+       dropping every record) caught by them.
    * - R62
      - A core reset while a fully searched block still has records in the
-       record FIFO loses that block too, which Specification, Table 12
-       does not list. Its gap record of cause 6 comes from the record
-       closer, so the records stay correct.
+       record FIFO loses that block too, which Specification, Table 12 did
+       not list. Its gap record of cause 6 comes from the record closer,
+       so the records stay correct.
      - low
-     - None yet. Table 12 should name that block as well.
-     - Not covered.
+     - Table 12 names that block as well.
+     - Not covered. No case was checked to reach it.
    * - R63
-     - The core's mark of a block whose hits an eth reset dropped is not
-       cleared when an sdram reset cuts that block, so after a sequence
+     - The core's mark of a block whose hits an eth reset dropped was not
+       cleared when an sdram reset cut that block, so after a sequence
        restart onto the same number the new block's record would be
        replaced by a gap.
      - low
-     - None yet. The mark should also clear when any record of another
-       block is taken.
-     - Not covered.
+     - An sdram reset that cuts the open block clears the mark unless that
+       block's record already waits in the core's two-entry output, and
+       records formed before the cut no longer set it. Clearing at a
+       record of another block would not help, because the restarted block
+       carries the same number.
+     - Search core bring-up run search_core_resets (outside CI). It fails
+       2 checks with the core of 6f675b8 and 1 with either half of the fix
+       left out.
    * - R64
-     - A block record means every hit of its block was received only
-       when no frame was lost on the wire, and no document tells the host
-       to check the packet sequence for that.
+     - A block record means every hit of its block was received only when
+       no frame was lost on the wire, and no document told the host to
+       check the packet sequence for that.
      - low
-     - None yet. The interface document should say so.
-     - Not covered.
+     - The interface document tells the host to check the packet sequence
+       number before it trusts a block record, and the specification gives
+       the window between a link drop and its detection, in which frames
+       are lost on the wire.
+     - Not applicable (document).
+   * - R65
+     - An eth reset while the record closer holds a closing record it has
+       taken but not passed on, followed by a restarted sequence: the
+       reset started no loss and no skip gap applies, so that block never
+       got a closing record.
+     - high
+     - A record taken but not yet passed on when the reset comes starts a
+       loss, with its block as the last one taken, and a restart among
+       such records restarts the blocks delivered below it.
+     - Record closer rule scenario r59_held_restart and the random
+       testbench's reference (seeds 7 and 8 fail with the closer before
+       the fix).
+   * - R66
+     - With the loss rules as first written, a sequence restart during a
+       link outage made the loss gap run backwards: delivered = 100, block
+       0 restarts, its frame is discarded, and the next record gives a gap
+       from block 101 to 0 with a count of 2^32 - 99.
+     - high
+     - A restart, passed on or dropped, restarts the last block delivered
+       at its own number, and the reports of closing records passed before
+       it no longer move it. Blocks of the old sequence lost in the same
+       outage are not covered, as for any restart.
+     - Record closer random testbench with restarts among passed and
+       dropped records, and a check that every gap count lies between 1
+       and 2^27 - 1 (fails on seeds 5 to 8 without the fix).
+   * - R67
+     - nextpnr gives its eight fabric-capable global lines out in its own
+       order and lets a clock-pin-only net take one. Promoting nine clock
+       nets, it left core_clk with no line and no routing, without an
+       error, and its timing report still passed core_clk. The bitstreams
+       of release 1.0 leave the search core's registers unclocked on every
+       seed.
+     - high
+     - The nine global buffers are instantiated in the RTL and nextpnr's
+       promotion is turned off, so every clock that needs a fabric line
+       gets one. pnr_report.py fails a run in which a global buffer's net
+       has no routing.
+     - Full-size run runs/full_1775105 (every global routed on every
+       seed). The check fails on the release placement of seed 3.
+   * - R68
+     - Seed 1 routed in 50 to 80 minutes against 6 to 11 for the others:
+       the eth reset's routes into slices that held the record closer's
+       LUT RAM list and reset registers took 91 % of the traced routing
+       time, because the RAM's write enable takes the slice's second LSR
+       input.
+     - medium
+     - The closer's list is kept in registers. The release floorplan was
+       not the cause.
+     - runs/route_seed1/record.rst (trace), runs/full_1775105 (route
+       times).
+   * - R69
+     - With the work queue at its threshold, a complete block is dropped
+       unqueued and its device freed, so a row 0 arriving while the
+       earlier read is still stalled takes that device under rule 1.
+       Specification, Section 5.4 does not say how such a block counts,
+       and SDRAM_BLOCKS_COMPLETE counts it although it is never searched.
+     - low
+     - None yet. Section 5.4 should count such a block as free, and the
+       counters should be defined for it.
+     - Block path case gap_queue_full (CI) and gap_queue_full_busy (by
+       name, fails on the testbench's device model).
+   * - R70
+     - After the buffer manager's decision was registered, a read whose
+       end falls in the apply cycle of a row 0 counts as read, so with the
+       other device free the block goes to the other device, and under
+       rule 2 its abort finds the reader idle and is not counted lost.
+     - low
+     - None. The choice follows the table at the apply cycle.
+     - Block path cases read_end_sweep and read_end_queue, and the job
+       pipeline model's choice check.
+
+Table 2 lists the findings of the field upgrade's review (U1 to U5) and of
+its mask page protocol model (U6 to U12). The upgrade's RTL is not built,
+so only the specification, the model and the protocol model cover them.
+
+.. list-table:: Table 2. Field upgrade findings
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - U1
+     - The PHY link drops for 10 s while record frames are held. The
+       record FIFO fills within a block or two, the core stalls, and every
+       83.9 ms another block is aborted, about 115 in all, each a gap
+       event that must wait behind the stalled descriptors.
+     - high
+     - Record frames are not held. While the link is down they are
+       discarded and counted, and one gap record of cause 7 covers the
+       blocks when the link returns (R58). Interfaces, Section 6.3 gives
+       what chain records show after a discard.
+     - CI cases link_drop_blocks and link_drop_short (no cause 5, discard
+       counter, exact gap). The chaining part waits for the upgrade's RTL.
+   * - U2
+     - The host commits a mask with group 100 set and turns chaining on,
+       then the sdram PLL loses lock. If the sdram side's mask copies kept
+       their reset values, group 100 would enter tile 6's statistics while
+       the host's readback shows the mask set.
+     - high
+     - The mask, its page name and the chaining settings are part of the
+       settings copy, sent again after every sdram reset, and no block
+       starts before the whole copy has arrived (Specification, Sections
+       7.2 and 13.1).
+     - Model test masked_group_hides_its_content; protocol model variant
+       mask_pages_mask_not_resent. The top-level case waits for the RTL.
+   * - U3
+     - An eth reset while the core pushes hit 300 of block n makes the
+       core replace block n's block record with a gap. Tables left alone
+       by the reset would keep block n's entries, append block n+1's, and
+       give block n+2 two equal candidates, one naming a chain across the
+       lost block.
+     - medium
+     - The current table is emptied at every block's first hit and becomes
+       the previous table only when the block record leaves the core as a
+       block record. Every gap record, the replacement included, and every
+       core or sdram reset empty both tables, and the first tile of block
+       n waits until the matcher and the record FIFO are empty
+       (Specification, Section 14.3, Table 21).
+     - Model tests outcome_gaps_keep_or_empty_the_tables,
+       chained_case_over_blocks and case chain_gap_restart. The top-level
+       case waits for the RTL.
+   * - U4
+     - A kept predecessor can be named only by the 31 start channels
+       within chain_chan_tol of its prediction, so the plan's worst output
+       of 262,144 chain records and its matcher time of 2.5 ms were wrong.
+     - low
+     - Restated with derivations: 31,744 chain records, 293,888 records,
+       4,593 packets, 40.3 ms on the wire; 556,032 matcher cycles, 4.6 ms
+       (Specification, Section 14.5, Table 23).
+     - Model tests worst_chain_records_at_full_size and
+       worst_chain_records_at_4096_channels. The full-length run with
+       chaining on waits for the RTL.
+   * - U5
+     - The channelizer restarts its sequence at a block boundary, so block
+       0 follows block 1 with no number between them and a chain would
+       continue backwards. At the 2^27 wrap a literal rule cuts live
+       chains and the chain length goes negative.
+     - low
+     - Block n continues only block n-1 with n = (n-1) + 1 modulo 2^27,
+       and the chain length is taken modulo 2^27 (Specification, Section
+       14.2).
+     - Model test chain_adjacency_across_the_wrap and case
+       chain_gap_restart. The top-level restart case waits for the RTL.
+   * - U6
+     - The settings word is taken when it arrives and the copy runs after
+       it, so the eth side sees the transfer end mid-copy, and two commits
+       later the page still being copied is rewritten.
+     - high
+     - The sdram side takes the word only in the cycle its copy of the
+       named page ends (D24). Not yet in the RTL.
+     - Protocol model variant mask_pages_take_at_arrival (make model),
+       Protocol Model, Section 10.
+   * - U7
+     - The settings register loads when the word arrives, so a row 0
+       during the copy gets no mask, or one commit's settings with the
+       previous commit's mask.
+     - high
+     - The settings register, its valid flag and the current copy index
+       load at the edge that takes the word (D25). Not yet in the RTL.
+     - Protocol model variant mask_pages_settings_at_arrival (make model),
+       Protocol Model, Section 10.
+   * - U8
+     - A commit writes the page other than the newest commit's, so a
+       second commit during one transfer rewrites the page in flight.
+     - high
+     - A commit writes the page that the last offered word did not name
+       (D23). Not yet in the RTL.
+     - Protocol model variant mask_pages_other_than_newest (make model),
+       Protocol Model, Section 10.
+   * - U9
+     - The word is offered in the commit cycle, as release 1.0 does for
+       the settings, so the sdram side copies a page still being written.
+     - high
+     - A commit's word is offered only after its page write ends, and the
+       register bus holds a commit while a page write runs (D26, D27). Not
+       yet in the RTL.
+     - Protocol model variant mask_pages_offer_at_commit (make model),
+       Protocol Model, Section 10.
+   * - U10
+     - An eth reset falls between a page write and the end of its
+       handshake, and the reset mask is written into the page that the
+       sdram side still copies.
+     - high
+     - After an eth reset the page writer starts only once the cell's
+       source side has been ready since the reset, and the first word
+       names an all-zero page (D28). Not yet in the RTL.
+     - Protocol model variant mask_pages_write_before_up (make model),
+       Protocol Model, Section 10.
+   * - U11
+     - An arriving copy goes into any copy other than the current one and
+       overwrites the copy of a block in flight.
+     - high
+     - A word is copied only into a copy that is neither current nor held
+       by a device, and waits in the cell otherwise (D33). Not yet in the
+       RTL.
+     - Protocol model variant mask_pages_any_free_copy (make model),
+       Protocol Model, Section 10.
+   * - U12
+     - The resend after an sdram reset is taken from the reset
+       controller's status, so an offer made before the cell sees the
+       request is withdrawn and the newest commit is never sent.
+     - low
+     - The resend is marked when the eth half of the settings cell sees
+       the sdram request (D31). Not yet in the RTL.
+     - Protocol model variant mask_pages_resend_on_release (make model),
+       Protocol Model, Section 10.

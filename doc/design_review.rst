@@ -869,7 +869,7 @@ so only the specification, the model and the protocol model cover them.
      - The sdram side takes the word only in the cycle its copy of the
        named page ends (D24). Not yet in the RTL.
      - Protocol model variant mask_pages_take_at_arrival (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U7
      - The settings register loads when the word arrives, so a row 0
        during the copy gets no mask, or one commit's settings with the
@@ -878,7 +878,7 @@ so only the specification, the model and the protocol model cover them.
      - The settings register, its valid flag and the current copy index
        load at the edge that takes the word (D25). Not yet in the RTL.
      - Protocol model variant mask_pages_settings_at_arrival (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U8
      - A commit writes the page other than the newest commit's, so a
        second commit during one transfer rewrites the page in flight.
@@ -886,7 +886,7 @@ so only the specification, the model and the protocol model cover them.
      - A commit writes the page that the last offered word did not name
        (D23). Not yet in the RTL.
      - Protocol model variant mask_pages_other_than_newest (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U9
      - The word is offered in the commit cycle, as release 1.0 does for
        the settings, so the sdram side copies a page still being written.
@@ -895,7 +895,7 @@ so only the specification, the model and the protocol model cover them.
        register bus holds a commit while a page write runs (D26, D27). Not
        yet in the RTL.
      - Protocol model variant mask_pages_offer_at_commit (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U10
      - An eth reset falls between a page write and the end of its
        handshake, and the reset mask is written into the page that the
@@ -905,7 +905,7 @@ so only the specification, the model and the protocol model cover them.
        source side has been ready since the reset, and the first word
        names an all-zero page (D28). Not yet in the RTL.
      - Protocol model variant mask_pages_write_before_up (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U11
      - An arriving copy goes into any copy other than the current one and
        overwrites the copy of a block in flight.
@@ -914,7 +914,7 @@ so only the specification, the model and the protocol model cover them.
        by a device, and waits in the cell otherwise (D33). Not yet in the
        RTL.
      - Protocol model variant mask_pages_any_free_copy (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.
    * - U12
      - The resend after an sdram reset is taken from the reset
        controller's status, so an offer made before the cell sees the
@@ -923,4 +923,4 @@ so only the specification, the model and the protocol model cover them.
      - The resend is marked when the eth half of the settings cell sees
        the sdram request (D31). Not yet in the RTL.
      - Protocol model variant mask_pages_resend_on_release (make model),
-       Protocol Model, Section 10.
+       Buffer Handoff Protocol Model, Section 10.

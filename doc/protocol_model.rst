@@ -210,7 +210,7 @@ handoff_cell_as_written    17,731      1 s       stops on "tile of a block that 
 handoff_gap_in_core        190,899     1 s       stops on "record of another block while a
                                                  block is open" (F2)
 handoff_queue_as_built     2,039       < 1 s     stops on "work queue overflow" (F8)
-pipeline                   406,490     3 s       no error (Section 9)
+pipeline                   383,675     3 s       no error (Section 9)
 pipeline_pop_as_planned    42,441      1 s       stops on "both devices marked as read"
                                                  (F10)
 =========================  ==========  ========  ===========================================
@@ -791,8 +791,8 @@ Progress   open block held nowhere                         no register or entry 
 
 The run also stops when more blocks are open than TAGS can tell apart. A
 job lasts seven cycles and the manager must launch one in every free cycle
-while a row event waits, so three jobs bound ``row_decided`` to 7 + 7 + 7 + 4
-= 25 cycles after the row event, the figure of Specification 5.5. The first
+while a row event waits, so three jobs bound ``row_decided`` to 7 + 7 + 7 + 5
+= 26 cycles after the row event, the figure of Specification 5.5. The first
 job counted launches by cycle 7, once the job in progress has ended. The
 cycle count itself is checked by hand with CYCLES.
 
@@ -826,11 +826,11 @@ The verifier time of the first row is that of ``make model``.
 ==========================  ==========================================  ==========  =======  =============================================
 Run                         Constants                                   States      Time     Outcome
 ==========================  ==========================================  ==========  =======  =============================================
-make model, pipeline        PAGES=false                                 406,490     12 s     no error
+make model, pipeline        PAGES=false                                 383,675     12 s     no error
 whole model                 PAGES=true, PROGRESS=true                   1,545,201   150 s    no error
 page in flight              PAGES=true                                  1,545,201   47 s     no error
-cycle bound                 CYCLES=25, PAGES=false                      958,730     33 s     no error
-cycle bound, one less       CYCLES=24, PAGES=false                      29,893      < 1 s    stops on "row event not decided within the
+cycle bound                 CYCLES=26, PAGES=false                      864,449     33 s     no error
+cycle bound, one less       CYCLES=25, PAGES=false                      -           < 1 s    stops on "row event not decided within the
                                                                                              cycle bound" (F14)
 two jobs                    JOBS=2, PAGES=false                         7,734       < 1 s    stops on "row event waits for more jobs than
                                                                                              the bound" (F14)
@@ -1000,8 +1000,8 @@ sent round again, so the changed choice is not applied. The model passes with bo
 loops removed, at the same 406,490 states. The loops can be removed from the
 choice logic, or kept at no cost to behaviour.
 
-F14, decision bound. The bound of 25 cycles is reached (CYCLES=24 stops,
-CYCLES=25 passes) and needs all three jobs (JOBS=2 stops). Table 18 gives the
+F14, decision bound. The bound of 26 cycles is reached (CYCLES=25 stops,
+CYCLES=26 passes, since the decision was registered in a cycle of its own) and needs all three jobs (JOBS=2 stops). Table 18 gives the
 trace.
 
 =====  ==========  ===============================================================
@@ -1047,7 +1047,7 @@ S13 (F10, F13). Hold the search so that the read entry of block n+1 waits at
 the head while n is read, then release it so that ``read_done`` falls in each
 of the seven cycles of a row 0 job, and again with no job in progress.
 Expected: never both devices READING, every block ends in its block record
-or one gap record in block order, and ``row_decided`` within 25 cycles of
+or one gap record in block order, and ``row_decided`` within 26 cycles of
 ``row_start``. With the manager free at the row event, a ``read_done`` in
 job cycles 0 to 3 sends the header round again and ``row_decided`` comes in
 c19.

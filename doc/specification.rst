@@ -371,14 +371,14 @@ registers. The decision timing is as follows:
 * A waiting end of a read goes first, then a row event, then the queue.
 * The block writer takes nothing more from the link FIFO after a row event
   until the manager answers with ``row_decided``. With the manager free,
-  ``row_decided`` is high in the fifth cycle after ``row_start``,
+  ``row_decided`` is high in the sixth cycle after ``row_start``,
   ``row_end`` or ``link_down``.
 * A row header is dropped before it applies and decided again after the
   end of a read when ``read_done`` is high in any of the first four cycles
   of its job, whatever the row and whether or not the device choice would
   change. The choice therefore always uses the device table as it stands
   when it applies. At most one job in progress, one such retry and one end
-  of a read can go first, so the answer comes within 25 cycles.
+  of a read can go first, so the answer comes within 26 cycles.
 * A row 0 uses the settings copy and the readiness of the devices as
   they are at the second clock edge after the one that takes its
   ROW_START, as before.
@@ -386,9 +386,11 @@ registers. The decision timing is as follows:
   cycle of their job as ``row_decided`` is for a row event.
 * An aborted search counts as a lost block (SDRAM_BLOCKS_LOST) only if the
   abort finds the tile reader still reading. A read that ends in the cycle
-  of the decision has sent its block whole.
+  of the decision has sent its block whole. A read whose ``read_done`` is
+  high in the apply cycle, the fifth of the job, counts as read for the
+  device choice, so under rule 2 its abort finds the reader idle.
 
-Waiting for the manager costs the block writer about 12 cycles per row, so
+Waiting for the manager costs the block writer about 14 cycles per row, so
 the link FIFO holds a few more words at a row boundary.
 
 6 Records
@@ -568,8 +570,10 @@ A link loss (Section 4.3) ends the block being written with cause 4. The
 link cannot be stalled, so rows that arrive while the link FIFO cannot take
 them are dropped by the receiver, and the block writer sees a missing row.
 
-Hit records are never dropped. When the record path toward the host is
-full, the hit finder holds the search pipeline, the tile buffer is not
+Hit records are never dropped for lack of bandwidth. Only while the
+Ethernet link is down, or after an eth reset, are records discarded, and
+then one gap record covers their blocks (Section 10.2). When the record
+path toward the host is full, the hit finder holds the search pipeline, the tile buffer is not
 freed and the SDRAM read waits. A hold long enough to meet rule 2 of
 Section 5.4 aborts the search (cause 5), and nothing else is lost.
 

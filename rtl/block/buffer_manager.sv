@@ -230,7 +230,12 @@ module buffer_manager
   logic               had_active;
   logic [7:0]         start_generation;
 
-  assign start_generation = snapshot[start_device].generation;
+  // The copy comes out whole first, because Icarus cannot elaborate a
+  // member of an element of an unpacked array.
+  settings_t start_snapshot;
+
+  assign start_snapshot   = snapshot[start_device];
+  assign start_generation = start_snapshot.generation;
 
   // --------------------------------------------------------------------------
   // Facts

@@ -16,7 +16,6 @@ package eth_pkg;
   localparam logic [15:0] RECORD_PORT     = 16'hDED1;
 
   localparam logic [15:0] REQUEST_MAGIC   = 16'hDEDA;
-  localparam logic [15:0] RECORD_MAGIC    = 16'hDEDB;
   localparam logic [31:0] DESIGN_ID       = 32'h0DED_0001;
 
   // ---------------------------------------------------------------------------

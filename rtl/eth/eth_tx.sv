@@ -72,7 +72,6 @@ module eth_tx
   localparam int DONE        = 32;
   localparam int COUNT       = 33;
   localparam int PACKET_SEQ  = 34;
-  localparam int FIELD_BYTES = 38;
 
   function automatic logic [8:0] template(input int kind_number, input int position);
     logic [8:0] field;

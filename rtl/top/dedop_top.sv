@@ -226,7 +226,6 @@ module dedop_top
   logic [1:0]  write_push_valid, write_push_ready, write_drained;
   logic [1:0]  write_push_kind;
   logic [31:0] write_push_data;
-  logic [1:0]  write_ready;
 
   logic        stats_device;
   logic [7:0]  stats_tile;
@@ -391,7 +390,7 @@ module dedop_top
     logic [13:0] cmd_page;
     logic [8:0]  cmd_col;
     logic [9:0]  cmd_len;
-    logic        wr_ready, rd_valid, busy, initialized;
+    logic        wr_ready, rd_valid, initialized;
     logic [31:0] wr_data, rd_data;
 
     sdram_channel channel (
@@ -428,7 +427,6 @@ module dedop_top
       .ctrl_initialized (initialized)
     );
 
-    assign write_ready[index] = wr_ready;
 
     logic        pad_cke, pad_cs_n, pad_ras_n, pad_cas_n, pad_we_n;
     logic [1:0]  pad_ba;
@@ -450,7 +448,7 @@ module dedop_top
       .wr_ready    (wr_ready),
       .rd_data     (rd_data),
       .rd_valid    (rd_valid),
-      .busy        (busy),
+      .busy        (),
       .initialized (initialized),
       .sd_cke      (pad_cke),
       .sd_cs_n     (pad_cs_n),

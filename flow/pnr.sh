@@ -29,11 +29,12 @@ rm -f "$out/inputs.sha"
 start=$(date +%s)
 set +e
 # A run that has not routed in 90 minutes is stopped and reported failed.
-# The global clock buffers are instantiated in the RTL (clock_gen), so
-# nextpnr's own promotion is off.
+# The global clock buffers are instantiated in the RTL, and nextpnr's
+# promotion then only marks their nets global. With promotion off, its
+# router stops on the global nets that it did not mark itself.
 PLACEMENT_OUT=$out/placement.tsv FLOORPLAN_OUT=$out/floorplan.txt timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$synth" --lpf constraints/dedop.lpf --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
-  --seed "$seed" --placer "$placer" --no-promote-globals \
+  --seed "$seed" --placer "$placer" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/dedop_top.config" \
   -l "$out/pnr.log" > /dev/null 2>&1

@@ -53,7 +53,7 @@ module link_rx #(
     .CDIVX   (divided_clk)
   );
 
-  // global buffer, placed here because the flow turns nextpnr's promotion off
+  // global buffer, placed in the RTL like every other (clock_gen)
   DCCA link_buffer (.CLKI(divided_clk), .CE(1'b1), .CLKO(link_clk));
 
   // ---------------------------------------------------------------------------

@@ -183,10 +183,10 @@ module clock_gen #(
   // --------------------------------------------------------------------------
   // Global clock buffers
   // --------------------------------------------------------------------------
-  // The buffers are placed here, and the flow turns nextpnr's own promotion
-  // off, because nextpnr gave its eight fabric-capable global lines to the
-  // nets it promoted in its own order and silently left core_clk without
-  // one. The feedback stays on each PLL's own output ahead of its buffer.
+  // The buffers are placed here because nextpnr, inserting its own, gave
+  // its eight fabric-capable global lines out in order of clock load and
+  // silently left core_clk, the largest, without one. The feedback stays
+  // on each PLL's own output ahead of its buffer.
   DCCA sdram_buffer   (.CLKI(sdram_pll_op),   .CE(1'b1), .CLKO(sdram_clk));
   DCCA capture_buffer (.CLKI(capture_pll_os), .CE(1'b1), .CLKO(capture_clk));
   DCCA core_buffer    (.CLKI(core_pll_op),    .CE(1'b1), .CLKO(core_clk));

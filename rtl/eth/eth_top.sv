@@ -394,6 +394,7 @@ module eth_top
     .access_write   (access_write),
     .read_data      (mdio_read_data),
     .write_status   (mdio_write_status),
+    .phy_ready      (phy_released),
     .poll_address   (phy_poll),
     .poll_link      (poll_link),
     .mdc            (phy_mdc),

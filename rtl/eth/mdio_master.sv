@@ -17,6 +17,7 @@ module mdio_master
   output logic [31:0] read_data,
   output logic [7:0]  write_status,
 
+  input  logic        phy_ready,
   input  logic [4:0]  poll_address,
   output logic        poll_link,
 
@@ -46,7 +47,12 @@ module mdio_master
   logic        input_bit;
   logic [15:0] poll_value;
 
-  assign host_busy = host_waiting || busy && !polling;
+  logic       launch_host_ready, launch_poll_ready;
+  logic [1:0] ready_operation;
+  logic [9:0] ready_address;
+  logic [15:0] ready_data;
+
+  assign host_busy = host_waiting || busy && !polling || launch_host_ready;
   assign read_data = {host_busy, 3'b000, operation, phy_address, register_address, data};
 
   // The status and the address match are registered, since the register
@@ -99,16 +105,53 @@ module mdio_master
   // goes ahead of the next poll. One bit takes two half periods. The output
   // changes with the falling edge of MDC, and read data is taken at the
   // rising edge after the PHY drove it.
-  logic       launch_host, launch_poll;
+  //
+  // The choice of the next access is registered and applied a cycle later,
+  // and the pins take their own registers, so no path runs from the
+  // request decode through the sequencer's enables to the I/O cells.
+  logic       launch_host, launch_poll, launching;
   logic [1:0] launch_operation;
   logic [9:0] launch_address;
+  logic       clock_level, data_level, drive_level;
 
-  assign launch_host      = !busy && (host_waiting || start && (access_data[27:26] == 2'd1 ||
-                                                                access_data[27:26] == 2'd2));
-  assign launch_poll      = !busy && !launch_host && !host_waiting && !start && poll_due;
+  assign launching        = launch_host_ready || launch_poll_ready;
+  // No access starts while the PHY is held in reset, because it would
+  // leave the reset in the middle of a frame.
+  assign launch_host      = !busy && !launching && phy_ready
+                            && (host_waiting || start && (access_data[27:26] == 2'd1 ||
+                                                          access_data[27:26] == 2'd2));
+  assign launch_poll      = !busy && !launching && phy_ready && !launch_host && !host_waiting && !start
+                            && poll_due;
   assign launch_operation = launch_poll ? 2'd2 : host_waiting ? operation : access_data[27:26];
   assign launch_address   = launch_poll ? {poll_address, 5'd1}
                           : host_waiting ? {phy_address, register_address} : access_data[25:16];
+
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      launch_host_ready <= 1'b0;
+      launch_poll_ready <= 1'b0;
+      ready_operation   <= '0;
+      ready_address     <= '0;
+      ready_data        <= '0;
+    end else begin
+      launch_host_ready <= launch_host;
+      launch_poll_ready <= launch_poll;
+      ready_operation   <= launch_operation;
+      ready_address     <= launch_address;
+      ready_data        <= host_waiting ? data : access_data[15:0];
+    end
+
+  // pins
+  always_ff @(posedge clk or posedge rst)
+    if (rst) begin
+      mdc         <= 1'b0;
+      mdio_out    <= 1'b1;
+      mdio_enable <= 1'b0;
+    end else begin
+      mdc         <= clock_level;
+      mdio_out    <= data_level;
+      mdio_enable <= drive_level;
+    end
 
   always_ff @(posedge clk or posedge rst)
     if (rst) begin
@@ -125,9 +168,9 @@ module mdio_master
       count_first      <= 1'b1;
       count_last       <= 1'b0;
       frame            <= '0;
-      mdc              <= 1'b0;
-      mdio_out         <= 1'b1;
-      mdio_enable      <= 1'b0;
+      clock_level      <= 1'b0;
+      data_level       <= 1'b1;
+      drive_level      <= 1'b0;
       input_bit        <= 1'b1;
       poll_value       <= '1;
       poll_link        <= 1'b0;
@@ -139,34 +182,35 @@ module mdio_master
         phy_address      <= access_data[25:21];
         register_address <= access_data[20:16];
         data             <= access_data[15:0];
-        host_waiting     <= busy && (access_data[27:26] == 2'd1 || access_data[27:26] == 2'd2);
+        host_waiting     <= (busy || launching || !phy_ready) && (access_data[27:26] == 2'd1 ||
+                                                                  access_data[27:26] == 2'd2);
       end
 
-      if (launch_host || launch_poll) begin
-        if (launch_host) host_waiting <= 1'b0;
+      if (launch_host) host_waiting <= 1'b0;
+
+      if (launching) begin
         busy        <= 1'b1;
-        polling     <= launch_poll;
-        reading     <= launch_operation == 2'd2;
+        polling     <= launch_poll_ready;
+        reading     <= ready_operation == 2'd2;
         bit_index   <= '0;
         count       <= '0;
         count_first <= 1'b1;
         count_last  <= 1'b0;
-        mdc         <= 1'b0;
-        frame       <= {2'b01, launch_operation, launch_address,
-                        launch_operation == 2'd1 ? {2'b10, host_waiting ? data : access_data[15:0]}
-                                                 : 18'h3FFFF};
+        clock_level <= 1'b0;
+        frame       <= {2'b01, ready_operation, ready_address,
+                        ready_operation == 2'd1 ? {2'b10, ready_data} : 18'h3FFFF};
       end else if (busy) begin
         count       <= count_last ? 5'd0 : count + 1'b1;
         count_first <= count_last;
         count_last  <= count == 5'(HALF_PERIOD - 2);
         if (count_last) begin
-          mdc <= !mdc;
-          if (mdc) begin
+          clock_level <= !clock_level;
+          if (clock_level) begin
             // falling edge, next bit or the end
             if (last_bit) begin
               busy        <= 1'b0;
-              mdio_enable <= 1'b0;
-              mdio_out    <= 1'b1;
+              drive_level <= 1'b0;
+              data_level  <= 1'b1;
               if (polling) poll_link <= poll_value[2] && poll_value != 16'hFFFF;
             end else begin
               bit_index <= bit_index + 1'b1;
@@ -179,9 +223,9 @@ module mdio_master
           end
         end
         // 32 preamble bits, then the frame from its top bit
-        if (count_first && !mdc) begin
-          mdio_out    <= bit_index < 6'd32 || frame[31];
-          mdio_enable <= !reading || bit_index < 6'd46;
+        if (count_first && !clock_level) begin
+          data_level  <= bit_index < 6'd32 || frame[31];
+          drive_level <= !reading || bit_index < 6'd46;
         end
       end
     end

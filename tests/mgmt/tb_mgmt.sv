@@ -6,8 +6,9 @@
 `timescale 1ps / 1ps
 
 module tb_mgmt #(
-  parameter int CHANNELS      = 4096,
-  parameter int STABLE_CYCLES = 50
+  parameter int CHANNELS         = 4096,
+  parameter int STABLE_CYCLES    = 50,
+  parameter int PHY_RESET_CYCLES = 1250     // 10 us, the PHY's 10 ms shortened
 );
 
   // ==========================================================================
@@ -54,8 +55,9 @@ module tb_mgmt #(
   pullup (phy_mdio);
 
   dedop_top #(
-    .CHANNELS      (CHANNELS),
-    .STABLE_CYCLES (STABLE_CYCLES)
+    .CHANNELS         (CHANNELS),
+    .STABLE_CYCLES    (STABLE_CYCLES),
+    .PHY_RESET_CYCLES (PHY_RESET_CYCLES)
   ) dut (
     .ref_clk_25   (ref_clk),
     .lvds_clk_p   (1'b0),

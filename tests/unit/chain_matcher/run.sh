@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run.sh
+# Chain matcher unit test in Verilator
+# ============================================================================
+set -uo pipefail
+
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/chain_matcher}
+rtl=${RTL_DIR:-$root/rtl/core}
+tb=$root/tests/unit/chain_matcher
+jobs=${JOBS:-3}
+mkdir -p "$build"
+
+fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
+
+command -v verilator > /dev/null || fail "missing tool: verilator"
+python3 -c "import numpy" 2> /dev/null || fail "missing Python package: numpy"
+sources=("$root/rtl/common/dedop_pkg.sv" "$root/sim/ecp5/DP16KD.sv" "$rtl/chain_matcher.sv" "$tb/tb_chain_matcher.sv")
+for file in "${sources[@]}" "$root/model/__init__.py" "$root/model/chain.py" "$tb/gen_cases.py"; do
+  [ -f "$file" ] || fail "missing file: $file"
+done
+
+# ---------------------------------------------------------------------------
+# Cases and build
+# ---------------------------------------------------------------------------
+rm -rf "$build/cases"
+(cd "$root" && python3 "$tb/gen_cases.py" --out "$build/cases" "$@") > "$build/cases.log" 2>&1 \
+  || { tail -n 3 "$build/cases.log"; fail "FAIL cases, see $build/cases.log"; }
+cases=$(sed -n 's/^\([a-z_0-9]*\): .*/\1/p' "$build/cases.log")
+[ -n "$cases" ] || fail "FAIL no cases written, see $build/cases.log"
+
+rm -rf "$build/obj"
+verilator --binary --timing -O2 -j "$jobs" -Wno-fatal -Wno-lint -Wno-style \
+  --Mdir "$build/obj" --top-module tb_chain_matcher "${sources[@]}" > "$build/build.log" 2>&1 \
+  || { grep -m 5 "%Error" "$build/build.log"; fail "FAIL build, see $build/build.log"; }
+
+# ---------------------------------------------------------------------------
+# Runs, at most $jobs at a time
+# ---------------------------------------------------------------------------
+seed=1
+for name in $cases; do
+  while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 0.2; done
+  ( timeout 300 "$build/obj/Vtb_chain_matcher" +case="$build/cases/$name" +verilator+seed+$seed \
+      > "$build/$name.log" 2>&1; echo $? > "$build/$name.rc" ) &
+  seed=$((seed + 1))
+done
+wait
+
+passed=0
+failed=0
+for name in $cases; do
+  log=$build/$name.log
+  rc=$(cat "$build/$name.rc" 2> /dev/null || echo 1)
+  line=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
+  if [ -z "$line" ]; then
+    echo "FAIL $name: exit $rc, no result line, see $log"; tail -n 5 "$log"
+    failed=$((failed + 1)); continue
+  fi
+  read -r p _ f _ <<< "$line"
+  passed=$((passed + p)); failed=$((failed + f))
+  [ "$rc" -eq 0 ] || [ "$f" -gt 0 ] || { echo "FAIL $name: exit $rc"; failed=$((failed + 1)); }
+  echo "$name: $line"
+  if [ "$f" -gt 0 ] || [ "$rc" -ne 0 ]; then
+    grep -E "^(FAIL|record |no progress)" "$log" | head -n 12 | sed 's/^/  /'
+  fi
+done
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

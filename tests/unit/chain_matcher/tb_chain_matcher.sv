@@ -165,6 +165,7 @@ module tb_chain_matcher;
   longint last_due = 0;
   longint outcome_edge [$];
   int     closings_out = 0;
+  longint last_closing_edge = 0;
 
   // block timing
   longint block_offer [$];
@@ -305,11 +306,12 @@ module tb_chain_matcher;
       pending++;
     end
 
-    // cycles of the block, counted from its first offer or the previous outcome
+    // cycles of the block, from its first offer or the end of the block ahead
     if (block_offer.size() > 0) begin
       longint start = block_offer.pop_front();
       int bound = block_bound.pop_front();
       longint cycles;
+      if (closings_out > 0 && last_closing_edge + 1 > start) start = last_closing_edge + 1;
       if (closings_out > 0 && outcome_edge.size() >= closings_out && outcome_edge[closings_out - 1] + 1 > start)
         start = outcome_edge[closings_out - 1] + 1;
       cycles = cycle - start + 1;
@@ -322,6 +324,7 @@ module tb_chain_matcher;
       end
     end
     closings_out++;
+    last_closing_edge = cycle;
   endtask
 
   // --------------------------------------------------------------------------

@@ -147,18 +147,21 @@ class Case:
         records = sum(not line.startswith("S ") for line in self.expected)
         self.stimulus.append(f"D {records} {idle}")
 
-    def reset(self, kind="clear", wait=0, cycles=4):
+    def reset(self, kind="clear", wait=0, cycles=4, strays=False):
         """A clear or rst asserted wait cycles after the last record was first
         offered, whether or not it was taken. The output before it must be a
-        prefix of the records so far, or all of them after a drain."""
+        prefix of the records so far, or all of them after a drain. With
+        strays, the outcomes of records sent before a clear still arrive."""
         drained = bool(self.stimulus) and self.stimulus[-1].startswith("D ")
-        self.stimulus.append(f"{'C' if kind == 'clear' else 'X'} {wait} {cycles}")
+        self.stimulus.append(f"{'C' if kind == 'clear' else 'X'} {wait} {cycles} {int(strays)}")
         self.expected.append(f"S {'full' if drained else 'prefix'}")
         self.matcher.empty()
         self.coverage["resets"] += 1
 
     def require(self, count, what):
-        """Coverage the testbench must see, counted there."""
+        """Coverage the testbench must see, counted there: first hits offered
+        while an outcome was outstanding (waits), or outcomes given after a
+        clear for records sent before it (strays)."""
         self.stimulus.append(f"Q {what} {count}")
 
     def write(self, folder):
@@ -536,7 +539,24 @@ def clear_reset():
         case.block(number + 7, hits_of())
         advance()
         number += 100
+
+    # outcomes of records sent before a clear that arrive after it, or during it
+    for delay, wait, cycles, closings in (((150, 250), 100, 4, 1), ((5, 10), 100, 60, 1), ((150, 250), 30, 4, 3)):
+        case.pace(gap=0, long_gap=0, ready=100, stall=0, delay=delay)
+        case.block(number, hits_of())
+        advance()
+        if closings == 3:
+            case.gap(6, number + 1)
+            case.block(number + 2, [])
+            number += 2
+        case.reset("clear", wait=wait, cycles=cycles, strays=True)
+        unchained(case.block(number + 1, hits_of()), "after a clear with outcomes still to come")
+        advance()
+        case.block(number + 2, hits_of())
+        advance()
+        number += 10
     case.require(2, "waits")
+    case.require(4, "strays")
     return case
 
 

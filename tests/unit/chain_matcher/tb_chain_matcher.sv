@@ -73,6 +73,7 @@ module tb_chain_matcher;
   bit      segment_prefix [MAX_SEGMENTS];
 
   int      waits_required = 0;
+  int      strays_required = 0;
 
   task automatic read_case();
     int fd, n;
@@ -93,11 +94,13 @@ module tb_chain_matcher;
         "M": n = $sscanf(text, "M %d %d %d %d %d %d", field[line_count][0], field[line_count][1],
                          field[line_count][2], field[line_count][3], field[line_count][4],
                          field[line_count][5]) - 5;
-        "C", "X", "D": n = $sscanf(text.substr(1, text.len() - 1), "%d %d", field[line_count][0],
-                                   field[line_count][1]) - 1;
+        "C", "X": n = $sscanf(text.substr(1, text.len() - 1), "%d %d %d", field[line_count][0],
+                              field[line_count][1], field[line_count][2]) - 2;
+        "D": n = $sscanf(text, "D %d %d", field[line_count][0], field[line_count][1]) - 1;
         "Q": begin
           n = $sscanf(text, "Q %s %d", word, field[line_count][0]) - 1;
-          if (word != "waits") n = 0;
+          field[line_count][1] = word == "strays";
+          if (word != "waits" && word != "strays") n = 0;
         end
         "Z": n = 1;
         default: n = 0;
@@ -165,6 +168,8 @@ module tb_chain_matcher;
   longint last_due = 0;
   longint outcome_edge [$];
   int     closings_out = 0;
+  int     strays = 0;
+  bit     stray_clear = 1'b0;
   longint last_closing_edge = 0;
 
   // block timing
@@ -187,6 +192,7 @@ module tb_chain_matcher;
   int chains_out = 0;
   int overflows_out = 0;
   int resets = 0;
+  int strays_given = 0;
 
   // --------------------------------------------------------------------------
   // Pacing
@@ -225,15 +231,22 @@ module tb_chain_matcher;
     if (segment + 1 < segment_count) segment++;
   endtask
 
-  task automatic flush();
+  // A clear can leave the outcomes of records already sent on their way,
+  // as for records held in the core's output during an sdram reset. The next
+  // record then waits until they have all come back.
+  task automatic flush(bit keep_outcomes);
     accepted_outcome.delete();
-    delivery_due.delete();
-    delivery_value.delete();
+    if (keep_outcomes) begin
+      strays = pending;
+    end else begin
+      delivery_due.delete();
+      delivery_value.delete();
+      pending = 0;
+      last_due = 0;
+    end
     outcome_edge.delete();
     block_offer.delete();
     block_bound.delete();
-    pending = 0;
-    last_due = 0;
     closings_out = 0;
     bound_open = 1'b0;
   endtask
@@ -353,7 +366,11 @@ module tb_chain_matcher;
           delay_max = field[line][5];
           line++;
         end
-        "Q": begin waits_required = field[line][0]; line++; end
+        "Q": begin
+          if (field[line][1] != 0) strays_required = field[line][0];
+          else waits_required = field[line][0];
+          line++;
+        end
         default: return;
       endcase
     end
@@ -389,11 +406,12 @@ module tb_chain_matcher;
     bit is_clear = kind[line] == "C";
     reset_left = field[line][1];
     release_edge = cycle + reset_left + 1;
+    stray_clear = is_clear && field[line][2] != 0;
     if (is_clear) clear = 1'b1;
     else rst = 1'b1;
     idle_input();
     offering = 1'b0;
-    closed_valid = 1'b0;
+    if (!stray_clear) closed_valid = 1'b0;
     reset_at = -1;
     resets++;
     line++;
@@ -415,7 +433,7 @@ module tb_chain_matcher;
     case (kind[line])
       "R": begin
         if (gap_left > 0) gap_left--;
-        else offer();
+        else if (strays == 0) offer();
       end
       "C", "X": begin
         if (reset_at < 0) reset_at = offer_edge + field[line][0];
@@ -445,7 +463,7 @@ module tb_chain_matcher;
     end
 
     closed_valid    = 1'b0;
-    if (!in_reset && delivery_due.size() > 0 && delivery_due[0] <= cycle + 1) begin
+    if ((!in_reset || strays > 0) && delivery_due.size() > 0 && delivery_due[0] <= cycle + 1) begin
       void'(delivery_due.pop_front());
       closed_valid    = 1'b1;
       closed_as_block = delivery_value.pop_front();
@@ -486,11 +504,20 @@ module tb_chain_matcher;
       end else begin
         if (seen_in) begin take_input(); last_progress = cycle; end
         if (seen_out) begin take_output(); last_progress = cycle; end
-        if (seen_closed) begin pending--; outcome_edge.push_back(cycle); last_progress = cycle; end
+      end
+      if (seen_closed) begin
+        pending--;
+        if (strays > 0) begin
+          strays--;
+          strays_given++;
+        end else begin
+          outcome_edge.push_back(cycle);
+        end
+        last_progress = cycle;
       end
       if ((seen_rst || seen_clear) && !in_reset) begin
         end_segment();
-        flush();
+        flush(stray_clear);
         in_reset = 1'b1;
       end
       clear_before = seen_clear;
@@ -508,7 +535,7 @@ module tb_chain_matcher;
         end
         if (in_reset) begin
           control_lines();
-          if (!offering && line < line_count && kind[line] == "R") offer();
+          if (!offering && strays == 0 && line < line_count && kind[line] == "R") offer();
           drive_output();
           continue;
         end
@@ -539,9 +566,12 @@ module tb_chain_matcher;
     check(unmatched_closings == 0, $sformatf("%0d closing records out with none taken in", unmatched_closings));
     check(waits >= waits_required,
           $sformatf("%0d first hits offered while an outcome was outstanding, %0d required", waits, waits_required));
+    check(strays_given >= strays_required,
+          $sformatf("%0d outcomes given after a clear for records sent before it, %0d required", strays_given,
+                    strays_required));
 
-    $display("%0d cycles, %0d records in, %0d out, %0d chain records, %0d overflow bits, %0d resets, %0d waits",
-             cycle, records_in, records_out, chains_out, overflows_out, resets, waits);
+    $display("%0d cycles, %0d records in, %0d out, %0d chain records, %0d overflow bits, %0d resets, %0d waits, %0d strays",
+             cycle, records_in, records_out, chains_out, overflows_out, resets, waits, strays_given);
     if (timed > 0) $display("%0d timed blocks, worst %.3f of the bound", timed, worst_ratio);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "chain matcher test failed");

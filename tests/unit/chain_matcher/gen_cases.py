@@ -69,13 +69,12 @@ class Case:
     def _expect(self, records):
         self.expected.extend(to_hex(r) for r in records)
 
-    def _bound(self, number, hits, settings, reads):
-        if not self.timed:
+    def _passed(self, number, hits, settings):
+        """Previous-table entries below the window of the last hit."""
+        if not hits:
             return 0
-        prior = self.matcher.prior(number, settings)
         reach = REACH + settings.chain_chan_tol
-        passed = sum(entry.start < hits[-1].start - reach for entry in prior) if hits else 0
-        return len(hits) + reads + passed + BLOCK_CYCLES
+        return sum(entry.start < hits[-1].start - reach for entry in self.matcher.prior(number, settings))
 
     def block(self, number, hits, enable=1, chan_tol=2, drift_tol=2, outcome=1, abort=False, cut=None,
               generation=None):
@@ -96,11 +95,10 @@ class Case:
         sent = hits if cut is None else hits[:cut]
 
         reads = self.matcher.reads
-        bound = self._bound(number, sent, settings, 0)
+        passed = self._passed(number, sent, settings)
         links, table, overflow = self.matcher.link(number, sent, settings)
         reads = self.matcher.reads - reads
-        if bound:
-            bound += reads
+        bound = len(sent) + reads + passed + BLOCK_CYCLES if self.timed else 0
         flags = 1 if overflow else 0
         given = block_records(number, sent, stats, generation)
         out = block_records(number, sent, stats, generation, links, flags)

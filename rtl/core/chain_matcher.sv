@@ -37,7 +37,7 @@ module chain_matcher
   localparam int REACH     = MAX_DRIFT + (MAX_DRIFT + (ROWS - 1) / 2) / (ROWS - 1);
   localparam int GAP_STEPS = 8;
 
-  localparam int QUEUE_LOG2  = 4;
+  localparam int QUEUE_LOG2  = 5;
   localparam int SPAN_LOG2   = 4;
   localparam int RESULT_LOG2 = 4;
 
@@ -157,6 +157,7 @@ module chain_matcher
   logic                  overflow;
   logic                  out_full, out_closing, out_chained, out_waiting;
   logic [NUMBER_W-1:0]   out_number;
+  logic [COUNT_W-1:0]    out_count, latest_count, outcome_count;
   logic [3:0]            pending;
   logic                  latest_chained;
   logic [NUMBER_W-1:0]   latest_number;
@@ -247,7 +248,7 @@ module chain_matcher
   lookup_t                  look_entry;
   logic                     look_present, look_step, look_write, first_ready, first_restart;
   logic                     restart_pending;
-  logic                     usable, span_room, first_seen, held_enable;
+  logic                     usable, span_room, held_enable;
   logic [BLOCK_W-1:0]       held_block;
   logic [NUMBER_W-1:0]      following;
   logic signed [POS_W-1:0]  look_bound [2];
@@ -274,8 +275,9 @@ module chain_matcher
 
   // The bounds are registered on their way to the queues, which take them
   // a cycle after the pointer has moved. usable is formed in two steps
-  // from the record at the retire pointer, and first_ready holds only when
-  // that record has been the lookup entry over both cycles.
+  // from the record at the retire pointer. That record is the first hit
+  // from the cycle before first_ready to the limit load, a cycle after the
+  // hit moves on.
   always_ff @(posedge clk) begin
     held_enable  <= held.enable;
     held_block   <= held.data[95:64];
@@ -292,7 +294,6 @@ module chain_matcher
       span_write      <= '0;
       span_room       <= 1'b0;
       first_ready     <= 1'b0;
-      first_seen      <= 1'b0;
       restart_pending <= 1'b0;
       handed          <= 1'b0;
     end else if (clear) begin
@@ -300,7 +301,6 @@ module chain_matcher
       span_write      <= '0;
       span_room       <= 1'b0;
       first_ready     <= 1'b0;
-      first_seen      <= 1'b0;
       restart_pending <= 1'b0;
       handed          <= 1'b0;
     end else begin
@@ -312,8 +312,8 @@ module chain_matcher
         queue_look <= queue_look + 1'b1;
       if (handed)
         span_write <= span_write + 1'b1;
-      first_seen  <= !look_step && queue_retire == queue_look && pending == '0 && !out_waiting;
-      first_ready <= first_seen && !look_step && queue_retire == queue_look && pending == '0
+      // the record must be there, or usable would come from a stale slot
+      first_ready <= look_present && !look_step && queue_retire == queue_look && pending == '0
                      && !out_waiting;
     end
   end
@@ -389,7 +389,7 @@ module chain_matcher
     (* ram_style = "distributed" *) logic [COUNT_W-1:0]      found  [1 << SPAN_LOG2];
 
     logic [SPAN_LOG2:0]      bound_read, found_write;
-    logic                    bound_valid, bound_take, found_pending;
+    logic                    bound_valid, bound_take;
     logic [CHAN_W-1:0]       bound;
     logic                    bound_none, bound_all;
 
@@ -472,14 +472,12 @@ module chain_matcher
         queued_valid  <= 1'b0;
         bound_read    <= '0;
         found_write   <= '0;
-        found_pending <= 1'b0;
         steps         <= '0;
       end else if (clear) begin
         bound_valid   <= 1'b0;
         queued_valid  <= 1'b0;
         bound_read    <= '0;
         found_write   <= '0;
-        found_pending <= 1'b0;
         steps         <= '0;
       end else begin
         if (bound_take)
@@ -496,15 +494,14 @@ module chain_matcher
         else if (pop && steps != 4'(GAP_STEPS))
           steps <= steps + 1'b1;
 
-        // the index is written a cycle after the emit, once it has settled
-        found_pending <= emit;
-        if (found_pending)
+        if (emit)
           found_write <= found_write + 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (found_pending)
+      // an emit never meets a pop, so the index register is the answer
+      if (emit)
         found[found_write[SPAN_LOG2-1:0]] <= index;
     end
 
@@ -643,7 +640,7 @@ module chain_matcher
       limit <= '0;
     else if (clear)
       limit <= '0;
-    else if (first_restart)
+    else if (restart_pending)
       limit <= usable ? prev_count : '0;
   end
 
@@ -909,6 +906,7 @@ module chain_matcher
     if (out_space) begin
       out_chained <= held.block && held.enable;
       out_number  <= held.data[64 +: NUMBER_W];
+      out_count   <= cur_count;
       if (chain_next)
         out_data <= {REC_CHAIN, link.drift, 16'h0000, BLOCK_W'(link.first_block), 32'(link.start),
                      32'(link.first_start)};
@@ -923,27 +921,32 @@ module chain_matcher
   // empty. An outcome applied while the next closing record leaves is
   // therefore overwritten by that record's own, and needs no exception.
   // Outcomes are counted from the take of a closing record, which they can
-  // meet in the same cycle. A clear keeps the count, because the records
-  // already taken still reach the record FIFO, and their outcomes then
-  // empty the tables.
-  assign closing_take = out_take && out_closing;
-  assign heard        = closed_valid && (pending != '0 || closing_take);
-  assign outcome      = heard && (pending == '0 || (pending == 4'd1 && !closing_take));
-  assign outcome_kept = closed_as_block && (pending == '0 ? out_chained : latest_chained);
-  assign outcome_name = pending == '0 ? out_number : latest_number;
+  // meet in the same cycle. A closing record carries the number of entries
+  // its block left in the current table, which is emptied as it leaves, so
+  // an outcome that follows another one without a hit between still finds
+  // the table of its own block.
+  assign closing_take  = out_take && out_closing;
+  assign heard         = closed_valid && (pending != '0 || closing_take);
+  assign outcome       = heard && (pending == '0 || (pending == 4'd1 && !closing_take));
+  assign outcome_kept  = closed_as_block && (pending == '0 ? out_chained : latest_chained);
+  assign outcome_name  = pending == '0 ? out_number : latest_number;
+  assign outcome_count = pending == '0 ? out_count : latest_count;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pending        <= '0;
       latest_chained <= 1'b0;
       latest_number  <= '0;
+      latest_count   <= '0;
+    end else if (clear) begin
+      pending        <= '0;
+      latest_chained <= 1'b0;
     end else begin
       pending <= pending + 4'(closing_take) - 4'(heard);
       if (closing_take) begin
         latest_chained <= out_chained;
         latest_number  <= out_number;
-      end else if (clear) begin
-        latest_chained <= 1'b0;
+        latest_count   <= out_count;
       end
     end
   end
@@ -1023,16 +1026,17 @@ module chain_matcher
         end
       end
 
-      if (emit_close)
-        overflow <= 1'b0;
+      if (emit_close) begin
+        overflow  <= 1'b0;
+        cur_count <= '0;
+      end
 
       // the current table becomes the previous one, or both are emptied
       if (outcome) begin
-        cur_count <= '0;
         if (outcome_kept) begin
           cur_bank    <= !cur_bank;
           prev_valid  <= 1'b1;
-          prev_count  <= cur_count;
+          prev_count  <= outcome_count;
           prev_number <= outcome_name;
         end else begin
           prev_valid <= 1'b0;

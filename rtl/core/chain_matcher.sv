@@ -68,6 +68,14 @@ module chain_matcher
   } stage_t;
 
   typedef struct packed {
+    logic hit;
+    logic block;
+    logic gap;
+    logic first;
+    logic enable;
+  } kind_t;
+
+  typedef struct packed {
     record_t    data;
     logic       enable;
     logic       first;
@@ -214,6 +222,23 @@ module chain_matcher
   end
 
   assign held = held_queue[queue_retire[QUEUE_LOG2-1:0]];
+
+  // The kind of the head record is kept in registers, chosen each cycle
+  // between the record at the retire pointer and the one after it, so the
+  // emit decisions start from flip-flops. A slot written in the same cycle
+  // is not yet past the lookup stage, and its kind is read again before it
+  // can leave.
+  (* ram_style = "distributed" *) kind_t kind_queue [1 << QUEUE_LOG2];
+
+  kind_t               in_kind, next_kind, head;
+
+  assign in_kind   = {in_hit, in_type == REC_BLOCK, in_type == REC_GAP, in_first, in_enable};
+  assign next_kind = kind_queue[QUEUE_LOG2'(queue_retire[QUEUE_LOG2-1:0] + 1'b1)];
+
+  always_ff @(posedge clk) begin
+    if (accept)
+      kind_queue[queue_write[QUEUE_LOG2-1:0]] <= in_kind;
+  end
 
   // A hit opens its block, and a block or gap record closes it
   always_ff @(posedge clk or posedge rst) begin
@@ -865,16 +890,16 @@ module chain_matcher
   assign out_space  = !out_full || out_take;
 
   assign emit_chain = out_space && chain_next;
-  assign emit_hit   = out_space && !chain_next && held_present && held.hit && result_present;
+  assign emit_hit   = out_space && !chain_next && held_present && head.hit && result_present;
   assign emit_close = out_space && !chain_next && held_present && pending < 4'd14
-                      && (held.block || held.gap);
-  assign emit_other = out_space && !chain_next && held_present && !held.hit && !held.block
-                      && !held.gap;
+                      && (head.block || head.gap);
+  assign emit_other = out_space && !chain_next && held_present && !head.hit && !head.block
+                      && !head.gap;
   assign retire     = emit_chain || (emit_hit && !link.linked) || emit_close || emit_other;
   assign result_pop = emit_chain || (emit_hit && !link.linked);
 
   // table entry of the hit leaving now
-  assign table_store = emit_hit && held.enable && (held.first || cur_count < COUNT_W'(TABLE));
+  assign table_store = emit_hit && head.enable && (head.first || cur_count < COUNT_W'(TABLE));
 
   // The entry is written a cycle later from registers, into the bank that
   // was current when its hit left. No outcome can swap the banks before.
@@ -887,7 +912,7 @@ module chain_matcher
 
   always_ff @(posedge clk) begin
     table_bank  <= cur_bank;
-    table_index <= held.first ? '0 : cur_count[INDEX_W-1:0];
+    table_index <= head.first ? '0 : cur_count[INDEX_W-1:0];
     table_entry <= stored_entry;
   end
 
@@ -899,6 +924,9 @@ module chain_matcher
     stored_entry.first_start = link.linked ? link.first_start : held.data[32 +: CHAN_W];
     stored_entry.round       = held.round;
   end
+
+  always_ff @(posedge clk)
+    head <= retire ? next_kind : {held.hit, held.block, held.gap, held.first, held.enable};
 
   // Loaded whenever there is space, and marked full only by an emit, so
   // the emit decision stays off the enable of the data register.
@@ -1016,12 +1044,12 @@ module chain_matcher
 
       // current table and overflow
       if (emit_hit) begin
-        if (held.first) begin
-          cur_count <= COUNT_W'(held.enable);
+        if (head.first) begin
+          cur_count <= COUNT_W'(head.enable);
           overflow  <= 1'b0;
         end else if (table_store) begin
           cur_count <= cur_count + 1'b1;
-        end else if (held.enable) begin
+        end else if (head.enable) begin
           overflow <= 1'b1;
         end
       end

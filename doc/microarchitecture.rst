@@ -555,3 +555,131 @@ search control
 Ethernet            eth        rtl/eth/
 Top, clocks, reset  all        rtl/top/
 ==================  =========  ====================================================
+
+11 Chain Matcher
+================
+
+``chain_matcher`` (core_clk) applies the chain rule of the Drift-Search
+Backend Specification, Section 14, to the record stream of the search
+core. Records leave in the order they came. A hit that continues a chain is
+followed by its chain record, and the block record of a block searched with
+chaining on and more than TABLE hits carries the overflow bit. The unit
+belongs to the field upgrade and is not instantiated in release 1.0. The
+search core is to place it between its record order and its two output
+entries. Table 11 gives its ports.
+
+================  ===  ============================================================
+Port              Dir  Meaning
+================  ===  ============================================================
+rst               in   core reset, tables, queues and outcome count emptied
+clear             in   level, same effect as rst, ``in_ready`` and ``out_valid`` low
+in_valid          in   record offered
+in_ready          out  low in reset, during a clear and while the input queue is full
+in_data[127:0]    in   hit, block or gap record in block order
+in_enable         in   chaining on in the settings of the record's block
+in_chan_tol[3:0]  in   chain_chan_tol of the record's block
+in_drift_tol      in   chain_drift_tol of the record's block, 4 bits
+out_valid         out  record present
+out_ready         in   record taken
+out_data[127:0]   out  the record, or the chain record of the hit before it
+closed_valid      in   outcome of the oldest closing record taken and not yet reported
+closed_as_block   in   that block record left as a block record
+================  ===  ============================================================
+
+11.1 Tables
+-----------
+
+Both chain tables are held in block RAM, 12 DP16KD in all, as Table 12
+shows. The current table is written at bank ``cur_bank`` and the previous
+table is read at the other bank. The outcome of a block record that left as
+a block record, for a block searched with chaining on, flips ``cur_bank``
+and takes the block's entry count and number. Every other outcome empties
+both tables. A closing record carries the entry count of its block with it
+to the outcome, because the current table is emptied when the record leaves.
+
+=============  ===========================  =======  ===================================
+Memory         Words                        DP16KD   Ports
+=============  ===========================  =======  ===================================
+entries        2 x 1,024 x 90 bits, bank    10       write at the current bank, candidate
+               as the top address bit                read at the previous bank
+start          1,024 x 18 bits per bank     2        port A writes at the current bank
+channels                                             and reads the lower edge at the
+                                                     previous bank, port B reads the
+                                                     upper edge
+=============  ===========================  =======  ===================================
+
+An entry holds c0 (18 bits), D (8), power (16), first block (27, block
+numbers being taken modulo 2^27), first c0 (18) and the size of R(D) (3), which is
+looked up from D when the hit arrives.
+
+11.2 Pipeline
+-------------
+
+Table 13 lists the stages in the order a hit passes them. The queues
+between the stages let the window edges run ahead of the candidate reads.
+
+=====================  ===============================================================
+Stage                  Work
+=====================  ===============================================================
+input queue            32 records in LUT RAM, with their kind bits and lookup fields
+lookup                 one record a cycle. A hit writes the bound of each window edge
+                       and its probe (c0, D and both tolerances) into queues of 16,
+                       a cycle later
+window edges           each edge steps to the first entry of the previous table above
+                       its bound, one entry a cycle, from start channels read four
+                       ahead through a landing register. After eight steps for one
+                       bound it ends the run by a binary search
+span                   the first and last index of the window, with the probe
+candidate reads        one slot a cycle: every entry of the window, or one empty slot
+compare                entry, then step and drift offset, then prediction and drift
+                       tolerance, then channel tolerance and distance
+choice                 least distance, then greater power, the earlier entry on a tie
+result queue           16 results, a hit starts its reads only with room for its own
+output                 the hit record, then its chain record, and the table write of
+                       the hit a cycle later
+=====================  ===============================================================
+
+The first hit of a block leaves the lookup stage only when every earlier
+record has left the unit, the outcome of every closing record taken has
+arrived, and the record itself is at the retire pointer. The lookup stage
+then restarts both edges on the previous table, or on an empty one when the
+block does not follow its number or has chaining off.
+
+11.3 Cycle counts
+-----------------
+
+The candidate reads take one slot per hit without a candidate and one slot
+per candidate read, the count of Section 14.5. The output takes one cycle
+per record. Each edge takes one cycle per hit and one per entry it steps
+over, and a binary search costs at most 3 x 11 + 4 cycles at TABLE = 1,024.
+The three parts run concurrently, so a block's cycles follow the largest.
+The first hit of a block leaves about 19 cycles after the outcome that it
+waits for, through the lookup, edge, span, read, compare and result
+stages.
+
+In the unit testbench at ``c353150`` (tests/unit/chain_matcher, case
+cycle_bound), blocks of 1,024 hits without a previous table took 1,041 to
+1,043 cycles and a block of 2,000 hits took 2,017, so the constant above
+one cycle per hit and candidate read is 17 to 19 cycles where the testbench
+allows 16. The dense, sparse and chained blocks of that case met the
+testbench bound.
+
+11.4 Timing and resources
+-------------------------
+
+``flow/ooc_chain.sh`` places and routes the unit alone at 160 MHz, a third
+above core_clk. Table 14 gives the results at ``c353150``.
+
+======  ========  ===========================================================
+Seed    Fmax MHz  Worst path
+======  ========  ===========================================================
+1       167.08    output stage
+2       160.57    window edge
+3       164.07    output stage
+======  ========  ===========================================================
+
+The unit takes 12 DP16KD, 3,293 TRELLIS_COMB (1,457 LUT4, 389 CCU2C and
+133 DPR16X4 of LUT RAM with their write ports) and 1,919 TRELLIS_FF after
+placement on seed 2. The block RAM outputs land in registers before any
+logic, because the DP16KD clock-to-output (4.26 ns) leaves no room for a
+select.

@@ -156,7 +156,6 @@ module chain_matcher
   // ==========================================================================
   // Control state
   // ==========================================================================
-  logic                  running;
   logic                  cur_bank;
   logic [COUNT_W-1:0]    cur_count;
   logic                  prev_valid;
@@ -169,13 +168,6 @@ module chain_matcher
   logic [3:0]            pending;
   logic                  latest_chained;
   logic [NUMBER_W-1:0]   latest_number;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst)
-      running <= 1'b0;
-    else
-      running <= 1'b1;
-  end
 
   // ==========================================================================
   // Input queue
@@ -199,7 +191,7 @@ module chain_matcher
   assign in_hit     = in_type == REC_HIT;
   assign in_closing = in_type == REC_BLOCK || in_type == REC_GAP;
   assign in_first   = in_hit && (!opened || in_data[95:64] != open_block);
-  assign in_ready   = running && !clear && !queue_full;
+  assign in_ready   = !rst && !clear && !queue_full;
   assign accept     = in_valid && in_ready;
 
   always_comb begin
@@ -873,6 +865,7 @@ module chain_matcher
   // Output
   // ==========================================================================
   link_t       link;
+  logic        result_fresh;
   logic        table_store;
   entry_t      stored_entry;
   logic        held_present, result_present;
@@ -881,8 +874,10 @@ module chain_matcher
   logic        closing_take, outcome_kept;
   logic [NUMBER_W-1:0] outcome_name;
 
-  assign link           = results[result_read[RESULT_LOG2-1:0]];
-  assign result_present = result_read != result_write;
+  // the result written in this cycle is taken from its register
+  assign result_fresh   = result_pending && result_read == result_write;
+  assign link           = result_fresh ? best_link : results[result_read[RESULT_LOG2-1:0]];
+  assign result_present = result_read != result_write || result_fresh;
 
   assign out_valid   = out_full && !clear;
   assign out_waiting = out_full && out_closing;

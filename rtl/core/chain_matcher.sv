@@ -264,7 +264,7 @@ module chain_matcher
 
   lookup_t                  look_entry;
   logic                     look_present, look_step, look_write, first_ready, first_restart;
-  logic                     restart_pending;
+  logic                     restart_pending, first_open;
   logic                     usable, span_room, held_enable;
   logic [BLOCK_W-1:0]       held_block;
   logic [NUMBER_W-1:0]      following;
@@ -278,9 +278,13 @@ module chain_matcher
   assign look_entry    = lookup_queue[queue_look[QUEUE_LOG2-1:0]];
   assign look_present  = queue_look != queue_write;
   assign look_write    = look_present && look_entry.hit && span_room
-                         && (!look_entry.first || first_ready);
+                         && (!look_entry.first || first_ready || first_open);
   assign look_step     = look_present && (!look_entry.hit || look_write);
   assign first_restart = look_write && look_entry.first;
+
+  // Without a previous table usable is 0 whatever the record says, so the
+  // first hit need not wait for its record to pass through usable.
+  assign first_open    = !prev_valid && pending == '0 && !out_waiting && queue_retire == queue_look;
   assign following     = prev_number + 1'b1;
 
   // An edge steps over entries with c0 up to its bound: below the window

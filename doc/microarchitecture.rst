@@ -649,37 +649,38 @@ block does not follow its number or has chaining off.
 -----------------
 
 The candidate reads take one slot per hit without a candidate and one slot
-per candidate read, the count of Section 14.5. The output takes one cycle
+per candidate read, the count of the Drift-Search Backend Specification,
+Section 14.5. The output takes one cycle
 per record. Each edge takes one cycle per hit and one per entry it steps
 over, and a binary search costs at most 3 x 11 + 4 cycles at TABLE = 1,024.
 The three parts run concurrently, so a block's cycles follow the largest.
-The first hit of a block leaves about 19 cycles after the outcome that it
-waits for, through the lookup, edge, span, read, compare and result
-stages.
+The first hit of a block passes the lookup, edge, span, read, compare and
+result stages before it leaves. When there is a previous table it also
+waits two cycles for ``usable``, which is formed from the record itself.
 
-In the unit testbench at ``c353150`` (tests/unit/chain_matcher, case
-cycle_bound), blocks of 1,024 hits without a previous table took 1,041 to
-1,043 cycles and a block of 2,000 hits took 2,017, so the constant above
-one cycle per hit and candidate read is 17 to 19 cycles where the testbench
-allows 16. The dense, sparse and chained blocks of that case met the
-testbench bound.
+In the unit testbench at ``3027c4d`` (tests/unit/chain_matcher, case
+cycle_bound), a block of 1,024 hits without a previous table took 1,040
+cycles from the offer of its first record, a block of 2,000 such hits
+2,016 cycles, and the dense chained block 293,881 cycles against the
+testbench bound of 296,192 (hits, candidate reads, entries passed and 16).
+Every timed block met that bound, the first two exactly.
 
 11.4 Timing and resources
 -------------------------
 
 ``flow/ooc_chain.sh`` places and routes the unit alone at 160 MHz, a third
-above core_clk. Table 14 gives the results at ``c353150``.
+above core_clk. Table 14 gives the results at ``3027c4d``.
 
 ======  ========  ===========================================================
 Seed    Fmax MHz  Worst path
 ======  ========  ===========================================================
-1       167.08    output stage
-2       160.57    window edge
-3       164.07    output stage
+1       169.87    output stage, emit decision to the table count enable
+2       168.92    ``usable`` of a first hit, block number compare
+3       169.18    window edge, next head compare
 ======  ========  ===========================================================
 
-The unit takes 12 DP16KD, 3,293 TRELLIS_COMB (1,457 LUT4, 389 CCU2C and
-133 DPR16X4 of LUT RAM with their write ports) and 1,919 TRELLIS_FF after
+The unit takes 12 DP16KD, 3,361 TRELLIS_COMB (1,525 LUT4, 389 CCU2C
+and 133 DPR16X4 of LUT RAM with their write ports) and 1,918 TRELLIS_FF after
 placement on seed 2. The block RAM outputs land in registers before any
 logic, because the DP16KD clock-to-output (4.26 ns) leaves no room for a
 select.

@@ -396,8 +396,7 @@ module chain_matcher
   // Each edge finds, hit by hit, the first entry of the previous table
   // whose c0 lies above its bound, and keeps its own port. Start channels
   // are read up to four ahead. A run of more than GAP_STEPS entries for one
-  // bound is ended by a binary search instead, whose probe address is
-  // chosen from the compare, so a round takes two cycles.
+  // bound is ended by a binary search instead, three cycles a probe.
   typedef enum logic [2:0] {SEARCH_IDLE, SEARCH_ISSUE, SEARCH_WAIT, SEARCH_LAND, SEARCH_DECIDE,
                             SEARCH_FINISH} search_t;
 
@@ -943,15 +942,12 @@ module chain_matcher
     end
   end
 
-  // Only the last outcome of a run of closing records counts, because no
-  // hit is written between them and every outcome leaves the current table
-  // empty. An outcome applied while the next closing record leaves is
-  // therefore overwritten by that record's own, and needs no exception.
   // Outcomes are counted from the take of a closing record, which they can
-  // meet in the same cycle. A closing record carries the number of entries
-  // its block left in the current table, which is emptied as it leaves, so
-  // an outcome that follows another one without a hit between still finds
-  // the table of its own block.
+  // meet in the same cycle. Only the last outcome of a run of closing
+  // records changes the tables, because no hit is written between them. A
+  // closing record carries the entry count that its block left in the
+  // current table, which is emptied as the record leaves, so that outcome
+  // still finds the table of its own block.
   assign closing_take  = out_take && out_closing;
   assign heard         = closed_valid && (pending != '0 || closing_take);
   assign outcome       = heard && (pending == '0 || (pending == 4'd1 && !closing_take));

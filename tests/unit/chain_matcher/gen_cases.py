@@ -145,13 +145,12 @@ class Case:
         records = sum(not line.startswith("S ") for line in self.expected)
         self.stimulus.append(f"D {records} {idle}")
 
-    def reset(self, kind="clear", wait=0, cycles=4, strays=False):
+    def reset(self, kind="clear", wait=0, cycles=4):
         """A clear or rst asserted wait cycles after the last record was first
         offered, whether or not it was taken. The output before it must be a
-        prefix of the records so far, or all of them after a drain. With
-        strays, the outcomes of records sent before a clear still arrive."""
+        prefix of the records so far, or all of them after a drain."""
         drained = bool(self.stimulus) and self.stimulus[-1].startswith("D ")
-        self.stimulus.append(f"{'C' if kind == 'clear' else 'X'} {wait} {cycles} {int(strays)}")
+        self.stimulus.append(f"{'C' if kind == 'clear' else 'X'} {wait} {cycles}")
         self.expected.append(f"S {'full' if drained else 'prefix'}")
         self.matcher.empty()
         self.coverage["resets"] += 1
@@ -547,7 +546,7 @@ def clear_reset():
             case.gap(6, number + 1)
             case.block(number + 2, [])
             number += 2
-        case.reset("clear", wait=wait, cycles=cycles, strays=True)
+        case.reset("clear", wait=wait, cycles=cycles)
         unchained(case.block(number + 1, hits_of()), "after a clear with outcomes still to come")
         advance()
         case.block(number + 2, hits_of())
@@ -555,6 +554,23 @@ def clear_reset():
         number += 10
     case.require(2, "waits")
     case.require(4, "strays")
+    return case
+
+
+def input_gaps():
+    """Every record after a gap of 20 to 300 cycles, so the unit runs empty
+    between hits."""
+    case = Case("input_gaps", 23)
+    rng = case.rng
+    case.pace(gap=0, long_gap=100, ready=100, stall=0, delay=(1, 30))
+    tones = [hit(1000 + 6000 * i, int(d)) for i, d in enumerate(rng.integers(-124, 125, 10))]
+    for step in range(5):
+        links = case.block(1200 + step, tones + noise_hits(rng, 6, [t.start for t in tones]))
+        got = [links[t.start] is not None for t in tones]
+        check(all(g == (step > 0) for g in got), f"input_gaps: block {1200 + step} chained {got}")
+        tones = [follow(rng, t, 2, 2) for t in tones]
+        if step == 2:
+            case.pace(gap=0, long_gap=60, ready=40, stall=0, delay=(1, 30))
     return case
 
 
@@ -646,6 +662,7 @@ CASES = {
     "closing_outcomes": closing_outcomes,
     "chaining_off": chaining_off,
     "clear_reset": clear_reset,
+    "input_gaps": input_gaps,
     "random_soak_1": lambda: random_soak(1),
     "random_soak_2": lambda: random_soak(2),
     "cycle_bound": cycle_bound,

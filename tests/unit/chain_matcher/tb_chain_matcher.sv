@@ -94,8 +94,8 @@ module tb_chain_matcher;
         "M": n = $sscanf(text, "M %d %d %d %d %d %d", field[line_count][0], field[line_count][1],
                          field[line_count][2], field[line_count][3], field[line_count][4],
                          field[line_count][5]) - 5;
-        "C", "X": n = $sscanf(text.substr(1, text.len() - 1), "%d %d %d", field[line_count][0],
-                              field[line_count][1], field[line_count][2]) - 2;
+        "C", "X": n = $sscanf(text.substr(1, text.len() - 1), "%d %d", field[line_count][0],
+                              field[line_count][1]) - 1;
         "D": n = $sscanf(text, "D %d %d", field[line_count][0], field[line_count][1]) - 1;
         "Q": begin
           n = $sscanf(text, "Q %s %d", word, field[line_count][0]) - 1;
@@ -231,9 +231,10 @@ module tb_chain_matcher;
     if (segment + 1 < segment_count) segment++;
   endtask
 
-  // A clear can leave the outcomes of records already sent on their way,
-  // as for records held in the core's output during an sdram reset. The next
-  // record then waits until they have all come back.
+  // The outcomes of records already sent still arrive after a clear, because
+  // the core's output keeps them through an sdram reset, and the next record
+  // waits for them. A core reset empties the record FIFO, so after rst none
+  // arrive.
   task automatic flush(bit keep_outcomes);
     accepted_outcome.delete();
     if (keep_outcomes) begin
@@ -406,7 +407,7 @@ module tb_chain_matcher;
     bit is_clear = kind[line] == "C";
     reset_left = field[line][1];
     release_edge = cycle + reset_left + 1;
-    stray_clear = is_clear && field[line][2] != 0;
+    stray_clear = is_clear;
     if (is_clear) clear = 1'b1;
     else rst = 1'b1;
     idle_input();

@@ -140,10 +140,11 @@ class Case:
         self.coverage["blocks"] += 1
 
     # control ---------------------------------------------------------------
-    def drain(self, idle=20):
-        """Wait until every record so far has left and its outcome came back."""
+    def drain(self, idle=20, outcomes=True):
+        """Wait until every record so far has left, and its outcome came back
+        unless outcomes is false."""
         records = sum(not line.startswith("S ") for line in self.expected)
-        self.stimulus.append(f"D {records} {idle}")
+        self.stimulus.append(f"D {records} {idle} {int(outcomes)}")
 
     def reset(self, kind="clear", wait=0, cycles=4):
         """A clear or rst asserted wait cycles after the last record was first
@@ -538,7 +539,7 @@ def clear_reset():
         number += 100
 
     # outcomes of records sent before a clear that arrive after it, or during it
-    for delay, wait, cycles, closings in (((150, 250), 100, 4, 1), ((5, 10), 100, 60, 1), ((150, 250), 30, 4, 3)):
+    for delay, cycles, closings in (((150, 250), 4, 1), ((5, 10), 60, 1), ((150, 250), 200, 3)):
         case.pace(gap=0, long_gap=0, ready=100, stall=0, delay=delay)
         case.block(number, hits_of())
         advance()
@@ -546,14 +547,15 @@ def clear_reset():
             case.gap(6, number + 1)
             case.block(number + 2, [])
             number += 2
-        case.reset("clear", wait=wait, cycles=cycles)
+        case.drain(idle=0, outcomes=False)
+        case.reset("clear", wait=0, cycles=cycles)
         unchained(case.block(number + 1, hits_of()), "after a clear with outcomes still to come")
         advance()
         case.block(number + 2, hits_of())
         advance()
         number += 10
     case.require(2, "waits")
-    case.require(4, "strays")
+    case.require(5, "strays")
     return case
 
 

@@ -96,7 +96,7 @@ module tb_chain_matcher;
                          field[line_count][5]) - 5;
         "C", "X": n = $sscanf(text.substr(1, text.len() - 1), "%d %d", field[line_count][0],
                               field[line_count][1]) - 1;
-        "D": n = $sscanf(text, "D %d %d", field[line_count][0], field[line_count][1]) - 1;
+        "D": n = $sscanf(text, "D %d %d %d", field[line_count][0], field[line_count][1], field[line_count][2]) - 2;
         "Q": begin
           n = $sscanf(text, "Q %s %d", word, field[line_count][0]) - 1;
           field[line_count][1] = word == "strays";
@@ -441,7 +441,7 @@ module tb_chain_matcher;
         if (cycle >= reset_at) start_reset();
       end
       "D": begin
-        if (pointer >= field[line][0] && pending == 0) begin
+        if (pointer >= field[line][0] && (pending == 0 || field[line][2] == 0)) begin
           if (drain_idle < 0) drain_idle = field[line][1];
           if (drain_idle == 0) line++;
           drain_idle--;

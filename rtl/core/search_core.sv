@@ -494,10 +494,12 @@ module search_core
         out_block[out_write[0]] <= push_data[127:120] == REC_BLOCK;
       end
 
+      // The head entry is read ahead of the replacement, which changes only
+      // a block record's type, so the replacement stays off these enables.
       if (rec_valid && rec_ready) begin
-        sent_hit   <= rec_data[127:120] == REC_HIT && !out_cut[out_read[0]];
-        sent_block <= rec_data[95:64];
-        if (rec_data[127:120] != REC_HIT)
+        sent_hit   <= out_head[127:120] == REC_HIT && !out_cut[out_read[0]];
+        sent_block <= out_head[95:64];
+        if (out_head[127:120] != REC_HIT)
           dropped <= 1'b0;
       end
 

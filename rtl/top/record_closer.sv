@@ -74,7 +74,9 @@ module record_closer
   // reports of closing records passed before the restart, stale, then no
   // longer move the last block delivered.
   logic [2:0]  stale = '0;
-  logic        restart, drop_restart;
+  logic        restart, restart_seen;
+  logic        drop_restart = 1'b0;
+  logic [31:0] drop_number;
 
   // ==========================================================================
   // Decision
@@ -95,9 +97,7 @@ module record_closer
   assign in_ready   = !rst && !held && !reset_loss;
   assign out_valid  = !rst && held && decided && !drop && (!closing || unsent_size != 3'd4);
   assign passed     = out_valid && out_ready;
-  assign restart    = passed && !resume && !close_open && !close_skip && known && number <= last
-                      && !(open && number == open_block);
-  assign drop_restart = drop_taken && in_data[95:64] < target;
+  assign restart    = passed && !resume && !close_open && !close_skip && restart_seen;
   assign loss_request = reset_loss;
 
   always_ff @(posedge clk)
@@ -124,6 +124,7 @@ module record_closer
     if (take) record <= in_data;
 
     if (held && !compared) begin
+      restart_seen <= number <= last && !(open && number == open_block);
       resume      <= pending;
       resume_drop <= pending && number == target;
       close_open  <= !pending && open && number != open_block;
@@ -166,6 +167,9 @@ module record_closer
       if (held) target <= number;
       if (held && (pending ? number < target : open ? number < open_block : number <= last))
         delivered <= number - 32'd1;
+      if (drop_restart)
+        delivered <= drop_number - 32'd1;
+      drop_restart <= 1'b0;
       unsent_head <= '0;
       unsent_size <= '0;
       stale       <= '0;
@@ -221,8 +225,12 @@ module record_closer
       unsent_size <= unsent_size + 3'(passed && closing) - 3'(closing_sent || closing_lost);
       if (closing_sent || closing_lost) unsent_head <= unsent_head + 1'b1;
 
+      // A dropped record's compare is registered and applied a cycle later.
+      drop_restart <= drop_taken && in_data[95:64] < target;
+      drop_number  <= in_data[95:64];
+
       if (restart || drop_restart) begin
-        delivered <= (restart ? number : in_data[95:64]) - 32'd1;
+        delivered <= (restart ? number : drop_number) - 32'd1;
         stale     <= unsent_size - 3'(closing_sent || closing_lost);
       end else begin
         if ((closing_sent || closing_lost) && stale != 0) stale <= stale - 1'b1;

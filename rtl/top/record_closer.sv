@@ -76,7 +76,7 @@ module record_closer
   logic [2:0]  stale = '0;
   logic        restart, restart_seen;
   logic        drop_restart = 1'b0;
-  logic [31:0] drop_number;
+  logic [31:0] drop_value, restart_value;
 
   // ==========================================================================
   // Decision
@@ -124,7 +124,8 @@ module record_closer
     if (take) record <= in_data;
 
     if (held && !compared) begin
-      restart_seen <= number <= last && !(open && number == open_block);
+      restart_seen  <= number <= last && !(open && number == open_block);
+      restart_value <= number - 32'd1;
       resume      <= pending;
       resume_drop <= pending && number == target;
       close_open  <= !pending && open && number != open_block;
@@ -168,7 +169,7 @@ module record_closer
       if (held && (pending ? number < target : open ? number < open_block : number <= last))
         delivered <= number - 32'd1;
       if (drop_restart)
-        delivered <= drop_number - 32'd1;
+        delivered <= drop_value;
       drop_restart <= 1'b0;
       unsent_head <= '0;
       unsent_size <= '0;
@@ -227,10 +228,11 @@ module record_closer
 
       // A dropped record's compare is registered and applied a cycle later.
       drop_restart <= drop_taken && in_data[95:64] < target;
-      drop_number  <= in_data[95:64];
+      drop_value   <= in_data[95:64] - 32'd1;
 
+      // both values are ready in registers, so the restart only selects
       if (restart || drop_restart) begin
-        delivered <= (restart ? number : drop_number) - 32'd1;
+        delivered <= restart ? restart_value : drop_value;
         stale     <= unsent_size - 3'(closing_sent || closing_lost);
       end else begin
         if ((closing_sent || closing_lost) && stale != 0) stale <= stale - 1'b1;

@@ -29,8 +29,10 @@ rm -f "$out/inputs.sha"
 start=$(date +%s)
 set +e
 # A run that has not routed in 90 minutes is stopped and reported failed.
-PLACEMENT_OUT=$out/placement.tsv FLOORPLAN_OUT=$out/floorplan.txt timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json "$synth" --lpf constraints/dedop.lpf --pre-place flow/floorplan.py --pre-route flow/dump_placement.py \
+PLACEMENT_OUT=$out/placement.tsv FLOORPLAN_OUT=$out/floorplan.txt CONGESTION_OUT=$out/congestion.txt \
+timeout "${PNR_TIMEOUT:-5400}" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+  --json "$synth" --lpf constraints/dedop.lpf --pre-place flow/floorplan.py \
+  --pre-route flow/dump_placement.py --pre-route flow/dump_congestion.py \
   --seed "$seed" --placer "$placer" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --textcfg "$out/dedop_top.config" \

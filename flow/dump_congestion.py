@@ -14,11 +14,13 @@ for bel in ctx.getBels():
 demand = [[0.0] * (width + 1) for _ in range(height + 1)]
 pins = [[0] * width for _ in range(height)]
 nets = []
+fanout = {}
 
 # ----------------------------------------------------------------------------
 # Bounding boxes
 # ----------------------------------------------------------------------------
 for name, net in ctx.nets:
+    fanout[name] = len(net.users)
     if name.startswith("$glbnet$") or name.startswith("$PACKER_"):
         continue
     points = []
@@ -54,6 +56,48 @@ for y in range(1, height + 1):
         demand[y][x] += demand[y - 1][x]
 
 # ----------------------------------------------------------------------------
+# LUT RAM tiles with a second LSR net
+# ----------------------------------------------------------------------------
+# The write enable of a LUT RAM takes the tile's LSR1, so every register
+# placed in that tile must take its set or reset from LSR0. Stacked tiles of
+# this kind share the few local wires that reach LSR0.
+def port_net(cell, port):
+    try:
+        net = cell.ports[port].net
+    except (KeyError, IndexError):
+        return None
+    return None if net is None else net.name
+
+enables, resets = {}, {}
+for name, cell in ctx.cells:
+    if cell.bel is None:
+        continue
+    location = ctx.getBelLocation(cell.bel)
+    tile = (location.x, location.y)
+    if cell.type == "TRELLIS_COMB" and port_net(cell, "WRE"):
+        enables.setdefault(tile, set()).add(port_net(cell, "WRE"))
+    if cell.type == "TRELLIS_FF" and port_net(cell, "LSR"):
+        resets.setdefault(tile, set()).add(port_net(cell, "LSR"))
+
+shared = {tile: sorted(resets.get(tile, set()) - enable) for tile, enable in enables.items()}
+shared = {tile: others for tile, others in shared.items() if others}
+clusters, seen = [], set()
+for start in sorted(shared):
+    if start in seen:
+        continue
+    group, stack = [], [start]
+    seen.add(start)
+    while stack:
+        x, y = stack.pop()
+        group.append((x, y))
+        for neighbour in ((x + 1, y), (x - 1, y), (x, y + 1), (x, y - 1)):
+            if neighbour in shared and neighbour not in seen:
+                seen.add(neighbour)
+                stack.append(neighbour)
+    clusters.append(sorted(group))
+clusters.sort(key=len, reverse=True)
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 regions = {"device": (2, 2, width - 3, height - 3)}
@@ -72,6 +116,12 @@ with open(path, "w") as out:
         peak = max(cells)
         mean = sum(c[0] for c in cells) / len(cells)
         out.write(f"{region:10s} {x0:4d} {y0:4d} {x1:4d} {y1:4d} {mean:7.2f} {peak[0]:7.2f} {peak[1]:3d},{peak[2]:3d}\n")
+
+    out.write(f"\nLUT RAM tiles {len(enables)}, with a second LSR net {len(shared)}\n")
+    for group in clusters[:5]:
+        names = sorted({net for tile in group for net in shared[tile]})
+        places = " ".join(f"{x},{y}" for x, y in group)
+        out.write(f"{len(group):6d}  {places}  {' '.join(f'{name} ({fanout[name]})' for name in names)}\n")
 
     out.write("\nnets by fanout\n")
     for count, name, x0, y0, x1, y1 in sorted(nets, reverse=True)[:20]:

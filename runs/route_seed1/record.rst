@@ -81,8 +81,8 @@ s. The record closer keeps its list of unsent closing records
 The write enable of a LUT RAM takes the tile's LSR1 wire (pips
 ``LSR1 -> WRE0_SLICE`` and ``LSR1 -> WRE1_SLICE``), so every register
 placed in that tile must take its reset from LSR0. In the routing graph
-LSR0 is fed only by the tile's V00 and H02 wires and by the globals, and
-neighbouring tiles share these wires. Seed 1 placed five ``unsent_first``
+of ``X121/Y16``, LSR0 is fed by twelve H02 and V00 wires, which also feed
+LSR1 and the neighbouring tiles, and by seven globals. Seed 1 placed five ``unsent_first``
 tiles as one block at x 120 to 121, y 14 to 16, and filled their
 registers with ``settle`` bits reset by eth_rst. The router kept ripping
 up and rerouting the same eth_rst arcs into this block, and each reroute

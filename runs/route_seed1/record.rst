@@ -137,8 +137,9 @@ Router (s)               307       341       182       267       229
 Run time (s)             1,201     1,055     778       940       794
 =============  ========  ========  ========  ========  ========  ========
 
-Seed 1 routed in 307 s, and the largest block of LUT RAM tiles with a
-second LSR net in its dump is on core_rst::
+Seed 1 routed in 307 s (placement in ``placement_registers_seed1.png``),
+and the largest block of LUT RAM tiles with a second LSR net in its dump
+is on core_rst::
 
   LUT RAM tiles 323, with a second LSR net 28
        5  121,20 121,21 122,20 122,21 123,21  core_rst (391)
@@ -182,8 +183,8 @@ that drive a pin other than a register clock, and skips any further one
 without a message. A block RAM clock (DP16KD ``CLKA``, ``CLKB``) counts as
 such a pin. Seven of the nine globals of the design drive block RAM
 clocks, the PLL input or ECLKSYNCB, but nextpnr hands out globals 0 to 7
-in cell order, and capture_clk and eth_tx_clk, which drive register
-clocks only, took globals 4 and 1. core_clk came last and was skipped.
+in cell order, and capture_clk and eth_tx_clk, which drive clock pins
+only, took globals 4 and 1. core_clk came last and was skipped.
 The log lists eight lines ``routing clock net ... using global N`` and
 none for core_clk, ``$glbnet$core_clk`` has no routing in ``routed.json``
 on every run of this record, and in the configuration of seed 3 only 34

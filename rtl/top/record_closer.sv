@@ -75,8 +75,15 @@ module record_closer
   // longer move the last block delivered.
   logic [2:0]  stale = '0;
   logic        restart, restart_seen;
-  logic        drop_restart = 1'b0;
-  logic [31:0] drop_value, restart_value;
+  logic [31:0] restart_value;
+
+  // The record FIFO's read data comes straight from its block RAM, so no
+  // arithmetic is done on it in the cycle of the take. The first record's
+  // numbers and a dropped record's restart are applied a cycle later from
+  // the copy in record.
+  logic        first_record = 1'b0;
+  logic        drop_seen    = 1'b0;
+  logic [31:0] drop_target;
 
   // ==========================================================================
   // Decision
@@ -124,12 +131,12 @@ module record_closer
     if (take) record <= in_data;
 
     if (held && !compared) begin
-      restart_seen  <= number <= last && !(open && number == open_block);
+      restart_seen  <= !first_record && number <= last && !(open && number == open_block);
       restart_value <= number - 32'd1;
       resume      <= pending;
       resume_drop <= pending && number == target;
       close_open  <= !pending && open && number != open_block;
-      close_skip  <= !pending && !open && number > last + 32'd1;
+      close_skip  <= !first_record && !pending && !open && number > last + 32'd1;
       gap_first   <= pending ? delivered + 32'd1 : open ? open_block : last + 32'd1;
       gap_count   <= pending ? (number > target ? number - 32'd1 : target) - delivered :
                      open ? 32'd1 : number - last - 32'd1;
@@ -168,18 +175,22 @@ module record_closer
       if (held) target <= number;
       if (held && (pending ? number < target : open ? number < open_block : number <= last))
         delivered <= number - 32'd1;
-      if (drop_restart)
-        delivered <= drop_value;
-      drop_restart <= 1'b0;
+      if (drop_seen && number < drop_target)
+        delivered <= number - 32'd1;
+      drop_seen <= 1'b0;
       unsent_head <= '0;
       unsent_size <= '0;
       stale       <= '0;
     end else begin
       // R59: the first number seen sets the last block delivered
       if (take && !known) begin
-        known     <= 1'b1;
-        last      <= in_data[95:64] - 32'd1;
-        delivered <= in_data[95:64] - 32'd1;
+        known        <= 1'b1;
+        first_record <= 1'b1;
+      end
+      if (first_record) begin
+        first_record <= 1'b0;
+        last         <= number - 32'd1;
+        delivered    <= number - 32'd1;
       end
 
       if (drop_taken) target <= in_data[95:64];
@@ -227,12 +238,11 @@ module record_closer
       if (closing_sent || closing_lost) unsent_head <= unsent_head + 1'b1;
 
       // A dropped record's compare is registered and applied a cycle later.
-      drop_restart <= drop_taken && in_data[95:64] < target;
-      drop_value   <= in_data[95:64] - 32'd1;
+      drop_seen   <= drop_taken;
+      drop_target <= target;
 
-      // both values are ready in registers, so the restart only selects
-      if (restart || drop_restart) begin
-        delivered <= restart ? restart_value : drop_value;
+      if (restart || drop_seen && number < drop_target) begin
+        delivered <= restart ? restart_value : number - 32'd1;
         stale     <= unsent_size - 3'(closing_sent || closing_lost);
       end else begin
         if ((closing_sent || closing_lost) && stale != 0) stale <= stale - 1'b1;

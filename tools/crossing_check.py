@@ -292,12 +292,20 @@ class Netlist:
         inverted = "INV" in (parameters.get("CLKMUX"), parameters.get("CLKIMUX"), parameters.get("CLKOMUX"))
         return "fall" if inverted else "rise"
 
+    def buffered_clock(self, cell_name, port):
+        """Domain of a PLL output, through the global buffer that it drives."""
+        bits = self.cells[cell_name]["connections"].get(port) or []
+        for name, cell in self.cells.items():
+            if cell["type"] == "DCCA" and bits and cell["connections"].get("CLKI") == bits[:1]:
+                return self.clock(name, "CLKO")
+        return self.clock(cell_name, port)
+
     def capture_phase(self):
         """Offset of capture_clk after sdram_clk in periods, as the PLL is built."""
         for name, cell in self.cells.items():
             if cell["type"] != "EHXPLLL":
                 continue
-            if self.clock(name, "CLKOP") != "sdram" or self.clock(name, "CLKOS") != "capture":
+            if self.buffered_clock(name, "CLKOP") != "sdram" or self.buffered_clock(name, "CLKOS") != "capture":
                 continue
             value = {key: int(str(cell["parameters"].get(key, "0")).strip() or "0", 2)
                      for key in ("CLKOP_CPHASE", "CLKOP_FPHASE", "CLKOS_CPHASE", "CLKOS_FPHASE", "CLKOS_DIV")}

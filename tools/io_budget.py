@@ -209,7 +209,7 @@ class Design:
         for name, cell in self.netlist.cells.items():
             if cell["type"] != "EHXPLLL":
                 continue
-            if self.netlist.clock(name, "CLKOP") != fast or self.netlist.clock(name, "CLKOS") != slow:
+            if self.netlist.buffered_clock(name, "CLKOP") != fast or self.netlist.buffered_clock(name, "CLKOS") != slow:
                 continue
             value = {key: int(str(cell["parameters"].get(key, "0")).strip() or "0", 2)
                      for key in ("CLKOP_CPHASE", "CLKOP_FPHASE", "CLKOS_CPHASE", "CLKOS_FPHASE", "CLKOS_DIV")}

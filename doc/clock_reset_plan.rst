@@ -63,6 +63,17 @@ two PLL outputs as unrelated clocks, so the paths between sdram_clk and
 capture_clk, like every other crossing, are checked by
 ``tools/crossing_check.py`` (Timing Closure, Section 2).
 
+Every clock reaches its logic through a DCCA global buffer instantiated
+in the RTL (``clock_gen``, ``link_rx`` and ``dedop_top``): nine buffers,
+for ref_clk, the forwarded clock ahead of ECLKSYNCB and the clock
+monitor, link_clk, the five PLL outputs and rgmii_rx_clk. Each PLL's
+feedback stays on its own output ahead of the buffer. nextpnr's promotion
+then only marks their nets global. When nextpnr inserted the buffers
+itself, up to release 1.0, it gave its eight fabric-capable global lines
+out in order of clock load and left core_clk with none and with no
+routing, without an error. ``tools/pnr_report.py`` fails a run in which a
+buffer's net has no routing.
+
 In every routed seed of commit ``01fe6a6`` the nine DCCs, the three PLLs
 and the edge clock cells took the same sites: sdram_pll upper left,
 core_pll upper right, eth_pll lower left, the DCCs of sdram_clk,

@@ -616,7 +616,7 @@ Table 1 lists the findings.
        it lands. Assertions in the controller check that ready is never
        high with the slot full or a refresh owed.
      - SDRAM port (3 of 3) and controller (19 of 19) unit testbenches,
-       block path testbench, full-size run runs/full_1775105 on seeds 1 to
+       block path testbench, full-size run runs/full_0e7b6c0 on seeds 1 to
        4.
    * - R58
      - After an eth reset the PHY renegotiates for seconds, but the
@@ -752,7 +752,7 @@ Table 1 lists the findings.
        promotion is turned off, so every clock that needs a fabric line
        gets one. pnr_report.py fails a run in which a global buffer's net
        has no routing.
-     - Full-size run runs/full_1775105 (every global routed on every
+     - Full-size run runs/full_0e7b6c0 (every global routed on every
        seed). The check fails on the release placement of seed 3.
    * - R68
      - Seed 1 routed in 50 to 80 minutes against 6 to 11 for the others:
@@ -763,7 +763,7 @@ Table 1 lists the findings.
      - medium
      - The closer's list is kept in registers. The release floorplan was
        not the cause.
-     - runs/route_seed1/record.rst (trace), runs/full_1775105 (route
+     - runs/route_seed1/record.rst (trace), runs/full_0e7b6c0 (route
        times).
    * - R69
      - With the work queue at its threshold, a complete block is dropped

@@ -48,7 +48,7 @@ Line coverage            5467ac7      PASS, 96.3 % (3,284 of 3,411 lines) by
 Netlist smoke test       5467ac7      PASS, 19 passed, 0 failed
 Ethernet unit netlist    65bd7cc      PASS, no output difference in 394,803
                                       cycles, 157 registers compared
-Four-state run           5467ac7      PASS, 106 passed, 0 failed
+Four-state run           7ab7885      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
 2 Top-Level Testbench and Line Coverage

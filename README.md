@@ -34,10 +34,11 @@ The test command, which CI runs through `.ci/run`:
 
 It checks the tools, lints and elaborates the design, runs the model's own
 tests, its self-check at 4,096 channels and the check of every committed
-case, the pin plan, every unit testbench, the management testbench and the
-flash image checks, the top-level cases at 4,096 channels (every domain
-reset alone and overlapping, an eth reset with hits waiting and with a
-block record in flight, drifting link and RXC clocks, lane skew),
+case, the pin plan, every unit testbench (among them a 2 s stop of the
+forwarded clock), the management testbench and the flash image checks,
+the top-level cases at 4,096 channels (every domain reset alone and
+overlapping, eth resets and link drops under a PHY model, drifting link
+and RXC clocks, lane skew),
 three planted design faults and one planted constraint fault, synthesis at
 262,144 channels and packing. It ends with `N passed, N failed`. Tests
 that fail today and are known are listed in `tests/known_misses.txt` and
@@ -69,148 +70,169 @@ again only when the content of its inputs changes.
 
 ## Status
 
-**Release 1.0 is commit `5467ac7`.** Every figure in the rows marked
-"release run" comes from one `make full` in a clean checkout of that commit
-with `build/` empty, which ended with exit 0 after 10,701 s and every step
-passing (`runs/full_5467ac7/record.rst`). Later commits change documents,
-test notes and run records only. Rows with another run name it. Known
-issue 3 lists open faults of the eth-reset record path that a review of
-the released RTL found.
+**No release is current.** Release 1.0 (`5467ac7`) met every bar of its
+run, but its bitstreams leave the search core unclocked (known issue 1),
+so it is withdrawn. The figures below come from the runs named in each
+row, at commits after it; the full-size run of this RTL is
+`runs/full_0e7b6c0/record.rst`, and later commits change only the checking
+tools, the documents and the unit that is not yet instantiated. Release
+1.1 with the field upgrade needs its own `make full` from a clean
+checkout.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, all four reported | every seed meets every clock: sdram_clk 137.19, 139.86, 145.54 and 134.73 MHz against 133.33; core_clk 138.50 to 144.49 against 120; eth_clk 136.95 to 144.18 against 125; link_clk 143.80 to 156.37 against 100; rgmii_rx_clk 183.99 to 192.27 against 125; link_eclk 478.47 to 516.80 against 200. No allow-fail or allow-unconstrained option | release run, seeds 1 (committed) to 4 |
-| Hold | nextpnr lists no violation on any seed; computed worst hold slack positive on every clock of every seed, 0.088 ns least | release run, `tools/hold_check.py` |
-| Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | release run, `tools/crossing_check.py` |
-| Interface timing budgets, assumed figures marked | LVDS, both SDRAMs (commands, write data, read capture at both corners, read capture setup margin 0.927 ns and hold margin 0.819 ns), RGMII, flash and MDIO: 0 not met, 0 open on all four seeds | release run, `doc/io_timing.rst` (generated from seed 1) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI step pinplan at `f47b09d` |
-| Bitstream packs, flash image | ecppack packed all four routed seeds; the multiboot flash image built from seed 1 passed its check | release run |
-| Full-length runs in Verilator | three full-size blocks back to back, link +100 ppm, RXC -100 ppm, lane skew 0 to 2,500 ps: 82 of 82 records equal the model's, 96 rows good, 3 blocks complete, none lost; search 36.054 to 36.055 ms per block (last row to block record 36.059 ms at most) against T = 83.879 ms and the stream's block period of 67.13 ms, so the sustained 100,007,936 samples/s is kept | release run (10,354 s), `runs/full_5467ac7/record.rst` |
-| Line coverage of the RTL by the CI testbenches, at least 90 % | 96.3 % (3,284 of 3,411 lines) by every CI testbench (top-level cases, unit, management and flash testbenches); all 127 unhit lines carry a checked reason: 80 not measured by Verilator, 2 unreachable, 13 safety defaults, 32 test gaps (known issue 14) | release run, `tests/release/coverage.sh` |
-| Smoke test on the synthesized netlist | 19 passed, 0 failed | release run |
-| Four-state run in Icarus, no unknown control output after reset | 106 passed, 0 failed, shipping RTL as written | release run |
-| Top-level testbench against the model in CI | 28 cases pass (every domain reset alone and overlapping, an eth reset with hits and with a block record in flight, access in the first cycle after each release, drifting link and RXC clocks, lane skew, link errors, clock stop); whole CI 28 passed, 0 failed, 20 min 1 s on a clean clone with an empty HOME (21 min 51 s at `f47b09d` beside the release run) | `.ci/run` at `73eaea3` |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught; of 25 rows, 15 open faults all caught when last run, 10 shown equivalent | CI at `73eaea3`, `tests/mutation/README.rst` |
-| Protocol models (`make model`) | 40 passed, 0 failed, 207 s of 300 s | release run |
-| Model self-check at 262,144 channels | 5 passed, tree equal to direct sums, 47.7 s | release run |
-| Out of context, a third faster than the clock | SDRAM channel 196.85 MHz and controller 215.01 against 178 (`cbb3407`); at the release commit on seeds 1 to 3 the buffer manager reaches 175.96, 182.98 and 167.56, the block writer 172.89, 179.05 and 176.96 (known issue 16), and the tile reader 183.25 on seed 1, against 178 (`5467ac7`); Ethernet unit 178.44, 175.16 and 184.67 against 166 (`42e13a4`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_core.sh` |
-| Utilization (seed 1) | 24,416 TRELLIS_COMB, 28,427 TRELLIS_FF, 93 DP16KD, 4 MULT18X18D, 146 I/O, 3 PLLs | release run |
+| Every clock met on the committed seed and one other, all four reported | **not met:** eth_clk reaches 92.00, 101.83, 111.35 and 108.05 MHz on seeds 1 to 4 against 125 (MDIO master, known issue 2), and sdram_clk 127.70 MHz on seed 4 against 133.33. Met on every seed: sdram_clk on seeds 1 to 3 (140.79, 142.73, 159.08), core_clk 128.65 to 144.63 against 120, link_clk 135.08 to 141.40 against 100, rgmii_rx_clk 154.27 to 183.86 against 125, lvds_clk 478.47 to 499.00 against 200, ref_clk. Every global clock routed. No allow-fail or allow-unconstrained option | `runs/full_0e7b6c0`, seeds 1 (committed) to 4 |
+| Hold | nextpnr lists no violation; computed worst hold slack positive on every clock of every seed | `runs/full_0e7b6c0`, `tools/hold_check.py` |
+| Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | `runs/full_0e7b6c0`, `tools/crossing_check.py` at `764937f` |
+| Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_0e7b6c0`, `doc/io_timing.rst` (seed 1) |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `0e7b6c0` |
+| Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_0e7b6c0` |
+| Full-length runs in Verilator | not run on this RTL; at release 1.0 three full-size blocks gave 82 of 82 records exact and a search of 36.055 ms per block against T = 83.879 ms | release 1.0 run |
+| Line coverage, at least 90 % | 96.9 % (3,305 of 3,411 lines) from merged data on the RTL of release 1.0 with the new CI tests; not re-measured on this RTL (known issue 14) | `338b9ce` |
+| Smoke test on the synthesized netlist | not run on this RTL (19 passed at release 1.0) | release 1.0 run |
+| Four-state run in Icarus | 106 passed, 0 failed | `7ab7885` |
+| Top-level testbench against the model in CI | 32 cases, every one passing (new: link drops of several blocks and shorter than a block, eth resets under the PHY model, a link that loses lock without errors) | CI dry run at `0e7b6c0` |
+| CI | 33 passed, 0 failed, 0 known misses, 33 min 54 s with four place-and-route runs on the same machine for its first 20 minutes; not timed alone (known issue 18) | `.ci/run` at `0e7b6c0` on a clean clone, empty HOME |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `0e7b6c0` |
+| Protocol models (`make model`) | 29 passed, 0 failed, 262 s of 300 s; with `MODEL_PLANTED=1` 50 passed in 318 s | `96ac036`, `247b435` |
+| Out of context, a third faster than the clock | buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); Ethernet unit 178.67, 176.77 and 181.23 against 166 (`572b30e`, before the MDIO change); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
+| Utilization (seed 1) | 26,120 TRELLIS_COMB, 29,589 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_0e7b6c0` |
 
-Every bar in the table is met at the release commit, except that the
-buffer manager and the block writer are a third faster than sdram_clk out
-of context on some seeds only (known issue 16). Open faults and limits are
-listed below; the eth-reset record path (known issue 3) is the one of high
-severity.
+Met at `0e7b6c0`: the record-path faults R58 to R66 are fixed with tests
+seen failing without their fixes, every global clock is routed, seed 1
+routes as fast as the others, sdram_clk and core_clk are met on the
+committed seed and two others, and the block path units meet 178 MHz out
+of context on seeds 1 to 3. Not met: eth_clk on every seed (known issue
+2). The field upgrade is specified and modelled, and only its chain
+matcher unit is built (known issue 12).
 
 ## Known issues
 
-1. **Seed 1 routes slowly:** the committed seed took 3,025 s to route
-   in the release run, 5 to 8 times the other seeds, with the router's
-   remaining arcs stalled near 22,000 for half of that time (about an
-   hour at `33aed77`, same placement). The cause was not found.
-   `flow/pnr.sh` stops a run after 90 minutes and reports it failed.
-   Router2 routes the same netlist in under two minutes but misses
-   core_clk and sdram_clk on every seed (`runs/full_33aed77/record.rst`).
-2. **Thin margins:** sdram_clk is met by 0.08 ns on seed 4 (134.73 MHz)
-   and by 0.21 ns on the committed seed (137.19 MHz), whose worst path is
-   the buffer manager's mismatch decision with 5.6 ns of route. The record
-   closer's output registers have no reset value inside a process with an
-   asynchronous reset, so yosys gates their load with the eth reset
-   through LSR and that net crosses the die (eth_clk's worst path on
-   seeds 2 and 4). The core's block-record replacement of R48 lies on
-   core_clk's worst path, and the command handshake between an SDRAM
-   port and its controller is still combinational (R57). None of them was
-   changed for the release.
-3. **Eth reset and records (open, high):** after an eth reset the PHY
-   renegotiates for seconds, but the transmitter sends record frames at
-   once, so those frames, the replayed cause-6 gaps of R55 among them, are
-   lost on the wire and still reported sent (R58); the same holds for a
-   link drop. If the first closing record after power-up is lost while the
-   record closer holds it, no gap covers its block (R59). The closer's list
-   that outlives an eth reset can be upset by the reset's asynchronous
-   assertion (R60), and the record counters cannot be reconciled with what
-   the host receives (R61). R62 to R64 are low. None is fixed in release
-   1.0, and the top-level testbench, whose host receives every frame, does
-   not show R58. Besides, an eth reset that begins less than 512 ns after
-   the frame of a block record ends gives that block both its block record
-   and a gap record of cause 6, and the host keeps the block record (R55,
-   Specification, Section 10.2). The 512 ns assumes a PHY transmit latency
-   below 470 ns. No test reaches that window, and no top-level case
-   combines an unreported block record with the open-block gap of R48.
-   `reset_eth_sent` is timed by row and word, so a change of the search
-   timing can move it out of its window, which its own check then reports.
-   A gap event taken by the descriptor cell but not by the core is reported
-   with cause 6 after a core reset (R49, documented only).
-4. **R4's 2 s forwarded-clock stop was not run.** The testbench simulates
-   about 50 us a second during a stop, so 2 s would take about 11 hours. CI
-   runs a 200 us stop; a 500 ms stop passed outside CI at `df71d8b`.
+1. **Release 1.0 bitstreams leave the search core unclocked (R67).**
+   nextpnr, promoting nine clock nets itself, gave its eight
+   fabric-capable global lines out in its own order and left core_clk
+   with no line and no routing, without an error, while its timing report
+   still passed core_clk. Every bitstream of release 1.0 (`5467ac7`) has
+   this fault, so its timing figures describe a design that the bitstream
+   does not implement. The RTL now instantiates its nine global clock
+   buffers, and `tools/pnr_report.py` fails a run in which a global net
+   has no routing (it fails on the release placement). No release has
+   been cut since; release 1.1, with the field upgrade, is the next.
+2. **Timing:** eth_clk is missed on every seed at `0e7b6c0`
+   (92.00 to 111.35 MHz against 125) and sdram_clk on seed 4 (127.70 MHz).
+   The worst eth_clk path of seeds 1, 2 and 4 runs through the MDIO
+   master's sequencer enables, whose registers the status poll of the PHY
+   spread across the die (10.87 ns on seed 1, 9.57 ns of it route); on
+   seed 3 it is the record closer's update of the last block delivered
+   (8.98 ns). Three fixes of earlier worst paths are in the run (MDIO
+   launch and pin registers, closer restart compares, closer take), and
+   the next is to register the MDIO sequencer's enables, since it acts
+   once every 25 cycles, and to keep its logic together. sdram_clk's worst
+   path on seed 4 runs from the block writer through the link FIFO fetch to
+   the SDRAM channel's write push (7.83 ns). core_clk's worst path, the
+   core's record output into the record FIFO, has 0.56 to 1.42 ns of
+   slack. Release 1.0 met eth_clk with 0.70 ns or more
+   (`runs/full_0e7b6c0/record.rst`, Section 3).
+3. **Record path, what remains:** the record-path faults R58 to R66 are
+   fixed (`doc/design_review.rst`). Frames sent between a PHY link drop and
+   its detection are lost on the wire and reported sent; the window is
+   the PHY's own link-fail detection time (assumed) plus the in-band
+   sampling latency or, with the MDIO fallback, one 1 ms poll
+   (Specification, Section 10.2), and the host sees it only as a gap in
+   the packet sequence number (R64). An eth reset that begins less than
+   512 ns after the frame of a block record ends gives that block both its
+   block record and a gap record (R55, PHY transmit latency below 470 ns
+   assumed). A link that drops and returns within the 64-cycle report
+   delay can start the loss gap from a stale last block delivered, so a
+   block could get both records; no PHY does that, and no test reaches it.
+   After a sequence restart during an outage, blocks of the old sequence
+   lost in the same outage get no gap, as for any restart (R66). R49 is
+   documented only. The PHY model of the top-level testbench passes host
+   frames and RXC while the PHY is in reset, and a link drop waits until no
+   frame is on the wire. A core reset that loses a searched block whose
+   records the FIFO still holds (R62) is reached by no test.
+4. **R4's 2 s forwarded-clock stop at the top level was not run** (about
+   11 hours of simulation). The 2 s stop with runt pulses runs in CI at
+   unit level (`tests/unit/clock_stop`: reset controller, clock monitor,
+   link status push and the snapshot age; about 6 to 9 minutes, the longest
+   unit test). CI runs a 200 us stop at the top level.
 5. **R8's recovery bound is met by 1.1 us** in `reset_boundary` (2.595 T
-   after the release); counted from the read start it would be missed by
-   2.9 us.
-6. **Search core out of context:** with the tile buffer placed in the same
-   run (`flow/ooc_core.sh`, heap placer, because the static placer does not
-   finish this netlist alone) core_clk reaches 170.1, 164.8 and 181.6 MHz
-   on seeds 1 to 3 at `58230f4` against 160. The earlier figure of
-   157.9 MHz was not reproduced, and `flow/ooc_core.sh` has not been seen
-   to fail. The bring-up test `tests/unit/search_core_bringup` passes
-   (7 runs, about 5 minutes) and is not in CI; its run with slot returns
-   held back is the only test of a second waiting return.
+   after the release, measured at release 1.0); counted from the read
+   start it would be missed by 2.9 us.
+6. **Search core bring-up not in CI:** `tests/unit/search_core_bringup`
+   (8 runs, about 5 minutes) holds the only test of R63
+   (`search_core_resets`, about 1 s alone). The second waiting slot
+   return is now in CI (`tests/unit/slot_return`). The search core with its
+   tile buffer was last timed out of context at `58230f4` (170.1, 164.8
+   and 181.6 MHz against 160).
 7. **Assumed figures:** the DELAYF and DELAYG step (25 ps), the RGMII clock
-   tree (1.0 to 2.0 ns, which leaves about 0.2 ns of RGMII receive margin),
-   the USRMCLK delay, the SPI NOR and SDRAM device figures, the PHY's
-   transmit latency and the board delays are assumptions, marked as such
-   in `doc/io_timing.rst`. Clock-tree skew within a clock is checked by no
-   tool, and the fast corner is taken from the least routed delays.
+   tree (1.0 to 2.0 ns), the USRMCLK delay, the SPI NOR and SDRAM device
+   figures, the PHY's transmit latency, reset width (10 ms) and link-fail
+   detection time, and the board delays are assumptions, marked as such in
+   the documents. Clock-tree skew within a clock is checked by no tool,
+   and the fast corner is taken from the least routed delays.
 8. **Flash:** RECONFIG from the field image loads the golden image (R51,
    assumed device behaviour); flash CS is low from the end of
-   configuration until the first eth_clk edge, because its output register
-   can only clear; the flash clock register is placed by a fixed site in
-   the RTL; the full-size image's load time of about 7.1 s is computed.
+   configuration until the first eth_clk edge; the flash clock register is
+   placed by a fixed site in the RTL; the full-size image's load time of
+   about 7.1 s is computed.
 9. **Link receiver:** the lock settles about 4 steps (100 ps) inside the
    eye and then centres one step per frame, and the four-cycle sample lag
-   it relies on comes from the project's own cell models, not from a
-   datasheet.
-10. **Murphi:** `make model` runs async_fifo with one reset after
-    power-up, and with one reset of each side from an empty start without
-    the progress drain. Two resets from power-up (372 s) and any number
-    (352 s) ran by hand, as did handoff.m's sdram and core resets together
-    (140 s) and the pipeline model's page in flight and liveness search.
-    The FIFO model's wr_far_clear check has one planted fault
-    (async_fifo_clear_never); the eth reset's effect on the core's block
-    record (R48) is covered by the top-level case alone.
+   it relies on comes from the project's own cell models.
+10. **Murphi:** to keep `make model` under five minutes on a loaded
+    machine its 21 planted faults run only with `MODEL_PLANTED=1` (50
+    passed in 318 s at `247b435`); the default run has 29 checks (262 s at
+    `96ac036`). The mask page model leaves out copy and write lengths, RAM
+    ports, the generation field, the device-choice rules and the chain
+    tables, and does not check D34. Earlier limits of the async_fifo and
+    handoff models are in `doc/protocol_model.rst`.
 11. **Testbench limits:** in a request for several domains only the last
     release gets the first-cycle access check; the overlap window of R24
-    is reached only by the crossing unit test. Drivers that write in the
-    time step of a rising edge remain in tests where that was shown
-    harmless (`doc/verification.rst`, Section 7). The top-level SDRAM
-    model starts a write one cycle later than the controller can, so only
-    the SDRAM port testbench covers the write buffer's zero-slack start.
-    The Ethernet unit, bring-up and netlist testbenches do not check
-    closing_sent. The coverage figure counts no case arm inside a function
-    (a Verilator limit), and the unit lane does not check that each unit
-    testbench wrote coverage data.
-12. **Not built:** the field upgrade (block-to-block hit chaining and the
-    host-loaded channel-group mask).
-13. **Device size:** the design uses about 24,000 LUT-and-carry cells at
-    full size. The requirements' estimate of 49,300 LUTs assumed four
-    RAM-based engines; this design streams one engine, and the count is
-    reported as it comes out.
-14. **Coverage test gaps:** 32 reachable RTL lines are reached by no CI
-    test. Each is listed in `tests/release/coverage_reasons.txt` with the
-    test that would reach it (the gap queue full, a link loss between a
-    row header and its first word, the RGMII receive FIFO full, loss of
-    link lock without errors, a second waiting slot return).
-15. **Unread signals left:** the buffer manager's `last_started` and
-    `start_settings[72:8]`, the block writer's `update[2]`, the tile
-    reader's `sigma` (read by the tile gain testbench only), `trial[32]` in
-    the tile gain unit, the descriptor's epoch field (always zero), and the
-    parameters `FIELD_BYTES` of the transmitter and `RECORD_MAGIC` of the
-    Ethernet package. Yosys removes them; the source still carries them.
-16. **Out-of-context margins of the block path:** at `5467ac7` the buffer
-    manager reaches 167.56 to 182.98 MHz and the block writer 172.89 to
-    179.05 MHz on seeds 1 to 3 of `flow/ooc.sh`, against the 178 MHz that
-    is a third above sdram_clk; `ffdb6f3` gave 182.6 and 182.3 on seed 1
-    alone. The buffer manager's worst path starts at its other-device
-    fact, the block writer's is the statistics square. In the full design
-    the buffer manager's mismatch decision is the worst sdram_clk path of
-    seeds 1 and 2 (known issue 2).
+    is reached only by the crossing unit test; the top-level SDRAM model
+    starts a write one cycle later than the controller can; the coverage
+    figure counts no case arm inside a function (a Verilator limit).
+    The block path case `gap_queue_full_busy` (run by name, not in CI)
+    fails one check on the testbench's device model, which expects rule 2
+    after a complete block dropped unqueued (R69).
+12. **Field upgrade, not built:** the mask and chaining are specified
+    (Specification, Sections 13 and 14; Interfaces, Section 6), modelled
+    bit-exactly with their cases and detection study, and the mask pages
+    are model-checked (Buffer Handoff Protocol Model, Section 10). The chain
+    matcher unit (`rtl/core/chain_matcher.sv`) is written, passes its unit
+    testbench (151 passed) and times at 169.87, 168.92 and 169.18 MHz out of
+    context on seeds 1 to 3 at `3027c4d`, but is not instantiated; it uses
+    3,361 LUT-and-carry cells and 12 DP16KD alone. The mask RTL, the
+    settings-copy extension, the top-level cases, U1 to U12's RTL tests and
+    the planted faults of the new lines are not done. The specification
+    gives the sdram domain four mask copies and the protocol model's D33
+    three copies with a wait; the RTL must settle on one and both
+    documents follow. The unit's cycle bound has no margin on two blocks.
+13. **Device size:** about 26,000 LUT-and-carry cells at full size against
+    the requirements' estimate of 49,300 LUTs for four RAM-based engines;
+    this design streams one engine, and the count is reported as it comes
+    out.
+14. **Coverage:** 96.9 % (3,305 of 3,411 lines) from merged data of the CI
+    testbenches at `338b9ce`, whose RTL is that of release 1.0, with 11 test
+    gap lines left in `tests/release/coverage_reasons.txt`. The coverage
+    script was not run on the RTL of this commit, which changed the record
+    path, the block path, the SDRAM port and the core; the chain matcher's
+    lines carry no reasons yet.
+15. **Unread bits left:** Verilator reports unread fields of struct-typed
+    selects in the hit finder and the search core; yosys drops them. No
+    whole unread signal or parameter is left in the design's files.
+16. **Release checks not run at this commit:** the netlist smoke test, the
+    full-length run, the Ethernet unit's out-of-context run after the MDIO
+    change and the interface budget document regeneration. The four-state
+    run passed at `7ab7885` (106 passed, 0 failed).
+17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
+    `next_row`, `next_col` and `next_len` have no reset inside a process
+    with an asynchronous reset, so yosys gates their load with the reset
+    through LSR, the pattern that the record closer's output registers
+    had.
+18. **CI time:** the dry run at `0e7b6c0` took 33 min 54 s while four
+    place-and-route runs shared the machine (top-level lane 1,640 s, unit
+    lane with the planted faults after it about 1,900 s); it was not timed
+    alone. The four new record-path cases and `link_silence` take 200 to
+    500 s each under that load, and `tests/unit/clock_stop` with its 2 s
+    stop 606 s. `tests/top/run.sh` starts the largest stimulus files first,
+    which is not the longest case first.

@@ -38,6 +38,19 @@ routed.json     placed cells, their clock nets, the PLL settings and the
 pnr.log         nextpnr's hold violations and the final Fmax block
 ==============  ============================================================
 
+``flow/pnr.sh`` keeps a folder when the checksum of its inputs (the
+synthesized netlist, the constraints, the floorplan, the script, the
+nextpnr version, the seed and the placer) is unchanged. The outcome of the
+run is recorded with that checksum after every check of the run: the exit
+of nextpnr (a time-out after 90 minutes included), the exit of ecppack and
+that of ``tools/pnr_report.py``, which fails a run without routed clock
+figures or with a global clock net that has no routing. A kept folder
+exits with its recorded outcome, and ``tools/pnr_report.py`` runs on it
+again. A new run first deletes the outputs of the last one. CI checks this
+with stand-ins for nextpnr and ecppack (``tests/flow/run.sh``): a met run,
+a missed clock, an unrouted global net, a time-out and a failed pack each
+keep their outcome on a rerun without a second place and route.
+
 2 Crossing Check
 ================
 

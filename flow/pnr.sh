@@ -19,11 +19,18 @@ mkdir -p "$out"
 
 stamp=$( (cat "$synth" constraints/dedop.lpf flow/pnr.sh flow/floorplan.py; nextpnr-ecp5 --version 2>&1; echo "$seed $placer") \
          | sha256sum | cut -c1-16)
-if [ -f "$out/report.json" ] && [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$stamp" ]; then
-  echo "pnr: inputs unchanged ($stamp), keeping $out"
-  exit 0
+
+# A kept run gives the outcome that it was recorded with, and the check of
+# the global clock nets runs again.
+if [ "$(cat "$out/inputs.sha" 2>/dev/null)" = "$stamp" ] && [ -f "$out/result" ]; then
+  result=$(cat "$out/result")
+  echo "pnr: inputs unchanged ($stamp), keeping $out, recorded exit $result"
+  python3 tools/pnr_report.py "$out" || exit 1
+  exit "$result"
 fi
-rm -f "$out/inputs.sha"
+rm -f "$out/inputs.sha" "$out/result" "$out/exit" "$out/seconds" "$out/report.json" "$out/routed.json" \
+      "$out/dedop_top.config" "$out/dedop_top.bit" "$out/ecppack.exit" "$out/summary.txt" \
+      "$out/placement.tsv" "$out/placement.png" "$out/floorplan.txt"
 
 # place and route
 start=$(date +%s)
@@ -47,9 +54,18 @@ echo "$status" > "$out/exit"
 if [ -f "$out/dedop_top.config" ]; then
   ecppack --compress "$out/dedop_top.config" "$out/dedop_top.bit" > "$out/ecppack.log" 2>&1 \
     && echo 0 > "$out/ecppack.exit" || echo 1 > "$out/ecppack.exit"
+else
+  echo "no config" > "$out/ecppack.exit"
 fi
 
 [ -f "$out/placement.tsv" ] && python3 tools/placement_png.py "$out/placement.tsv" "$out/placement.png"
+
+# The outcome is recorded with the stamp, after every check of the run.
+report=0
+python3 tools/pnr_report.py "$out" || report=1
+result=$status
+[ "$result" -eq 0 ] && [ "$(cat "$out/ecppack.exit")" != 0 ] && result=1
+[ "$result" -eq 0 ] && result=$report
+echo "$result" > "$out/result"
 echo "$stamp" > "$out/inputs.sha"
-python3 tools/pnr_report.py "$out"
-exit "$status"
+exit "$result"

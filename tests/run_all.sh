@@ -120,10 +120,11 @@ rm -f "$logs/synth.status" "$logs/pack.status"
 ( run_step synth make -s synth; run_step pack make -s pack ) &
 pending+=(synth pack)
 
-# The management testbench and the flash image checks run with the units.
+# The management testbench, the flash image checks and the rerun check of
+# the place-and-route script run with the units.
 units=()
 scripts=()
-for script in tests/unit/*/run.sh tests/mgmt/run.sh tests/flash/run.sh; do
+for script in tests/unit/*/run.sh tests/mgmt/run.sh tests/flash/run.sh tests/flow/run.sh; do
   unit=$(basename "$(dirname "$script")")
   case $unit in *_bringup) continue ;; esac
   units+=("$unit")

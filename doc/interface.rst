@@ -56,10 +56,13 @@ without a reply.
 
 The UDP checksum of a received datagram is not checked, because the FCS
 already covers the frame. VLAN tags, IP options, ICMP and multicast are
-not supported. Frames are processed one at a time in arrival order, and a
-frame that needs a reply is not processed until the previous reply has been
-handed to the transmitter. A frame that finds the receive FIFO full is
-dropped whole and counted in RX_DROPPED.
+not supported. Frames are processed one at a time in arrival order. A
+frame that needs a reply is processed after the previous reply has been
+sent, and a request is not executed while a record frame is being sent. A
+frame that finds the receive FIFO full is dropped whole and counted in
+ETH_RX_DROPPED. A frame received with RX_ER asserted in any byte is dropped
+and counted in ETH_RX_ERRORS, also when its FCS is good, as IEEE 802.3
+treats it as received in error.
 
 After an eth-domain reset a frame is received when its SFD arrives after
 the reset has ended, even when its preamble began during the reset. A
@@ -83,7 +86,12 @@ never sends an ARP request and keeps no ARP cache.
 
 A frame is never interrupted. When a reply and a record packet are both
 waiting, the reply is sent first. A reply leaves within 50 us of the end of
-its request frame. A record packet is sent only while the link is up, and
+its request frame while at most three hosts have a request outstanding.
+Each further host can add about 15 us, because every request waiting ahead
+of it costs its reply, the record packet that the idle transmitter starts
+between two requests (8.7 us) and up to 3.1 us of execution. With four
+hosts each reading 64 registers the latest reply leaves 54.6 us after its
+request. A record packet is sent only while the link is up, and
 is otherwise discarded (Section 3.1).
 
 2 Register Protocol
@@ -118,7 +126,8 @@ Bytes   Field   Value
 ======  ======  ==============================================================
 0-1     magic   0xDEDA
 2-3     seq     copied from the request
-4       op      request op + 0x80, and + 0x40 when the reply is a repeat
+4       op      request op + 0x80, and + 0x40 when a repeated write is
+                answered from the stored outcome
 5       status  Table 4
 6       done    number of words executed, 0 to 64
 7       zero
@@ -160,7 +169,8 @@ seq equal to the stored one, op write           not executed again. The
                                                 stored status and done count
                                                 are replied, op + 0xC0
 seq equal to the stored one, op read            executed again. Current
-                                                values are returned
+                                                values are returned, op +
+                                                0x80
 first request after an eth-domain reset         executed (nothing is stored)
 ==============================================  ==============================
 
@@ -177,7 +187,10 @@ repeated read is harmless.
 Table 6 gives the register map. Addresses are word addresses. Access is R
 (read-only), W (write-only, reads as the value given) or RW. Counters are
 32 bits unless a width is given, wrap around, and clear only with the reset
-of the domain that keeps them.
+of the domain that keeps them. The three link error counters
+LINK_CRC_ERRORS, LINK_LENGTH_ERRORS and LINK_ALIGN_LOSSES stop at 0xFFFF
+instead. A frame a few words short or long can fail both link checks, and
+each is counted on its own.
 
 ===========  ======================  ======  ==============  ================================
 Address      Name                    Access  Reset           Content
@@ -214,8 +227,12 @@ Address      Name                    Access  Reset           Content
 0x0032       CLOCK_STATUS            R       0               Table 9
 0x0040       LINK_STATE              R       0               [0] locked, snapshot
 0x0041       LINK_ROWS_GOOD          R       0               snapshot
-0x0042       LINK_CRC_ERRORS         R       0               [15:0] snapshot
-0x0043       LINK_LENGTH_ERRORS      R       0               [15:0] snapshot
+0x0042       LINK_CRC_ERRORS         R       0               [15:0] frames whose CRC does not
+                                                             match at the place that the
+                                                             frame length gives, snapshot
+0x0043       LINK_LENGTH_ERRORS      R       0               [15:0] frames followed by a
+                                                             word that is neither idle nor
+                                                             training, snapshot
 0x0044       LINK_ALIGN_LOSSES       R       0               [15:0] snapshot
 0x0047       LINK_AGE                R       0               [23:0] us since the snapshot
 0x0050       SDRAM_STATE             R       0               Table 10, snapshot
@@ -235,11 +252,13 @@ Address      Name                    Access  Reset           Content
 0x0070       ETH_STATE               R       0               Table 11
 0x0071       ETH_FRAMES_RECEIVED     R       0               frames accepted
 0x0072       ETH_FRAMES_SENT         R       0               frames sent
-0x0073       ETH_RX_ERRORS           R       0               [15:0] bad FCS or length
+0x0073       ETH_RX_ERRORS           R       0               [15:0] bad FCS or length, or
+                                                             RX_ER in any byte
 0x0074       ETH_RX_DROPPED          R       0               [15:0] receive FIFO full
 0x0075       ETH_PACKET_SEQ          R       0               next record packet sequence
 0x0076       ETH_RECORDS_SENT        R       0               records in record packets sent
-0x0077       ETH_REPEATS             R       0               [15:0] repeated requests seen
+0x0077       ETH_REPEATS             R       0               [15:0] repeated requests seen,
+                                                             reads included
 0x0078       MDIO                    RW      0               Table 12
 0x0079       ETH_LINK                R       0               [0] link up for records [1] in-band
                                                              link seen [2] poll link bit
@@ -437,8 +456,8 @@ and ``tools/flash_image.py``) holds 2,139,939 bytes from address 0, which
 is 33 blocks, 8,359 pages and 51 % of the field range, and loads in about
 7.1 s at that clock (not measured).
 
-Table 14 gives FLASH_COMMAND. The key in bits 31:16 must be 0xF1A5, or the
-write gives REFUSED.
+Table 14 gives FLASH_COMMAND. The key in bits 31:16 must be 0xF1A5 and the
+op is in bits 15:0. Another key or any other op gives REFUSED.
 
 ======  =========  =====================================================
 Op      Name       Action
@@ -472,7 +491,8 @@ Bits     Content
 =======  ===============================================================
 0        busy
 7:4      result of the last command: 0 done, 1 refused, 3 time-out
-31:16    commands completed since the eth-domain reset
+31:16    commands ended, done or timed out, since the eth-domain
+         reset. A refused command is not counted
 =======  ===============================================================
 
 The time-outs are 4 s for ERASE and 10 ms for PROGRAM, against assumed
@@ -611,7 +631,9 @@ after an eth reset                          committed masks are cleared
 Read of a domain in reset or clock stopped  last snapshot and its age
 Reset request for a domain in reset         ignored
 eth reset request                           reply sent first, then reset
-Destination change while records flow       used from the next packet
+Destination change while records flow       used from the next record
+                                            frame that starts after the
+                                            write
 Card MAC or IP change                       used after the reply is sent
 Reply and record packet both waiting        reply first, no frame cut
 Host MDIO write during a status poll        OK and busy, the access starts

@@ -20,18 +20,18 @@ The row length is the top-level parameter ``CHANNELS`` (262,144 shipping,
 
 Table 1 lists the clock domains.
 
-==============  =========  ==============================================
-Domain          Frequency  Logic
-==============  =========  ==============================================
-link_clk        100 MHz    link receiver, link FIFO write side
-sdram_clk       133.33 MHz controllers, block writer, buffer manager,
-                           tile reader, normalizer, tile-buffer write
-core_clk        120 MHz    tile-buffer read, shear reader, engine,
-                           hit finder, record FIFO write side
-eth_clk         125 MHz    MAC transmit, UDP, register bus, flash
-rgmii_rx_clk    125 MHz    MAC receive front end
-ref_clk         25 MHz     PLL reference, reset controller, clock monitors
-==============  =========  ==============================================
+==============  ==========  ==============================================
+Domain          Frequency   Logic
+==============  ==========  ==============================================
+link_clk        100 MHz     link receiver, link FIFO write side
+sdram_clk       133.33 MHz  controllers, block writer, buffer manager,
+                            tile reader, normalizer, tile-buffer write
+core_clk        120 MHz     tile-buffer read, shear reader, engine,
+                            hit finder, record FIFO write side
+eth_clk         125 MHz     MAC transmit, UDP, register bus, flash
+rgmii_rx_clk    125 MHz     MAC receive front end
+ref_clk         25 MHz      PLL reference, reset controller, clock monitors
+==============  ==========  ==============================================
 
 2 Crossing Cells
 ================

@@ -27,6 +27,10 @@ The row length N is a parameter. The shipping value is 262,144 channels and
 the reduced value used in CI is 4,096 channels. Everything else, including
 the block of 32 rows and the tile of 1,024 home channels, is the same at
 both sizes. Every figure below is for the shipping size unless N is named.
+The row period is fixed only at the shipping size. At a reduced N the least
+row period is one frame with no idle word after it, 69 + ceil(16N / 20)
+link_clk cycles (3,346 cycles or 33.46 us at 4,096 channels), and every
+block is still searched within its block period.
 
 2 Rates
 =======
@@ -70,7 +74,9 @@ worst record output, with every start channel hitting, also fits inside T,
 with chaining on as well, so a host that receives at line rate never causes
 a search abort. Every block's search must end within T of the block's last
 row, because row 0 of the block after next then needs its device (Section
-5.4).
+5.4). A search ends here when the last tile of the block has been read from
+its device, which frees the device. The core then searches that tile and
+issues the block record.
 
 2.2 Figures of the requirements that disagree
 ---------------------------------------------
@@ -236,17 +242,23 @@ drift is followed without a loss of lock.
 4.3 Row checks and loss of lock
 -------------------------------
 
-A frame gives a good row when its CRC matches and the word after its CRC is
-idle or training (length good). A lane that fails within a frame shows as a
-CRC error. The receiver declares the link down, sends LINK_DOWN to the
-block writer and counts an alignment loss in the following cases:
+A frame gives a good row when its CRC matches at the place that the frame
+length gives and the word after its CRC is idle or training (length good).
+The two checks are counted apart (LINK_CRC_ERRORS and LINK_LENGTH_ERRORS),
+so a frame a few words short or long can count in one or both. A lane that
+fails within a frame shows as a CRC error. The receiver declares the link
+down, sends LINK_DOWN to the block writer and counts an alignment loss in
+the following cases:
 
 * a lane shows no training pattern where the training of a frame is due
 * the sync word is not found on all lanes in one word after training, in
   two consecutive frames
 * no frame starts within 2^19 link_clk cycles (5.24 ms, two row periods)
-* the forwarded clock stops for more than 16 ref_clk cycles (0.64 us), seen
-  by the clock monitor, which resets the link domain.
+
+When the forwarded clock stops for more than 16 ref_clk cycles (0.64 us),
+the clock monitor resets the link domain. The block being written is lost
+as in a link loss, and no alignment loss is counted, because the reset
+clears LINK_ALIGN_LOSSES.
 
 A single frame whose sync word is missing is dropped, which the block
 writer then sees as a missing row. After a loss the receiver trains again

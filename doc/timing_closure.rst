@@ -324,7 +324,7 @@ registers fed through one LUT from a neighbour, where the bound of Section
 2.2 scales the whole arrival and is pessimistic.
 
 4 Results at 577a7d0
-===================
+====================
 
 4.1 Runs
 --------

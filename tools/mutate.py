@@ -5,6 +5,7 @@
 # ============================================================================
 
 import argparse
+import concurrent.futures
 import hashlib
 import os
 import random
@@ -310,10 +311,13 @@ def run(ids, ci, keep):
 
     # A gone line fails the run even for an equivalent fault, so the row is
     # taken out of the table rather than skipped unseen.
+    # Each fault runs its check in a tree copy of its own, several at once.
+    with concurrent.futures.ThreadPoolExecutor(int(os.environ.get("MUTANT_JOBS", "4"))) as pool:
+        outcomes = list(pool.map(lambda row: run_one(row, keep), rows))
+
     caught = missed = 0
     gone = []
-    for row in rows:
-        status, detail, output = run_one(row, keep)
+    for row, (status, detail, output) in zip(rows, outcomes):
         if status == "caught":
             code, reference = baseline(check_for(row["path"]))
             if code is None:

@@ -47,6 +47,10 @@ module eth_top
   input  logic                      record_dropped,
   input  logic                      gap_issued,
 
+  // status LEDs, sampled in ref_clk
+  output logic                      block_sent_toggle,
+  output logic                      inband_link,
+
   // committed settings toward the sdram domain
   output logic                      settings_valid,
   input  logic                      settings_ready,
@@ -138,6 +142,8 @@ module eth_top
       if (inband_status[0]) inband_seen <= 1'b1;
       link_up <= clock_status[4] && phy_released && (inband_seen ? inband_status[0] : poll_link);
     end
+
+  assign inband_link = inband_status[0];
 
   logic        parser_write;
   logic [5:0]  parser_write_address;
@@ -298,26 +304,27 @@ module eth_top
   logic [127:0] record_read_data;
 
   record_packer packer (
-    .clk              (eth_clk),
-    .rst              (record_rst),
-    .rec_valid        (rec_valid),
-    .rec_ready        (rec_ready),
-    .rec_data         (rec_data),
-    .write_enable     (record_write),
-    .write_address    (record_write_address),
-    .packet_valid     (packet_valid),
-    .packet_buffer    (packet_buffer),
-    .packet_count     (packet_count),
-    .packet_sent      (packet_sent),
-    .packet_discarded (packet_discarded),
-    .record_active    (record_active),
-    .link_up          (link_up),
-    .loss_request     (loss_request),
-    .records_lost     (records_lost),
-    .frame_discarded  (frame_discarded),
-    .discarded_count  (discarded_count),
-    .closing_sent     (closing_sent),
-    .closing_lost     (closing_lost)
+    .clk               (eth_clk),
+    .rst               (record_rst),
+    .rec_valid         (rec_valid),
+    .rec_ready         (rec_ready),
+    .rec_data          (rec_data),
+    .write_enable      (record_write),
+    .write_address     (record_write_address),
+    .packet_valid      (packet_valid),
+    .packet_buffer     (packet_buffer),
+    .packet_count      (packet_count),
+    .packet_sent       (packet_sent),
+    .packet_discarded  (packet_discarded),
+    .record_active     (record_active),
+    .link_up           (link_up),
+    .loss_request      (loss_request),
+    .records_lost      (records_lost),
+    .frame_discarded   (frame_discarded),
+    .discarded_count   (discarded_count),
+    .closing_sent      (closing_sent),
+    .closing_lost      (closing_lost),
+    .block_sent_toggle (block_sent_toggle)
   );
 
   // One RAM per 32-bit word, so that the transmitter can pick a byte

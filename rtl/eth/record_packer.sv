@@ -33,7 +33,8 @@ module record_packer
   output logic [6:0]   discarded_count,
 
   output logic         closing_sent,
-  output logic         closing_lost
+  output logic         closing_lost,
+  output logic         block_sent_toggle
 );
 
   // rst is asserted synchronously, so the reports and records_lost, which
@@ -143,5 +144,30 @@ module record_packer
       settle_sent <= {settle_sent[SETTLE-2:0], packet_sent && closing[send]};
       settle_lost <= {settle_lost[SETTLE-2:0], discard && closing[send]};
     end
+
+  // ==========================================================================
+  // Block record sent
+  // ==========================================================================
+  // One toggle for each frame sent that ends in a block record, taken into
+  // ref_clk for the status LED. The toggle has no reset, so that an eth
+  // reset never shows as a frame sent.
+  logic block [2];
+  logic block_toggle = 1'b0;
+
+  always_ff @(posedge clk)
+    if (rst) begin
+      block[0] <= 1'b0;
+      block[1] <= 1'b0;
+    end else begin
+      if (accept && last)
+        block[fill] <= rec_data[127:120] == REC_BLOCK;
+      if (release_send)
+        block[send] <= 1'b0;
+    end
+
+  always_ff @(posedge clk)
+    if (packet_sent && block[send]) block_toggle <= !block_toggle;
+
+  assign block_sent_toggle = block_toggle;
 
 endmodule

@@ -10,7 +10,8 @@ module dedop_top
   parameter int STABLE_CYCLES = 2500,
   parameter int SDRAM_INIT_CYCLES = 26667,
   parameter int PHY_RESET_CYCLES  = 1250000,
-  parameter int PHY_POLL_CYCLES   = 125000
+  parameter int PHY_POLL_CYCLES   = 125000,
+  parameter int LED_HOLD_CYCLES   = 25000000
 ) (
   input  logic        ref_clk_25,
 
@@ -700,6 +701,8 @@ module dedop_top
   // ==========================================================================
   // Ethernet
   // ==========================================================================
+  logic eth_block_sent, eth_inband_link;
+
   eth_top #(
     .CHANNELS         (CHANNELS),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
@@ -732,6 +735,8 @@ module dedop_top
     .record_taken       (record_taken),
     .record_dropped     (record_dropped),
     .gap_issued         (gap_issued),
+    .block_sent_toggle  (eth_block_sent),
+    .inband_link        (eth_inband_link),
     .settings_valid     (eth_settings_valid),
     .settings_ready     (eth_settings_ready),
     .settings           (eth_settings),
@@ -753,6 +758,40 @@ module dedop_top
   // ==========================================================================
   // Status lights
   // ==========================================================================
-  assign led = {core_status[CORE_STATUS_W-1], block_reading, link_locked, link_clock_present};
+  logic                                 led_locked, led_inband_link, led_block_sent;
+  logic                                 led_block_seen = 1'b0;
+  logic [$clog2(LED_HOLD_CYCLES+1)-1:0] led_hold = '0;
+  logic [3:0]                           led_state = 4'b1000;
+
+  sync_bits #(.W(1)) led_link_sync (
+    .clk (ref_clk),
+    .rst (1'b0),
+    .d   (link_locked),
+    .q   (led_locked)
+  );
+
+  sync_bits #(.W(2)) led_eth_sync (
+    .clk (ref_clk),
+    .rst (1'b0),
+    .d   ({eth_block_sent, eth_inband_link}),
+    .q   ({led_block_sent, led_inband_link})
+  );
+
+  // block record sent within the hold time
+  always_ff @(posedge ref_clk) begin
+    led_block_seen <= led_block_sent;
+    if (led_block_sent != led_block_seen)
+      led_hold <= $bits(led_hold)'(LED_HOLD_CYCLES);
+    else if (led_hold != 0)
+      led_hold <= led_hold - 1'b1;
+  end
+
+  // The reset controller holds a domain in reset while its PLL is unlocked,
+  // so its four requests cover both causes of led[3].
+  always_ff @(posedge ref_clk)
+    led_state <= {link_reset_request | sdram_reset_request | core_reset_request | eth_reset_request,
+                  led_inband_link, led_hold != 0, led_locked};
+
+  assign led = led_state;
 
 endmodule

@@ -37,6 +37,7 @@ module tb_eth;
   logic         closing_sent, closing_lost, records_lost, record_rst;
   logic         loss_request = 1'b0;
   logic         record_taken = 1'b0, record_dropped = 1'b0, gap_issued = 1'b0;
+  logic         block_sent_toggle, inband_link;
   logic         settings_valid, settings_ready = 1'b1;
   settings_t    settings;
   logic         sdram_in_reset = 1'b0;

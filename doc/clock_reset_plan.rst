@@ -112,6 +112,8 @@ Resets                 ``link_reset``, ``sdram_reset``,     reset_sync        re
 Reset and clock state  ``eth_status_sync``                  sync_bits         ref, eth         8.0 ns
 Link clock monitor     ``resets.monitor_sync_cell``         sync_bits         link_eclk, ref   40 ns
 RXC monitor            ``rx_monitor.sample``                sync_bits         rgmii_rx, ref    40 ns
+LED levels             ``led_link_sync``                    sync_bits         link, ref        40 ns
+LED events             ``led_eth_sync``                     sync_bits         eth, ref         8.0 ns
 Link clock sequence    ``link.eclk_sync``,                  sequenced levels  ref, link_eclk   40 ns
                        ``link.eclk_divider``
 Read capture           ``phy_a``, ``phy_b`` IREG to         register pair     capture, sdram   11.4
@@ -125,9 +127,14 @@ Link gearing           IDDRX2F of ``lvds_data_p``           IDDRX2F           li
                                                                               link_clk
 =====================  ===================================  ================  ===============  =========
 
-The LED levels row of Table 11 has no instance. The LEDs are driven from
-registers of the ref, link, sdram and core domains straight to their
-pins, so no synchronizer is built for them.
+The four LEDs are driven from ref_clk registers. The receiver's lock
+crosses from the link domain in ``led_link_sync``. The in-band link bit
+and the packetizer's toggle for a block record sent cross from the eth
+domain in ``led_eth_sync``, whose bound is that of a toggle. led[3] is
+taken from the four reset requests of ``reset_ctrl``, which are ref_clk
+registers already, so it needs no synchronizer. The crossing check reports
+``led_eth_sync`` under the Reset requests row, which has the same cell,
+direction and bound.
 
 Two inputs are synchronized without being clock crossings. The PLL lock
 outputs enter the ref domain through ``resets.lock_sync_cell`` and the eth

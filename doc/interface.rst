@@ -741,12 +741,25 @@ active high.
 ==========  ==============================================================
 Output      Meaning
 ==========  ==============================================================
-led[0]      link locked (training found, lanes aligned)
+led[0]      link locked (training found, lanes aligned), LINK_STATE bit 0
 led[1]      a block record was sent within the last second
-led[2]      Ethernet link up (RGMII in-band status)
+led[2]      Ethernet link up (link bit of the RGMII in-band status)
 led[3]      any domain in reset or any PLL unlocked
 reconfig_n  low for 8.192 us after a RECONFIG request, otherwise high
 ==========  ==============================================================
+
+Every LED is a ref_clk register. led[0] follows the receiver's lock, and
+led[2] the in-band link bit as the eth domain has synchronized it, within
+three ref_clk cycles (120 ns). led[2] is low while the eth domain is in
+reset and while the PHY sends no in-band status, and it keeps its last
+value while RXC is absent. led[3] follows a reset request of the reset
+controller within one ref_clk cycle and a PLL losing lock within four.
+It falls one cycle after the controller releases the last request.
+led[1] rises within 200 ns after the transmitter ends a frame whose
+packet was closed by a block record, and a block record in a discarded
+frame does not light it. It then stays high for LED_HOLD_CYCLES ref_clk
+cycles (a parameter of ``dedop_top``, 25,000,000 or 1 s), and each further
+such frame starts the count again.
 
 The board is assumed to wire ``reconfig_n`` to PROGRAMN, to hold the PHY in
 RGMII mode with its receive clock delay enabled and transmit clock delay

@@ -509,6 +509,9 @@ loss_request               in   the closer asks for records_lost after a reset
 record_taken               in   one pulse per record the closer takes, drops
 record_dropped                  or issues as a gap, for the counters
 gap_issued
+block_sent_toggle          out  toggles when a frame closed by a block record
+                                has been sent, no reset on its flip-flop
+inband_link                out  in-band link bit, synchronized into eth_clk
 settings_valid             out  committed copy offered to the sdram domain
 settings_ready             in
 settings[$bits(settings_t)] out committed copy and its generation

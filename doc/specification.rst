@@ -641,7 +641,8 @@ Resets                 ref           each domain   reset release                
 Reset and clock state  ref           eth           RESET_STATE, CLOCK_STATUS      sync_bits             8.0 ns
 Link clock monitor     link_eclk     ref           divided clock                  sync_bits             40 ns
 RXC monitor            rgmii_rx_clk  ref           divided clock                  sync_bits             40 ns
-LED levels             link, eth     ref           locked, record sent, link up   sync_bits             40 ns
+LED levels             link          ref           receiver locked                sync_bits             40 ns
+LED events             eth           ref           block sent toggle, link bit    sync_bits             8.0 ns
 Link clock sequence    ref           link_eclk     ECLKSYNCB stop, CLKDIVF reset  sequenced levels      40 ns
 Read capture           capture_clk   sdram_clk     SDRAM read data                register pair         11.4
 Write data             sdram_clk     capture_clk   DQ output and output enable    register pair         4.5 ns

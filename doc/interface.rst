@@ -773,8 +773,8 @@ reconfig_n  low for 8.192 us after a RECONFIG request, otherwise high
 Every LED is a ref_clk register. led[0] follows the receiver's lock, and
 led[2] the in-band link bit as the eth domain has synchronized it, within
 three ref_clk cycles (120 ns). led[2] is low while the eth domain is in
-reset and while the PHY sends no in-band status, and it keeps its last
-value while RXC is absent. led[3] follows a reset request of the reset
+reset, while the PHY sends no in-band status and while the RXC monitor
+sees no RXC. led[3] follows a reset request of the reset
 controller within one ref_clk cycle and a PLL losing lock within four.
 It falls one cycle after the controller releases the last request.
 led[1] rises within 200 ns after the transmitter ends a frame whose

@@ -787,10 +787,11 @@ module dedop_top
   end
 
   // The reset controller holds a domain in reset while its PLL is unlocked,
-  // so its four requests cover both causes of led[3].
+  // so its four requests cover both causes of led[3]. The in-band link bit
+  // stands still when RXC stops, so led[2] also needs the RXC monitor.
   always_ff @(posedge ref_clk)
     led_state <= {link_reset_request | sdram_reset_request | core_reset_request | eth_reset_request,
-                  led_inband_link, led_hold != 0, led_locked};
+                  led_inband_link && rx_clock_present, led_hold != 0, led_locked};
 
   assign led = led_state;
 

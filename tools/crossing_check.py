@@ -361,13 +361,17 @@ def classify(source, sink, sink_type, launch, capture, chain=None):
     return None, instance(source) + " -> " + instance(sink), (launch, capture)
 
 
-def match_row(crossings, kind, forward):
+def match_row(crossings, kind, forward, name=""):
     source, target = forward
     rows = [row for row in crossings
             if row["kind"] == kind
             and ("*" in row["from"] or source in row["from"])
             and ("*" in row["to"] or target in row["to"])]
-    return rows
+    # Rows of one cell and direction are told apart by a word of the row's
+    # name in the instance name (LED events against Reset requests).
+    named = [row for row in rows
+             if any(word in name.lower() for word in re.findall(r"[a-z]{3,}", row["name"].lower()))]
+    return named or rows
 
 
 # ----------------------------------------------------------------------------
@@ -539,7 +543,7 @@ def check(folder, spec):
     failed = set()
     seen_rows = set()
     for (kind, name, forward), entry in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0] or ""),):
-        rows = match_row(crossings, kind, forward) if kind else []
+        rows = match_row(crossings, kind, forward, name) if kind else []
         worst = entry["worst"]
         if not rows:
             label, bound_text, result = "not in Table 11", "-", "FAIL"
@@ -592,7 +596,7 @@ def minimum_side(groups, crossings, periods, capture, spec, netlist):
     lines = []
     failed = set()
     for (kind, name, forward), entry in sorted(groups.items(), key=lambda item: (item[0][1], item[0][0] or "")):
-        rows = match_row(crossings, kind, forward) if kind else []
+        rows = match_row(crossings, kind, forward, name) if kind else []
         label = rows[0]["name"] if rows else "not in Table 11"
         earliest = "-" if entry["earliest"] is None else "%.3f%s" % (entry["earliest"], "*" if entry["estimated"] else "")
         hold = "-" if entry["hold"] is None else "%.3f" % entry["hold"]

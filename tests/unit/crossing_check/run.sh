@@ -16,8 +16,8 @@ failed=0
 
 # case, expected exit status, text the output must contain
 expect() {
-  local name=$1 status=$2 text=$3
-  python3 "$tool" "$here/$name" --spec "$here/spec.rst" > "$out/$name.log" 2>&1
+  local name=$1 status=$2 text=$3 spec=${4:-spec.rst}
+  python3 "$tool" "$here/$name" --spec "$here/$spec" > "$out/$name.log" 2>&1
   local actual=$?
   if [ "$actual" -eq "$status" ] && grep -qE "$text" "$out/$name.log"; then
     passed=$((passed + 1))
@@ -30,6 +30,7 @@ expect() {
 }
 
 expect good              0 "^Descriptors +xfer +sdram +core +2 +3\.020\* +7\.500  PASS"
+expect good              0 "^Xfer words +xfer +sdram +core +2 +3\.020\* +7\.500  PASS" spec_named.rst
 expect unlisted          1 "^not in Table 11 +control\.flag -> mac\.flag_seen .*FAIL"
 expect over_bound        1 "^Descriptors +xfer .* 8\.050\* +7\.500  FAIL"
 expect logic_before_sync 1 "FAIL, logic before synchronizer"

@@ -49,7 +49,11 @@ module buffer_manager
   output logic [BLOCK_W-1:0]  last_block,
   output logic [7:0]          last_generation,
   output logic                writing,
-  output logic                reading
+  output logic                reading,
+
+  // first block of the card, kept through a reset
+  output logic                first_valid = 1'b0,
+  output logic [BLOCK_W-1:0]  first_block = '0
 );
 
   typedef enum logic [1:0] {
@@ -400,6 +404,8 @@ module buffer_manager
   logic apply_end_mismatch;
   logic apply_end_start;
   logic apply_end_other;
+  logic apply_start_good;
+  logic apply_start_bad;
   logic apply_link;
   logic apply_pop_gap;
   logic apply_pop_read;
@@ -422,6 +428,8 @@ module buffer_manager
       apply_end_mismatch <= 1'b0;
       apply_end_start    <= 1'b0;
       apply_end_other    <= 1'b0;
+      apply_start_good   <= 1'b0;
+      apply_start_bad    <= 1'b0;
       apply_link         <= 1'b0;
       apply_pop_gap      <= 1'b0;
       apply_pop_read     <= 1'b0;
@@ -439,6 +447,8 @@ module buffer_manager
       apply_end_mismatch <= act_end_mismatch;
       apply_end_start    <= act_end_start;
       apply_end_other    <= act_end_other;
+      apply_start_good   <= act_end_start && row_ok;
+      apply_start_bad    <= act_end_start && !row_ok;
       apply_link         <= act_link;
       apply_pop_gap      <= act_pop_gap;
       apply_pop_read     <= act_pop_read;
@@ -755,6 +765,44 @@ module buffer_manager
       rows_dropped    <= rows_dropped + 32'(events[2]);
       blocks_complete <= blocks_complete + 32'(events[1]);
       blocks_started  <= blocks_started + 32'(events[0]);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // First block of the card
+  // --------------------------------------------------------------------------
+  // The number of the first block that starts, or whose row 0 an sdram reset
+  // cuts, goes to the record closer once, so a block lost before its first
+  // record is still covered. These registers have no reset and only
+  // configuration clears them.
+  //
+  // rst asserts asynchronously and also clears the apply flags, so the
+  // reset is taken through two flops, every event is a single flag, and
+  // the block numbers load continuously until their valid bit is set.
+  logic               candidate_valid = 1'b0;
+  logic [BLOCK_W-1:0] candidate_block = '0;
+  logic               reset_seen;
+
+  sync_bits #(.W(1)) reset_sample (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (rst),
+    .q   (reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!candidate_valid) candidate_block <= fact_block;
+    if (!first_valid)     first_block     <= candidate_block;
+
+    if (!first_valid) begin
+      if (reset_seen) begin
+        if (candidate_valid) first_valid <= 1'b1;
+        candidate_valid <= 1'b0;
+      end else begin
+        if (apply_begin) candidate_valid <= 1'b1;
+        if (apply_start_good && candidate_valid) first_valid <= 1'b1;
+        if (apply_start_bad || apply_link) candidate_valid <= 1'b0;
+      end
     end
   end
 

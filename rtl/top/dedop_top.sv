@@ -99,6 +99,7 @@ module dedop_top
 
   logic [3:0] host_reset_toggle;
   logic       link_reset_request, sdram_reset_request, core_reset_request, eth_reset_request;
+  logic       por_reset_request;
   logic       eclk_stop, div_rst;
   logic       link_clock_present;
 
@@ -115,6 +116,7 @@ module dedop_top
     .eth_rst            (eth_reset_request),
     .eclk_stop          (eclk_stop),
     .div_rst            (div_rst),
+    .por_rst            (por_reset_request),
     .link_clock_present (link_clock_present)
   );
 
@@ -124,6 +126,12 @@ module dedop_top
   reset_sync sdram_reset (.clk(sdram_clk), .arst(sdram_reset_request), .rst(sdram_rst));
   reset_sync core_reset  (.clk(core_clk),  .arst(core_reset_request),  .rst(core_rst));
   reset_sync eth_reset   (.clk(eth_clk),   .arst(eth_reset_request),   .rst(eth_rst));
+
+  // power-up only, for state that outlives a domain reset
+  logic sdram_por_rst, eth_por_rst;
+
+  reset_sync sdram_por_reset (.clk(sdram_clk), .arst(por_reset_request), .rst(sdram_por_rst));
+  reset_sync eth_por_reset   (.clk(eth_clk),   .arst(por_reset_request), .rst(eth_por_rst));
 
   logic rx_clock_present;
 
@@ -286,6 +294,8 @@ module dedop_top
   logic [BLOCK_W-1:0] last_block;
   logic [7:0]         last_generation;
   logic               block_writing, block_reading;
+  logic               first_valid;
+  logic [BLOCK_W-1:0] first_block;
 
   buffer_manager manager (
     .clk             (sdram_clk),
@@ -322,7 +332,9 @@ module dedop_top
     .last_block      (last_block),
     .last_generation (last_generation),
     .writing         (block_writing),
-    .reading         (block_reading)
+    .reading         (block_reading),
+    .first_valid     (first_valid),
+    .first_block     (first_block)
   );
 
   logic [1:0]  read_cmd_valid, read_cmd_ready;
@@ -633,6 +645,32 @@ module dedop_top
     .rd_data      (fifo_rec_data)
   );
 
+  // ==========================================================================
+  // First block number
+  // ==========================================================================
+  // The word is sent once in the card's life. Both sides take the power-up
+  // reset alone, so no domain reset can drop it in flight.
+  logic        first_sent = 1'b0;
+  logic        first_ready;
+  logic        eth_first_valid;
+  logic [31:0] eth_first_block;
+
+  toggle_xfer #(.W(32)) first_block_xfer (
+    .src_clk   (sdram_clk),
+    .src_rst   (sdram_por_rst),
+    .src_valid (first_valid && !first_sent),
+    .src_ready (first_ready),
+    .src_data  (32'(first_block)),
+    .dst_clk   (eth_clk),
+    .dst_rst   (eth_por_rst),
+    .dst_valid (eth_first_valid),
+    .dst_ready (1'b1),
+    .dst_data  (eth_first_block)
+  );
+
+  always_ff @(posedge sdram_clk)
+    if (first_valid && first_ready) first_sent <= 1'b1;
+
   record_closer closer (
     .clk            (eth_clk),
     .rst            (record_rst),
@@ -646,6 +684,8 @@ module dedop_top
     .closing_lost   (eth_closing_lost),
     .records_lost   (records_lost),
     .loss_request   (loss_request),
+    .first_valid    (eth_first_valid),
+    .first_block    (eth_first_block),
     .record_taken   (record_taken),
     .record_dropped (record_dropped),
     .gap_issued     (gap_issued)

@@ -6,25 +6,29 @@
 module record_closer
   import dedop_pkg::*;
 (
-  input  logic    clk,
-  input  logic    rst,
+  input  logic        clk,
+  input  logic        rst,
 
-  input  logic    in_valid,
-  output logic    in_ready,
-  input  record_t in_data,
+  input  logic        in_valid,
+  output logic        in_ready,
+  input  record_t     in_data,
 
-  output logic    out_valid,
-  input  logic    out_ready,
-  output record_t out_data,
-  input  logic    closing_sent,
-  input  logic    closing_lost,
+  output logic        out_valid,
+  input  logic        out_ready,
+  output record_t     out_data,
+  input  logic        closing_sent,
+  input  logic        closing_lost,
 
-  input  logic    records_lost,
-  output logic    loss_request,
+  input  logic        records_lost,
+  output logic        loss_request,
 
-  output logic    record_taken,
-  output logic    record_dropped,
-  output logic    gap_issued
+  // first block of the card, one pulse from the sdram domain
+  input  logic        first_valid,
+  input  logic [31:0] first_block,
+
+  output logic        record_taken,
+  output logic        record_dropped,
+  output logic        gap_issued
 );
 
   // Every block number must end in one block record or be covered by one gap
@@ -84,6 +88,23 @@ module record_closer
   logic        first_record = 1'b0;
   logic        drop_seen    = 1'b0;
   logic [31:0] drop_target;
+
+  // The first block's number arrives from the sdram domain before any record
+  // can. It is registered twice, the second time less one, and applied in
+  // the first cycle out of reset, ahead of a record taken in that cycle.
+  logic        notice_seen  = 1'b0;
+  logic [31:0] notice_block = '0;
+  logic        notice       = 1'b0;
+  logic [31:0] notice_last  = '0;
+
+  always_ff @(posedge clk) begin
+    notice_seen <= first_valid;
+    if (first_valid) notice_block <= first_block;
+    if (notice_seen) notice_last <= notice_block - 32'd1;
+
+    if (notice_seen) notice <= 1'b1;
+    else if (!rst)   notice <= 1'b0;
+  end
 
   // ==========================================================================
   // Decision
@@ -182,8 +203,13 @@ module record_closer
       unsent_size <= '0;
       stale       <= '0;
     end else begin
-      // R59: the first number seen sets the last block delivered
-      if (take && !known) begin
+      // The first block sets the last block closed and delivered. Without
+      // it, the first record taken sets them (R59).
+      if (notice && !known) begin
+        known     <= 1'b1;
+        last      <= notice_last;
+        delivered <= notice_last;
+      end else if (take && !known) begin
         known        <= 1'b1;
         first_record <= 1'b1;
       end

@@ -27,6 +27,7 @@ module reset_ctrl #(
   output logic       eth_rst,
   output logic       eclk_stop = 1'b1,
   output logic       div_rst = 1'b1,
+  output logic       por_rst,
 
   output logic       link_clock_present
 );
@@ -41,6 +42,8 @@ module reset_ctrl #(
     if (por_count != '1) por_count <= por_count + 1'b1;
     por <= (por_count != '1);
   end
+
+  assign por_rst = por;
 
   // --------------------------------------------------------------------------
   // Forwarded clock monitor

@@ -149,7 +149,9 @@ module tb_block_path;
     .last_block      (last_block),
     .last_generation (last_generation),
     .writing         (block_writing),
-    .reading         (block_reading)
+    .reading         (block_reading),
+    .first_valid     (),
+    .first_block     ()
   );
 
   logic [1:0]  read_cmd_valid, read_cmd_ready;

@@ -18,9 +18,10 @@ fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
 
 command -v verilator > /dev/null || fail "missing tool: verilator"
 python3 -c "import numpy" 2> /dev/null || fail "missing Python package: numpy"
-sources=("$root/rtl/common/dedop_pkg.sv" "$rtl/tile_gain.sv" "$rtl/normalizer.sv" "$rtl/block_writer.sv"
-         "$rtl/buffer_manager.sv" "$rtl/tile_reader.sv" "$sdram/sdram_relay.sv" "$sdram/sdram_sender.sv"
-         "$sdram/sdram_port.sv" "$sdram/sdram_channel.sv" "$bench/sdram_port_model.sv" "$bench/tb_block_path.sv")
+sources=("$root/rtl/common/dedop_pkg.sv" "$root/rtl/common/sync_bits.sv" "$rtl/tile_gain.sv"
+         "$rtl/normalizer.sv" "$rtl/block_writer.sv" "$rtl/buffer_manager.sv" "$rtl/tile_reader.sv"
+         "$sdram/sdram_relay.sv" "$sdram/sdram_sender.sv" "$sdram/sdram_port.sv" "$sdram/sdram_channel.sv"
+         "$bench/sdram_port_model.sv" "$bench/tb_block_path.sv")
 for file in "${sources[@]}" "$bench/gen_cases.py" "$here/make_cases.py"; do
   [ -f "$file" ] || fail "missing file: $file"
 done

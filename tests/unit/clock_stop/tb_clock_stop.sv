@@ -64,6 +64,7 @@ module tb_clock_stop #(
     .eth_rst            (eth_reset_request),
     .eclk_stop          (eclk_stop),
     .div_rst            (div_rst),
+    .por_rst            (),
     .link_clock_present (link_clock_present)
   );
 

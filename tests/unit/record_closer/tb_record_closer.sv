@@ -38,6 +38,7 @@ module tb_record_closer;
     .out_valid, .out_ready, .out_data,
     .closing_sent, .closing_lost,
     .records_lost, .loss_request,
+    .first_valid (1'b0), .first_block (32'd0),
     .record_taken, .record_dropped, .gap_issued
   );
 

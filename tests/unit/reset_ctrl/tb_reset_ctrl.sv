@@ -29,7 +29,7 @@ module tb_reset_ctrl #(
 
   reset_ctrl #(.STABLE_CYCLES(STABLE_CYCLES)) dut (
     .ref_clk, .lvds_clk, .sdram_locked, .core_locked, .eth_locked, .host_toggle,
-    .link_rst, .sdram_rst, .core_rst, .eth_rst, .eclk_stop, .div_rst,
+    .link_rst, .sdram_rst, .core_rst, .eth_rst, .eclk_stop, .div_rst, .por_rst (),
     .link_clock_present
   );
 

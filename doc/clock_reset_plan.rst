@@ -105,10 +105,13 @@ Settings               ``settings_transfer``                toggle_xfer       et
 Link snapshot          ``link_push.transfer``               toggle_xfer       link, eth        8.0 ns
 SDRAM snapshot         ``sdram_push.transfer``              toggle_xfer       sdram, eth       7.5 ns
 Core snapshot          ``core_push.transfer``               toggle_xfer       core, eth        8.0 ns
+First block            ``first_block_xfer``                 toggle_xfer       sdram, eth       7.5 ns
 Receive FIFO           ``ethernet.receive.frames``          async_fifo        rgmii_rx, eth    8.0 ns
 Reset requests         ``resets.host_sync_cell``            sync_bits         eth, ref         8.0 ns
 Resets                 ``link_reset``, ``sdram_reset``,     reset_sync        ref, each        period
-                       ``core_reset``, ``eth_reset``
+                       ``core_reset``, ``eth_reset``,
+                       ``sdram_por_reset``,
+                       ``eth_por_reset``
 Reset and clock state  ``eth_status_sync``                  sync_bits         ref, eth         8.0 ns
 Link clock monitor     ``resets.monitor_sync_cell``         sync_bits         link_eclk, ref   40 ns
 RXC monitor            ``rx_monitor.sample``                sync_bits         rgmii_rx, ref    40 ns
@@ -165,6 +168,14 @@ capture_clk    none                       -                                     
 eth_tx_clk     none                       -                                           -
 link_eclk      link domain reset          the link domain's reset (IDDRX2F RST)       with the link domain
 =============  =========================  ==========================================  ================================
+
+``reset_ctrl`` also brings ``por`` out alone as ``por_rst``, and
+``sdram_por_reset`` and ``eth_por_reset`` release it on sdram_clk and
+eth_clk. These two resets serve only the two sides of
+``first_block_xfer``, which carries the number of the first block to the
+record closer once in the card's life (Specification, Section 8.2). A
+reset of the sdram or eth domain therefore cannot drop that word in
+flight.
 
 The I/O registers on capture_clk have no reset. They follow the SDRAM
 controller's registers one cycle later, and the forwarded SDRAM clock is

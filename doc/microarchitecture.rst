@@ -42,7 +42,8 @@ side's reset in through a two-flop synchronizer and holds its own half in
 reset, synchronously, while the far side is in reset. A side accepts or
 offers nothing until both resets are seen released, so a reset of one
 domain never creates a transfer and never changes a running domain's
-flip-flops asynchronously.
+flip-flops asynchronously. The one exception is ``first_block_xfer``,
+whose two sides take the power-up reset alone (Section 4.3).
 
 In the reset handshake a side clears its pointer or toggle in the first of
 two consecutive cycles in which it sees the far acknowledge, and lowers its
@@ -371,6 +372,22 @@ row event. A row event that waits for a job in progress, a header sent
 round again and the job of a read end is answered within 26 cycles (7, 7,
 7 and 5), which the block path testbench checks.
 
+The manager also finds the first block of the card (Specification, Section
+8.2) in registers that have no reset, so only configuration clears them.
+``candidate_valid`` is set at the apply of a row 0 taken as a start while
+``first_valid`` is low, and ``candidate_block`` follows ``fact_block``
+while ``candidate_valid`` is low. At the end of that row ``apply_start_good`` sets
+``first_valid``, and ``apply_start_bad`` or a link loss clears
+``candidate_valid``. When the sdram reset is seen with
+``candidate_valid`` set, ``first_valid`` is set as well. ``first_block``
+follows ``candidate_block`` until ``first_valid`` is set, and nothing
+changes either afterwards. The apply flags are cleared asynchronously by
+the reset, so each event that these registers take is a single flag, and
+the reset itself is taken through ``reset_sample``, a two-flop
+``sync_bits``. In ``dedop_top``, ``first_block_xfer`` carries the number
+to the eth domain once, offered while ``first_sent`` is low, and both of
+its sides take only the power-up reset.
+
 5 Tile Buffer and Shear Reader
 ==============================
 
@@ -572,6 +589,15 @@ has no reset either and ignores every input while ``record_rst`` is
 asserted. In that reset it empties the queue and, when the queue held
 entries or a block was open, sets the pending loss and ``loss_request``,
 which holds ``in_ready`` low until ``records_lost`` is seen.
+
+The closer's ``first_valid`` input is the one-cycle ``dst_valid`` of
+``first_block_xfer``, and ``first_block[31:0]`` its data. The number is
+registered, then registered again less one, and a flag holds it while
+``record_rst`` is asserted. In the first cycle out of reset, if no block
+number is known, it
+sets the last block and the last block delivered, and a record taken in
+the same cycle then does not set them. No arithmetic is done on the
+record FIFO's read data in the cycle of the take.
 
 Table 10 gives the snapshot words, packed most significant field first. The
 widths are localparams of ``dedop_pkg``.

@@ -541,10 +541,23 @@ frames discarded while the Ethernet link is down (Section 10.2). The
 closer therefore also keeps the number D of the last block delivered,
 which is the last block covered by a closing record (a block or gap
 record) that the packetizer has reported sent, and the number T of the
-block named by the last record that it passed on or dropped. When it takes
-a record and no block number is known yet, it first sets L and D to that
-record's block number less one, so that a first record lost is covered
-too.
+block named by the last record that it passed on or dropped.
+
+L and D start from the number F of the first block of the card's life,
+which the sdram domain reports once, at least a row time before the first
+record can reach the closer. While F is not known, the buffer manager
+takes the number of a row 0 that it accepts as a start at the row's
+header. That number becomes F at the row's end if the row is good. It is
+dropped if the row is bad or a link loss cuts it, since such a block is
+only skipped. An sdram reset that begins after the header and before the
+row's end also makes it F, because the reset loses the block being written
+(Table 12). F is kept through every domain reset, and only power-up clears
+it. On the report the closer sets L and D to F - 1, unless a block number
+is already known, in which case the report is ignored. A first record
+naming block m > F is then preceded by one gap record with cause 6 for
+blocks F to m-1, and m < F is a sequence restart. If the closer takes a
+record before the report, it sets L and D to that record's block number
+less one instead, so that a first record lost is still covered.
 
 A loss begins with an eth reset (cause 6) or with a discarded frame (cause
 7), and keeps the cause with which it began. While ``records_lost`` is set
@@ -635,6 +648,7 @@ Mask pages             eth           sdram         committed mask, two pages    
 Link snapshot          link          eth           status snapshot                toggle_xfer           8.0 ns
 SDRAM snapshot         sdram         eth           status snapshot                toggle_xfer           7.5 ns
 Core snapshot          core          eth           status snapshot                toggle_xfer           8.0 ns
+First block            sdram         eth           number of the first block      toggle_xfer           7.5 ns
 Receive FIFO           rgmii_rx_clk  eth           received frames                async_fifo            8.0 ns
 Reset requests         eth           ref           one toggle per domain          sync_bits             8.0 ns
 Resets                 ref           each domain   reset release                  reset_sync            period

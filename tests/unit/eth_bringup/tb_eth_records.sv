@@ -27,7 +27,7 @@ module tb_eth_records;
   logic         rgmii_txc, rgmii_tx_ctl;
   logic [3:0]   rgmii_txd;
   logic         rgmii_rx_ctl = 0;
-  logic [3:0]   rgmii_rxd = 0;
+  logic [3:0]   rgmii_rxd = 4'b1101;   // in-band status: link up, 1000 Mb/s, full duplex
   logic         phy_mdc, phy_reset_n;
   wire          phy_mdio;
   logic         flash_cs_n, flash_mosi, reconfig_n;
@@ -37,7 +37,7 @@ module tb_eth_records;
   settings_t    settings;
   logic [3:0]   host_reset_toggle;
 
-  eth_top #(.CHANNELS(CHANNELS)) dut (
+  eth_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(8)) dut (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),
     .eth_tx_clk         (eth_tx_clk),

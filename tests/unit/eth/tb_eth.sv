@@ -1637,6 +1637,44 @@ module tb_eth;
   endtask
 
   // ==========================================================================
+  // MDIO edge actions
+  // ==========================================================================
+  // The MDIO master decides the action of each MDC edge a cycle ahead, from
+  // flags that lag bit_index and poll_value by a cycle. Every cycle is
+  // compared here with the action taken from the live registers.
+  int mdio_edges = 0, mdio_edge_errors = 0;
+
+  always @(posedge eth_clk) begin
+    logic [5:0] index;
+    logic       active, falling, rising, bits_in, poll_good;
+    logic [5:0] expected, actual;
+
+    index     = dut.management.bit_index;
+    active    = dut.management.busy && !dut.management.launching;
+    falling   = active && dut.management.count_last && dut.management.clock_level;
+    rising    = active && dut.management.count_last && !dut.management.clock_level;
+    bits_in   = dut.management.reading && index >= 6'd48;
+    poll_good = dut.management.poll_value[2] && dut.management.poll_value != 16'hFFFF;
+    expected  = {falling && index == 6'd63,
+                 falling && index != 6'd63,
+                 falling && index != 6'd63 && index >= 6'd32,
+                 rising && bits_in && dut.management.polling,
+                 rising && bits_in && !dut.management.polling,
+                 active && dut.management.count_first && !dut.management.clock_level};
+    actual    = {dut.management.end_edge, dut.management.bit_edge, dut.management.shift_edge,
+                 dut.management.poll_sample, dut.management.host_sample, dut.management.level_update};
+
+    if (!eth_rst) begin
+      if (falling || rising) mdio_edges++;
+      if (actual != expected || expected[5] && dut.management.polling && dut.management.poll_good != poll_good) begin
+        mdio_edge_errors++;
+        if (mdio_edge_errors <= 4)
+          $display("MDIO edge at %0.3f us: actions %b, %b from the registers", $realtime / US, actual, expected);
+      end
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1678,6 +1716,8 @@ module tb_eth;
     check(phy.line_errors == 0, $sformatf("%0d TX_CTL errors between frames", phy.line_errors));
     check(other_frames == 0, "frames of an unknown kind");
     if (group != "records") check(record_frames.size() == 0, $sformatf("%0d record packets without records", record_frames.size()));
+    check(mdio_edge_errors == 0, $sformatf("%0d MDIO edge actions differ from the registers", mdio_edge_errors));
+    if (group == "flash") check(mdio_edges > 0, "no MDC edge seen");
     $display("group %s: %0d passed, %0d failed", group, passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

@@ -39,11 +39,13 @@ module record_packer
   // rst is asserted synchronously, so the reports and records_lost, which
   // the record closer samples into state kept through the reset, change
   // only at clock edges.
+  if (TIMEOUT < 2) $error("record_packer: TIMEOUT must be at least 2");
+
   logic        fill, send;
   logic [1:0]  full;
   logic [6:0]  count [2];
   logic [16:0] waited;
-  logic        accept, last, expired, flush;
+  logic        time_up, accept, last, expired, flush;
   logic        discard, release_send;
 
   assign rec_ready     = !full[fill];
@@ -55,7 +57,7 @@ module record_packer
   // While records are lost every packet is closed at once and discarded.
   assign last    = count[fill] == 7'd63 || rec_data[127:120] == REC_GAP
                                         || rec_data[127:120] == REC_BLOCK;
-  assign expired = (waited == 17'(TIMEOUT - 1) || records_lost) && count[fill] != 0 && !full[fill];
+  assign expired = (time_up || records_lost) && count[fill] != 0 && !full[fill];
   assign flush   = (accept && last) || expired;
 
   assign discard      = packet_discarded || (records_lost && full[send] && !record_active);
@@ -73,6 +75,7 @@ module record_packer
       count[0] <= '0;
       count[1] <= '0;
       waited   <= '0;
+      time_up  <= 1'b0;
     end else begin
       if (accept) count[fill] <= count[fill] + 1'b1;
 
@@ -81,8 +84,18 @@ module record_packer
         fill       <= !fill;
       end
 
-      if (flush || count[fill] == 0 || full[fill]) waited <= '0;
-      else                                          waited <= waited + 1'b1;
+      // Time-out timer
+      // The timer is not cleared by flush, to keep flush off its reset. The
+      // buffer that a flush leaves to fill is always empty or full, so the
+      // timer is cleared in the next cycle, before expired can look at it.
+      // time_up is waited == TIMEOUT - 1, decided a cycle ahead.
+      if (count[fill] == 0 || full[fill]) begin
+        waited  <= '0;
+        time_up <= 1'b0;
+      end else begin
+        waited  <= waited + 1'b1;
+        time_up <= waited == 17'(TIMEOUT - 2);
+      end
 
       if (release_send) begin
         full[send]  <= 1'b0;

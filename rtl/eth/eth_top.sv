@@ -294,6 +294,7 @@ module eth_top
   logic         packet_valid, packet_buffer, packet_discarded;
   logic         record_write;
   logic [6:0]   record_write_address;
+  logic [127:0] record_write_data;
   logic [5:0]   record_read_address;
   logic [127:0] record_read_data;
 
@@ -305,6 +306,7 @@ module eth_top
     .rec_data         (rec_data),
     .write_enable     (record_write),
     .write_address    (record_write_address),
+    .write_data       (record_write_data),
     .packet_valid     (packet_valid),
     .packet_buffer    (packet_buffer),
     .packet_count     (packet_count),
@@ -326,7 +328,7 @@ module eth_top
     (* ram_style = "block", no_rw_check *) logic [31:0] record_memory [128];
 
     always_ff @(posedge eth_clk) begin
-      if (record_write) record_memory[record_write_address] <= rec_data[32 * word +: 32];
+      if (record_write) record_memory[record_write_address] <= record_write_data[32 * word +: 32];
       record_read_data[32 * word +: 32] <= record_memory[{packet_buffer, record_read_address}];
     end
   end

@@ -18,6 +18,7 @@ module record_packer
 
   output logic         write_enable,
   output logic [6:0]   write_address,
+  output logic [127:0] write_data,
 
   output logic         packet_valid,
   output logic         packet_buffer,
@@ -48,15 +49,29 @@ module record_packer
   logic        time_up, accept, last, expired, flush;
   logic        discard, release_send;
 
-  assign rec_ready     = !full[fill];
-  assign accept        = rec_valid && rec_ready;
+  // Input register
+  // A record is taken into a register of its own before its buffer, since
+  // the record closer's out_valid is not a register.
+  logic         held;
+  logic [127:0] record;
+
+  assign rec_ready = !held || !full[fill];
+
+  always_ff @(posedge clk)
+    if (rst) held <= 1'b0;
+    else if (rec_ready) held <= rec_valid;
+
+  always_ff @(posedge clk) if (rec_ready) record <= rec_data;
+
+  assign accept        = held && !full[fill];
   assign write_enable  = accept;
   assign write_address = {fill, count[fill][5:0]};
+  assign write_data    = record;
 
   // A block or gap record closes its packet, so the host sees it at once.
   // While records are lost every packet is closed at once and discarded.
-  assign last    = count[fill] == 7'd63 || rec_data[127:120] == REC_GAP
-                                        || rec_data[127:120] == REC_BLOCK;
+  assign last    = count[fill] == 7'd63 || record[127:120] == REC_GAP
+                                        || record[127:120] == REC_BLOCK;
   assign expired = (time_up || records_lost) && count[fill] != 0 && !full[fill];
   assign flush   = (accept && last) || expired;
 
@@ -149,7 +164,7 @@ module record_packer
       settle_lost <= '0;
     end else begin
       if (accept && last)
-        closing[fill] <= rec_data[127:120] == REC_GAP || rec_data[127:120] == REC_BLOCK;
+        closing[fill] <= record[127:120] == REC_GAP || record[127:120] == REC_BLOCK;
       if (release_send)
         closing[send] <= 1'b0;
 

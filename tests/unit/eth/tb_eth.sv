@@ -1675,6 +1675,27 @@ module tb_eth;
   end
 
   // ==========================================================================
+  // Record packer buffers
+  // ==========================================================================
+  // The packer's time-out timer is cleared a cycle after a flush, which
+  // holds only while the buffer not being filled is empty or full.
+  // Checked from the first reset on, since registers start at random.
+  int packer_buffer_errors = 0;
+  bit packer_reset_seen    = 1'b0;
+
+  always @(posedge eth_clk) begin
+    logic other;
+    other = !dut.packer.fill;
+    if (dut.record_rst === 1'b1) packer_reset_seen <= 1'b1;
+    if (packer_reset_seen && !dut.record_rst && !dut.packer.full[other] && dut.packer.count[other] != 0) begin
+      packer_buffer_errors++;
+      if (packer_buffer_errors <= 4)
+        $display("record packer at %0.3f us: buffer %0d holds %0d records and is not full",
+                 $realtime / US, other, dut.packer.count[other]);
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1718,6 +1739,7 @@ module tb_eth;
     if (group != "records") check(record_frames.size() == 0, $sformatf("%0d record packets without records", record_frames.size()));
     check(mdio_edge_errors == 0, $sformatf("%0d MDIO edge actions differ from the registers", mdio_edge_errors));
     if (group == "flash") check(mdio_edges > 0, "no MDC edge seen");
+    check(packer_buffer_errors == 0, $sformatf("%0d cycles with a partly filled idle packer buffer", packer_buffer_errors));
     $display("group %s: %0d passed, %0d failed", group, passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

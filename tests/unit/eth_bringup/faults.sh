@@ -15,8 +15,8 @@ mkdir -p "$work"
 faults=(
   "golden_range|flash_updater.sv|tb_eth_flash|erase_good   <= address[23:22] == 2'b00|erase_good   <= address[23] == 1'b0"
   "repeat_flag|reg_bank.sv|tb_eth_registers|request_op \| 8'hC0, stored_status|request_op \| 8'h80, stored_status"
-  "gap_flush|record_packer.sv|tb_eth_records|count[fill] == 7'd63 \|\| rec_data[127:120] == REC_GAP|count[fill] == 7'd63"
-  "lone_gap|record_packer.sv|tb_eth_records|count[fill] == 7'd63 \|\| rec_data[127:120] == REC_GAP|count[fill] == 7'd63 \|\| rec_data[127:120] == REC_GAP && count[fill] != 0"
+  "gap_flush|record_packer.sv|tb_eth_records|count[fill] == 7'd63 \|\| record[127:120] == REC_GAP|count[fill] == 7'd63"
+  "lone_gap|record_packer.sv|tb_eth_records|count[fill] == 7'd63 \|\| record[127:120] == REC_GAP|count[fill] == 7'd63 \|\| record[127:120] == REC_GAP && count[fill] != 0"
 )
 
 passed=0

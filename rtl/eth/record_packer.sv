@@ -18,6 +18,7 @@ module record_packer
 
   output logic         write_enable,
   output logic [6:0]   write_address,
+  output logic [127:0] write_data,
 
   output logic         packet_valid,
   output logic         packet_buffer,
@@ -40,23 +41,39 @@ module record_packer
   // rst is asserted synchronously, so the reports and records_lost, which
   // the record closer samples into state kept through the reset, change
   // only at clock edges.
+  if (TIMEOUT < 2) $error("record_packer: TIMEOUT must be at least 2");
+
   logic        fill, send;
   logic [1:0]  full;
   logic [6:0]  count [2];
   logic [16:0] waited;
-  logic        accept, last, expired, flush;
+  logic        time_up, accept, last, expired, flush;
   logic        discard, release_send;
 
-  assign rec_ready     = !full[fill];
-  assign accept        = rec_valid && rec_ready;
+  // Input register
+  // A record is taken into a register of its own before its buffer, since
+  // the record closer's out_valid is not a register.
+  logic         held;
+  logic [127:0] record;
+
+  assign rec_ready = !held || !full[fill];
+
+  always_ff @(posedge clk)
+    if (rst) held <= 1'b0;
+    else if (rec_ready) held <= rec_valid;
+
+  always_ff @(posedge clk) if (rec_ready) record <= rec_data;
+
+  assign accept        = held && !full[fill];
   assign write_enable  = accept;
   assign write_address = {fill, count[fill][5:0]};
+  assign write_data    = record;
 
   // A block or gap record closes its packet, so the host sees it at once.
   // While records are lost every packet is closed at once and discarded.
-  assign last    = count[fill] == 7'd63 || rec_data[127:120] == REC_GAP
-                                        || rec_data[127:120] == REC_BLOCK;
-  assign expired = (waited == 17'(TIMEOUT - 1) || records_lost) && count[fill] != 0 && !full[fill];
+  assign last    = count[fill] == 7'd63 || record[127:120] == REC_GAP
+                                        || record[127:120] == REC_BLOCK;
+  assign expired = (time_up || records_lost) && count[fill] != 0 && !full[fill];
   assign flush   = (accept && last) || expired;
 
   assign discard      = packet_discarded || (records_lost && full[send] && !record_active);
@@ -74,6 +91,7 @@ module record_packer
       count[0] <= '0;
       count[1] <= '0;
       waited   <= '0;
+      time_up  <= 1'b0;
     end else begin
       if (accept) count[fill] <= count[fill] + 1'b1;
 
@@ -82,8 +100,18 @@ module record_packer
         fill       <= !fill;
       end
 
-      if (flush || count[fill] == 0 || full[fill]) waited <= '0;
-      else                                          waited <= waited + 1'b1;
+      // Time-out timer
+      // The timer is not cleared by flush, to keep flush off its reset. The
+      // buffer that a flush leaves to fill is always empty or full, so the
+      // timer is cleared in the next cycle, before expired can look at it.
+      // time_up is waited == TIMEOUT - 1, decided a cycle ahead.
+      if (count[fill] == 0 || full[fill]) begin
+        waited  <= '0;
+        time_up <= 1'b0;
+      end else begin
+        waited  <= waited + 1'b1;
+        time_up <= waited == 17'(TIMEOUT - 2);
+      end
 
       if (release_send) begin
         full[send]  <= 1'b0;
@@ -137,7 +165,7 @@ module record_packer
       settle_lost <= '0;
     end else begin
       if (accept && last)
-        closing[fill] <= rec_data[127:120] == REC_GAP || rec_data[127:120] == REC_BLOCK;
+        closing[fill] <= record[127:120] == REC_GAP || record[127:120] == REC_BLOCK;
       if (release_send)
         closing[send] <= 1'b0;
 
@@ -160,7 +188,7 @@ module record_packer
       block[1] <= 1'b0;
     end else begin
       if (accept && last)
-        block[fill] <= rec_data[127:120] == REC_BLOCK;
+        block[fill] <= record[127:120] == REC_BLOCK;
       if (release_send)
         block[send] <= 1'b0;
     end

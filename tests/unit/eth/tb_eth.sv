@@ -1638,6 +1638,65 @@ module tb_eth;
   endtask
 
   // ==========================================================================
+  // MDIO edge actions
+  // ==========================================================================
+  // The MDIO master decides the action of each MDC edge a cycle ahead, from
+  // flags that lag bit_index and poll_value by a cycle. Every cycle is
+  // compared here with the action taken from the live registers.
+  int mdio_edges = 0, mdio_edge_errors = 0;
+
+  always @(posedge eth_clk) begin
+    logic [5:0] index;
+    logic       active, falling, rising, bits_in, poll_good;
+    logic [5:0] expected, actual;
+
+    index     = dut.management.bit_index;
+    active    = dut.management.busy && !dut.management.launching;
+    falling   = active && dut.management.count_last && dut.management.clock_level;
+    rising    = active && dut.management.count_last && !dut.management.clock_level;
+    bits_in   = dut.management.reading && index >= 6'd48;
+    poll_good = dut.management.poll_value[2] && dut.management.poll_value != 16'hFFFF;
+    expected  = {falling && index == 6'd63,
+                 falling && index != 6'd63,
+                 falling && index != 6'd63 && index >= 6'd32,
+                 rising && bits_in && dut.management.polling,
+                 rising && bits_in && !dut.management.polling,
+                 active && dut.management.count_first && !dut.management.clock_level};
+    actual    = {dut.management.end_edge, dut.management.bit_edge, dut.management.shift_edge,
+                 dut.management.poll_sample, dut.management.host_sample, dut.management.level_update};
+
+    if (!eth_rst) begin
+      if (falling || rising) mdio_edges++;
+      if (actual != expected || expected[5] && dut.management.polling && dut.management.poll_good != poll_good) begin
+        mdio_edge_errors++;
+        if (mdio_edge_errors <= 4)
+          $display("MDIO edge at %0.3f us: actions %b, %b from the registers", $realtime / US, actual, expected);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Record packer buffers
+  // ==========================================================================
+  // The packer's time-out timer is cleared a cycle after a flush, which
+  // holds only while the buffer not being filled is empty or full.
+  // Checked from the first reset on, since registers start at random.
+  int packer_buffer_errors = 0;
+  bit packer_reset_seen    = 1'b0;
+
+  always @(posedge eth_clk) begin
+    logic other;
+    other = !dut.packer.fill;
+    if (dut.record_rst === 1'b1) packer_reset_seen <= 1'b1;
+    if (packer_reset_seen && !dut.record_rst && !dut.packer.full[other] && dut.packer.count[other] != 0) begin
+      packer_buffer_errors++;
+      if (packer_buffer_errors <= 4)
+        $display("record packer at %0.3f us: buffer %0d holds %0d records and is not full",
+                 $realtime / US, other, dut.packer.count[other]);
+    end
+  end
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -1679,6 +1738,9 @@ module tb_eth;
     check(phy.line_errors == 0, $sformatf("%0d TX_CTL errors between frames", phy.line_errors));
     check(other_frames == 0, "frames of an unknown kind");
     if (group != "records") check(record_frames.size() == 0, $sformatf("%0d record packets without records", record_frames.size()));
+    check(mdio_edge_errors == 0, $sformatf("%0d MDIO edge actions differ from the registers", mdio_edge_errors));
+    if (group == "flash") check(mdio_edges > 0, "no MDC edge seen");
+    check(packer_buffer_errors == 0, $sformatf("%0d cycles with a partly filled idle packer buffer", packer_buffer_errors));
     $display("group %s: %0d passed, %0d failed", group, passed, failed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;

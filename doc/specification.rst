@@ -749,6 +749,10 @@ through reset_sync, so its release follows at least three edges of a
 running clock, and a synchronizer whose clock was stopped during the reset
 is current again at the first edge.
 
+The cell that carries the number of the first block (Table 11) is the one
+exception. Both of its sides take the power-up reset alone, through their
+own reset_sync, so no domain reset can drop the word (Section 8.2).
+
 A word that the source has accepted is dropped when either side is reset
 before the destination takes it. The running side sees a far reset within
 three of its own cycles, and a word that it accepts in that time is dropped

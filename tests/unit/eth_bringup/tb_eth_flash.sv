@@ -67,7 +67,7 @@ module tb_eth_flash;
     .miso (flash_miso)
   );
 
-  eth_top #(.CHANNELS(CHANNELS)) dut (
+  eth_top #(.CHANNELS(CHANNELS), .PHY_RESET_CYCLES(8)) dut (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),
     .eth_tx_clk         (eth_tx_clk),

@@ -109,13 +109,19 @@ module mdio_master
   // reset, because it would leave the reset in the middle of a frame. The
   // choice is registered and applied a cycle later, so the request decode
   // never reaches the sequencer's enables.
-  logic       idle, launch_host, launch_poll;
+  logic       phy_ready_held, idle, launch_host, launch_poll;
   logic [1:0] launch_operation;
   logic [9:0] launch_address;
 
+  // phy_ready comes from the PHY reset register beside its pin, so it is
+  // taken into a register here first. Accesses may start a cycle later.
+  always_ff @(posedge clk or posedge rst)
+    if (rst) phy_ready_held <= 1'b0;
+    else     phy_ready_held <= phy_ready;
+
   assign idle             = !busy && !launching;
-  assign launch_host      = idle && phy_ready && (host_waiting || start && host_operation);
-  assign launch_poll      = idle && phy_ready && !host_waiting && !start && poll_due;
+  assign launch_host      = idle && phy_ready_held && (host_waiting || start && host_operation);
+  assign launch_poll      = idle && phy_ready_held && !host_waiting && !start && poll_due;
   assign launch_operation = launch_poll ? 2'd2 : host_waiting ? operation : access_data[27:26];
   assign launch_address   = launch_poll ? {poll_address, 5'd1}
                           : host_waiting ? {phy_address, register_address} : access_data[25:16];
@@ -141,7 +147,7 @@ module mdio_master
   logic waiting_next, host_access_next;
 
   assign waiting_next     = launch_host ? 1'b0
-                          : start ? (busy || launching || !phy_ready) && host_operation
+                          : start ? (busy || launching || !phy_ready_held) && host_operation
                           : host_waiting;
   assign host_access_next = launching ? !launch_poll_ready : busy && !polling && !end_edge;
 

@@ -8,8 +8,10 @@ Floorplan
 The floorplan keeps each SDRAM controller beside the pins of its own
 device and the block path between the two, so that every route across the
 die runs between registers of an ``sdram_relay``. nextpnr-ecp5 places the
-rest of the design freely. The regions are made by ``flow/floorplan.py``,
-which ``flow/pnr.sh`` runs with ``--pre-place`` after packing. It confines
+rest of the design freely, apart from the MDIO master, which is kept
+beside the Ethernet register bank. The regions are made by
+``flow/floorplan.py``, which ``flow/pnr.sh`` runs with ``--pre-place``
+after packing. It confines
 cells by their hierarchical names and stops the run when one of its rules
 matches no cell, so a renamed unit cannot leave the floorplan silently.
 
@@ -31,7 +33,7 @@ SDRAM B       right edge (x 126): DQ and DQM y 47 to 83, commands y 86 to
 2 Regions
 =========
 
-Table 2 gives the three regions, with their corners inclusive.
+Table 2 gives the four regions, with their corners inclusive.
 
 ========  ====================  =================================================
 Region    x0, y0, x1, y1        Cells
@@ -43,6 +45,7 @@ sdram_b   100, 44, 124, 93      ``sdram[1].controller``, ``sdram[1].channel.port
 block     80, 26, 116, 60       ``writer``, ``manager``, ``reader`` (with the
                                 normalizer and tile gain), both
                                 ``sdram[i].channel.sender``, ``link_stage``
+mdio      78, 62, 108, 86       ``ethernet.management``
 ========  ====================  =================================================
 
 The reasons are as follows:
@@ -58,6 +61,17 @@ The reasons are as follows:
   RAM row at y 46, and holds multiplier sites of the rows at y 34 and 58
   for the statistics and the normalizer. Its centre lies about 20 rows
   below sdram_a and next to the upper end of sdram_b.
+* mdio lies beside the Ethernet register bank and reaches toward the right
+  edge. On every seed of the runs at ``2eb0ff9`` and ``acadffb`` the
+  middle 80 % of the bank's cells lay within x 66 to 98 and y 54 to 77.
+  Left free, the MDIO master's registers were split between the bank and
+  the MDIO and PHY reset pins at the upper right edge, and its launch
+  decision reached 8.47 ns on seed 1 at ``acadffb``. With the region, the
+  RTL of ``8d5d3fa`` and ``flow/pnr.sh`` on seed 1, its worst path was
+  5.28 ns. The MDC and MDIO pin registers are in the region too, because
+  they run at 2.5 MHz (Table 12 of ``doc/io_timing.rst``). LUTs of the
+  register bank's read path whose names come from MDIO nets are confined
+  with them.
 
 The relay registers are assigned by stage. The launch stage sits with the
 sending end, the landing stage with the receiving end, and the middle
@@ -75,8 +89,8 @@ Relay                     Stage 0     Stage 2
 ``status_relay``          controller  block
 ========================  ==========  ==========
 
-The search core, the tile buffer, the link receiver and the Ethernet unit
-are not confined.
+The search core, the tile buffer, the link receiver and the rest of the
+Ethernet unit are not confined.
 
 3 Placement
 ===========

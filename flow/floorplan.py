@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.py
-# Placement regions of the SDRAM controllers and block path
+# Placement regions of the SDRAM, block path and MDIO
 # ============================================================================
 # Run inside nextpnr-ecp5 with --pre-place. nextpnr passes no arguments, so
 # the summary path comes from the environment. A rule that matches no cell
@@ -15,6 +15,7 @@ REGIONS = {
     "sdram_a": (40, 2, 120, 24),
     "sdram_b": (100, 44, 124, 93),
     "block":   (80, 26, 116, 60),
+    "mdio":    (78, 62, 108, 86),
 }
 
 # ----------------------------------------------------------------------------
@@ -43,6 +44,9 @@ RULES = [
     (r"manager\.", "block"),
     (r"reader\.", "block"),
     (r"link_stage\.", "block"),
+    # The MDIO master sits by the register bank. Left free, its registers
+    # were pulled apart between the bank and the MDIO and PHY reset pins.
+    (r"ethernet\.management\.", "mdio"),
 ]
 
 # cells that sit in the I/O ring or are global

@@ -825,7 +825,47 @@ module tb_top
       else if (last < 0 || reset_end_time[d] >= reset_end_time[last]) last = d;
     end
     if (last >= 0) first_access(last);
+    if (mask[1] && resets_ended[1] >= target[1]) settings_held_again();
     check(host.stale_replies > stale, "RESET_REQUEST write answered");
+  endtask
+
+  // After an sdram reset the eth domain sends the committed copy again, and
+  // the sdram domain starts no block before it has arrived. The host polls
+  // until SETTINGS_STATUS shows no transfer pending and an sdram snapshot
+  // taken after the release shows the copy held. SDRAM_AGE is read ahead of
+  // SDRAM_STATE, so a snapshot that arrives between the two reads can only
+  // make the state newer than the age says.
+  localparam realtime SETTINGS_HELD_LIMIT = 100.0e6;
+
+  realtime settings_held_time = -1.0;
+
+  task automatic settings_held_again();
+    logic [31:0] status;
+    logic [31:0] state;
+    logic [31:0] age;
+    realtime     released;
+    bit          held;
+    int          reads;
+
+    released = reset_end_time[1];
+    held     = 1'b0;
+    reads    = 0;
+    status   = 'x;
+    state    = 'x;
+    age      = 'x;
+    while (!held && $realtime - released < SETTINGS_HELD_LIMIT) begin
+      host.read_register(16'h0019, status);
+      reads++;
+      if (status[16] === 1'b0) begin
+        host.read_register(16'h0057, age);
+        host.read_register(16'h0050, state);
+        held = state[2] === 1'b1 && real'(age[23:0]) * 1.0e6 < $realtime - released;
+      end
+      if (!held) #(2_000_000);
+    end
+    if (held) settings_held_time = $realtime;
+    check(held, $sformatf("settings copy held again %0.3f us after the sdram release, %0d polls (SETTINGS_STATUS %08h, SDRAM_STATE %08h, SDRAM_AGE %0d us)",
+                          ($realtime - released) / 1.0e6, reads, status, state, age));
   endtask
 
   // A request whose frame starts on RXD in the first RXC cycle after the

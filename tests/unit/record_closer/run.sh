@@ -115,5 +115,45 @@ else
   done
 fi
 
+# ---------------------------------------------------------------------------
+# First block notice, one run per scenario from power-up
+# ---------------------------------------------------------------------------
+first=$build/first
+rm -rf "$first"
+mkdir -p "$first"
+if [ ! -f "$tb/tb_closer_first.sv" ]; then
+  echo "FAIL missing file: $tb/tb_closer_first.sv"
+  failed=$((failed + 1))
+elif ! verilator --binary --timing -O2 -j 3 -Wno-fatal -Wno-lint -Wno-style \
+       --Mdir "$first/obj" --top-module tb_closer_first \
+       "$rtl/common/dedop_pkg.sv" "$rtl/top/record_closer.sv" "$tb/tb_closer_first.sv" \
+       > "$first/build.log" 2>&1; then
+  echo "FAIL first block build, see $first/build.log"
+  grep -m 5 "%Error" "$first/build.log" | sed 's/^/       /'
+  failed=$((failed + 1))
+else
+  for scenario in notice_same notice_skip notice_restart notice_zero notice_late notice_reset \
+                  notice_lost; do
+    log=$first/$scenario.log
+    timeout 60 "$first/obj/Vtb_closer_first" +scenario=$scenario > "$log" 2>&1
+    rc=$?
+    summary=$(grep -E "^[0-9]+ passed, [0-9]+ failed" "$log" | tail -n 1)
+    if [ $rc -ne 0 ] || [ -z "$summary" ]; then
+      echo "FAIL $scenario (exit $rc, no summary), see $log"
+      failed=$((failed + 1))
+      continue
+    fi
+    read -r good _ bad _ <<< "$summary"
+    passed=$((passed + good))
+    failed=$((failed + bad))
+    if [ "$bad" -eq 0 ]; then
+      echo "PASS $scenario: $summary"
+    else
+      echo "FAIL $scenario: $summary, see $log"
+      grep -E "^FAIL|^  (expected|received)" "$log" | sed 's/^/       /'
+    fi
+  done
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -11,7 +11,8 @@ module tb_top
   parameter int CHANNELS         = 4096,
   parameter int STABLE_CYCLES    = 50,
   parameter int PHY_RESET_CYCLES = 1250,    // 10 us, the PHY's 10 ms shortened
-  parameter int PHY_POLL_CYCLES  = 6250     // 50 us, the 1 ms status poll shortened
+  parameter int PHY_POLL_CYCLES  = 6250,    // 50 us, the 1 ms status poll shortened
+  parameter int LED_HOLD_CYCLES  = 2500     // 100 us, the 1 s of led[1] shortened
 );
 
   // ==========================================================================
@@ -80,7 +81,8 @@ module tb_top
     .CHANNELS         (CHANNELS),
     .STABLE_CYCLES    (STABLE_CYCLES),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .PHY_POLL_CYCLES  (PHY_POLL_CYCLES)
+    .PHY_POLL_CYCLES  (PHY_POLL_CYCLES),
+    .LED_HOLD_CYCLES  (LED_HOLD_CYCLES)
   ) dut (
     .ref_clk_25   (ref_clk),
     .lvds_clk_p   (lvds_clk),
@@ -1494,6 +1496,7 @@ module tb_top
   // The case's PHY settings are stimulus lines C phy_<name> <value>, read
   // before the stream starts. Only the link drop is timed by the stream.
   bit record_path_checks = 1'b0;
+  bit led_checks         = 1'b0;
 
   task automatic phy_settings(input string path);
     int     handle;
@@ -1509,13 +1512,14 @@ module tb_top
             "inband":         phy.inband_status  = value != 0;
             "mdio":           phy.mdio_answers   = value != 0;
             "record_path":    record_path_checks = value != 0;
+            "leds":           led_checks         = value != 0;
             default: ;
           endcase
       $fclose(handle);
     end
-    $display("PHY renegotiation %0.1f us, in-band status %0d, MDIO answered %0d, record path checks %0d",
+    $display("PHY renegotiation %0.1f us, in-band status %0d, MDIO answered %0d, record path checks %0d, LED checks %0d",
              real'(phy.renegotiate_ps) / 1.0e6, phy.inband_status, phy.mdio_answers,
-             record_path_checks);
+             record_path_checks, led_checks);
   endtask
 
   // The reset of the record closer must assert on an eth_clk edge after the
@@ -1623,6 +1627,124 @@ module tb_top
   endtask
 
   // ==========================================================================
+  // Status lights
+  // ==========================================================================
+  // Each LED is held against its reference level at every falling ref_clk
+  // edge. A time in which the two differ counts once it lasts longer than
+  // the LED's tolerance, which covers the synchronizers into the ref
+  // domain, the 512 ns from a frame's end to its report for led[1], and a
+  // host frame on RXD that delays the in-band status for led[2]. The
+  // tolerance of led[3] stays below the 1.28 us of a host reset request.
+  localparam string   LED_NAME [4]    = '{"link locked", "block record sent", "Ethernet link up",
+                                          "reset or PLL unlocked"};
+  localparam realtime LED_TOLERANCE [4] = '{1.0e6, 2.0e6, 2.0e6, 1.0e6};
+
+  realtime led_hold_ps;
+  bit      led_reference [4]       = '{default: 1'b0};
+  realtime led_differs_from [4]    = '{default: -1.0};
+  bit      led_counted [4]         = '{default: 1'b0};
+  int      led_differences [4]     = '{default: 0};
+  int      led_reference_rises [4] = '{default: 0};
+  int      led_reference_falls [4] = '{default: 0};
+  int      led_rises [4]           = '{default: 0};
+  int      led_falls [4]           = '{default: 0};
+  logic    led_last [4];
+  realtime last_block_frame  = -1.0;
+  int      block_frames_seen = 0;
+  int      records_scanned   = 0;
+
+  initial led_hold_ps = real'(LED_HOLD_CYCLES) * 40_000.0;
+
+  function automatic bit led_level(input int index);
+    case (index)
+      0: return dut.link_locked === 1'b1;
+      1: return last_block_frame >= 0.0 && $realtime - last_block_frame < led_hold_ps;
+      2: return phy.inband_status && phy.link_up;
+      default:
+        return dut.link_reset_request !== 1'b0 || dut.sdram_reset_request !== 1'b0
+               || dut.core_reset_request !== 1'b0 || dut.eth_reset_request !== 1'b0
+               || dut.link_rst !== 1'b0 || dut.sdram_rst !== 1'b0 || dut.core_rst !== 1'b0
+               || dut.eth_rst !== 1'b0 || dut.sdram_locked !== 1'b1
+               || dut.core_locked !== 1'b1 || dut.eth_locked !== 1'b1;
+    endcase
+  endfunction
+
+  always @(negedge ref_clk) begin
+    // block records at the host, by the end of their frame
+    while (records_scanned < host.records.size()) begin
+      if (host.records[records_scanned][127:120] == REC_BLOCK) begin
+        last_block_frame = host.record_time[records_scanned];
+        block_frames_seen++;
+      end
+      records_scanned++;
+    end
+
+    for (int i = 0; i < 4; i++) begin
+      bit level;
+      level = led_level(i);
+      if (level != led_reference[i]) begin
+        if (level) led_reference_rises[i]++; else led_reference_falls[i]++;
+        led_reference[i] = level;
+      end
+      if (led_last[i] === 1'b0 && led[i] === 1'b1) led_rises[i]++;
+      if (led_last[i] === 1'b1 && led[i] === 1'b0) led_falls[i]++;
+      led_last[i] = led[i];
+
+      if (led[i] === led_reference[i]) begin
+        led_differs_from[i] = -1.0;
+        led_counted[i]      = 1'b0;
+      end else begin
+        if (led_differs_from[i] < 0.0) led_differs_from[i] = $realtime;
+        if (!led_counted[i] && $realtime - led_differs_from[i] > LED_TOLERANCE[i]) begin
+          led_counted[i] = 1'b1;
+          led_differences[i]++;
+          if (led_checks && led_differences[i] <= 4)
+            $display("%0.3f us: FAIL led[%0d] (%s) is %b and has differed from its reference since %0.3f us",
+                     $realtime / 1.0e6, i, LED_NAME[i], led[i], led_differs_from[i] / 1.0e6);
+        end
+      end
+    end
+  end
+
+  // LINK_STATE bit 0 read by the host against led[0]
+  task automatic link_state_led(input string phase);
+    logic [31:0] state;
+    host.read_register(16'h0040, state);
+    check(state[0] === led[0] && state[0] === dut.link_locked,
+          $sformatf("led[0] %b and LINK_STATE bit 0 %b %s", led[0], state[0], phase));
+  endtask
+
+  // The LED case runs until led[1] has had the time to fall after the last
+  // block record.
+  task automatic led_hold_wait();
+    if (last_block_frame < 0.0) return;
+    while ($realtime < last_block_frame + led_hold_ps + 2.0 * LED_TOLERANCE[1]) #(1_000_000);
+  endtask
+
+  task automatic led_final_checks();
+    int least_rises [4] = '{1, 1, 2, 1};
+    int least_falls [4] = '{0, 1, 1, 2};
+
+    if (!rgmii_mode) begin
+      check(1'b0, "LED checks need the rgmii mode");
+      return;
+    end
+    link_state_led("after the last block");
+    for (int i = 0; i < 4; i++) begin
+      check(led_differences[i] == 0,
+            $sformatf("led[%0d] (%s) follows its reference within %0.1f us, %0d differences, led rose %0d and fell %0d times",
+                      i, LED_NAME[i], LED_TOLERANCE[i] / 1.0e6, led_differences[i], led_rises[i],
+                      led_falls[i]));
+      check(led_reference_rises[i] >= least_rises[i] && led_reference_falls[i] >= least_falls[i],
+            $sformatf("led[%0d] reference rose %0d and fell %0d times, at least %0d and %0d needed",
+                      i, led_reference_rises[i], led_reference_falls[i], least_rises[i],
+                      least_falls[i]));
+    end
+    $display("LED hold %0d ref_clk cycles (%0.1f us), %0d block record frames at the host",
+             LED_HOLD_CYCLES, led_hold_ps / 1.0e6, block_frames_seen);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   bit directives_done = 1'b0;
@@ -1699,6 +1821,7 @@ module tb_top
       channelizer.play_file(stimulus_path);
       begin
         if (rgmii_mode) rgmii_bring_up();
+        if (rgmii_mode && led_checks) link_state_led("after the bring-up");
         forever begin
           while (channelizer.host_queue.size() == 0) #(10_000);
           run_directive(channelizer.host_queue.pop_front());
@@ -1729,6 +1852,7 @@ module tb_top
     check(finished, $sformatf("every expected block reported within %0d us of the stimulus end",
                               drain_us));
     #(50_000_000);
+    if (led_checks) led_hold_wait();
     finish_run();
   end
 
@@ -1816,6 +1940,7 @@ module tb_top
                host.frames_received, host.frames_sent, host.packets, host.requests, host.resends,
                host.stale_replies);
     end
+    if (led_checks) led_final_checks();
     check(sdram_a.errors == 0 && sdram_b.errors == 0,
           $sformatf("SDRAM models saw %0d and %0d rule violations", sdram_a.errors, sdram_b.errors));
     check(channelizer.file_errors == 0, "stimulus read without errors");

@@ -43,6 +43,7 @@ module record_closer
   // input while the reset changes.
   logic        held     = 1'b0;
   logic        compared = 1'b0;
+  logic        counted  = 1'b0;
   logic        decided  = 1'b0;
   record_t     record;
   logic [7:0]  kind;
@@ -109,12 +110,15 @@ module record_closer
   // ==========================================================================
   // Decision
   // ==========================================================================
-  // The decision for the held record takes two cycles after it is loaded,
-  // or after each gap sent ahead of it: compares first, then the output.
+  // The decision for the held record takes three cycles after it is loaded,
+  // or after each gap sent ahead of it: compares, the gap count, then the
+  // output.
   logic        take, drop_taken;
   logic        resume, resume_drop;
   logic        close_open, close_skip;
   logic [31:0] gap_first, gap_count;
+  logic [31:0] span_last, skip_count;
+  logic        ready_seen = 1'b0;
   logic        drop, gap;
   logic        closing;
   logic [31:0] closing_last;
@@ -123,29 +127,45 @@ module record_closer
   assign take       = in_valid && in_ready;
   assign drop_taken = take && records_lost;
   assign in_ready   = !rst && !held && !reset_loss;
-  assign out_valid  = !rst && held && decided && !drop && (!closing || unsent_size != 3'd4);
-  assign passed     = out_valid && out_ready;
+  // The packer lowers out_ready only in the cycle after it takes a record,
+  // and a record never leaves in two cycles running, so out_ready of the
+  // cycle before stands for the present one. That keeps the packer's
+  // ready off the paths into the kept state.
+  assign out_valid  = !rst && held && decided && !drop && (!closing || unsent_size != 3'd4) && ready_seen;
+  assign passed     = out_valid;
   assign restart    = passed && !resume && !close_open && !close_skip && restart_seen;
   assign loss_request = reset_loss;
+
+  always_ff @(posedge clk) ready_seen <= out_ready;
 
   always_ff @(posedge clk)
     if (rst) begin
       held     <= 1'b0;
       compared <= 1'b0;
+      counted  <= 1'b0;
       decided  <= 1'b0;
     end else begin
       if (take && !records_lost) held <= 1'b1;
 
       if (held && !compared) compared <= 1'b1;
 
-      if (held && compared && !decided) decided <= 1'b1;
+      if (held && compared && !counted) counted <= 1'b1;
+
+      if (held && counted && !decided) decided <= 1'b1;
 
       if (passed || (decided && drop)) begin
         compared <= 1'b0;
+        counted  <= 1'b0;
         decided  <= 1'b0;
         if (!gap) held <= 1'b0;
       end
     end
+
+`ifndef SYNTHESIS
+  always @(posedge clk)
+    if (out_valid && !out_ready)
+      $error("record_closer: out_ready fell without a record taken");
+`endif
 
   // output registers, without reset
   always_ff @(posedge clk) begin
@@ -159,11 +179,14 @@ module record_closer
       close_open  <= !pending && open && number != open_block;
       close_skip  <= !first_record && !pending && !open && number > last + 32'd1;
       gap_first   <= pending ? delivered + 32'd1 : open ? open_block : last + 32'd1;
-      gap_count   <= pending ? (number > target ? number - 32'd1 : target) - delivered :
-                     open ? 32'd1 : number - last - 32'd1;
+      span_last   <= number > target ? number - 32'd1 : target;
+      skip_count  <= number - last - 32'd1;
     end
 
-    if (held && compared && !decided) begin
+    if (held && compared && !counted)
+      gap_count <= resume ? span_last - delivered : close_open ? 32'd1 : skip_count;
+
+    if (held && counted && !decided) begin
       drop         <= resume_drop;
       gap          <= !resume_drop && (resume || close_open || close_skip);
       out_data     <= resume ? gap_record(pending_reset ? GAP_RESET : GAP_ETH_LINK, gap_first, gap_count) :
@@ -177,31 +200,57 @@ module record_closer
   // ==========================================================================
   // Kept state
   // ==========================================================================
+  // The compares that a reset needs are registered in its first cycle, in
+  // which no record moves and the kept state holds, and the reset acts on
+  // the kept state from its second cycle on. A reset lasts many cycles.
+  logic rst_seen = 1'b0;
+  logic held_kept = 1'b0;
+  logic held_lower, drop_lower;
+
+  always_ff @(posedge clk) begin
+    rst_seen   <= rst;
+    held_kept  <= held;
+    held_lower <= pending ? number < target : open ? number < open_block : number <= last;
+    drop_lower <= number < drop_target;
+  end
+
+`ifndef SYNTHESIS
+  logic rst_before = 1'b0;
+
+  always @(posedge clk) begin
+    rst_before <= rst_seen;
+    if (rst_seen && !rst && !rst_before)
+      $error("record_closer: reset of a single cycle");
+  end
+`endif
+
   // In reset the closing records not yet reported are lost with the packet
   // buffers, and a block with hits passed but no closing record is cut. Both
   // start a loss of cause 6, and the packer is asked to raise records_lost.
   always_ff @(posedge clk)
     if (rst) begin
-      if (unsent_size != 0 || open || held) begin
-        reset_loss <= 1'b1;
-        if (!pending) begin
-          pending       <= 1'b1;
-          pending_reset <= 1'b1;
+      if (rst_seen) begin
+        if (unsent_size != 0 || open || held_kept) begin
+          reset_loss <= 1'b1;
+          if (!pending) begin
+            pending       <= 1'b1;
+            pending_reset <= 1'b1;
+          end
         end
-      end
 
-      // A record taken but not yet passed on is lost with the pipeline, and
-      // its block is the last one taken. When it restarts the sequence, the
-      // blocks delivered restart below it.
-      if (held) target <= number;
-      if (held && (pending ? number < target : open ? number < open_block : number <= last))
-        delivered <= number - 32'd1;
-      if (drop_seen && number < drop_target)
-        delivered <= number - 32'd1;
-      drop_seen <= 1'b0;
-      unsent_head <= '0;
-      unsent_size <= '0;
-      stale       <= '0;
+        // A record taken but not yet passed on is lost with the pipeline, and
+        // its block is the last one taken. When it restarts the sequence, the
+        // blocks delivered restart below it.
+        if (held_kept) target <= number;
+        if (held_kept && held_lower)
+          delivered <= number - 32'd1;
+        if (drop_seen && drop_lower)
+          delivered <= number - 32'd1;
+        drop_seen <= 1'b0;
+        unsent_head <= '0;
+        unsent_size <= '0;
+        stale       <= '0;
+      end
     end else begin
       // The first block sets the last block closed and delivered. Without
       // it, the first record taken sets them (R59).

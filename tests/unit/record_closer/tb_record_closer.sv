@@ -346,12 +346,14 @@ module tb_record_closer;
   bit      in_ready_seen  = 0;
   bit      loss_request_seen = 0;
   bit      out_waiting    = 0;
+  bit      out_taken      = 0;
   record_t out_waiting_data;
   longint  cycle_count    = 0;
 
   task automatic sample();
     in_ready_seen = in_ready;
     loss_request_seen = loss_request;
+    out_taken = out_valid && out_ready;
     if (rst) begin
       if (in_ready)  fail("in_ready_low_in_reset", "in_ready high in reset");
       if (out_valid) fail("out_valid_low_in_reset", "out_valid high in reset");
@@ -419,7 +421,8 @@ module tb_record_closer;
         in_valid = 0;
       end
     end
-    out_ready = want_ready;
+    // like the packer, out_ready falls only after a record is taken
+    out_ready = want_ready || (out_ready && !out_taken);
     closing_sent = !rst && !hold_reports && report_due.size() != 0
                    && report_due[0] <= cycle_count;
 
@@ -585,13 +588,13 @@ module tb_record_closer;
     #(PERIOD / 2);
     while (stimulus.size() == 0) add_episode();
     for (int i = 0; i < 4; i++) cycle(1, 1);
-    reset_for(0);
+    reset_for(1);
     directed_reset_gap();
 
     while (passed_in < records) begin
       if (stimulus.size() < 8) add_episode();
       if ($urandom_range(9999) < reset_rate)
-        reset_for($urandom_range(0, 6));
+        reset_for($urandom_range(1, 6));
       else if ($urandom_range(999) == 0)
         for (int i = 0; i < 200; i++) cycle(1, 0);
       else

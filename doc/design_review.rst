@@ -20,8 +20,10 @@ timing and interface budget tools, R55 from working the R48 fix through
 the record path, and R58 to R64 from a review of the eth-reset record
 path as released, made by working cases through its RTL by hand and in
 small simulations. R65 and R66 come from the testbenches of the R58
-fix, R67 and R68 from the routed netlists, and R69 and R70 from the block
-path testbench. Table 2 lists the findings of the review of the field
+fix, R67 and R68 from the routed netlists, R69 and R70 from the block
+path testbench, R71 and R73 from cases worked through the top level at
+power-up, R72 from the review of the R71 fix, R74 from a rerun of the
+full-size flow and R75 from the crossing check of the R71 and R73 fixes. Table 2 lists the findings of the review of the field
 upgrade (U1 to U5) and of its protocol model.
 Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
@@ -785,6 +787,70 @@ Table 1 lists the findings.
      - None. The choice follows the table at the apply cycle.
      - Block path cases read_end_sweep and read_end_queue, and the job
        pipeline model's choice check.
+   * - R71
+     - Power-up, rows 0 to 3 of block 5, an sdram reset, then block 6 with
+       a bad row 1: the host received the gap of block 6 and nothing for
+       block 5. The number of the block being written lived only in the
+       buffer manager, which the reset clears, and the record closer
+       started counting at its first record, so any block lost before the
+       first record of the card's life (sdram, core or eth reset) was
+       covered by nothing.
+     - high
+     - The buffer manager keeps the number of the first block started, or
+       whose row 0 an sdram reset cut, in registers that only
+       configuration clears, and sends it once over a transfer whose two
+       sides take only the power-up reset. The closer starts its last
+       block closed and last block delivered from it (Specification,
+       Section 8.2).
+     - Top-level cases first_block_k1, first_block_k12,
+       first_block_header and first_block_skip (CI), and the closer unit
+       testbench's first-block scenarios. All fail without the fix.
+   * - R72
+     - The sdram reset clears the buffer manager's decision flags and
+       row_ok asynchronously, so registers without reset that sampled
+       the end of a good row 0 at that edge could take it as bad and
+       leave the first block uncovered.
+     - low
+     - The decision stage registers a good and a bad row-0 end apart,
+       each kept register takes one flag that can only fall, the numbers
+       load until their valid bit is set, and the reset is sampled
+       through two flip-flops.
+     - None. A two-state simulation cannot show a setup-window fault.
+   * - R73
+     - The status LEDs showed the forwarded clock, the receiver lock, a
+       block being read and the core hold, none of them the signal of
+       its bit in Table 20 of the Interfaces document, and the clock and
+       reset plan drove them straight from four domains.
+     - medium
+     - Each LED is a ref_clk register fed by its Table 20 source: the
+       receiver lock and the eth in-band link bit through sync_bits, a
+       toggle per frame sent that ends in a block record held
+       LED_HOLD_CYCLES (1 s), and the reset controller's requests. led[2]
+       also needs the RXC monitor, since the in-band bit stands still
+       when RXC stops.
+     - Top-level case leds_status (CI), which checks every LED against its
+       reference level throughout the run. It fails on the LED logic of
+       release 1.0 (5 of 41 checks).
+   * - R74
+     - A second make full at a commit where a seed had missed a clock
+       passed that seed: flow/pnr.sh returned 0 on a matching input
+       checksum without reading the recorded exits, and wrote the
+       checksum before tools/pnr_report.py ran.
+     - medium
+     - The outcome of nextpnr, ecppack and pnr_report.py is recorded with
+       the checksum after the last check, a kept folder exits with it,
+       and pnr_report.py runs again on every call.
+     - tests/flow/run.sh (CI), with stand-ins for nextpnr and ecppack.
+       Fails on the script of release 1.0.
+   * - R75
+     - The crossing check matched Table 11 rows by cell and direction
+       only, so it reported first_block_xfer as the SDRAM snapshot and
+       led_eth_sync as the reset requests, and listed their own rows as
+       absent, without failing.
+     - low
+     - Rows of one cell and direction are told apart by a word of the
+       row name in the instance name.
+     - Crossing check unit case with two toggle_xfer rows (CI).
 
 Table 2 lists the findings of the field upgrade's review (U1 to U5) and of
 its mask page protocol model (U6 to U12). The upgrade's RTL is not built,

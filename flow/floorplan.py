@@ -1,6 +1,6 @@
 # ============================================================================
 # floorplan.py
-# Placement regions of the SDRAM, block path and MDIO
+# Placement regions of the SDRAM, block path, MDIO and FIFO memories
 # ============================================================================
 # Run inside nextpnr-ecp5 with --pre-place. nextpnr passes no arguments, so
 # the summary path comes from the environment. A rule that matches no cell
@@ -16,6 +16,9 @@ REGIONS = {
     "sdram_b": (100, 44, 124, 93),
     "block":   (80, 26, 116, 60),
     "mdio":    (78, 62, 108, 86),
+    # block RAM rows at y = 46 and y = 70
+    "link_fifo":   (60, 44, 116, 48),
+    "record_fifo": (54, 68, 72, 72),
 }
 
 # ----------------------------------------------------------------------------
@@ -47,6 +50,10 @@ RULES = [
     # The MDIO master sits by the register bank. Left free, its registers
     # were pulled apart between the bank and the MDIO and PHY reset pins.
     (r"ethernet\.management\.", "mdio"),
+    # The FIFO memories drive their read data straight from the block RAM,
+    # 4.3 ns after the clock, so each is kept on the row next to its reader.
+    (r"link\.fifo\.mem\.", "link_fifo"),
+    (r"record_fifo\.mem\.", "record_fifo"),
 ]
 
 # cells that sit in the I/O ring or are global

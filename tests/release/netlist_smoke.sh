@@ -27,11 +27,13 @@ library=$(yosys-config --datdir)/ecp5
 # Synthesis
 # ----------------------------------------------------------------------------
 # Same elaboration and mapping as flow/synth.tcl, at 4,096 channels and with
-# the short clock-stable count of the top-level testbench.
+# the short clock-stable count, PHY reset and status poll of the top-level
+# testbench.
 files=$(sed -e 's/#.*//' rtl/files.f | tr '\n' ' ')
 if ! yosys -q -l "$out/synth.log" -p "
   read_slang -v $library/cells_bb.v sim/ecp5/DP16KD.sv sim/ecp5/BB.sv sim/ecp5/OFS1P3DX.sv \
-    sim/ecp5/IFS1P3DX.sv $files --top dedop_top -G CHANNELS=4096 -G STABLE_CYCLES=50
+    sim/ecp5/IFS1P3DX.sv $files --top dedop_top -G CHANNELS=4096 -G STABLE_CYCLES=50 \
+    -G PHY_RESET_CYCLES=1250 -G PHY_POLL_CYCLES=6250
   hierarchy -check -top dedop_top
   synth_ecp5 -nowidelut -top dedop_top
   tee -o $out/stat.txt stat
@@ -72,7 +74,7 @@ if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MODDUP \
      rtl/common/dedop_pkg.sv tests/release/TRELLIS_IO.sv sim/ecp5/BB.sv "$out/primitives/DP16KD.sv" \
      "$out/primitives/DP16KD_PROJECT.sv" tests/release/DP16KD_X36.sv "$out/dedop_top_netlist.v" \
      "$library/cells_sim.v" "$out/primitives/MULT18X18D.v" "${project_models[@]/#sim\/ecp5/$out/primitives}" \
-     sim/models/*.sv tests/release/tb_netlist.sv > "$out/build.log" 2>&1
+     sim/models/*.sv tests/top/phy_model.sv tests/release/tb_netlist.sv > "$out/build.log" 2>&1
 then
   grep -m 10 "%Error" "$out/build.log"
   fail "Verilator build of the netlist, see $out/build.log"

@@ -144,13 +144,35 @@ module tb_netlist
 
   localparam logic [47:0] HOST_MAC = 48'h02_00_5E_00_00_20;
 
+  logic       host_txc, host_tx_ctl, host_rxc, host_rx_ctl;
+  logic [3:0] host_txd, host_rxd;
+
   rgmii_host #(.HOST_MAC(HOST_MAC)) host (
-    .txc    (rgmii_txc),
-    .tx_ctl (rgmii_tx_ctl),
-    .txd    (rgmii_txd),
-    .rxc    (rgmii_rxc),
-    .rx_ctl (rgmii_rx_ctl),
-    .rxd    (rgmii_rxd)
+    .txc    (host_txc),
+    .tx_ctl (host_tx_ctl),
+    .txd    (host_txd),
+    .rxc    (host_rxc),
+    .rx_ctl (host_rx_ctl),
+    .rxd    (host_rxd)
+  );
+
+  // Records leave only while the PHY reports its link up in band.
+  phy_model phy (
+    .reset_n     (phy_reset_n),
+    .card_txc    (rgmii_txc),
+    .card_tx_ctl (rgmii_tx_ctl),
+    .card_txd    (rgmii_txd),
+    .card_rxc    (rgmii_rxc),
+    .card_rx_ctl (rgmii_rx_ctl),
+    .card_rxd    (rgmii_rxd),
+    .host_txc    (host_txc),
+    .host_tx_ctl (host_tx_ctl),
+    .host_txd    (host_txd),
+    .host_rxc    (host_rxc),
+    .host_rx_ctl (host_rx_ctl),
+    .host_rxd    (host_rxd),
+    .mdc         (phy_mdc),
+    .mdio        (phy_mdio)
   );
 
   // ==========================================================================

@@ -41,14 +41,14 @@ Table 2 gives the results and the commit of each run.
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            5467ac7      PASS, 96.3 % (3,284 of 3,411 lines) by
-                                      every CI testbench, each of the 127
-                                      unhit lines with a reason, 32 of them
+Line coverage            63c1f77      PASS, 97.3 % (4,069 of 4,184 lines) by
+                                      every CI testbench, each of the 115
+                                      unhit lines with a reason, 11 of them
                                       test gaps (Section 2.2)
-Netlist smoke test       5467ac7      PASS, 19 passed, 0 failed
+Netlist smoke test       a0b844d      PASS, 19 passed, 0 failed
 Ethernet unit netlist    65bd7cc      PASS, no output difference in 394,803
                                       cycles, 157 registers compared
-Four-state run           7ab7885      PASS, 106 passed, 0 failed
+Four-state run           63c1f77      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
 2 Top-Level Testbench and Line Coverage
@@ -136,23 +136,29 @@ and the management cases 130 s. All 28 top-level cases, the 5 management
 cases, the flash checks and the 16 unit testbenches passed, and 164 runs
 wrote coverage data. With ``JOBS=6`` the run of ``6ba7f3f`` took 1,371 s. The management and flash testbenches add no line to the
 figure, because the eth unit testbench already reaches every line of the
-MDIO master and the flash updater.
+MDIO master and the flash updater. The run of ``63c1f77``, with
+``JOBS=4`` on a loaded machine, took 2,938 s, of which the 36 top-level
+cases took 2,465 s, and 206 runs wrote coverage data. Its reasons were
+completed afterwards with the elaboration-only function of the chain
+matcher, and ``coverage.sh --report`` then passed on its data.
 
-Table 3 gives the coverage of each unit and its unhit lines by class.
+Table 3 gives the coverage of each unit and its unhit lines by class in
+the run of ``63c1f77``.
 
 ===============  =======  =======  ==========  ===========  ======  ===
 Unit             Lines    Hit (%)  Unmeasured  Unreachable  Safety  Gap
 ===============  =======  =======  ==========  ===========  ======  ===
-rtl/block            752     97.9           0            0       7    9
+rtl/block            806     99.1           0            0       7    0
 rtl/common           164    100.0           0            0       0    0
-rtl/core             593     99.0           0            0       2    4
-rtl/eth            1,079     92.2          78            0       0    6
-rtl/link             344     95.3           2            0       1   13
-rtl/sdram            291     99.7           0            0       1    0
-rtl/top              188     97.9           0            2       2    0
-Total              3,411     96.3          80            2      13   32
+rtl/core           1,068     99.0           8            0       2    1
+rtl/eth            1,224     93.5          79            0       0    0
+rtl/link             344     96.2           2            0       1   10
+rtl/sdram            303     99.7           0            0       1    0
+rtl/top              275     98.5           0            2       2    0
+Total              4,184     97.3          89            2      13   11
 ===============  =======  =======  ==========  ===========  ======  ===
 
+The rest of this section describes the release run at ``5467ac7``.
 The 80 unmeasured lines are the ``template`` and ``template_table``
 functions of ``eth_tx.sv`` and ``reflect`` of ``link_frame.sv``, which run
 only during elaboration, and the case arms of ``decode`` in
@@ -183,7 +189,8 @@ only during elaboration, and the case arms of ``decode`` in
 ``netlist_smoke.sh`` synthesizes ``dedop_top`` as ``flow/synth.tcl`` does
 (``read_slang`` with ``cells_bb.v`` and the project's blackbox
 primitives, ``synth_ecp5 -nowidelut``), at 4,096 channels and with
-``STABLE_CYCLES`` = 50, and writes the netlist with ``write_verilog``. At
+``STABLE_CYCLES`` = 50, ``PHY_RESET_CYCLES`` = 1,250 and
+``PHY_POLL_CYCLES`` = 6,250, and writes the netlist with ``write_verilog``. At
 commit ``65bd7cc`` the netlist holds 16,500 LUT4, 28,627 TRELLIS_FF, 3,394
 CCU2C, 267 TRELLIS_DPR16X4, 91 DP16KD and 4 MULT18X18D cells.
 
@@ -211,8 +218,8 @@ cells are handled differently:
 the multiplier. The modules that replace library cells are read ahead of
 ``cells_sim.v``, and Verilator keeps the first definition of a module.
 
-``tb_netlist.sv`` is ``tb_top.sv`` in the RGMII mode with every
-hierarchical reference removed, because the netlist is flattened and its
+``tb_netlist.sv`` is ``tb_top.sv`` in the RGMII mode, with its PHY model
+and with every hierarchical reference removed, because the netlist is flattened and its
 net names differ from the RTL. It therefore drops the tap-mode checks, the
 search-time report and the comparison of RGMII records with the record
 FIFO input, and holds the SDRAM models' read window closed. Settings, ARP,
@@ -228,7 +235,12 @@ records that reach the host equal the model's. The simulation of 6 ms took
 220 s, after 3 minutes of synthesis and 7 minutes of Verilator build
 (two jobs). The whole script took 13.5 minutes. In the release run at
 ``5467ac7`` the case again passed with 19 checks, its simulation taking
-167 s and the whole script 484 s.
+167 s and the whole script 484 s. Record frames are discarded while the
+Ethernet link is down (R58), so at ``63c1f77`` the netlist, still built
+with the 10 ms PHY reset and driven by a host with no in-band status,
+sent no record (17 passed, 2 failed). With the PHY model and the short
+PHY reset the case passes at ``a0b844d`` with 19 checks, its simulation
+taking 366 s and the whole script 918 s on a loaded machine.
 
 3.2 Header fault
 ----------------

@@ -803,8 +803,10 @@ Table 1 lists the findings.
        block closed and last block delivered from it (Specification,
        Section 8.2).
      - Top-level cases first_block_k1, first_block_k12,
-       first_block_header and first_block_skip (CI), and the closer unit
-       testbench's first-block scenarios. All fail without the fix.
+       first_block_header and first_block_skip (CI), which fail on the
+       RTL before the fix, and the closer unit testbench's seven
+       first-block scenarios, four of which fail on a closer that ignores
+       the number.
    * - R72
      - The sdram reset clears the buffer manager's decision flags and
        row_ok asynchronously, so registers without reset that sampled

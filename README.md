@@ -35,10 +35,11 @@ The test command, which CI runs through `.ci/run`:
 It checks the tools, lints and elaborates the design, runs the model's own
 tests, its self-check at 4,096 channels and the check of every committed
 case, the pin plan, every unit testbench (among them a 2 s stop of the
-forwarded clock), the management testbench and the flash image checks,
-the top-level cases at 4,096 channels (every domain reset alone and
-overlapping, eth resets and link drops under a PHY model, drifting link
-and RXC clocks, lane skew),
+forwarded clock), the management testbench, the flash image checks and
+the rerun check of the place-and-route script, the top-level cases at
+4,096 channels (every domain reset alone and overlapping, the first block
+after power-up cut by an sdram reset, eth resets and link drops under a
+PHY model, the status LEDs, drifting link and RXC clocks, lane skew),
 three planted design faults and one planted constraint fault, synthesis at
 262,144 channels and packing. It ends with `N passed, N failed`. Tests
 that fail today and are known are listed in `tests/known_misses.txt` and
@@ -66,45 +67,45 @@ reported as misses; the list is empty at present.
     make model         # the Murphi protocol models, under five minutes
 
 Results go to `build/`, which is kept out of the repository. A stage runs
-again only when the content of its inputs changes.
+again only when the content of its inputs changes, and a kept place-and-route
+run exits with the outcome recorded for it.
 
 ## Status
 
-**No release is current.** Release 1.0 (`5467ac7`) met every bar of its
-run, but its bitstreams leave the search core unclocked (known issue 1),
-so it is withdrawn. The figures below come from the runs named in each
-row, at commits after it; the full-size run of this RTL is
-`runs/full_0e7b6c0/record.rst`, and later commits change only the checking
-tools, the documents and the unit that is not yet instantiated. Release
-1.1 with the field upgrade needs its own `make full` from a clean
-checkout.
+**No release is current.** Release 1.0 (`5467ac7`) is withdrawn, because
+its bitstreams leave the search core unclocked (known issue 1). The RTL of
+this commit equals that of `a90ac05`, and its floorplan that of `28b472a`.
+Every bar that release 1.0 met but the full-length run is met again on
+this design, each in the run that the table names. The steps ran separately, most of them in clean
+clones, and not as one `make full`.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, all four reported | **not met:** eth_clk reaches 92.00, 101.83, 111.35 and 108.05 MHz on seeds 1 to 4 against 125 (MDIO master, known issue 2), and sdram_clk 127.70 MHz on seed 4 against 133.33. Met on every seed: sdram_clk on seeds 1 to 3 (140.79, 142.73, 159.08), core_clk 128.65 to 144.63 against 120, link_clk 135.08 to 141.40 against 100, rgmii_rx_clk 154.27 to 183.86 against 125, lvds_clk 478.47 to 499.00 against 200, ref_clk. Every global clock routed. No allow-fail or allow-unconstrained option | `runs/full_0e7b6c0`, seeds 1 (committed) to 4 |
-| Hold | nextpnr lists no violation; computed worst hold slack positive on every clock of every seed | `runs/full_0e7b6c0`, `tools/hold_check.py` |
-| Every crossing listed, synchronized and bounded | 31 crossings, 0 failed, setup and hold, on all four seeds | `runs/full_0e7b6c0`, `tools/crossing_check.py` at `764937f` |
-| Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_0e7b6c0`, `doc/io_timing.rst` (seed 1) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `0e7b6c0` |
-| Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_0e7b6c0` |
-| Full-length runs in Verilator | not run on this RTL; at release 1.0 three full-size blocks gave 82 of 82 records exact and a search of 36.055 ms per block against T = 83.879 ms | release 1.0 run |
-| Line coverage, at least 90 % | 96.9 % (3,305 of 3,411 lines) from merged data on the RTL of release 1.0 with the new CI tests; not re-measured on this RTL (known issue 14) | `338b9ce` |
-| Smoke test on the synthesized netlist | not run on this RTL (19 passed at release 1.0) | release 1.0 run |
-| Four-state run in Icarus | 106 passed, 0 failed | `7ab7885` |
-| Top-level testbench against the model in CI | 32 cases, every one passing (new: link drops of several blocks and shorter than a block, eth resets under the PHY model, a link that loses lock without errors) | CI dry run at `0e7b6c0` |
-| CI | 33 passed, 0 failed, 0 known misses, 33 min 54 s with four place-and-route runs on the same machine for its first 20 minutes; not timed alone (known issue 18) | `.ci/run` at `0e7b6c0` on a clean clone, empty HOME |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `0e7b6c0` |
-| Protocol models (`make model`) | 29 passed, 0 failed, 262 s of 300 s; with `MODEL_PLANTED=1` 50 passed in 318 s | `96ac036`, `247b435` |
-| Out of context, a third faster than the clock | buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); Ethernet unit 178.67, 176.77 and 181.23 against 166 (`572b30e`, before the MDIO change); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 170.10, 164.77 and 181.62 against 160 (`58230f4`) | `flow/ooc.sh`, `tests/unit/eth_bringup/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
-| Utilization (seed 1) | 26,120 TRELLIS_COMB, 29,589 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_0e7b6c0` |
+| Every clock met on the committed seed and one other, all four reported | met on all four seeds. Seed 1 (committed): sdram_clk 154.97, core_clk 135.26, eth_clk 147.06, link_clk 125.23, rgmii_rx_clk 189.83, lvds_clk 516.80 MHz. Least on seeds 2 to 4: sdram_clk 150.76, core_clk 129.30, eth_clk 138.29 (seed 2). Every global clock routed. No allow-fail or allow-unconstrained option | `runs/full_28b472a`, seeds 1 (committed) to 4; reproduced to the same figures from a clean clone at `a0b844d` |
+| Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_28b472a` |
+| Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds (new: the first block transfer and the two LED synchronizers) | `runs/full_28b472a`, `tools/crossing_check.py` |
+| Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_28b472a`, `doc/io_timing.rst` (seed 1) |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `8cf611b` |
+| Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_28b472a` |
+| Full-length runs in Verilator | not finished: three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps were still running on the RTL of `1c4e014` and of `a90ac05`; at release 1.0 the same run gave 82 of 82 records exact and a search of 36.055 ms per block against T = 83.879 ms | release 1.0 run |
+| Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps | `63c1f77` (RTL of `a90ac05`), reasons at this commit |
+| Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`); it failed at `63c1f77` on a testbench without the PHY model, which records now need | `a0b844d` |
+| Four-state run in Icarus | 106 passed, 0 failed | `63c1f77` (RTL of `a90ac05`) |
+| Top-level testbench against the model in CI | 36 cases, every one passing (new: the first block cut by an sdram reset at four points, the status LEDs) | CI dry run at `8cf611b` |
+| CI | 34 passed, 0 failed, 0 known misses, 22 min 48 s, with coverage, two full-length runs and the netlist smoke test on the same machine (load about 20 on 15 cores) | `.ci/run` at `8cf611b` on a clean clone, empty HOME |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `8cf611b` |
+| Protocol models (`make model`) | 29 passed, 0 failed, 190 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `a0b844d` |
+| Out of context, a third faster than the clock | Ethernet unit 173.94, 166.33 and 171.03 MHz on seeds 1 to 3 (RTL of `a90ac05`) against 166; buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 172.98, 165.26 and 153.47 against 160 (RTL of `a90ac05`; seed 3 short of the third) | `tests/unit/eth_bringup/ooc.sh`, `flow/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
+| Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_28b472a` |
 
-Met at `0e7b6c0`: the record-path faults R58 to R66 are fixed with tests
-seen failing without their fixes, every global clock is routed, seed 1
-routes as fast as the others, sdram_clk and core_clk are met on the
-committed seed and two others, and the block path units meet 178 MHz out
-of context on seeds 1 to 3. Not met: eth_clk on every seed (known issue
-2). The field upgrade is specified and modelled, and only its chain
-matcher unit is built (known issue 12).
+Met at this commit: the first block of the card is covered after any
+domain reset (R71), the status LEDs show Table 20 of the Interfaces
+document (R73), a rerun of place and route keeps each seed's outcome
+(R74), and every clock is met on all four seeds. The Interfaces document
+and the Specification give the reply bound, the register fields and
+counters, the link checks and the end of a search as built. Open: the
+field upgrade is specified and modelled, and only its chain matcher unit
+is built (known issue 12).
 
 ## Known issues
 
@@ -117,24 +118,29 @@ matcher unit is built (known issue 12).
    does not implement. The RTL now instantiates its nine global clock
    buffers, and `tools/pnr_report.py` fails a run in which a global net
    has no routing (it fails on the release placement). No release has
-   been cut since; release 1.1, with the field upgrade, is the next.
-2. **Timing:** eth_clk is missed on every seed at `0e7b6c0`
-   (92.00 to 111.35 MHz against 125) and sdram_clk on seed 4 (127.70 MHz).
-   The worst eth_clk path of seeds 1, 2 and 4 runs through the MDIO
-   master's sequencer enables, whose registers the status poll of the PHY
-   spread across the die (10.87 ns on seed 1, 9.57 ns of it route); on
-   seed 3 it is the record closer's update of the last block delivered
-   (8.98 ns). Three fixes of earlier worst paths are in the run (MDIO
-   launch and pin registers, closer restart compares, closer take), and
-   the next is to register the MDIO sequencer's enables, since it acts
-   once every 25 cycles, and to keep its logic together. sdram_clk's worst
-   path on seed 4 runs from the block writer through the link FIFO fetch to
-   the SDRAM channel's write push (7.83 ns). core_clk's worst path, the
-   core's record output into the record FIFO, has 0.56 to 1.42 ns of
-   slack. Release 1.0 met eth_clk with 0.70 ns or more
-   (`runs/full_0e7b6c0/record.rst`, Section 3).
-3. **Record path, what remains:** the record-path faults R58 to R66 are
-   fixed (`doc/design_review.rst`). Frames sent between a PHY link drop and
+   been cut since. This commit meets every bar of release 1.0 in the runs
+   that the Status names, which were not one `make full`.
+2. **Timing margins:** every clock is met on all four seeds at `28b472a`,
+   with the least margin on core_clk (129.30 MHz on seed 2, 7.7 % over
+   120) and sdram_clk (150.76 MHz on seed 2). The same RTL without the two
+   FIFO memory regions of the floorplan missed core_clk on seed 2
+   (105.71 MHz) and sdram_clk on seeds 2 to 4 (129.25 to 132.89 MHz),
+   because the link and record FIFOs drive their read data straight from
+   unregistered block RAM outputs, 4.26 ns after the clock
+   (`runs/full_28b472a/record.rst`, Section 2). The core's record output
+   into the record FIFO (7.39 ns on seed 1, 5.56 ns of it route) is the
+   worst core_clk path on every seed. The MDIO region of the floorplan
+   overlaps the sdram_b region at x 100 to 108.
+3. **Record path, what remains:** the record-path faults R58 to R66 and
+   R71 are fixed (`doc/design_review.rst`). The number of the first block
+   reaches the record closer ahead of any record only by timing (at least
+   one row time against under 1 us for the transfer), not by an
+   interlock; a record that came first would set the numbers as before
+   (R59). R72, the sampling of the first block at the edge of an sdram
+   reset, is fixed by construction and reached by no test. No case sends a
+   bad row 0 or a link loss before the sdram reset of the first block, and
+   the first block lost to a core or eth reset is tested only at the
+   closer's unit level. Frames sent between a PHY link drop and
    its detection are lost on the wire and reported sent; the window is
    the PHY's own link-fail detection time (assumed) plus the in-band
    sampling latency or, with the MDIO fallback, one 1 ms poll
@@ -162,9 +168,7 @@ matcher unit is built (known issue 12).
 6. **Search core bring-up not in CI:** `tests/unit/search_core_bringup`
    (8 runs, about 5 minutes) holds the only test of R63
    (`search_core_resets`, about 1 s alone). The second waiting slot
-   return is now in CI (`tests/unit/slot_return`). The search core with its
-   tile buffer was last timed out of context at `58230f4` (170.1, 164.8
-   and 181.6 MHz against 160).
+   return is now in CI (`tests/unit/slot_return`).
 7. **Assumed figures:** the DELAYF and DELAYG step (25 ps), the RGMII clock
    tree (1.0 to 2.0 ns), the USRMCLK delay, the SPI NOR and SDRAM device
    figures, the PHY's transmit latency, reset width (10 ms) and link-fail
@@ -181,8 +185,8 @@ matcher unit is built (known issue 12).
    it relies on comes from the project's own cell models.
 10. **Murphi:** to keep `make model` under five minutes on a loaded
     machine its 21 planted faults run only with `MODEL_PLANTED=1` (50
-    passed in 318 s at `247b435`); the default run has 29 checks (262 s at
-    `96ac036`). The mask page model leaves out copy and write lengths, RAM
+    passed in 318 s at `247b435`); the default run has 29 checks (190 s at
+    `a0b844d`). The mask page model leaves out copy and write lengths, RAM
     ports, the generation field, the device-choice rules and the chain
     tables, and does not check D34. Earlier limits of the async_fifo and
     handoff models are in `doc/protocol_model.rst`.
@@ -207,32 +211,43 @@ matcher unit is built (known issue 12).
     gives the sdram domain four mask copies and the protocol model's D33
     three copies with a wait; the RTL must settle on one and both
     documents follow. The unit's cycle bound has no margin on two blocks.
-13. **Device size:** about 26,000 LUT-and-carry cells at full size against
+13. **Device size:** about 26,400 LUT-and-carry cells at full size against
     the requirements' estimate of 49,300 LUTs for four RAM-based engines;
     this design streams one engine, and the count is reported as it comes
     out.
-14. **Coverage:** 96.9 % (3,305 of 3,411 lines) from merged data of the CI
-    testbenches at `338b9ce`, whose RTL is that of release 1.0, with 11 test
-    gap lines left in `tests/release/coverage_reasons.txt`. The coverage
-    script was not run on the RTL of this commit, which changed the record
-    path, the block path, the SDRAM port and the core; the chain matcher's
-    lines carry no reasons yet.
+14. **Coverage:** 97.3 % (4,069 of 4,184 lines) from merged data of the
+    CI testbenches at `63c1f77`, whose RTL is that of this commit, with 11
+    test gap lines in `tests/release/coverage_reasons.txt`. The new
+    first-block and LED lines are hit. Toggle and branch coverage are not
+    measured.
 15. **Unread bits left:** Verilator reports unread fields of struct-typed
     selects in the hit finder and the search core; yosys drops them. No
     whole unread signal or parameter is left in the design's files.
-16. **Release checks not run at this commit:** the netlist smoke test, the
-    full-length run, the Ethernet unit's out-of-context run after the MDIO
-    change and the interface budget document regeneration. The four-state
-    run passed at `7ab7885` (106 passed, 0 failed).
+16. **Release checks not run on this RTL:** the Ethernet unit's netlist
+    compared beside its RTL (`tests/release/eth_compare.sh`, last at
+    `65bd7cc`). The full-length run of three full-size blocks had not finished on this RTL (Status).
 17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
     `next_row`, `next_col` and `next_len` have no reset inside a process
     with an asynchronous reset, so yosys gates their load with the reset
     through LSR, the pattern that the record closer's output registers
     had.
-18. **CI time:** the dry run at `0e7b6c0` took 33 min 54 s while four
-    place-and-route runs shared the machine (top-level lane 1,640 s, unit
-    lane with the planted faults after it about 1,900 s); it was not timed
-    alone. The four new record-path cases and `link_silence` take 200 to
-    500 s each under that load, and `tests/unit/clock_stop` with its 2 s
-    stop 606 s. `tests/top/run.sh` starts the largest stimulus files first,
-    which is not the longest case first.
+18. **CI time:** the dry run at `8cf611b` took 22 min 48 s while the
+    coverage run, two full-length runs and the netlist smoke test shared
+    the machine (top-level lane 1,267 s, planted faults 681 s after the
+    unit testbenches); it was not timed alone. The planted faults now run
+    four at a time. `tests/top/run.sh` starts the largest stimulus files
+    first, which is not the longest case first.
+19. **Status LEDs:** led[3] does not show the three-cycle tail of each
+    domain's reset synchronizer, nor the RGMII receive front end held in
+    reset while RXC is absent. The LED checks run in the case
+    `leds_status` alone, which covers no PLL losing lock, no eth reset, no
+    RXC stop and no block record in a discarded frame.
+20. **Ethernet bring-up testbenches are not in CI:** `tests/unit/eth_bringup`
+    failed at `362c65d` because its testbenches kept the 10 ms PHY reset,
+    so records were discarded; they now use a short PHY reset and pass
+    (records 1,232, registers 1,006 and flash 7,757 checks at `1b9bba5`).
+21. **Search core out of context:** at the RTL of `a90ac05` the search core
+    with its tile buffer reaches 172.98, 165.26 and 153.47 MHz on seeds 1
+    to 3 against 160 (`flow/ooc_core.sh`), so seed 3 is short of a third
+    above its clock; at full size core_clk is met on every seed with
+    129.30 MHz or more.

@@ -85,15 +85,15 @@ clones, and not as one `make full`.
 | Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_28b472a` |
 | Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds (new: the first block transfer and the two LED synchronizers) | `runs/full_28b472a`, `tools/crossing_check.py` |
 | Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_28b472a`, `doc/io_timing.rst` (seed 1) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `8cf611b` |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc6d81` |
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_28b472a` |
 | Full-length runs in Verilator | not finished: three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps were still running on the RTL of `1c4e014` and of `a90ac05`; at release 1.0 the same run gave 82 of 82 records exact and a search of 36.055 ms per block against T = 83.879 ms | release 1.0 run |
 | Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps | `63c1f77` (RTL of `a90ac05`), reasons at this commit |
 | Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`); it failed at `63c1f77` on a testbench without the PHY model, which records now need | `a0b844d` |
 | Four-state run in Icarus | 106 passed, 0 failed | `63c1f77` (RTL of `a90ac05`) |
-| Top-level testbench against the model in CI | 36 cases, every one passing (new: the first block cut by an sdram reset at four points, the status LEDs) | CI dry run at `8cf611b` |
-| CI | 34 passed, 0 failed, 0 known misses, 22 min 48 s, with coverage, two full-length runs and the netlist smoke test on the same machine (load about 20 on 15 cores) | `.ci/run` at `8cf611b` on a clean clone, empty HOME |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `8cf611b` |
+| Top-level testbench against the model in CI | 36 cases, every one passing (new: the first block cut by an sdram reset at four points, the status LEDs) | CI dry run at `9fc6d81` |
+| CI | 34 passed, 0 failed, 0 known misses, 18 min 34 s, with two full-length runs on the same machine (22 min 48 s at `8cf611b` with coverage and the netlist smoke test as well) | `.ci/run` at `9fc6d81` on a clean clone, empty HOME |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `9fc6d81` |
 | Protocol models (`make model`) | 29 passed, 0 failed, 190 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `a0b844d` |
 | Out of context, a third faster than the clock | Ethernet unit 173.94, 166.33 and 171.03 MHz on seeds 1 to 3 (RTL of `a90ac05`) against 166; buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 172.98, 165.26 and 153.47 against 160 (RTL of `a90ac05`; seed 3 short of the third) | `tests/unit/eth_bringup/ooc.sh`, `flow/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
 | Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_28b472a` |
@@ -231,12 +231,12 @@ is built (known issue 12).
     with an asynchronous reset, so yosys gates their load with the reset
     through LSR, the pattern that the record closer's output registers
     had.
-18. **CI time:** the dry run at `8cf611b` took 22 min 48 s while the
-    coverage run, two full-length runs and the netlist smoke test shared
-    the machine (top-level lane 1,267 s, planted faults 681 s after the
-    unit testbenches); it was not timed alone. The planted faults now run
-    four at a time. `tests/top/run.sh` starts the largest stimulus files
-    first, which is not the longest case first.
+18. **CI time:** the dry run at `9fc6d81` took 18 min 34 s with two
+    full-length simulations on the same machine (top-level lane 888 s,
+    planted faults 652 s after the unit testbenches); it was not timed
+    alone. The planted faults run four at a time, and one of them takes
+    most of that lane. `tests/top/run.sh` starts the largest stimulus
+    files first, which is not the longest case first.
 19. **Status LEDs:** led[3] does not show the three-cycle tail of each
     domain's reset synchronizer, nor the RGMII receive front end held in
     reset while RXC is absent. The LED checks run in the case

@@ -75,8 +75,9 @@ run exits with the outcome recorded for it.
 **No release is current.** Release 1.0 (`5467ac7`) is withdrawn, because
 its bitstreams leave the search core unclocked (known issue 1). The RTL of
 this commit equals that of `a90ac05`, and its floorplan that of `28b472a`.
-Every bar that release 1.0 met but the full-length run is met again on
-this design, each in the run that the table names. The steps ran separately, most of them in clean
+Every bar that release 1.0 met is met again on this design, each in the
+run that the table names, and the full-length run on the RTL of
+`1c4e014`, before the last record closer and MDIO changes. The steps ran separately, most of them in clean
 clones, and not as one `make full`.
 
 | Requirement | Figure | Run |
@@ -87,7 +88,7 @@ clones, and not as one `make full`.
 | Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_28b472a`, `doc/io_timing.rst` (seed 1) |
 | Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc6d81` |
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_28b472a` |
-| Full-length runs in Verilator | not finished: three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps were still running on the RTL of `1c4e014` and of `a90ac05`; at release 1.0 the same run gave 82 of 82 records exact and a search of 36.055 ms per block against T = 83.879 ms | release 1.0 run |
+| Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,379 s. Run on the RTL of `1c4e014`, which differs from this commit's in the record closer's decision pipeline and handshake and the MDIO master's launch register; the same run on the RTL of `a90ac05` had not finished | `1c4e014`, clean clone |
 | Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps | `63c1f77` (RTL of `a90ac05`), reasons at this commit |
 | Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`); it failed at `63c1f77` on a testbench without the PHY model, which records now need | `a0b844d` |
 | Four-state run in Icarus | 106 passed, 0 failed | `63c1f77` (RTL of `a90ac05`) |
@@ -225,7 +226,8 @@ is built (known issue 12).
     whole unread signal or parameter is left in the design's files.
 16. **Release checks not run on this RTL:** the Ethernet unit's netlist
     compared beside its RTL (`tests/release/eth_compare.sh`, last at
-    `65bd7cc`). The full-length run of three full-size blocks had not finished on this RTL (Status).
+    `65bd7cc`). The full-length run of three full-size blocks passed on the RTL of
+    `1c4e014` (13,379 s) and had not finished on that of `a90ac05`.
 17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
     `next_row`, `next_col` and `next_len` have no reset inside a process
     with an asynchronous reset, so yosys gates their load with the reset

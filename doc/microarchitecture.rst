@@ -127,24 +127,24 @@ LINK_DOWN cuts it short.
 Table 4 gives the ports of ``link_rx``, which holds the I/O cells of the
 link, the receiver and the FIFO.
 
-=================  ===  =======================================================
-Port               Dir  Meaning
-=================  ===  =======================================================
-lvds_clk           in   forwarded clock from its input buffer, 200 MHz
-lvds_data[4:0]     in   lane data from the input buffers, 400 Mb/s
-eclk_stop          in   ECLKSYNCB stop, from the link clock sequencer
-div_rst            in   CLKDIVF reset, from the link clock sequencer
-link_clk           out  CLKDIVF output, 100 MHz
-link_rst           in   link domain reset, released on link_clk
-sdram_clk          in   FIFO read clock
-sdram_rst          in   sdram domain reset
-lf_*               out  the stream above, sdram domain
-locked             out  training found and lanes aligned, link domain
-rows_good[31:0]    out  counters, link domain
-crc_errors[15:0]   out
-length_errors[15:0] out
-align_losses[15:0] out
-=================  ===  =======================================================
+====================  ===  =======================================================
+Port                  Dir  Meaning
+====================  ===  =======================================================
+lvds_clk              in   forwarded clock from its input buffer, 200 MHz
+lvds_data[4:0]        in   lane data from the input buffers, 400 Mb/s
+eclk_stop             in   ECLKSYNCB stop, from the link clock sequencer
+div_rst               in   CLKDIVF reset, from the link clock sequencer
+link_clk              out  CLKDIVF output, 100 MHz
+link_rst              in   link domain reset, released on link_clk
+sdram_clk             in   FIFO read clock
+sdram_rst             in   sdram domain reset
+lf_*                  out  the stream above, sdram domain
+locked                out  training found and lanes aligned, link domain
+rows_good[31:0]       out  counters, link domain
+crc_errors[15:0]      out
+length_errors[15:0]   out
+align_losses[15:0]    out
+====================  ===  =======================================================
 
 Inside ``link_rx_core`` each lane is a ``link_lane``, which owns the DELAYF
 controls of its lane, and ``link_frame`` does the lock, deskew and framing.
@@ -218,25 +218,23 @@ The data registers of a relay load only with its valid, so the relays of
 the two devices are never merged into one. Table 5 gives the ports on the
 block-path side.
 
-======================  ===  ===========================================================
-Port                    Dir  Meaning
-======================  ===  ===========================================================
-read_cmd_valid/ready    in   tile reader command, taken with a free credit
-read_cmd_page, _col,    in   as ``cmd_*`` of the controller, write 0
-_len
-write_cmd_valid/ready   in   block writer command, taken when the reader offers none
-write_cmd_page, _col,   in   as ``cmd_*`` of the controller, write 1
-_len
-push_valid              in   one write-data item for this device
-push_kind[1:0]          in   1 word, 2 last word of a page (commits it), 3 drop the
-                             words not yet committed
-push_data[31:0]         in   the word
-push_ready              out  room for at least 8 more words, registered
-drained                 out  every committed word has left the page FIFO, registered
-rd_valid, rd_data[31:0] out  read data, three cycles after the controller's output
-initialized             out  the controller's ``initialized``, three cycles late
-pad_*                   out  pin side toward ``sdram_phy``
-======================  ===  ===========================================================
+===========================  ===  ===========================================================
+Port                         Dir  Meaning
+===========================  ===  ===========================================================
+read_cmd_valid/ready         in   tile reader command, taken with a free credit
+read_cmd_page, _col, _len    in   as ``cmd_*`` of the controller, write 0
+write_cmd_valid/ready        in   block writer command, taken when the reader offers none
+write_cmd_page, _col, _len   in   as ``cmd_*`` of the controller, write 1
+push_valid                   in   one write-data item for this device
+push_kind[1:0]               in   1 word, 2 last word of a page (commits it), 3 drop the
+                                  words not yet committed
+push_data[31:0]              in   the word
+push_ready                   out  room for at least 8 more words, registered
+drained                      out  every committed word has left the page FIFO, registered
+rd_valid, rd_data[31:0]      out  read data, three cycles after the controller's output
+initialized                  out  the controller's ``initialized``, three cycles late
+pad_*                        out  pin side toward ``sdram_phy``
+===========================  ===  ===========================================================
 
 4.2 Hops
 --------
@@ -502,49 +500,49 @@ packetizer, the MDIO master and the flash updater of the Drift-Search
 Backend Interfaces document. Table 8 gives its ports. Every port is in the
 eth domain unless a clock is named.
 
-=========================  ===  ==============================================
-Port                       Dir  Meaning
-=========================  ===  ==============================================
-eth_clk, eth_rst           in   125 MHz domain clock and reset
-eth_tx_clk                 in   eth_clk shifted 90 degrees, forwarded as TXC
-rgmii_*                    io   the RGMII pins (rgmii_rxc is its own domain)
-phy_mdc, phy_mdio          io   management pins, phy_mdio bidirectional
-phy_reset_n                out  low while eth_rst is asserted and for
-                                PHY_RESET_CYCLES after it
-flash_cs_n, flash_mosi     out  configuration flash, clock through USRMCLK
-flash_miso                 in
-reconfig_n                 out  PROGRAMN request, active low
-record_rst                 out  eth_rst through two flip-flops, the
-                                synchronous reset of the record closer
-rec_valid, rec_ready       in   records from the record closer, 128 bits, in
-rec_data[127:0]            in   order
-closing_sent               out  one pulse for each block or gap record sent,
-                                64 cycles after its frame ends
-closing_lost               out  the same for a block or gap record discarded
-records_lost               out  records are being discarded
-loss_request               in   the closer asks for records_lost after a reset
-record_taken               in   one pulse per record the closer takes, drops
-record_dropped                  or issues as a gap, for the counters
-gap_issued
-block_sent_toggle          out  toggles when a frame closed by a block record
-                                has been sent, no reset on its flip-flop
-inband_link                out  in-band link bit, synchronized into eth_clk
-settings_valid             out  committed copy offered to the sdram domain
-settings_ready             in
-settings[$bits(settings_t)] out committed copy and its generation
-sdram_in_reset             in   sdram reset seen in eth; the copy is resent
-                                after it falls
-host_reset_toggle[3:0]     out  one toggle per domain {eth, core, sdram, link},
-                                no reset on these flip-flops
-reset_state[3:0]           in   domains now in reset, synchronized
-clock_status[4:0]          in   CLOCK_STATUS bits, synchronized
-link_status_valid          in   snapshot pulses and data (Table 10)
-link_status[LINK_STATUS_W]
-sdram_status_valid         in
-sdram_status[SDRAM_STATUS_W]
-core_status_valid          in
-core_status[CORE_STATUS_W]
-=========================  ===  ==============================================
+============================  ===  ==============================================
+Port                          Dir  Meaning
+============================  ===  ==============================================
+eth_clk, eth_rst              in   125 MHz domain clock and reset
+eth_tx_clk                    in   eth_clk shifted 90 degrees, forwarded as TXC
+rgmii_*                       io   the RGMII pins (rgmii_rxc is its own domain)
+phy_mdc, phy_mdio             io   management pins, phy_mdio bidirectional
+phy_reset_n                   out  low while eth_rst is asserted and for
+                                   PHY_RESET_CYCLES after it
+flash_cs_n, flash_mosi        out  configuration flash, clock through USRMCLK
+flash_miso                    in
+reconfig_n                    out  PROGRAMN request, active low
+record_rst                    out  eth_rst through two flip-flops, the
+                                   synchronous reset of the record closer
+rec_valid, rec_ready          in   records from the record closer, in order
+rec_data[127:0]               in   the record, 128 bits
+closing_sent                  out  one pulse for each block or gap record sent,
+                                   64 cycles after its frame ends
+closing_lost                  out  the same for a block or gap record discarded
+records_lost                  out  records are being discarded
+loss_request                  in   the closer asks for records_lost after a reset
+record_taken                  in   one pulse per record the closer takes, for the counters
+record_dropped                in   one pulse per record the closer drops
+gap_issued                    in   one pulse per gap record the closer issues
+block_sent_toggle             out  toggles when a frame closed by a block record
+                                   has been sent, no reset on its flip-flop
+inband_link                   out  in-band link bit, synchronized into eth_clk
+settings_valid                out  committed copy offered to the sdram domain
+settings_ready                in
+settings[$bits(settings_t)]   out  committed copy and its generation
+sdram_in_reset                in   sdram reset seen in eth; the copy is resent
+                                   after it falls
+host_reset_toggle[3:0]        out  one toggle per domain {eth, core, sdram, link},
+                                   no reset on these flip-flops
+reset_state[3:0]              in   domains now in reset, synchronized
+clock_status[4:0]             in   CLOCK_STATUS bits, synchronized
+link_status_valid             in   link snapshot pulse (Table 10)
+link_status[LINK_STATUS_W]    in   snapshot data
+sdram_status_valid            in   sdram snapshot pulse
+sdram_status[SDRAM_STATUS_W]  in   snapshot data
+core_status_valid             in   core snapshot pulse
+core_status[CORE_STATUS_W]    in   snapshot data
+============================  ===  ==============================================
 
 Table 9 gives the parameters of ``eth_top``. ``dedop_top`` passes its own
 parameters of the same meaning, PHY_RESET_CYCLES and PHY_POLL_CYCLES, and

@@ -13,5 +13,6 @@ for tool in yosys nextpnr-ecp5 ecppack verilator iverilog python3 make; do
   fi
 done
 python3 -c 'import numpy; print("numpy", numpy.__version__)' || status=1
+python3 -c 'import docutils; print("docutils", docutils.__version__)' || status=1
 yosys -p 'help read_slang' > /dev/null 2>&1 || { echo "yosys has no read_slang"; status=1; }
 exit $status

@@ -35,15 +35,16 @@ The test command, which CI runs through `.ci/run`:
 It checks the tools, lints and elaborates the design, runs the model's own
 tests, its self-check at 4,096 channels and the check of every committed
 case, the pin plan, every unit testbench (among them a 2 s stop of the
-forwarded clock), the management testbench, the flash image checks and
-the rerun check of the place-and-route script, the top-level cases at
-4,096 channels (every domain reset alone and overlapping, the first block
-after power-up cut by an sdram reset, eth resets and link drops under a
-PHY model, the status LEDs, drifting link and RXC clocks, lane skew),
-three planted design faults and one planted constraint fault, synthesis at
-262,144 channels and packing. It ends with `N passed, N failed`. Tests
-that fail today and are known are listed in `tests/known_misses.txt` and
-reported as misses; the list is empty at present.
+forwarded clock), the management testbench, the flash image checks, the
+rerun check of the place-and-route script, the markup check of every
+document, the top-level cases at 4,096 channels (every domain reset alone
+and overlapping, the first block after power-up cut by an sdram reset, eth
+resets and link drops under a PHY model, the status LEDs, drifting link
+and RXC clocks, lane skew), three planted design faults and one planted
+constraint fault, synthesis at 262,144 channels and packing. It ends with
+`N passed, N failed`. Tests that fail today and are known are listed in
+`tests/known_misses.txt` and reported as misses; the list is empty at
+present.
 
 ## Model and cases
 

@@ -49,6 +49,7 @@ step model_selfcheck python3 -m model selfcheck --channels 262144
 step protocol bash model/protocol/run.sh
 step coverage bash tests/release/coverage.sh
 step netlist_smoke bash tests/release/netlist_smoke.sh
+step eth_compare bash tests/release/eth_compare.sh
 step four_state bash tests/release/four_state.sh
 wait
 

@@ -23,8 +23,17 @@ rm -rf "$out"
 mkdir -p "$out/primitives"
 library=$(yosys-config --datdir)/ecp5
 files=$(sed -e 's/#.*//' rtl/files.f | tr '\n' ' ')
+
+# The unit is built with the shortened PHY reset and poll of tb_top.
+phy_reset=$(sed -n 's/^ *parameter int PHY_RESET_CYCLES *= *\([0-9]*\).*/\1/p' tests/top/tb_top.sv)
+phy_poll=$(sed -n 's/^ *parameter int PHY_POLL_CYCLES *= *\([0-9]*\).*/\1/p' tests/top/tb_top.sv)
+if [ -z "$phy_reset" ] || [ -z "$phy_poll" ]; then
+  fail "PHY_RESET_CYCLES or PHY_POLL_CYCLES not found in tests/top/tb_top.sv"
+  finish
+fi
 read_sources="read_slang -v $library/cells_bb.v sim/ecp5/DP16KD.sv sim/ecp5/BB.sv sim/ecp5/OFS1P3DX.sv \
-  sim/ecp5/IFS1P3DX.sv $files --top eth_top -G CHANNELS=4096"
+  sim/ecp5/IFS1P3DX.sv $files --top eth_top -G CHANNELS=4096 -G PHY_RESET_CYCLES=$phy_reset \
+  -G POLL_CYCLES=$phy_poll"
 
 # ----------------------------------------------------------------------------
 # Netlist and register names
@@ -65,10 +74,11 @@ if ! python3 tests/release/primitives.py "$out/eth_netlist.v" "$out/primitives" 
   finish
 fi
 
-if ! count=$(python3 - "$out/rtl.json" "$out/eth_netlist.v" "$out/eth_compare_registers.svh" << 'EOF'
+if ! count=$(python3 - "$out/rtl.json" "$out/eth_netlist.v" "$out/eth_compare_registers.svh" $files << 'EOF'
 import json, re, sys
 
 rtl_path, netlist_path, include_path = sys.argv[1:4]
+sources = sys.argv[4:]
 module = json.load(open(rtl_path))["modules"]["eth_top"]
 
 # nets whose every bit is the Q of a flip-flop
@@ -97,6 +107,14 @@ pairs = sorted(name for name, width in registers.items()
 if not pairs:
     sys.exit("no register of the RTL is named alike in the netlist")
 
+# Unpacked arrays are flattened by read_slang with element 0 in the top
+# bits, which is the order of a left-to-right stream of the RTL array.
+unpacked = set()
+declaration = re.compile(r"^\s*(?:logic|reg|bit)\b(?:\s*\[[^\]]*\])*\s*(\w+)\s*\[", re.M)
+for path in sources:
+    unpacked.update(declaration.findall(open(path).read()))
+streamed = [name for name in pairs if name.split(".")[-1] in unpacked]
+
 lines = [
     "  localparam int REGISTERS = %d;" % len(pairs),
     "",
@@ -120,13 +138,19 @@ lines += [
     "    register_netlist[index] = gates;",
     "  endfunction",
     "",
+]
+for name in streamed:
+    index = pairs.index(name)
+    lines += ["  logic [%d:0] stream_%d;" % (registers[name] - 1, index),
+              "  always_comb stream_%d = {>>{tb_top.dut.ethernet.%s}};" % (index, name)]
+lines += [
     "  always @(negedge eth_clk)",
     "    if (eth_rst === 1'b0) begin",
     "      if (first_compared < 0) first_compared = cycle;",
 ]
 for index, name in enumerate(pairs):
     netlist_name = ("\\" + name + " ") if "." in name else name
-    rtl = "tb_top.dut.ethernet." + name
+    rtl = ("stream_%d" % index) if name in streamed else ("tb_top.dut.ethernet." + name)
     mask = sum(1 << bit for bit in driven[name])
     lines.append("      if (((%s ^ netlist.%s) & %d'h%x) !== '0) note(%d, 256'(%s), 256'(netlist.%s));"
                  % (rtl, netlist_name, registers[name], mask, index, rtl, netlist_name))
@@ -151,13 +175,13 @@ lines += [
     "  endfunction",
 ]
 open(include_path, "w").write("\n".join(lines) + "\n")
-print(len(pairs))
+print("%d (%d of them unpacked arrays, compared as streams)" % (len(pairs), len(streamed)))
 EOF
 ); then
   fail "register list"
   finish
 fi
-pass "$count registers named alike in the RTL and the netlist"
+pass "registers named alike in the RTL and the netlist: $count"
 
 # ----------------------------------------------------------------------------
 # Build

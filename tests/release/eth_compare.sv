@@ -55,7 +55,23 @@ module eth_compare
   wire                         net_mdio;
 
   // MDIO gets a bus of its own, because two drivers on phy_mdio would mask
-  // a difference. No case drives MDIO.
+  // a difference. A second copy of the PHY's management registers answers
+  // the netlist at the address of the testbench's PHY (0), with its link
+  // and answer state.
+  pullup (net_mdio);
+
+  mdio_phy #(.PHY_ADDRESS(5'd0), .NAME("netlist mdio")) net_management (
+    .reset_n (net_phy_reset_n & tb_top.phy.mdio_answers),
+    .mdc     (net_mdc),
+    .mdio    (net_mdio)
+  );
+
+  initial forever begin
+    @(tb_top.phy.link_up or net_phy_reset_n or tb_top.phy.mdio_answers);
+    #1;
+    net_management.registers[1][2] = tb_top.phy.link_up;
+  end
+
   eth_top_netlist netlist (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),

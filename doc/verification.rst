@@ -46,8 +46,9 @@ Line coverage            63c1f77      PASS, 97.3 % (4,069 of 4,184 lines) by
                                       unhit lines with a reason, 11 of them
                                       test gaps (Section 2.2)
 Netlist smoke test       a0b844d      PASS, 19 passed, 0 failed
-Ethernet unit netlist    65bd7cc      PASS, no output difference in 394,803
-                                      cycles, 157 registers compared
+Ethernet unit netlist    6d587cd      PASS, no output difference in 394,853
+                                      cycles, 219 registers compared (RTL
+                                      of a90ac05)
 Four-state run           63c1f77      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
@@ -307,24 +308,36 @@ The DP16KD model and the distributed RAM model were not at fault. The
 ``flow/synth.tcl`` and names the netlist module ``eth_top_netlist``. It
 builds ``tb_top`` from the RTL as ``tests/top/run.sh`` does, and binds
 ``tests/release/eth_compare.sv`` into the RTL ``eth_top``, which
-instantiates the netlist with the same inputs. MDIO of the netlist has a
-bus of its own. The netlist's block RAMs use the wrapper of Section 3 under
+instantiates the netlist with the same inputs. The unit is mapped with the
+shortened PHY reset and status poll of ``tb_top``, which the script reads
+from ``tb_top.sv``. MDIO of the netlist has a bus of its own, with a pull-up
+and a second copy of the PHY's management registers that follows the link
+of the testbench's PHY. The netlist's block RAMs use the wrapper of Section 3 under
 the name ``DP16KD_NETLIST``, because the RTL instantiates DP16KD itself.
 
 Every output of the unit is compared on each falling edge of eth_clk once
 the eth reset is low. A second elaboration of the RTL without mapping lists
 the nets that are register outputs, and each of them that the netlist keeps
 under the same name and width is compared too, on the bits that a
-flip-flop or block RAM of the netlist drives. The run prints the first
+flip-flop or block RAM of the netlist drives. An unpacked array of the RTL
+is compared as a left-to-right stream of its elements, the order in which
+read_slang flattens it, with element 0 in the top bits. The run prints the first
 cycle at which each register differs, in order. A register that differs
 from the first compared cycle on is listed apart, since that is most often
 a register without reset whose start value the two simulators set
 differently. The check fails on any
 output difference.
 
-At commit ``65bd7cc`` the outputs agree in all 394,803 cycles of
-``tones_edges`` and none of the 157 registers differs after the first
-cycle. ``transmit.crc`` differs from the start, because it has no reset and
+At commit ``6d587cd`` (RTL of ``a90ac05``) the outputs agree in all
+394,853 cycles of ``tones_edges`` and none of the 219 registers differs
+after the first cycle, in 304 s. Before that commit the script did not
+build, because Verilator rejected the comparison of the unpacked
+``byte_line`` of ``rgmii_rx`` with a packed net. With only that mended, the
+outputs differed from cycle 1,730 on (``phy_reset_n``, then ``phy_mdc``
+and the RGMII transmit pins), because the netlist had been mapped with the
+10 ms PHY reset and 1 ms poll while the RTL ran with the testbench's
+shortened ones, and the poll registers differed because the netlist's
+MDIO line had neither pull-up nor PHY. ``transmit.crc`` differs from the start, because it has no reset and
 Verilator starts it at zero while the netlist's flip-flop model starts it
 at one. It is loaded with the initial CRC in every preamble before use.
 On a copy of the tree with ``eth_tx.sv`` of commit ``3369e9e``, the same

@@ -26,8 +26,11 @@ TILES     = tiles(CHANNELS)
 GAP_ABORT = 5
 GAP_RESET = 6
 
-# row end bits
-END_GOOD = 3
+# row end bits, and LINK_DOWN in place of the ROW_END
+END_GOOD   = 3
+END_CRC    = 2
+END_LENGTH = 1
+END_LINK   = 4
 
 # word of a row that a sweep times, and the warning of the read end
 START_WORD      = 0
@@ -69,6 +72,7 @@ class Case:
         self.settings = Settings.reset(CHANNELS)
         self.events = []          # row events and port levels, for the rows-dropped count
         self.lost = None          # SDRAM_BLOCKS_LOST at the end, when the case states it
+        self.first = None         # first block numbers allowed, when a timed reset decides
 
     # rows ------------------------------------------------------------------
     def _frame(self, seq, fault=None):
@@ -119,9 +123,22 @@ class Case:
         word, *fields = text.split()
         if word in ("settings_ok", "devices_ready"):
             self.events.append((word, fields[0] == "1"))
-        elif word in ("linkdown", "reset"):
+        elif word == "linkdown":
             self.events.append((word,))
+        elif word == "reset":
+            self.events.append((word, int(fields[0], 16)))
         self.stream.append(text)
+
+    def timed_reset(self, block, word, delay, end=END_GOOD, length=20):
+        """Row 0 of `block`, with an sdram reset timed from its row_start
+        (word 0) or its row_end or link_down (word 2). The rest of the row is
+        abandoned."""
+        seq = 32 * block
+        fault = {END_CRC: "crc", END_LENGTH: "long"}.get(end)
+        index, bits = self._frame(seq, fault)
+        assert end == END_LINK or bits == end
+        self.events.append(("reset", seq))
+        self.stream.append(f"first_reset {seq:x} {index} {word} {delay} {length} {end}")
 
     def sweep(self, block, row, read_block, at, decided=-1, word=START_WORD, reset_at=-1,
               reset_length=0, warning=WARN_LAST_WORDS):
@@ -157,6 +174,23 @@ class Case:
 
     def blocks_lost(self, count):
         self.lost = count
+
+    def first_block(self):
+        """The first block of the card: the first good row 0 that can start a
+        block, or a row 0 that an sdram reset cuts after its header."""
+        settings_ok = False
+        devices_ready = True
+        for event in self.events:
+            if event[0] == "settings_ok":
+                settings_ok = event[1]
+            elif event[0] == "devices_ready":
+                devices_ready = event[1]
+            elif event[0] == "linkdown":
+                continue
+            elif settings_ok and devices_ready and event[1] % ROWS == 0:
+                if event[0] == "reset" or event[2]:
+                    return event[1] // ROWS
+        return None
 
     def rows_dropped(self):
         """SDRAM_ROWS_DROPPED at the end of the stream. A row that comes while
@@ -207,7 +241,14 @@ class Case:
             f.write("\n".join(self.stream + ["end"]) + "\n")
         with open(os.path.join(folder, "expected.txt"), "w") as f:
             lost = [] if self.lost is None else [f"lost {self.lost}"]
-            f.write("\n".join(self.expected + [f"dropped {self.rows_dropped()}"] + lost + ["end"]) + "\n")
+            if self.first is not None:
+                first = ["first_either " + " ".join(f"{block:x}" for block in self.first)]
+            elif self.first_block() is not None:
+                first = [f"first {self.first_block():x}"]
+            else:
+                raise SystemExit(f"{self.name}: no block starts, so the case has no first block")
+            f.write("\n".join(self.expected + [f"dropped {self.rows_dropped()}"] + lost + first + ["end"])
+                    + "\n")
         np.savetxt(os.path.join(folder, "rows.hex"), np.concatenate(self.rows), fmt="%08x")
         words = []
         for buffers in self.blocks:
@@ -698,6 +739,44 @@ def decision_bound():
     return case
 
 
+# ----------------------------------------------------------------------------
+# First block of the card at an sdram reset
+# ----------------------------------------------------------------------------
+FIRST_DELAYS = [-2, -1] + list(range(15)) + [30]
+FIRST_KINDS = {
+    "start":  (START_WORD, END_GOOD),
+    "good":   (END_WORD, END_GOOD),
+    "crc":    (END_WORD, END_CRC),
+    "length": (END_WORD, END_LENGTH),
+    "link":   (END_WORD, END_LINK),
+}
+
+
+def first_name(kind, delay):
+    return f"first_{kind}_{'m' if delay < 0 else ''}{abs(delay):02d}"
+
+
+def first_reset(kind, delay):
+    # Row 0 of block 5 is the first row since power-up, and an sdram reset
+    # begins `delay` cycles after the first edge that sees its row_start, or
+    # its row_end or link_down, high. A negative delay starts the reset that
+    # many words before the ROW_START or the last word is offered. A reset
+    # after the header and before the row's end makes 5 the first block, and
+    # so does a good end. A bad end or a link loss drops the number, so block
+    # 6, which follows whole, is then the first. Where the reset meets the
+    # decision of the header or of the end, either number may stand, and the
+    # testbench takes the side from the row events seen before the reset.
+    # The sdram domain forgets block 5 and reports nothing for it.
+    word, end = FIRST_KINDS[kind]
+    case = Case(first_name(kind, delay), 300 + delay, SEAM_TONES)
+    s = initial(case)
+    case.timed_reset(5, word, delay, end)
+    case.rows_of(6)
+    case.searched(6, s)
+    case.first = (5, 6)
+    return case
+
+
 CASES = {
     "crc_error": crc_error,
     "short_row": short_row,
@@ -720,6 +799,9 @@ CASES = {
     "decision_bound": decision_bound,
     "read_start_sweep": read_start_sweep,
 }
+for kind in FIRST_KINDS:
+    for delay in FIRST_DELAYS:
+        CASES[first_name(kind, delay)] = lambda kind=kind, delay=delay: first_reset(kind, delay)
 
 # Cases that fail on the RTL as it stands, run only by name.
 FAILING = {}

@@ -113,6 +113,8 @@ module tb_block_path;
   logic [BLOCK_W-1:0] last_block;
   logic [7:0]         last_generation;
   logic               block_writing, block_reading;
+  logic               first_valid;
+  logic [BLOCK_W-1:0] first_block;
 
   buffer_manager manager (
     .clk             (clk),
@@ -150,8 +152,8 @@ module tb_block_path;
     .last_generation (last_generation),
     .writing         (block_writing),
     .reading         (block_reading),
-    .first_valid     (),
-    .first_block     ()
+    .first_valid     (first_valid),
+    .first_block     (first_block)
   );
 
   logic [1:0]  read_cmd_valid, read_cmd_ready;
@@ -329,6 +331,8 @@ module tb_block_path;
   int    item_count = 0;
   int    dropped_expected = -1;
   int    lost_expected = -1;
+  int    first_count = 0;
+  logic [31:0] first_choice [2];
 
   function automatic void fatal_setup(input string text);
     $display("FAIL %s", text);
@@ -360,6 +364,13 @@ module tb_block_path;
         if (fields != 1 || lost_expected < 0) fatal_setup("unparsed lost line in expected.txt");
         continue;
       end
+      if (word == "first" || word == "first_either") begin
+        first_count = word == "first" ? 1 : 2;
+        fields = word == "first" ? $fscanf(file, "%h\n", first_choice[0])
+                                 : $fscanf(file, "%h %h\n", first_choice[0], first_choice[1]);
+        if (fields != first_count) fatal_setup({"unparsed ", word, " line in expected.txt"});
+        continue;
+      end
       if (item_count == MAX_ITEMS) fatal_setup("too many expected items");
       if (word == "tiles") begin
         fields = $fscanf(file, "%h %d %d %d %h %h %h %h %h\n", block, data, least, most, snapshot,
@@ -386,6 +397,7 @@ module tb_block_path;
     end
     $fclose(file);
     if (dropped_expected < 0) fatal_setup("expected.txt gives no rows-dropped count");
+    if (first_count == 0) fatal_setup("expected.txt gives no first block");
   endtask
 
   // ==========================================================================
@@ -401,6 +413,7 @@ module tb_block_path;
   int          reset_tail = 0;
 
   int slot_errors = 0;
+  int first_errors = 0;
   int tile_errors = 0;
   int tiles_checked = 0;
   int stream_errors = 0;
@@ -544,6 +557,10 @@ module tb_block_path;
       descriptor_t d;
       d = desc;
       check_descriptor(d);
+      if (descriptors == 0 && first_valid !== 1'b1) begin
+        $display("FAIL descriptor 0 at cycle %0d taken before the first block notice", cycle);
+        first_errors++;
+      end
       descriptors++;
       if (!d.gap) begin
         if (owned[d.slot]) begin
@@ -970,6 +987,71 @@ module tb_block_path;
     end
 
   // ==========================================================================
+  // First block notice
+  // ==========================================================================
+  // The notice rises once and then holds its number through every reset.
+  bit          first_seen = 1'b0;
+  logic [31:0] first_number;
+
+  always @(posedge clk) begin
+    if (first_seen && (first_valid !== 1'b1 || 32'(first_block) !== first_number)) begin
+      if (first_errors < SHOW)
+        $display("FAIL cycle %0d: first block notice changed to valid %b, block %0d, from block %0d",
+                 cycle, first_valid, first_block, first_number);
+      first_errors++;
+    end
+    if (!first_seen && first_valid === 1'b1) begin
+      first_seen   = 1'b1;
+      first_number = 32'(first_block);
+      $display("cycle %0d: first block notice, block %0d", cycle, first_number);
+    end
+  end
+
+  // Row events of the row cut by a timed sdram reset, up to the reset. The
+  // reset begins at the edge that is timed_delay edges after the first edge
+  // that sees the row event of timed_word high (c0), or, for a negative
+  // delay, before that many more words of the row are offered.
+  bit          timed_active = 1'b0;
+  bit          timed_fired = 1'b0;
+  bit          timed_good;
+  logic [31:0] timed_seq;
+  int          timed_word;
+  int          timed_delay;
+  longint      timed_event = -1;
+  bit          seen_start = 1'b0;
+  bit          seen_accept = 1'b0;
+  bit          seen_end = 1'b0;
+  bit          seen_end_decided = 1'b0;
+
+  always @(posedge clk)
+    if (timed_active && !rst) begin
+      if (row_start && row_seq == timed_seq) seen_start = 1'b1;
+      if (seen_start && !seen_end && row_accept && row_first) seen_accept = 1'b1;
+      if (seen_start && (row_end || link_down)) seen_end = 1'b1;
+      else if (seen_end && row_decided) seen_end_decided = 1'b1;
+
+      if (timed_event < 0 && (timed_word == 0 ? row_start && row_seq == timed_seq : seen_end))
+        timed_event = cycle;
+      if (!timed_fired && timed_event >= 0 && timed_delay >= 0 && cycle == timed_event + timed_delay) begin
+        timed_fired = 1'b1;
+        rst <= 1'b1;
+      end
+    end
+
+  // The row events seen before the reset decide which first block numbers
+  // may stand. A row 0 whose header was not seen cannot be the first block,
+  // one that was accepted is unless a bad end or link loss was decided
+  // before the reset, and in between both numbers are allowed.
+  function automatic int first_required();
+    if (first_count == 1) return 0;
+    if (!seen_start) return 1;
+    if (!seen_accept) return -1;
+    if (timed_good || !seen_end) return 0;
+    if (seen_end_decided) return 1;
+    return -1;
+  endfunction
+
+  // ==========================================================================
   // Link FIFO stream
   // ==========================================================================
   int        settings_mode = SET_NONE;
@@ -1024,6 +1106,55 @@ module tb_block_path;
     lf_valid <= 1'b0;
   endtask
 
+  // Row 0 with a timed sdram reset. `last` is the ROW_END value, or 4 for
+  // LINK_DOWN. The rest of the row is abandoned when the reset begins.
+  task automatic send_timed_reset(input logic [31:0] seq, input int index, input int word,
+                                  input int delay, input int length, input int last);
+    int total;
+    int position;
+    total    = ROW_WORDS + 2;
+    position = 0;
+    row_before[seq[4:0]] = row_sent[seq[4:0]];
+    row_sent[seq[4:0]]   = index;
+    timed_seq    = seq;
+    timed_word   = word;
+    timed_delay  = delay;
+    timed_good   = last == 3;
+    timed_active = 1'b1;
+
+    while (!timed_fired) begin
+      if (delay < 0 && position >= (word == 0 ? 0 : total - 1) + delay) begin
+        timed_fired = 1'b1;
+        rst <= 1'b1;
+        break;
+      end
+      if (position == 0) begin
+        lf_kind <= ROW_START;
+        lf_data <= seq;
+      end else if (position < total - 1) begin
+        lf_kind <= SAMPLES;
+        lf_data <= rows_mem[index * ROW_WORDS + position - 1];
+      end else begin
+        lf_kind <= last == 4 ? LINK_DOWN : ROW_END;
+        lf_data <= last == 4 ? 32'd0 : 32'(last);
+      end
+      lf_valid <= position < total;
+      @(posedge clk);
+      if (position < total && taken_before_edge) position++;
+    end
+
+    lf_valid <= 1'b0;
+    $display("sdram reset at cycle %0d, %0d cycles from the %s of row %0d of block %0d, for %0d cycles",
+             cycle, delay, word == 0 ? "row start" : last == 4 ? "link down" : "row end", seq & 31,
+             seq >> 5, length);
+    repeat (length) @(posedge clk);
+    rst          <= 1'b0;
+    timed_active = 1'b0;
+    offer_now    = 1'b1;
+    $display("row events before the reset: start %0b, accepted %0b, end %0b, end decided %0b",
+             seen_start, seen_accept, seen_end, seen_end_decided);
+  endtask
+
   task automatic run_stream();
     int          file, fields;
     string       word;
@@ -1060,6 +1191,11 @@ module tb_block_path;
         repeat (length) @(posedge clk);
         rst       <= 1'b0;
         offer_now = 1'b1;
+      end else if (word == "first_reset") begin
+        fields = $fscanf(file, "%h %d %d %d %d %d\n", seq, index, mode, count, length, end_bits);
+        if (fields != 6 || !(mode inside {0, 2}) || !(end_bits inside {[0:4]}) || length < 1)
+          fatal_setup("unparsed first_reset line in stream.txt");
+        send_timed_reset(seq, index, mode, count, length, end_bits);
       end else if (word == "cut") begin
         fields = $fscanf(file, "%h %d %d\n", seq, index, count);
         if (fields != 3) fatal_setup("unparsed cut line in stream.txt");
@@ -1236,6 +1372,19 @@ module tb_block_path;
     result(decision_errors == 0 && longest_decision > 0,
            $sformatf("row decisions: longest %0d cycles after the row event, %0d beyond %0d",
                      longest_decision, decision_errors, DECISION_BOUND));
+    begin
+      int required;
+      bit allowed;
+      required = first_required();
+      allowed  = first_seen && (required < 0 ? first_number == first_choice[0] || first_number == first_choice[1]
+                                             : first_number == first_choice[required]);
+      result(first_errors == 0 && allowed,
+             $sformatf("first block notice: block %0d, %s, %0d changes or late notices",
+                       first_seen ? int'(first_number) : -1,
+                       required < 0 ? $sformatf("%0d or %0d allowed", first_choice[0], first_choice[1])
+                                    : $sformatf("%0d required", first_choice[required]),
+                       first_errors));
+    end
     if (lost_expected >= 0)
       result(blocks_lost == 32'(lost_expected),
              $sformatf("lost-blocks counter: %0d, %0d blocks lost by the stream", blocks_lost, lost_expected));

@@ -31,6 +31,7 @@ done
 # run NAME TOP [verilator options] -- FILES
 run() {
   local name=$1 top=$2; shift 2
+  [ -n "${ONLY:-}" ] && [ "$name" != "$ONLY" ] && return
   local options=()
   while [ "$1" != "--" ]; do options+=("$1"); shift; done
   shift
@@ -56,6 +57,9 @@ run() {
     failed=$((failed + 1))
   fi
 }
+
+# ONLY=NAME runs one search core run alone
+if [ -z "${ONLY:-}" ]; then
 
 # hit finder against the per-start brute force
 if python3 "$here/hit_finder_vectors.py" --out "$build/vectors" --seed "${SEED:-1}" \
@@ -126,6 +130,8 @@ else
   failed=$((failed + 1))
 fi
 
+fi
+
 # search core record order, with a fast and a slow record FIFO, and with
 # slot returns that wait longer than a tile
 for drain in 50 2; do
@@ -150,6 +156,11 @@ if [ -f "$root/rtl/core/shear_reader.sv" ]; then
 else
   echo "FAIL search_core_shear_reader: missing rtl/core/shear_reader.sv"
   failed=$((failed + 1))
+fi
+
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "FAIL no run named ${ONLY:-}"
+  failed=1
 fi
 
 echo "$passed passed, $failed failed"

@@ -31,7 +31,8 @@ ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "h
             "train_error", "sync_error"}
 CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation",
              "phy"}
-HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down"}
+HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down",
+                "pll_unlock", "rxc_stop"}
 PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds"}
 
 

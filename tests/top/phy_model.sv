@@ -55,8 +55,8 @@ module phy_model #(
   // ==========================================================================
   // The link is down while reset_n is low, for the renegotiation time after
   // it rises, and during a link drop. Host frames reach the card at all
-  // times, so that the card's receive port can still be accessed in the
-  // first RXC cycle after an eth reset.
+  // times except in an RXC stop, so that the card's receive port can still
+  // be accessed in the first RXC cycle after an eth reset.
   bit      negotiated = 1'b0;
   bit      dropped    = 1'b0;
   bit      link_up;
@@ -150,11 +150,32 @@ module phy_model #(
   // Between frames RXD carries the in-band status, link, 1000 Mb/s and full
   // duplex, or all zeros with in-band status off.
   logic [3:0] status;
+  bit         rxc_stopped = 1'b0;
 
   assign status      = inband_status ? {1'b1, 2'b10, link_up} : 4'h0;
-  assign card_rxc    = host_rxc;
+  assign card_rxc    = host_rxc & !rxc_stopped;
   assign card_rx_ctl = host_rx_ctl;
   assign card_rxd    = host_rx_ctl === 1'b1 ? host_rxd : status;
+
+  // RXC stop
+  // The clock is held low from a falling edge to a falling edge, so the
+  // card sees no runt pulse. The caller keeps the host quiet meanwhile.
+  int      rxc_stops = 0;
+  realtime rxc_stop_begin;
+  realtime rxc_stop_end;
+
+  task automatic rxc_stop(input longint length_ps);
+    @(negedge host_rxc);
+    rxc_stopped    = 1'b1;
+    rxc_stop_begin = $realtime;
+    rxc_stops++;
+    $display("%0.3f us: %s stops RXC for %0.3f us", $realtime / 1.0e6, NAME, real'(length_ps) / 1.0e6);
+    #(length_ps);
+    @(negedge host_rxc);
+    rxc_stopped  = 1'b0;
+    rxc_stop_end = $realtime;
+    $display("%0.3f us: %s RXC running again", $realtime / 1.0e6, NAME);
+  endtask
 
   // ==========================================================================
   // Management

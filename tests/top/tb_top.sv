@@ -1033,6 +1033,10 @@ module tb_top
         fork phy.link_drop(value * 1_000_000); join_none
         return;
       end
+      if (field == "pll_unlock" || field == "rxc_stop") begin
+        led_event(field, value);
+        return;
+      end
       if (field.substr(0, 3) == "phy_") return;
       if (field == "read_status") begin
         read_status(int'(value));
@@ -1659,7 +1663,7 @@ module tb_top
     case (index)
       0: return dut.link_locked === 1'b1;
       1: return last_block_frame >= 0.0 && $realtime - last_block_frame < led_hold_ps;
-      2: return phy.inband_status && phy.link_up;
+      2: return phy.inband_status && phy.link_up && !phy.rxc_stopped && dut.eth_rst !== 1'b1;
       default:
         return dut.link_reset_request !== 1'b0 || dut.sdram_reset_request !== 1'b0
                || dut.core_reset_request !== 1'b0 || dut.eth_reset_request !== 1'b0
@@ -1742,6 +1746,285 @@ module tb_top
     end
     $display("LED hold %0d ref_clk cycles (%0.1f us), %0d block record frames at the host",
              LED_HOLD_CYCLES, led_hold_ps / 1.0e6, block_frames_seen);
+    led_event_checks();
+  endtask
+
+  // ==========================================================================
+  // Status light events
+  // ==========================================================================
+  // Each event is held to the bound that Interfaces Section 5.2 gives for
+  // it, without the tolerances of the reference levels above: led[3] one
+  // ref_clk cycle behind the reset requests and four behind a PLL losing
+  // lock, led[2] low from three cycles into an eth reset, led[1] high 200 ns
+  // after a block record frame ends and never lit by a discarded one.
+  localparam longint  PLL_UNLOCK_PS   = 5_000_000;
+  localparam realtime PLL_LED_PS      = 160_000.0;
+  localparam realtime ETH_RESET_LED_PS = 120_000.0;
+  localparam realtime BLOCK_LED_PS    = 200_000.0;
+
+  // The clock monitors need up to 16 quiet ref_clk cycles after the last
+  // divided edge, so an absent clock shows on its LED within 2 us.
+  localparam realtime CLOCK_LOSS_PS   = 2_000_000.0;
+
+  int      led_samples = 0;
+
+  // led[3] against the reset requests and PLL locks
+  bit      request_before     = 1'b1;
+  bit      unlocked_before [4] = '{default: 1'b1};
+  int      request_cycles     = 0;
+  int      led3_wrong         = 0;
+
+  // PLL unlocks
+  bit      pll_unlocked       = 1'b0;
+  realtime pll_unlock_begin;
+  int      pll_unlocks        = 0;
+  int      pll_unlock_samples = 0;
+  int      pll_unlock_dark    = 0;
+
+  // eth resets and RXC stops against led[2]
+  realtime eth_reset_rise     = -1.0;
+  int      eth_reset_windows  = 0;
+  int      eth_reset_samples  = 0;
+  int      eth_reset_lit      = 0;
+  bit      eth_reset_counted  = 1'b0;
+  int      rxc_stop_samples   = 0;
+  int      rxc_stop_lit       = 0;
+  realtime rxc_back_longest   = -1.0;
+  bit      rxc_back_pending   = 1'b0;
+
+  // clock stops against led[0]
+  int      clock_stop_samples = 0;
+  int      clock_stop_lit     = 0;
+  int      relocks_checked    = 0;
+  int      relocks_late       = 0;
+
+  // block record frames against led[1]
+  realtime block_frame_ends [$];
+  int      block_rises        = 0;
+  int      block_rises_late   = 0;
+  realtime block_rise_longest = -1.0e12;
+  int      event_records_scanned = 0;
+  int      block_discards     = 0;
+  int      block_discards_held = 0;
+  realtime discard_watch_from = -1.0;
+  int      discard_watch_frames;
+  int      discard_samples    = 0;
+  int      discard_lit        = 0;
+
+  always @(posedge dut.eth_rst) eth_reset_rise = $realtime;
+
+  // a packet closed by a block record, discarded at the transmitter
+`ifndef ETH_STUB
+  always @(negedge dut.eth_clk)
+    if (led_checks && dut.ethernet.packer.discard === 1'b1
+        && dut.ethernet.packer.block[dut.ethernet.packer.send] === 1'b1) begin
+      block_discards++;
+      $display("%0.3f us: packet closed by a block record discarded, led[1] %b", $realtime / 1.0e6,
+               led[1]);
+      if (last_block_frame >= 0.0 && $realtime - last_block_frame < led_hold_ps + LED_TOLERANCE[1]) begin
+        block_discards_held++;
+      end else begin
+        discard_watch_from   = $realtime;
+        discard_watch_frames = block_frames_seen;
+      end
+    end
+`endif
+
+  always @(negedge ref_clk) if (led_checks) begin
+    bit requests;
+    bit unlocked;
+    bit must_on;
+    bit must_off;
+
+    led_samples++;
+
+    // led[3], one cycle behind the requests, four behind an unlock
+    requests = dut.link_reset_request !== 1'b0 || dut.sdram_reset_request !== 1'b0
+               || dut.core_reset_request !== 1'b0 || dut.eth_reset_request !== 1'b0;
+    unlocked = dut.sdram_locked !== 1'b1 || dut.core_locked !== 1'b1 || dut.eth_locked !== 1'b1;
+    must_on  = request_before || unlocked_before[3];
+    must_off = !request_before && !unlocked && !unlocked_before[0] && !unlocked_before[1]
+               && !unlocked_before[2] && !unlocked_before[3];
+    if (led_samples > 4 && (must_on && led[3] !== 1'b1 || must_off && led[3] !== 1'b0)) begin
+      led3_wrong++;
+      if (led3_wrong <= 4)
+        $display("%0.3f us: FAIL led[3] is %b, reset requests %b one cycle before, PLLs unlocked %b four cycles before",
+                 $realtime / 1.0e6, led[3], request_before, unlocked_before[3]);
+    end
+    if (request_before) request_cycles++;
+    for (int i = 3; i > 0; i--) unlocked_before[i] = unlocked_before[i - 1];
+    unlocked_before[0] = unlocked;
+    request_before     = requests;
+
+    if (pll_unlocked && $realtime - pll_unlock_begin >= PLL_LED_PS) begin
+      pll_unlock_samples++;
+      if (led[3] !== 1'b1) pll_unlock_dark++;
+    end
+
+    // led[2] in eth resets and RXC stops
+    if (resets_armed && dut.eth_rst === 1'b1 && eth_reset_rise >= 0.0
+        && $realtime - eth_reset_rise >= ETH_RESET_LED_PS) begin
+      if (!eth_reset_counted) eth_reset_windows++;
+      eth_reset_counted = 1'b1;
+      eth_reset_samples++;
+      if (led[2] !== 1'b0) eth_reset_lit++;
+    end
+    if (dut.eth_rst !== 1'b1) eth_reset_counted = 1'b0;
+
+    if (phy.rxc_stopped && $realtime - phy.rxc_stop_begin >= LED_TOLERANCE[2]) begin
+      rxc_stop_samples++;
+      if (led[2] !== 1'b0) rxc_stop_lit++;
+    end
+    if (phy.rxc_stopped) rxc_back_pending = 1'b1;
+    if (!phy.rxc_stopped && rxc_back_pending && led[2] === 1'b1) begin
+      rxc_back_pending = 1'b0;
+      if ($realtime - phy.rxc_stop_end > rxc_back_longest) rxc_back_longest = $realtime - phy.rxc_stop_end;
+    end
+
+    // led[0] in clock stops
+    if (channelizer.stopped && $realtime - channelizer.stop_begin >= CLOCK_LOSS_PS) begin
+      clock_stop_samples++;
+      if (led[0] !== 1'b0) clock_stop_lit++;
+    end
+
+    // led[1] after block record frames, sent or discarded
+    while (event_records_scanned < host.records.size()) begin
+      if (host.records[event_records_scanned][127:120] == REC_BLOCK)
+        block_frame_ends.push_back(host.record_time[event_records_scanned]);
+      event_records_scanned++;
+    end
+    while (block_frame_ends.size() > 0 && (led[1] === 1'b1
+           || $realtime - block_frame_ends[0] > BLOCK_LED_PS + 40_000.0)) begin
+      realtime rise;
+      // the register changed half a cycle before this falling edge
+      rise = $realtime - 20_000.0 - block_frame_ends[0];
+      if (led[1] !== 1'b1) begin
+        block_rises_late++;
+        $display("%0.3f us: FAIL led[1] still 0 %0.1f ns after a block record frame ended",
+                 $realtime / 1.0e6, ($realtime - block_frame_ends[0]) / 1.0e3);
+      end else if (rise > BLOCK_LED_PS) begin
+        block_rises_late++;
+      end
+      if (led[1] === 1'b1 && rise > block_rise_longest) block_rise_longest = rise;
+      block_rises++;
+      void'(block_frame_ends.pop_front());
+    end
+
+    if (discard_watch_from >= 0.0) begin
+      if (block_frames_seen != discard_watch_frames || $realtime - discard_watch_from > led_hold_ps) begin
+        discard_watch_from = -1.0;
+      end else begin
+        discard_samples++;
+        if (led[1] !== 1'b0) discard_lit++;
+      end
+    end
+  end
+
+  // After a clock stop the receiver locks on the first training, so led[0]
+  // must be high again by the end of the first frame.
+  always @(negedge channelizer.stopped) if (led_checks) fork
+    begin
+      longint frames;
+      frames = channelizer.frames_started;
+      wait (channelizer.frames_started > frames);
+      #(real'(channelizer.frame_words) * channelizer.word_ps() + LED_TOLERANCE[0]);
+      relocks_checked++;
+      if (led[0] !== 1'b1) begin
+        relocks_late++;
+        $display("%0.3f us: FAIL led[0] is %b at the end of the first frame after a clock stop",
+                 $realtime / 1.0e6, led[0]);
+      end
+    end
+  join_none
+
+  task automatic pll_unlock(input logic [3:0] mask);
+    int target [4];
+    int last;
+
+    if (mask[0] || mask == 4'b0000) begin
+      check(1'b0, $sformatf("pll_unlock %04b names no PLL, bits 1 to 3 are the sdram, core and eth PLLs",
+                            mask));
+      return;
+    end
+    foreach (target[d]) target[d] = resets_ended[d] + 1;
+    @(negedge ref_clk);
+    $display("%0.3f us: PLLs %04b lose lock for %0.1f us", $realtime / 1.0e6, mask,
+             real'(PLL_UNLOCK_PS) / 1.0e6);
+    pll_unlock_begin = $realtime;
+    pll_unlocked     = 1'b1;
+    if (mask[1]) force dut.sdram_locked = 1'b0;
+    if (mask[2]) force dut.core_locked = 1'b0;
+    if (mask[3]) force dut.eth_locked = 1'b0;
+    #(PLL_UNLOCK_PS);
+    if (mask[1]) release dut.sdram_locked;
+    if (mask[2]) release dut.core_locked;
+    if (mask[3]) release dut.eth_locked;
+    pll_unlocked = 1'b0;
+    pll_unlocks++;
+
+    // the domains' release and the first access, as after a request
+    last = -1;
+    for (int d = 1; d < 4; d++) begin
+      realtime deadline;
+      if (!mask[d]) continue;
+      deadline = $realtime + 3.0e8;
+      while (resets_ended[d] < target[d] && $realtime < deadline) @(posedge rgmii_rxc or negedge rgmii_rxc);
+      check(resets_ended[d] >= target[d],
+            $sformatf("%s reset after its PLL lost lock ends within 300 us", DOMAIN[d]));
+      if (resets_ended[d] >= target[d] && (last < 0 || reset_end_time[d] >= reset_end_time[last]))
+        last = d;
+    end
+    if (last >= 0) first_access(last);
+    if (mask[1] && resets_ended[1] >= target[1]) settings_held_again();
+  endtask
+
+  task automatic led_event(input string name, input longint value);
+    if (!rgmii_mode) begin
+      check(1'b0, $sformatf("%s needs the rgmii mode", name));
+      return;
+    end
+    if (name == "pll_unlock") begin
+      pll_unlock(4'(value));
+    end else begin
+      // host quiet, because its frames would be cut
+      while (host.tx_queue.size() != 0 || host.tx_busy) #(8_000);
+      phy.rxc_stop(value * 1_000_000);
+    end
+  endtask
+
+  task automatic led_event_checks();
+    check(led3_wrong == 0,
+          $sformatf("led[3] one ref_clk cycle behind the reset requests and four behind a PLL losing lock, %0d cycles with a request, %0d wrong",
+                    request_cycles, led3_wrong));
+    check(block_rises == block_frames_seen && block_rises_late == 0,
+          $sformatf("led[1] high within %0.0f ns after %0d of %0d block record frames, longest %0.0f ns, %0d late",
+                    BLOCK_LED_PS / 1.0e3, block_rises, block_frames_seen, block_rise_longest / 1.0e3,
+                    block_rises_late));
+    if (pll_unlocks > 0)
+      check(pll_unlock_samples > 0 && pll_unlock_dark == 0,
+            $sformatf("led[3] high from %0.0f ns into each of %0d PLL unlocks, %0d of %0d cycles low",
+                      PLL_LED_PS / 1.0e3, pll_unlocks, pll_unlock_dark, pll_unlock_samples));
+    if (resets_begun[3] > 0)
+      check(eth_reset_windows >= resets_begun[3] && eth_reset_lit == 0,
+            $sformatf("led[2] low from %0.0f ns into each of %0d eth resets (%0d seen), %0d of %0d cycles high",
+                      ETH_RESET_LED_PS / 1.0e3, resets_begun[3], eth_reset_windows, eth_reset_lit,
+                      eth_reset_samples));
+    if (phy.rxc_stops > 0)
+      check(rxc_stop_samples > 0 && rxc_stop_lit == 0 && !rxc_back_pending
+            && rxc_back_longest >= 0.0 && rxc_back_longest <= LED_TOLERANCE[2],
+            $sformatf("led[2] low from %0.1f us into each of %0d RXC stops, %0d of %0d cycles high, high again %0.3f us after the last",
+                      LED_TOLERANCE[2] / 1.0e6, phy.rxc_stops, rxc_stop_lit, rxc_stop_samples,
+                      rxc_back_longest / 1.0e6));
+    if (channelizer.stops > 0)
+      check(clock_stop_samples > 0 && clock_stop_lit == 0 && relocks_checked == channelizer.stops
+            && relocks_late == 0,
+            $sformatf("led[0] low from %0.1f us into each of %0d clock stops, %0d of %0d cycles high, high at the end of the first frame after %0d of them",
+                      CLOCK_LOSS_PS / 1.0e6, channelizer.stops, clock_stop_lit, clock_stop_samples,
+                      relocks_checked - relocks_late));
+    if (lost_groups > 0 || block_discards > 0)
+      check(block_discards > block_discards_held && discard_lit == 0,
+            $sformatf("led[1] low after %0d discarded packets closed by a block record (%0d within the hold of a sent one), %0d of %0d cycles high",
+                      block_discards, block_discards_held, discard_lit, discard_samples));
   endtask
 
   // ==========================================================================

@@ -1997,9 +1997,10 @@ module tb_top
           $sformatf("led[3] one ref_clk cycle behind the reset requests and four behind a PLL losing lock, %0d cycles with a request, %0d wrong",
                     request_cycles, led3_wrong));
     check(block_rises == block_frames_seen && block_rises_late == 0,
-          $sformatf("led[1] high within %0.0f ns after %0d of %0d block record frames, longest %0.0f ns, %0d late",
-                    BLOCK_LED_PS / 1.0e3, block_rises, block_frames_seen, block_rise_longest / 1.0e3,
-                    block_rises_late));
+          $sformatf("led[1] high within %0.0f ns after %0d of %0d block record frames, %0d late, longest rise %s",
+                    BLOCK_LED_PS / 1.0e3, block_rises - block_rises_late, block_frames_seen,
+                    block_rises_late, block_rise_longest < -1.0e9 ? "none seen"
+                    : $sformatf("%0.0f ns", block_rise_longest / 1.0e3)));
     if (pll_unlocks > 0)
       check(pll_unlock_samples > 0 && pll_unlock_dark == 0,
             $sformatf("led[3] high from %0.0f ns into each of %0d PLL unlocks, %0d of %0d cycles low",

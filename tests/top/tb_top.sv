@@ -1752,27 +1752,24 @@ module tb_top
   // ==========================================================================
   // Status light events
   // ==========================================================================
-  // Each event is held to the bound that Interfaces Section 5.2 gives for
-  // it, without the tolerances of the reference levels above: led[3] one
-  // ref_clk cycle behind the reset requests and four behind a PLL losing
-  // lock, led[2] low from three cycles into an eth reset, led[1] high 200 ns
-  // after a block record frame ends and never lit by a discarded one.
-  localparam longint  PLL_UNLOCK_PS   = 5_000_000;
-  localparam realtime PLL_LED_PS      = 160_000.0;
-  localparam realtime ETH_RESET_LED_PS = 120_000.0;
-  localparam realtime BLOCK_LED_PS    = 200_000.0;
+  // Each event is held to its own bound, without the tolerances of the
+  // reference levels above, because an eth reset is shorter than them.
+  localparam longint  PLL_UNLOCK_PS    = 5_000_000;
+  localparam realtime PLL_LED_PS       = 160_000.0;    // four ref_clk cycles
+  localparam realtime ETH_RESET_LED_PS = 120_000.0;    // three ref_clk cycles
+  localparam realtime BLOCK_LED_PS     = 200_000.0;
 
   // The clock monitors need up to 16 quiet ref_clk cycles after the last
   // divided edge, so an absent clock shows on its LED within 2 us.
-  localparam realtime CLOCK_LOSS_PS   = 2_000_000.0;
+  localparam realtime CLOCK_LOSS_PS    = 2_000_000.0;
 
   int      led_samples = 0;
 
   // led[3] against the reset requests and PLL locks
-  bit      request_before     = 1'b1;
+  bit      request_before      = 1'b1;
   bit      unlocked_before [4] = '{default: 1'b1};
-  int      request_cycles     = 0;
-  int      led3_wrong         = 0;
+  int      request_cycles      = 0;
+  int      led3_wrong          = 0;
 
   // PLL unlocks
   bit      pll_unlocked       = 1'b0;
@@ -1800,16 +1797,16 @@ module tb_top
 
   // block record frames against led[1]
   realtime block_frame_ends [$];
-  int      block_rises        = 0;
-  int      block_rises_late   = 0;
-  realtime block_rise_longest = -1.0e12;
+  int      block_rises           = 0;
+  int      block_rises_late      = 0;
+  realtime block_rise_longest    = -1.0e12;
   int      event_records_scanned = 0;
-  int      block_discards     = 0;
-  int      block_discards_held = 0;
-  realtime discard_watch_from = -1.0;
+  int      block_discards        = 0;
+  int      block_discards_held   = 0;
+  realtime discard_watch_from    = -1.0;
   int      discard_watch_frames;
-  int      discard_samples    = 0;
-  int      discard_lit        = 0;
+  int      discard_samples       = 0;
+  int      discard_lit           = 0;
 
   always @(posedge dut.eth_rst) eth_reset_rise = $realtime;
 
@@ -1942,7 +1939,7 @@ module tb_top
     int last;
 
     if (mask[0] || mask == 4'b0000) begin
-      check(1'b0, $sformatf("pll_unlock %04b names no PLL, bits 1 to 3 are the sdram, core and eth PLLs",
+      check(1'b0, $sformatf("pll_unlock %04b, bits 1 to 3 are the sdram, core and eth PLLs and bit 0 none",
                             mask));
       return;
     end

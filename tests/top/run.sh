@@ -10,14 +10,13 @@ here=$root/tests/top
 out=${TOP_BUILD_DIR:-$root/build/top}
 
 usage() {
-  echo "usage: run.sh [--tap] [--stub] [--all] [--set NAME] [--full] [--blocks K] [--jobs N]"
+  echo "usage: run.sh [--tap] [--all] [--set NAME] [--full] [--blocks K] [--jobs N]"
   echo "              [--link-ppm P] [--rx-ppm P] [--skew S0,S1,S2,S3,S4] [--limit-us T]"
   echo "              [--coverage DIR] [case ...]"
   exit 2
 }
 
 mode=rgmii
-eth=real
 full=0
 blocks=0
 jobs=3
@@ -32,7 +31,6 @@ names=()
 while [ $# -gt 0 ]; do
   case $1 in
     --tap)    mode=tap ;;
-    --stub)   eth=stub; mode=tap ;;
     --all)    all=1 ;;
     --set)    selected_set=${2:?}; shift ;;
     --full)   full=1 ;;
@@ -73,61 +71,23 @@ done
 models=()
 for file in "$root"/sim/ecp5/*.sv "$root"/sim/models/*.sv; do models+=("${file#$root/}"); done
 for file in sim/models/channelizer_link.sv sim/models/sdr_sdram.sv sim/models/rgmii_host.sv \
-            tests/top/tb_top.sv tests/top/phy_model.sv tests/top/eth_top_stub.sv tests/top/cases.txt \
+            tests/top/tb_top.sv tests/top/phy_model.sv tests/top/cases.txt \
             tests/top/clocks.txt; do
   [ -f "$root/$file" ] || { fail "missing $file"; finish; }
 done
 
-# ----------------------------------------------------------------------------
-# Ethernet unit
-# ----------------------------------------------------------------------------
-# The stub takes the place of the Ethernet unit only when asked, or when
-# eth_top is missing or does not elaborate. A run with the stub checks no
-# RGMII, so RGMII is then reported as not run, which fails.
 mkdir -p "$out"
 cd "$root"
-eth_sources=()
-for file in "${sources[@]}"; do
-  case $file in rtl/eth/*) eth_sources+=("$file") ;; esac
-done
-if [ "$eth" = real ]; then
-  if [ ! -f rtl/eth/eth_top.sv ]; then
-    echo "rtl/eth/eth_top.sv is missing, the stub is used"
-    eth=stub
-  elif ! verilator --lint-only --timing -Wno-fatal -Wno-lint -Wno-style --top-module eth_top \
-         rtl/common/dedop_pkg.sv rtl/common/sync_bits.sv rtl/common/reset_sync.sv \
-         rtl/common/async_fifo.sv rtl/common/toggle_xfer.sv "${eth_sources[@]}" \
-         sim/ecp5/*.sv > "$out/eth_elaboration.log" 2>&1; then
-    echo "eth_top does not elaborate (see $out/eth_elaboration.log), the stub is used"
-    grep -m 5 "%Error" "$out/eth_elaboration.log"
-    eth=stub
-  fi
-  [ "$eth" = stub ] && { mode=tap; fail "rgmii: not run, because the stub replaces eth_top"; }
-fi
-
-case $mode/$eth in
-  rgmii/real) echo "mode: rgmii, records and settings through the RGMII host" ;;
-  tap/real)   echo "mode: tap with the real eth_top, records read at the record FIFO write side (no RGMII pass)" ;;
-  tap/stub)   echo "mode: tap with the stub eth_top, records read at the record FIFO write side (no RGMII pass)" ;;
+case $mode in
+  rgmii) echo "mode: rgmii, records and settings through the RGMII host" ;;
+  tap)   echo "mode: tap, records read at the record FIFO write side (no RGMII pass)" ;;
 esac
-
-build_sources=()
-defines=()
-if [ "$eth" = stub ]; then
-  for file in "${sources[@]}"; do
-    case $file in rtl/eth/*) ;; *) build_sources+=("$file") ;; esac
-  done
-  build_sources+=(tests/top/eth_top_stub.sv)
-  defines+=(+define+ETH_STUB)
-else
-  build_sources=("${sources[@]}")
-fi
 
 # ----------------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------------
 if [ $full -eq 1 ]; then channels=262144; else channels=4096; fi
-variant=${channels}_$eth
+variant=$channels
 coverage_options=()
 if [ -n "$coverage" ]; then
   variant=${variant}_coverage
@@ -137,9 +97,9 @@ fi
 obj=$out/obj_$variant
 rm -f "$obj/sim"
 if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
-     -GCHANNELS=$channels -GSTABLE_CYCLES=50 "${defines[@]}" "${coverage_options[@]}" \
+     -GCHANNELS=$channels -GSTABLE_CYCLES=50 "${coverage_options[@]}" \
      --Mdir "$obj" -o sim -j "$jobs" \
-     "${build_sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
+     "${sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
      > "$out/build_$variant.log" 2>&1
 then
   grep -m 10 "%Error" "$out/build_$variant.log"

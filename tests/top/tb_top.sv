@@ -31,12 +31,6 @@ module tb_top
   int     lane_skew [5];
   bit     rgmii_mode;
 
-`ifdef ETH_STUB
-  localparam bit STUB = 1'b1;
-`else
-  localparam bit STUB = 1'b0;
-`endif
-
   int passed = 0;
   int failed = 0;
 
@@ -549,13 +543,8 @@ module tb_top
 
   // The receive front end leaves reset last, on RXC, so it marks the end of
   // the eth reset for the host.
-`ifdef ETH_STUB
-  always @(negedge dut.eth_rst)
-    if (resets_armed && resets_begun[3] > resets_ended[3]) reset_ends(3);
-`else
   always @(negedge dut.ethernet.receive.rx_rst)
     if (resets_armed && resets_begun[3] > resets_ended[3]) reset_ends(3);
-`endif
 
   // ==========================================================================
   // Ports of a domain in reset
@@ -1004,11 +993,7 @@ module tb_top
     shadow.generation = shadow.generation + 8'd1;
     committed = shadow;
     tap_copy = shadow;
-`ifdef ETH_STUB
-    dut.ethernet.commit_settings(shadow);
-`else
     tap_commits_requested++;
-`endif
   endtask
 
   task automatic run_directive(input string line);
@@ -1811,7 +1796,6 @@ module tb_top
   always @(posedge dut.eth_rst) eth_reset_rise = $realtime;
 
   // a packet closed by a block record, discarded at the transmitter
-`ifndef ETH_STUB
   always @(negedge dut.eth_clk)
     if (led_checks && dut.ethernet.packer.discard === 1'b1
         && dut.ethernet.packer.block[dut.ethernet.packer.send] === 1'b1) begin
@@ -1825,7 +1809,6 @@ module tb_top
         discard_watch_frames = block_frames_seen;
       end
     end
-`endif
 
   always @(negedge ref_clk) if (led_checks) begin
     bit requests;
@@ -2049,18 +2032,11 @@ module tb_top
     trace      = $test$plusargs("trace");
     if ($value$plusargs("tile_dump=%s", dump_path)) tile_dump = $fopen(dump_path, "w");
 
-    if (STUB)
-      $display("MODE tap, stub eth_top: records read at the record FIFO write side, no RGMII check");
-    else if (rgmii_mode)
+    if (rgmii_mode)
       $display("MODE rgmii: records and settings through the RGMII host");
     else
       $display("MODE tap, real eth_top: records read at the record FIFO write side, settings forced on the eth side of the transfer");
 
-    if (STUB && rgmii_mode) begin
-      check(1'b0, "rgmii mode asked for a build with the stub eth_top");
-      $display("%0d passed, %0d failed", passed, failed);
-      $finish;
-    end
     if (mode != "rgmii" && mode != "tap") begin
       check(1'b0, $sformatf("unknown mode %s", mode));
       $display("%0d passed, %0d failed", passed, failed);
@@ -2075,12 +2051,10 @@ module tb_top
       $finish;
     end
 
-`ifndef ETH_STUB
     if (!rgmii_mode) begin
       force dut.eth_settings_valid = tap_pending;
       force dut.eth_settings       = tap_copy;
     end
-`endif
 
     // clock settings
     if ($sscanf(skew_text, "%d,%d,%d,%d,%d", lane_skew[0], lane_skew[1], lane_skew[2],

@@ -23,9 +23,11 @@ small simulations. R65 and R66 come from the testbenches of the R58
 fix, R67 and R68 from the routed netlists, R69 and R70 from the block
 path testbench, R71 and R73 from cases worked through the top level at
 power-up, R72 from the review of the R71 fix, R74 from a rerun of the
-full-size flow and R75 from the crossing check of the R71 and R73 fixes. Table 2 lists the findings of the review of the field
-upgrade (U1 to U5) and of its protocol model.
-Each row gives the failing case, its severity, the fix or the
+full-size flow, R75 from the crossing check of the R71 and R73 fixes,
+R76 from a rerun of the Ethernet netlist comparison, R77 from the log of
+a top-level case and R78 from a markup check of the documents. Table 2
+lists the findings of the review of the field upgrade (U1 to U5) and of
+its protocol model. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
 the commit named in the README.
 
@@ -806,7 +808,13 @@ Table 1 lists the findings.
        first_block_header and first_block_skip (CI), which fail on the
        RTL before the fix, and the closer unit testbench's seven
        first-block scenarios, four of which fail on a closer that ignores
-       the number.
+       the number. Top-level cases first_block_crc0 and first_block_cut0
+       (CI) send a bad row 0 and a row 0 cut by a clock stop first, and
+       fail on a buffer manager that keeps the number through a bad end
+       or a link loss. first_block_core (CI) loses the first block to a
+       core reset, so that only the closer covers it, and fails on a
+       closer that ignores the number. first_block_stop0 and
+       first_block_eth (CI) lose it to a clock stop and to an eth reset.
    * - R72
      - The sdram reset clears the buffer manager's decision flags and
        row_ok asynchronously, so registers without reset that sampled
@@ -817,7 +825,12 @@ Table 1 lists the findings.
        each kept register takes one flag that can only fall, the numbers
        load until their valid bit is set, and the reset is sampled
        through two flip-flops.
-     - None. A two-state simulation cannot show a setup-window fault.
+     - Block path cases first_<kind>_<delay> (CI, 90 cases): an sdram
+       reset at every cycle from two words before to 30 cycles after the
+       header or the end of the first row 0 (good, bad CRC, bad length,
+       link down). They fail on a manager that drops the number at the
+       reset (23 of 90). The setup-window fault itself is not shown,
+       since a copy without the two-flop sampler passes them.
    * - R73
      - The status LEDs showed the forwarded clock, the receiver lock, a
        block being read and the core hold, none of them the signal of
@@ -830,9 +843,13 @@ Table 1 lists the findings.
        LED_HOLD_CYCLES (1 s), and the reset controller's requests. led[2]
        also needs the RXC monitor, since the in-band bit stands still
        when RXC stops.
-     - Top-level case leds_status (CI), which checks every LED against its
-       reference level throughout the run. It fails on the LED logic of
-       release 1.0 (5 of 41 checks).
+     - Top-level cases leds_status and leds_events (CI), which check every
+       LED against its reference level throughout the run, and each event
+       against its bound in the Interfaces document, Section 5.2: reset
+       requests, PLL unlocks, an eth reset, an RXC stop, a clock stop and
+       retraining, and a block record sent or discarded. leds_status fails
+       on the LED logic of release 1.0 (5 of 41 checks), and leds_events
+       on each of six one-line faults in the LED path.
    * - R74
      - A second make full at a commit where a seed had missed a clock
        passed that seed: flow/pnr.sh returned 0 on a matching input
@@ -853,6 +870,32 @@ Table 1 lists the findings.
      - Rows of one cell and direction are told apart by a word of the
        row name in the instance name.
      - Crossing check unit case with two toggle_xfer rows (CI).
+   * - R76
+     - The Ethernet netlist comparison could not run on the current RTL.
+       Verilator rejected its comparison of the unpacked byte_line of
+       rgmii_rx with a packed net. Once built, the netlist, mapped with
+       the 10 ms PHY reset and 1 ms poll, differed at its outputs from the
+       RTL, which ran with the testbench's shortened ones, and the
+       netlist's MDIO line had neither pull-up nor PHY.
+     - medium
+     - An unpacked array is compared as a stream of its elements in the
+       order in which read_slang flattens it, the unit is mapped with the
+       PHY parameters read from tb_top.sv, and the netlist's MDIO line has
+       a pull-up and a copy of the PHY's management registers. make full
+       runs the script.
+     - tests/release/eth_compare.sh at 6d587cd: 0 output and 0 register
+       differences over 394,853 cycles. Before the parameter fix it failed
+       on phy_reset_n from cycle 1,730.
+   * - R78
+     - Four port tables of the microarchitecture document, a table of the
+       flash test notes and the two specification copies of the crossing
+       check unit test were malformed reStructuredText, so docutils
+       rendered them as error messages.
+     - low
+     - The tables were mended, and tools/doc_check.py parses every tracked
+       .rst file and fails on any warning or error.
+     - tests/unit/doc_check (CI), which fails on a fixed malformed table
+       and on the microarchitecture document before the fix.
 
 Table 2 lists the findings of the field upgrade's review (U1 to U5) and of
 its mask page protocol model (U6 to U12). The upgrade's RTL is not built,

@@ -887,7 +887,7 @@ Table 1 lists the findings.
        differences over 394,853 cycles. Before the parameter fix it failed
        on phy_reset_n from cycle 1,730.
    * - R78
-     - Four port tables of the microarchitecture document, a table of the
+     - Three port tables of the microarchitecture document, a table of the
        flash test notes and the two specification copies of the crossing
        check unit test were malformed reStructuredText, so docutils
        rendered them as error messages.

@@ -1944,6 +1944,9 @@ module tb_top
     check(sdram_a.errors == 0 && sdram_b.errors == 0,
           $sformatf("SDRAM models saw %0d and %0d rule violations", sdram_a.errors, sdram_b.errors));
     check(channelizer.file_errors == 0, "stimulus read without errors");
+    check(phy.management.errors == 0,
+          $sformatf("PHY MDIO model saw %0d errors in %0d frames", phy.management.errors,
+                    phy.management.frames));
 
     // resets
     check(port_transfers_in_reset[0] + port_transfers_in_reset[1] + port_transfers_in_reset[2]

@@ -69,9 +69,9 @@ module mdio_phy #(
   longint      shortest_period = 0;
   longint      shortest_half   = 0;
 
-  task automatic error(input string what);
+  task automatic error(input string what, input longint at = $time);
     errors++;
-    $display("FAIL %s at %0t ps: %s", NAME, $time, what);
+    $display("FAIL %s at %0t ps: %s", NAME, at, what);
   endtask
 
   // ==========================================================================
@@ -105,15 +105,36 @@ module mdio_phy #(
   longint last_rise = -1;
   longint last_fall = -1;
   longint last_change = 0;
+  longint reset_fall = -1;
+
+  always @(reset_n) if (reset_n !== 1'b1) reset_fall = $time;
+
+  // An eth reset of the card ends MDC and asserts phy_reset_n in the same
+  // instant, which can cut an MDC phase short. A PHY in reset ignores MDC
+  // and MDIO, so a timing error is dropped while reset_n is low and when it
+  // falls in the same instant. It is decided 1 ps later because the two
+  // events of that instant can come in either order.
+  task automatic timing_error(input string what);
+    longint at;
+    bit     in_reset;
+    at       = $time;
+    in_reset = reset_n !== 1'b1;
+    fork
+      begin
+        #1;
+        if (!in_reset && reset_fall != at) error(what, at);
+      end
+    join_none
+  endtask
 
   always @(mdc) begin
     longint half;
     half = mdc ? (last_fall < 0 ? -1 : $time - last_fall) : (last_rise < 0 ? -1 : $time - last_rise);
     if (half >= 0 && (shortest_half == 0 || half < shortest_half)) shortest_half = half;
-    if (half >= 0 && half < HALF_MIN_PS) error($sformatf("MDC %s for %0d ps", mdc ? "low" : "high", half));
+    if (half >= 0 && half < HALF_MIN_PS) timing_error($sformatf("MDC %s for %0d ps", mdc ? "low" : "high", half));
     if (mdc && last_rise >= 0) begin
       if (shortest_period == 0 || $time - last_rise < shortest_period) shortest_period = $time - last_rise;
-      if ($time - last_rise < PERIOD_PS) error($sformatf("MDC period %0d ps", $time - last_rise));
+      if ($time - last_rise < PERIOD_PS) timing_error($sformatf("MDC period %0d ps", $time - last_rise));
     end
     if (mdc) last_rise = $time;
     else     last_fall = $time;
@@ -123,7 +144,7 @@ module mdio_phy #(
   always @(mdio) begin
     if (!drive && reset_n === 1'b1 && last_rise >= 0 && $time - last_rise < HOLD_PS
         && (position >= 0 || ones > 0))
-      error($sformatf("MDIO changed %0d ps after the rising MDC edge", $time - last_rise));
+      timing_error($sformatf("MDIO changed %0d ps after the rising MDC edge", $time - last_rise));
     last_change = $time;
   end
 
@@ -136,7 +157,7 @@ module mdio_phy #(
     sample = mdio;
     word   = registers[last_register];
     if (!drive && position >= 0 && $time - last_change < SETUP_PS)
-      error($sformatf("MDIO changed %0d ps before the rising MDC edge", $time - last_change));
+      timing_error($sformatf("MDIO changed %0d ps before the rising MDC edge", $time - last_change));
 
     if (position < 0) begin
       // preamble of 32 ones, then the start bits 01

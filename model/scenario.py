@@ -32,7 +32,7 @@ ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "h
 CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation",
              "phy"}
 HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down"}
-PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds"}
+PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds", "closer_gap"}
 
 
 class CaseError(ValueError):

@@ -255,6 +255,8 @@ module tb_top
   bit           closer_holding = 1'b0;
   int           closer_inserted = 0;  // through every reset
   int           closer_inserted_since_reset = 0;
+  logic [127:0] closer_issued [$];    // through every reset
+  longint       closer_gap_block = -1;
   int           phy_replies_at_access = 0;
 
   always @(negedge dut.eth_clk) begin
@@ -266,6 +268,7 @@ module tb_top
       end else begin
         closer_inserted++;
         closer_inserted_since_reset++;
+        closer_issued.push_back(dut.closer.out_data);
       end
     end
     if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
@@ -1508,6 +1511,7 @@ module tb_top
       while ($fgets(line, handle) != 0)
         if ($sscanf(line, "C phy_%s %d", name, value) == 2)
           case (name)
+            "closer_gap":     closer_gap_block   = value;
             "renegotiate_us": phy.renegotiate_ps = value * 1_000_000;
             "inband":         phy.inband_status  = value != 0;
             "mdio":           phy.mdio_answers   = value != 0;
@@ -1520,6 +1524,22 @@ module tb_top
     $display("PHY renegotiation %0.1f us, in-band status %0d, MDIO answered %0d, record path checks %0d, LED checks %0d",
              real'(phy.renegotiate_ps) / 1.0e6, phy.inband_status, phy.mdio_answers,
              record_path_checks, led_checks);
+  endtask
+
+  // A case that must cover one block by a gap record of the record closer
+  // itself names the block with C phy_closer_gap. The same gap record from
+  // the sdram domain or the core would pass the comparison with the model,
+  // so the case would no longer exercise that path.
+  task automatic closer_gap_check();
+    int covering;
+    covering = 0;
+    foreach (closer_issued[i])
+      if (closer_issued[i][127:120] == REC_GAP && longint'(closer_issued[i][95:64]) <= closer_gap_block
+          && closer_gap_block < longint'(closer_issued[i][95:64]) + longint'(closer_issued[i][63:32]))
+        covering++;
+    check(!STUB && covering == 1,
+          $sformatf("block %0d covered by %0d gap records that the record closer issued itself, exactly 1 expected (%0d issued in all)",
+                    closer_gap_block, covering, closer_issued.size()));
   endtask
 
   // The reset of the record closer must assert on an eth_clk edge after the
@@ -1947,6 +1967,7 @@ module tb_top
     check(phy.management.errors == 0,
           $sformatf("PHY MDIO model saw %0d errors in %0d frames", phy.management.errors,
                     phy.management.frames));
+    if (closer_gap_block >= 0) closer_gap_check();
 
     // resets
     check(port_transfers_in_reset[0] + port_transfers_in_reset[1] + port_transfers_in_reset[2]

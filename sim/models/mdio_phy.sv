@@ -62,6 +62,7 @@ module mdio_phy #(
   int          reads       = 0;
   int          writes      = 0;
   int          foreign     = 0;
+  int          reset_drops = 0;    // timing errors dropped in reset
   logic [1:0]  last_op;
   logic [4:0]  last_phy;
   logic [4:0]  last_register;
@@ -122,7 +123,12 @@ module mdio_phy #(
     fork
       begin
         #1;
-        if (!in_reset && reset_fall != at) error(what, at);
+        if (!in_reset && reset_fall != at) begin
+          error(what, at);
+        end else begin
+          reset_drops++;
+          $display("NOTE %s at %0t ps: %s, dropped with the PHY in reset", NAME, at, what);
+        end
       end
     join_none
   endtask

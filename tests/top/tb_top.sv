@@ -1965,8 +1965,8 @@ module tb_top
           $sformatf("SDRAM models saw %0d and %0d rule violations", sdram_a.errors, sdram_b.errors));
     check(channelizer.file_errors == 0, "stimulus read without errors");
     check(phy.management.errors == 0,
-          $sformatf("PHY MDIO model saw %0d errors in %0d frames", phy.management.errors,
-                    phy.management.frames));
+          $sformatf("PHY MDIO model saw %0d errors in %0d frames, %0d timing errors dropped with the PHY in reset",
+                    phy.management.errors, phy.management.frames, phy.management.reset_drops));
     if (closer_gap_block >= 0) closer_gap_check();
 
     // resets

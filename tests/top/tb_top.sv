@@ -1526,20 +1526,30 @@ module tb_top
              record_path_checks, led_checks);
   endtask
 
-  // A case that must cover one block by a gap record of the record closer
-  // itself names the block with C phy_closer_gap. The same gap record from
-  // the sdram domain or the core would pass the comparison with the model,
-  // so the case would no longer exercise that path.
+  // A case that must have one block covered by the record closer alone,
+  // from the first block number, names the block with C phy_closer_gap. A
+  // gap record of the same content from the sdram domain or the core, or
+  // one that the closer issues after taking a record of the block, passes
+  // the comparison with the model as well.
+  function automatic bit names_block(input logic [127:0] record, input longint block);
+    longint first;
+    first = longint'(record[95:64]);
+    if (record[127:120] == REC_GAP) return first <= block && block < first + longint'(record[63:32]);
+    return first == block;
+  endfunction
+
   task automatic closer_gap_check();
     int covering;
+    int taken;
     covering = 0;
+    taken    = 0;
     foreach (closer_issued[i])
-      if (closer_issued[i][127:120] == REC_GAP && longint'(closer_issued[i][95:64]) <= closer_gap_block
-          && closer_gap_block < longint'(closer_issued[i][95:64]) + longint'(closer_issued[i][63:32]))
+      if (closer_issued[i][127:120] == REC_GAP && names_block(closer_issued[i], closer_gap_block))
         covering++;
-    check(!STUB && covering == 1,
-          $sformatf("block %0d covered by %0d gap records that the record closer issued itself, exactly 1 expected (%0d issued in all)",
-                    closer_gap_block, covering, closer_issued.size()));
+    foreach (closer_took[i]) if (names_block(closer_took[i], closer_gap_block)) taken++;
+    check(!STUB && covering == 1 && taken == 0,
+          $sformatf("block %0d covered by %0d gap records that the record closer issued itself, of %0d it issued, after taking %0d records of the block, 1 and 0 expected",
+                    closer_gap_block, covering, closer_issued.size(), taken));
   endtask
 
   // The reset of the record closer must assert on an eth_clk edge after the

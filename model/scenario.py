@@ -33,7 +33,7 @@ CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "out
              "phy"}
 HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down",
                 "pll_unlock", "rxc_stop"}
-PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds"}
+PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds", "closer_gap"}
 
 
 class CaseError(ValueError):

@@ -249,6 +249,8 @@ module tb_top
   bit           closer_holding = 1'b0;
   int           closer_inserted = 0;  // through every reset
   int           closer_inserted_since_reset = 0;
+  logic [127:0] closer_issued [$];    // through every reset
+  longint       closer_gap_block = -1;
   int           phy_replies_at_access = 0;
 
   always @(negedge dut.eth_clk) begin
@@ -260,6 +262,7 @@ module tb_top
       end else begin
         closer_inserted++;
         closer_inserted_since_reset++;
+        closer_issued.push_back(dut.closer.out_data);
       end
     end
     if (dut.closer.in_valid === 1'b1 && dut.closer.in_ready === 1'b1) begin
@@ -1497,6 +1500,7 @@ module tb_top
       while ($fgets(line, handle) != 0)
         if ($sscanf(line, "C phy_%s %d", name, value) == 2)
           case (name)
+            "closer_gap":     closer_gap_block   = value;
             "renegotiate_us": phy.renegotiate_ps = value * 1_000_000;
             "inband":         phy.inband_status  = value != 0;
             "mdio":           phy.mdio_answers   = value != 0;
@@ -1509,6 +1513,32 @@ module tb_top
     $display("PHY renegotiation %0.1f us, in-band status %0d, MDIO answered %0d, record path checks %0d, LED checks %0d",
              real'(phy.renegotiate_ps) / 1.0e6, phy.inband_status, phy.mdio_answers,
              record_path_checks, led_checks);
+  endtask
+
+  // A case that must have one block covered by the record closer alone,
+  // from the first block number, names the block with C phy_closer_gap. A
+  // gap record of the same content from the sdram domain or the core, or
+  // one that the closer issues after taking a record of the block, passes
+  // the comparison with the model as well.
+  function automatic bit names_block(input logic [127:0] record, input longint block);
+    longint first;
+    first = longint'(record[95:64]);
+    if (record[127:120] == REC_GAP) return first <= block && block < first + longint'(record[63:32]);
+    return first == block;
+  endfunction
+
+  task automatic closer_gap_check();
+    int covering;
+    int taken;
+    covering = 0;
+    taken    = 0;
+    foreach (closer_issued[i])
+      if (closer_issued[i][127:120] == REC_GAP && names_block(closer_issued[i], closer_gap_block))
+        covering++;
+    foreach (closer_took[i]) if (names_block(closer_took[i], closer_gap_block)) taken++;
+    check(!STUB && covering == 1 && taken == 0,
+          $sformatf("block %0d covered by %0d gap records that the record closer issued itself, of %0d it issued, after taking %0d records of the block, 1 and 0 expected",
+                    closer_gap_block, covering, closer_issued.size(), taken));
   endtask
 
   // The reset of the record closer must assert on an eth_clk edge after the
@@ -2199,6 +2229,10 @@ module tb_top
     check(sdram_a.errors == 0 && sdram_b.errors == 0,
           $sformatf("SDRAM models saw %0d and %0d rule violations", sdram_a.errors, sdram_b.errors));
     check(channelizer.file_errors == 0, "stimulus read without errors");
+    check(phy.management.errors == 0,
+          $sformatf("PHY MDIO model saw %0d errors in %0d frames, %0d timing errors dropped with the PHY in reset",
+                    phy.management.errors, phy.management.frames, phy.management.reset_drops));
+    if (closer_gap_block >= 0) closer_gap_check();
 
     // resets
     check(port_transfers_in_reset[0] + port_transfers_in_reset[1] + port_transfers_in_reset[2]

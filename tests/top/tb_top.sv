@@ -1536,7 +1536,7 @@ module tb_top
       if (closer_issued[i][127:120] == REC_GAP && names_block(closer_issued[i], closer_gap_block))
         covering++;
     foreach (closer_took[i]) if (names_block(closer_took[i], closer_gap_block)) taken++;
-    check(!STUB && covering == 1 && taken == 0,
+    check(covering == 1 && taken == 0,
           $sformatf("block %0d covered by %0d gap records that the record closer issued itself, of %0d it issued, after taking %0d records of the block, 1 and 0 expected",
                     closer_gap_block, covering, closer_issued.size(), taken));
   endtask

@@ -24,8 +24,9 @@ fix, R67 and R68 from the routed netlists, R69 and R70 from the block
 path testbench, R71 and R73 from cases worked through the top level at
 power-up, R72 from the review of the R71 fix, R74 from a rerun of the
 full-size flow, R75 from the crossing check of the R71 and R73 fixes,
-R76 from a rerun of the Ethernet netlist comparison, R77 from the log of
-a top-level case and R78 from a markup check of the documents. Table 2
+R76 from a rerun of the Ethernet netlist comparison, R77 from the log and
+the timing of top-level cases and R78 from a markup check of the
+documents. Table 2
 lists the findings of the review of the field upgrade (U1 to U5) and of
 its protocol model. Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
@@ -886,6 +887,25 @@ Table 1 lists the findings.
      - tests/release/eth_compare.sh at 6d587cd: 0 output and 0 register
        differences over 394,853 cycles. Before the parameter fix it failed
        on phy_reset_n from cycle 1,730.
+   * - R77
+     - The eth resets of reset_eth_hits, reset_eth_sent and
+       first_block_eth cut an MDC high phase (32 to 72 ns) in the instant
+       they assert phy_reset_n, and the PHY's MDIO model printed a FAIL
+       line that tb_top never counted, so a model error could not fail a
+       case. first_block_core also covered its block 5 through the closer's
+       first block number only while its reset stayed inside a window of
+       at most 72 us, which nothing checked.
+     - low
+     - tb_top counts the MDIO model's errors as a check. The model skips,
+       counts and logs its timing checks while the PHY is held in reset,
+       because a PHY in reset ignores MDC (the card asserts phy_reset_n
+       and clears MDC from the same eth reset). The case setting
+       phy_closer_gap requires exactly one gap record issued by the closer
+       itself for the block and no record of it taken.
+     - first_block_eth, reset_eth_hits and reset_eth_sent (CI), which fail
+       on a model that never sees the PHY reset; first_block_core (CI),
+       which fails with its reset moved so that the sdram side covers the
+       block.
    * - R78
      - Three port tables of the microarchitecture document, a table of the
        flash test notes and the two specification copies of the crossing

@@ -36,20 +36,21 @@ Script                   Simulator    Pass condition
                                       initialized
 =======================  ===========  ==========================================
 
-Table 2 gives the results and the commit of each run.
+Table 2 gives the results and the commit of each run. The runs at
+``f5638b0`` are steps of one ``make full`` (``runs/full_f5638b0``).
 
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            63c1f77      PASS, 97.3 % (4,069 of 4,184 lines) by
+Line coverage            f5638b0      PASS, 97.3 % (4,069 of 4,184 lines) by
                                       every CI testbench, each of the 115
                                       unhit lines with a reason, 11 of them
                                       test gaps (Section 2.2)
-Netlist smoke test       a0b844d      PASS, 19 passed, 0 failed
-Ethernet unit netlist    6d587cd      PASS, no output difference in 394,853
+Netlist smoke test       f5638b0      PASS, 19 passed, 0 failed
+Ethernet unit netlist    9fc5ffd      PASS, no output difference in 394,853
                                       cycles, 219 registers compared (RTL
                                       of a90ac05)
-Four-state run           63c1f77      PASS, 106 passed, 0 failed
+Four-state run           f5638b0      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
 2 Top-Level Testbench and Line Coverage
@@ -141,7 +142,11 @@ MDIO master and the flash updater. The run of ``63c1f77``, with
 ``JOBS=4`` on a loaded machine, took 2,938 s, of which the 36 top-level
 cases took 2,465 s, and 206 runs wrote coverage data. Its reasons were
 completed afterwards with the elaboration-only function of the chain
-matcher, and ``coverage.sh --report`` then passed on its data.
+matcher, and ``coverage.sh --report`` then passed on its data. The run
+in the ``make full`` of ``f5638b0``, on the same RTL and the same 36
+top-level cases, gave the same figure, 4,069 of 4,184 lines, in 2,954 s,
+the top-level cases taking 2,476 s. The top-level cases and the block
+path cases added after ``f5638b0`` have not been measured.
 
 Table 3 gives the coverage of each unit and its unhit lines by class in
 the run of ``63c1f77``.
@@ -328,9 +333,11 @@ a register without reset whose start value the two simulators set
 differently. The check fails on any
 output difference.
 
-At commit ``6d587cd`` (RTL of ``a90ac05``) the outputs agree in all
+At commit ``9fc5ffd`` (RTL of ``a90ac05``) the outputs agree in all
 394,853 cycles of ``tones_edges`` and none of the 219 registers differs
-after the first cycle, in 304 s. Before that commit the script did not
+after the first cycle, in 383 s, and the case passes its 25 checks, the
+count of the PHY's MDIO model errors among them. The same figures came at
+``6d587cd``, whose testbench had 24 checks. Before that commit the script did not
 build, because Verilator rejected the comparison of the unpacked
 ``byte_line`` of ``rgmii_rx`` with a packed net. With only that mended, the
 outputs differed from cycle 1,730 on (``phy_reset_n``, then ``phy_mdc``

@@ -63,7 +63,8 @@ present.
     make full          # every full-size result: synthesis, place and route on seeds 1 to 4,
                        # crossing, hold and interface budget checks of each seed, the flash
                        # image, the model and protocol checks, coverage, netlist smoke test,
-                       # four-state run and three full-size blocks in Verilator (hours)
+                       # Ethernet netlist comparison, four-state run and three full-size
+                       # blocks in Verilator (hours)
     make pnr SEED=N    # one place-and-route run (seed 1 is the committed seed)
     make model         # the Murphi protocol models, under five minutes
 
@@ -76,34 +77,39 @@ run exits with the outcome recorded for it.
 **No release is current.** Release 1.0 (`5467ac7`) is withdrawn, because
 its bitstreams leave the search core unclocked (known issue 1). The RTL of
 this commit equals that of `a90ac05`, and its floorplan that of `28b472a`.
-Every bar that release 1.0 met is met again on this design, each in the
-run that the table names, and the full-length run on the RTL of
-`1c4e014`, before the last record closer and MDIO changes. The steps ran separately, most of them in clean
-clones, and not as one `make full`.
+Every bar that release 1.0 met is met again on this design. One `make
+full` at `f5638b0`, in a fresh clone, passed every step from synthesis to
+the full-length run (`runs/full_f5638b0`) and reproduced the layout of
+`runs/full_28b472a` to the bit. The commits since then change tests, test
+models, scripts and documents only. The Ethernet netlist comparison, which
+that `make full` did not yet run, passed at `9fc5ffd`. No release has been
+tagged.
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every clock met on the committed seed and one other, all four reported | met on all four seeds. Seed 1 (committed): sdram_clk 154.97, core_clk 135.26, eth_clk 147.06, link_clk 125.23, rgmii_rx_clk 189.83, lvds_clk 516.80 MHz. Least on seeds 2 to 4: sdram_clk 150.76, core_clk 129.30, eth_clk 138.29 (seed 2). Every global clock routed. No allow-fail or allow-unconstrained option | `runs/full_28b472a`, seeds 1 (committed) to 4; reproduced to the same figures from a clean clone at `a0b844d` |
-| Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_28b472a` |
-| Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds (new: the first block transfer and the two LED synchronizers) | `runs/full_28b472a`, `tools/crossing_check.py` |
-| Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_28b472a`, `doc/io_timing.rst` (seed 1) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc6d81` |
-| Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_28b472a` |
-| Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,379 s. Run on the RTL of `1c4e014`, which differs from this commit's in the record closer's decision pipeline and handshake and the MDIO master's launch register; the same run on the RTL of `a90ac05` had not finished | `1c4e014`, clean clone |
-| Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps | `63c1f77` (RTL of `a90ac05`), reasons at this commit |
-| Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`); it failed at `63c1f77` on a testbench without the PHY model, which records now need | `a0b844d` |
-| Four-state run in Icarus | 106 passed, 0 failed | `63c1f77` (RTL of `a90ac05`) |
-| Top-level testbench against the model in CI | 36 cases, every one passing (new: the first block cut by an sdram reset at four points, the status LEDs) | CI dry run at `9fc6d81` |
-| CI | 34 passed, 0 failed, 0 known misses, 18 min 34 s, with two full-length runs on the same machine (22 min 48 s at `8cf611b` with coverage and the netlist smoke test as well) | `.ci/run` at `9fc6d81` on a clean clone, empty HOME |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `9fc6d81` |
-| Protocol models (`make model`) | 29 passed, 0 failed, 190 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `a0b844d` |
+| Every clock met on the committed seed and one other, all four reported | met on all four seeds. Seed 1 (committed): sdram_clk 154.97, core_clk 135.26, eth_clk 147.06, link_clk 125.23, rgmii_rx_clk 189.83, lvds_clk 516.80 MHz. Least on seeds 2 to 4: sdram_clk 150.76, core_clk 129.30, eth_clk 138.29 (seed 2). Every global clock routed. No allow-fail or allow-unconstrained option | `make full` at `f5638b0` (`runs/full_f5638b0`), the same figures as `runs/full_28b472a` |
+| Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_f5638b0` |
+| Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds | `runs/full_f5638b0`, `tools/crossing_check.py` |
+| Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_f5638b0`, `doc/io_timing.rst` (seed 1 of `28b472a`, the same layout) |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc5ffd` |
+| Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_f5638b0` |
+| Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,276 s | `make full` at `f5638b0` (`runs/full_f5638b0`) |
+| Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the top-level cases added since are not counted | `make full` at `f5638b0` |
+| Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`) | `make full` at `f5638b0` |
+| Ethernet unit netlist beside its RTL | every output equal in 394,853 eth_clk cycles of `tones_edges`, 219 registers compared, none differing after the first cycle; 25 checks of the case passed | `tests/release/eth_compare.sh` at `9fc5ffd` |
+| Four-state run in Icarus | 106 passed, 0 failed | `make full` at `f5638b0` |
+| Top-level testbench against the model in CI | 42 cases, every one passing (new: a bad row 0, a cut row 0 and a clock stop before the sdram reset of the first block, the first block lost to a core and to an eth reset, LED events), the PHY's MDIO model errors counted | CI dry run at `9fc5ffd` |
+| CI | 36 passed, 0 failed, 0 known misses, 20 min 35 s, with the full-length run and the Ethernet netlist comparison on the same machine for part of it | `.ci/run` at `9fc5ffd` on a fresh clone, empty HOME |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `9fc5ffd` |
+| Protocol models (`make model`) | 29 passed, 0 failed, 159 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `make full` at `f5638b0` |
 | Out of context, a third faster than the clock | Ethernet unit 173.94, 166.33 and 171.03 MHz on seeds 1 to 3 (RTL of `a90ac05`) against 166; buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 172.98, 165.26 and 153.47 against 160 (RTL of `a90ac05`; seed 3 short of the third) | `tests/unit/eth_bringup/ooc.sh`, `flow/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
-| Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_28b472a` |
+| Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_f5638b0`, `runs/full_28b472a` |
 
 Met at this commit: the first block of the card is covered after any
-domain reset (R71), the status LEDs show Table 20 of the Interfaces
+domain reset (R71, R72), the status LEDs show Table 20 of the Interfaces
 document (R73), a rerun of place and route keeps each seed's outcome
-(R74), and every clock is met on all four seeds. The Interfaces document
+(R74), every clock is met on all four seeds, and the Ethernet netlist
+comparison runs again (R76). The Interfaces document
 and the Specification give the reply bound, the register fields and
 counters, the link checks and the end of a search as built. Open: the
 field upgrade is specified and modelled, and only its chain matcher unit
@@ -121,7 +127,7 @@ is built (known issue 12).
    buffers, and `tools/pnr_report.py` fails a run in which a global net
    has no routing (it fails on the release placement). No release has
    been cut since. This commit meets every bar of release 1.0 in the runs
-   that the Status names, which were not one `make full`.
+   that the Status names, one `make full` at `f5638b0` among them.
 2. **Timing margins:** every clock is met on all four seeds at `28b472a`,
    with the least margin on core_clk (129.30 MHz on seed 2, 7.7 % over
    120) and sdram_clk (150.76 MHz on seed 2). The same RTL without the two
@@ -139,10 +145,16 @@ is built (known issue 12).
    one row time against under 1 us for the transfer), not by an
    interlock; a record that came first would set the numbers as before
    (R59). R72, the sampling of the first block at the edge of an sdram
-   reset, is fixed by construction and reached by no test. No case sends a
-   bad row 0 or a link loss before the sdram reset of the first block, and
-   the first block lost to a core or eth reset is tested only at the
-   closer's unit level. Frames sent between a PHY link drop and
+   reset, is fixed by construction. The block path testbench resets the
+   sdram domain at every cycle around the header and the end of the first
+   row 0 and finds the specified first block each time, but a two-state
+   simulation cannot reach the setup window, and a copy without the
+   two-flop sampler passes the same cases. Beside the four sdram reset
+   cases, top-level cases lose the first block to a bad row 0, a cut row
+   0, a clock stop, a core and an eth reset; of these only
+   `first_block_core` depends on the first-block number, and it checks
+   that the closer alone covers the block. Frames sent between a PHY link
+   drop and
    its detection are lost on the wire and reported sent; the window is
    the PHY's own link-fail detection time (assumed) plus the in-band
    sampling latency or, with the MDIO fallback, one 1 ms poll
@@ -167,10 +179,13 @@ is built (known issue 12).
 5. **R8's recovery bound is met by 1.1 us** in `reset_boundary` (2.595 T
    after the release, measured at release 1.0); counted from the read
    start it would be missed by 2.9 us.
-6. **Search core bring-up not in CI:** `tests/unit/search_core_bringup`
-   (8 runs, about 5 minutes) holds the only test of R63
-   (`search_core_resets`, about 1 s alone). The second waiting slot
-   return is now in CI (`tests/unit/slot_return`).
+6. **Search core bring-up not in CI:** of the eight runs of
+   `tests/unit/search_core_bringup` (about 5 minutes), CI runs
+   `search_core_resets`, the only test of R63, through
+   `tests/unit/search_core_resets`, and the second waiting slot return
+   through `tests/unit/slot_return`. The hit finder runs against the
+   brute force, in Icarus and with repeated columns, the drain and free
+   wait runs and the run with the project's shear reader are not in CI.
 7. **Assumed figures:** the DELAYF and DELAYG step (25 ps), the RGMII clock
    tree (1.0 to 2.0 ns), the USRMCLK delay, the SPI NOR and SDRAM device
    figures, the PHY's transmit latency, reset width (10 ms) and link-fail
@@ -199,7 +214,14 @@ is built (known issue 12).
     figure counts no case arm inside a function (a Verilator limit).
     The block path case `gap_queue_full_busy` (run by name, not in CI)
     fails one check on the testbench's device model, which expects rule 2
-    after a complete block dropped unqueued (R69).
+    after a complete block dropped unqueued (R69). The PHY's MDIO model
+    skips its timing checks while the PHY is in reset (R77), so with
+    `phy_mdio 0`, which holds the model in reset, they are off; no CI case
+    uses that setting. `tests/release/tb_netlist.sv` does not count the
+    MDIO model's errors, and `tests/unit/eth` keeps its own copies of the
+    MDIO and flash models, which R77 did not change. The case key `phy`
+    also carries checks that are not PHY settings (`record_path`, `leds`,
+    `closer_gap`).
 12. **Field upgrade, not built:** the mask and chaining are specified
     (Specification, Sections 13 and 14; Interfaces, Section 6), modelled
     bit-exactly with their cases and detection study, and the mask pages
@@ -218,37 +240,52 @@ is built (known issue 12).
     this design streams one engine, and the count is reported as it comes
     out.
 14. **Coverage:** 97.3 % (4,069 of 4,184 lines) from merged data of the
-    CI testbenches at `63c1f77`, whose RTL is that of this commit, with 11
-    test gap lines in `tests/release/coverage_reasons.txt`. The new
-    first-block and LED lines are hit. Toggle and branch coverage are not
-    measured.
+    CI testbenches in the `make full` at `f5638b0`, whose RTL is that of
+    this commit, with 11 test gap lines in
+    `tests/release/coverage_reasons.txt`. The top-level cases and the
+    block path sweep added since were not part of that measurement.
+    Toggle and branch coverage are not measured.
 15. **Unread bits left:** Verilator reports unread fields of struct-typed
     selects in the hit finder and the search core; yosys drops them. No
     whole unread signal or parameter is left in the design's files.
-16. **Release checks not run on this RTL:** the Ethernet unit's netlist
-    compared beside its RTL (`tests/release/eth_compare.sh`, last at
-    `65bd7cc`). The full-length run of three full-size blocks passed on the RTL of
-    `1c4e014` (13,379 s) and had not finished on that of `a90ac05`.
+16. **Release checks and the commits after `f5638b0`:** the `make full`
+    of `runs/full_f5638b0` ran before the Ethernet netlist comparison
+    became one of its steps; that comparison passed separately at
+    `9fc5ffd` on the same RTL. The netlist smoke test, coverage and the
+    four-state run were not repeated with the testbench changes made
+    since (the MDIO model check, the LED event checks and the removal of
+    the stub Ethernet unit).
 17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
     `next_row`, `next_col` and `next_len` have no reset inside a process
     with an asynchronous reset, so yosys gates their load with the reset
     through LSR, the pattern that the record closer's output registers
     had.
-18. **CI time:** the dry run at `9fc6d81` took 18 min 34 s with two
-    full-length simulations on the same machine (top-level lane 888 s,
-    planted faults 652 s after the unit testbenches); it was not timed
-    alone. The planted faults run four at a time, and one of them takes
-    most of that lane. `tests/top/run.sh` starts the largest stimulus
-    files first, which is not the longest case first.
+18. **CI time:** the dry run at `9fc5ffd` took 20 min 35 s, over the
+    twenty minutes aimed at, with the full-length run and the Ethernet
+    netlist comparison on the same machine for part of it (top-level lane
+    1,035 s for 42 cases, 8,881 s of case time at `bbdcf33`; planted
+    faults 682 s after the unit testbenches). It was not timed alone. The
+    planted faults run four at a time, and one of them takes most of that
+    lane. `tests/top/run.sh` starts the largest stimulus files first,
+    which is not the longest case first.
 19. **Status LEDs:** led[3] does not show the three-cycle tail of each
     domain's reset synchronizer, nor the RGMII receive front end held in
-    reset while RXC is absent. The LED checks run in the case
-    `leds_status` alone, which covers no PLL losing lock, no eth reset, no
-    RXC stop and no block record in a discarded frame.
+    reset while RXC is absent. `leds_status` and `leds_events` hold every
+    LED to its reference level, and `leds_events` also holds each event
+    to the bound of the Interfaces document (Section 5.2): an eth, sdram
+    and link reset request, a core and an sdram PLL losing lock, an RXC
+    stop, a forwarded clock stop and a block record in a discarded frame.
+    A PLL unlock is simulated by forcing its lock output low while its
+    clocks run. Not covered: an eth PLL losing lock, led[2] with in-band
+    status off, the led[1] hold restarting on a second frame, and the 1 s
+    hold itself (the testbench uses 100 us). The 2 us loss bounds of
+    led[0] and led[2] come from the monitors' 16 quiet cycles and the
+    synchronizer, since the Interfaces document gives no detection time.
 20. **Ethernet bring-up testbenches are not in CI:** `tests/unit/eth_bringup`
     failed at `362c65d` because its testbenches kept the 10 ms PHY reset,
     so records were discarded; they now use a short PHY reset and pass
-    (records 1,232, registers 1,006 and flash 7,757 checks at `1b9bba5`).
+    (records 1,232, registers 1,006 and flash 7,757 checks at `eee2a45`,
+    4 min 12 s).
 21. **Search core out of context:** at the RTL of `a90ac05` the search core
     with its tile buffer reaches 172.98, 165.26 and 153.47 MHz on seeds 1
     to 3 against 160 (`flow/ooc_core.sh`), so seed 3 is short of a third

@@ -513,6 +513,9 @@ module tb_netlist
     check(sdram_a.errors == 0 && sdram_b.errors == 0,
           $sformatf("SDRAM models saw %0d and %0d rule violations", sdram_a.errors, sdram_b.errors));
     check(channelizer.file_errors == 0, "stimulus read without errors");
+    check(phy.management.errors == 0,
+          $sformatf("PHY MDIO model saw %0d errors in %0d frames, %0d timing errors dropped with the PHY in reset",
+                    phy.management.errors, phy.management.frames, phy.management.reset_drops));
 
     $display("sdram_a: %0d words written, %0d read, %0d activates, %0d refreshes",
              sdram_a.writes, sdram_a.reads, sdram_a.activates, sdram_a.refreshes);

@@ -37,7 +37,9 @@ Script                   Simulator    Pass condition
 =======================  ===========  ==========================================
 
 Table 2 gives the results and the commit of each run. The runs at
-``f5638b0`` are steps of one ``make full`` (``runs/full_f5638b0``).
+``f5638b0`` are steps of one ``make full`` (``runs/full_f5638b0``), where
+the netlist smoke test (19 checks) and the four-state run also passed.
+The runs at ``1b51d47`` were made in a fresh clone.
 
 =======================  ===========  ==========================================
 Check                    Commit       Result
@@ -46,11 +48,11 @@ Line coverage            f5638b0      PASS, 97.3 % (4,069 of 4,184 lines) by
                                       every CI testbench, each of the 115
                                       unhit lines with a reason, 11 of them
                                       test gaps (Section 2.2)
-Netlist smoke test       f5638b0      PASS, 19 passed, 0 failed
+Netlist smoke test       1b51d47      PASS, 20 passed, 0 failed
 Ethernet unit netlist    9fc5ffd      PASS, no output difference in 394,853
                                       cycles, 219 registers compared (RTL
                                       of a90ac05)
-Four-state run           f5638b0      PASS, 106 passed, 0 failed
+Four-state run           1b51d47      PASS, 106 passed, 0 failed
 =======================  ===========  ==========================================
 
 2 Top-Level Testbench and Line Coverage
@@ -246,7 +248,11 @@ Ethernet link is down (R58), so at ``63c1f77`` the netlist, still built
 with the 10 ms PHY reset and driven by a host with no in-band status,
 sent no record (17 passed, 2 failed). With the PHY model and the short
 PHY reset the case passes at ``a0b844d`` with 19 checks, its simulation
-taking 366 s and the whole script 918 s on a loaded machine.
+taking 366 s and the whole script 918 s on a loaded machine. From
+``1b51d47`` the bench also counts the errors of the PHY's MDIO model, and
+the case passes with 20 checks in 238 s (script 595 s). A copy whose MDIO
+model demands a half period of 900 ns fails that check with 19 passed,
+1 failed.
 
 3.2 Header fault
 ----------------

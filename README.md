@@ -95,9 +95,9 @@ tagged.
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_f5638b0` |
 | Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,276 s | `make full` at `f5638b0` (`runs/full_f5638b0`) |
 | Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the top-level cases added since are not counted | `make full` at `f5638b0` |
-| Smoke test on the synthesized netlist | 3 passed, 0 failed (19 checks of `tones_edges`) | `make full` at `f5638b0` |
+| Smoke test on the synthesized netlist | 3 passed, 0 failed (20 checks of `tones_edges`, the MDIO model's error count among them; 19 checks at `f5638b0`) | `tests/release/netlist_smoke.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
 | Ethernet unit netlist beside its RTL | every output equal in 394,853 eth_clk cycles of `tones_edges`, 219 registers compared, none differing after the first cycle; 25 checks of the case passed | `tests/release/eth_compare.sh` at `9fc5ffd` |
-| Four-state run in Icarus | 106 passed, 0 failed | `make full` at `f5638b0` |
+| Four-state run in Icarus | 106 passed, 0 failed | `tests/release/four_state.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
 | Top-level testbench against the model in CI | 42 cases, every one passing (new: a bad row 0, a cut row 0 and a clock stop before the sdram reset of the first block, the first block lost to a core and to an eth reset, LED events), the PHY's MDIO model errors counted | CI dry run at `9fc5ffd` |
 | CI | 36 passed, 0 failed, 0 known misses, 20 min 35 s, with the full-length run and the Ethernet netlist comparison on the same machine for part of it | `.ci/run` at `9fc5ffd` on a fresh clone, empty HOME |
 | Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `9fc5ffd` |
@@ -217,9 +217,8 @@ is built (known issue 12).
     after a complete block dropped unqueued (R69). The PHY's MDIO model
     skips its timing checks while the PHY is in reset (R77), so with
     `phy_mdio 0`, which holds the model in reset, they are off; no CI case
-    uses that setting. `tests/release/tb_netlist.sv` does not count the
-    MDIO model's errors, and `tests/unit/eth` keeps its own copies of the
-    MDIO and flash models, which R77 did not change. The case key `phy`
+    uses that setting. `tests/unit/eth` keeps its own copies of the MDIO
+    and flash models, which R77 did not change. The case key `phy`
     also carries checks that are not PHY settings (`record_path`, `leds`,
     `closer_gap`).
 12. **Field upgrade, not built:** the mask and chaining are specified
@@ -251,10 +250,10 @@ is built (known issue 12).
 16. **Release checks and the commits after `f5638b0`:** the `make full`
     of `runs/full_f5638b0` ran before the Ethernet netlist comparison
     became one of its steps; that comparison passed separately at
-    `9fc5ffd` on the same RTL. The netlist smoke test, coverage and the
-    four-state run were not repeated with the testbench changes made
-    since (the MDIO model check, the LED event checks and the removal of
-    the stub Ethernet unit).
+    `9fc5ffd` on the same RTL. The netlist smoke test and the four-state
+    run were repeated at `1b51d47` with the testbench changes made since
+    (the MDIO model checks, the LED event checks and the removal of the
+    stub Ethernet unit) and passed.
 17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
     `next_row`, `next_col` and `next_len` have no reset inside a process
     with an asynchronous reset, so yosys gates their load with the reset

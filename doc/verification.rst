@@ -44,7 +44,7 @@ The runs at ``1b51d47`` were made in a fresh clone.
 =======================  ===========  ==========================================
 Check                    Commit       Result
 =======================  ===========  ==========================================
-Line coverage            f5638b0      PASS, 97.3 % (4,069 of 4,184 lines) by
+Line coverage            c008d62      PASS, 97.3 % (4,069 of 4,184 lines) by
                                       every CI testbench, each of the 115
                                       unhit lines with a reason, 11 of them
                                       test gaps (Section 2.2)
@@ -147,8 +147,11 @@ completed afterwards with the elaboration-only function of the chain
 matcher, and ``coverage.sh --report`` then passed on its data. The run
 in the ``make full`` of ``f5638b0``, on the same RTL and the same 36
 top-level cases, gave the same figure, 4,069 of 4,184 lines, in 2,954 s,
-the top-level cases taking 2,476 s. The top-level cases and the block
-path cases added after ``f5638b0`` have not been measured.
+the top-level cases taking 2,476 s. The run of ``c008d62`` in a fresh
+clone, with ``JOBS=6``, the 42 top-level cases and the block path sweep of
+the first row 0, gave the same figure again and passed 29 checks in
+2,039 s, the top-level cases taking 1,570 s. The cases added after
+``f5638b0`` reach no line that the earlier tests missed.
 
 Table 3 gives the coverage of each unit and its unhit lines by class in
 the run of ``63c1f77``.

@@ -94,7 +94,7 @@ tagged.
 | Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc5ffd` |
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_f5638b0` |
 | Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,276 s | `make full` at `f5638b0` (`runs/full_f5638b0`) |
-| Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the top-level cases added since are not counted | `make full` at `f5638b0` |
+| Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the same figure with the 36 top-level cases of `f5638b0` | `tests/release/coverage.sh` at `c008d62` in a fresh clone (42 top-level cases), and `make full` at `f5638b0` |
 | Smoke test on the synthesized netlist | 3 passed, 0 failed (20 checks of `tones_edges`, the MDIO model's error count among them; 19 checks at `f5638b0`) | `tests/release/netlist_smoke.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
 | Ethernet unit netlist beside its RTL | every output equal in 394,853 eth_clk cycles of `tones_edges`, 219 registers compared, none differing after the first cycle; 25 checks of the case passed | `tests/release/eth_compare.sh` at `9fc5ffd` |
 | Four-state run in Icarus | 106 passed, 0 failed | `tests/release/four_state.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
@@ -239,21 +239,22 @@ is built (known issue 12).
     this design streams one engine, and the count is reported as it comes
     out.
 14. **Coverage:** 97.3 % (4,069 of 4,184 lines) from merged data of the
-    CI testbenches in the `make full` at `f5638b0`, whose RTL is that of
-    this commit, with 11 test gap lines in
-    `tests/release/coverage_reasons.txt`. The top-level cases and the
-    block path sweep added since were not part of that measurement.
-    Toggle and branch coverage are not measured.
+    CI testbenches at `c008d62`, whose RTL is that of this commit, with 11
+    test gap lines in `tests/release/coverage_reasons.txt`. The six
+    top-level cases and the block path sweep added after `f5638b0` reach
+    no line that the earlier tests missed. Toggle and branch coverage are
+    not measured.
 15. **Unread bits left:** Verilator reports unread fields of struct-typed
     selects in the hit finder and the search core; yosys drops them. No
     whole unread signal or parameter is left in the design's files.
 16. **Release checks and the commits after `f5638b0`:** the `make full`
     of `runs/full_f5638b0` ran before the Ethernet netlist comparison
     became one of its steps; that comparison passed separately at
-    `9fc5ffd` on the same RTL. The netlist smoke test and the four-state
-    run were repeated at `1b51d47` with the testbench changes made since
-    (the MDIO model checks, the LED event checks and the removal of the
-    stub Ethernet unit) and passed.
+    `9fc5ffd` on the same RTL. Coverage, the netlist smoke test and the
+    four-state run were repeated at `c008d62` and `1b51d47` with the
+    testbench changes made since (the new cases, the MDIO model checks,
+    the LED event checks and the removal of the stub Ethernet unit) and
+    passed.
 17. **SDRAM controller reset pattern:** `next_write`, `next_bank`,
     `next_row`, `next_col` and `next_len` have no reset inside a process
     with an asynchronous reset, so yosys gates their load with the reset

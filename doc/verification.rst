@@ -39,7 +39,7 @@ Script                   Simulator    Pass condition
 Table 2 gives the results and the commit of each run. The runs at
 ``f5638b0`` are steps of one ``make full`` (``runs/full_f5638b0``), where
 the netlist smoke test (19 checks) and the four-state run also passed.
-The runs at ``1b51d47`` were made in a fresh clone.
+The runs at ``c008d62`` and ``1b51d47`` were made in fresh clones.
 
 =======================  ===========  ==========================================
 Check                    Commit       Result

@@ -91,16 +91,16 @@ tagged.
 | Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_f5638b0` |
 | Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds | `runs/full_f5638b0`, `tools/crossing_check.py` |
 | Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_f5638b0`, `doc/io_timing.rst` (seed 1 of `28b472a`, the same layout) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `9fc5ffd` |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `b971392` |
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_f5638b0` |
 | Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,276 s | `make full` at `f5638b0` (`runs/full_f5638b0`) |
 | Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the same figure with the 36 top-level cases of `f5638b0` | `tests/release/coverage.sh` at `c008d62` in a fresh clone (42 top-level cases), and `make full` at `f5638b0` |
 | Smoke test on the synthesized netlist | 3 passed, 0 failed (20 checks of `tones_edges`, the MDIO model's error count among them; 19 checks at `f5638b0`) | `tests/release/netlist_smoke.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
 | Ethernet unit netlist beside its RTL | every output equal in 394,853 eth_clk cycles of `tones_edges`, 219 registers compared, none differing after the first cycle; 25 checks of the case passed | `tests/release/eth_compare.sh` at `9fc5ffd` |
 | Four-state run in Icarus | 106 passed, 0 failed | `tests/release/four_state.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
-| Top-level testbench against the model in CI | 42 cases, every one passing (new: a bad row 0, a cut row 0 and a clock stop before the sdram reset of the first block, the first block lost to a core and to an eth reset, LED events), the PHY's MDIO model errors counted | CI dry run at `9fc5ffd` |
-| CI | 36 passed, 0 failed, 0 known misses, 20 min 35 s, with the full-length run and the Ethernet netlist comparison on the same machine for part of it | `.ci/run` at `9fc5ffd` on a fresh clone, empty HOME |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `9fc5ffd` |
+| Top-level testbench against the model in CI | 42 cases, every one passing (new: a bad row 0, a cut row 0 and a clock stop before the sdram reset of the first block, the first block lost to a core and to an eth reset, LED events), the PHY's MDIO model errors counted | CI dry run at `b971392` |
+| CI | 36 passed, 0 failed, 0 known misses, 21 min 19 s on an otherwise idle machine, over the twenty minutes aimed at (known issue 18) | `.ci/run` at `b971392` on a fresh clone, empty HOME; also at `9fc5ffd` (20 min 35 s) |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `b971392` |
 | Protocol models (`make model`) | 29 passed, 0 failed, 159 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `make full` at `f5638b0` |
 | Out of context, a third faster than the clock | Ethernet unit 173.94, 166.33 and 171.03 MHz on seeds 1 to 3 (RTL of `a90ac05`) against 166; buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 172.98, 165.26 and 153.47 against 160 (RTL of `a90ac05`; seed 3 short of the third) | `tests/unit/eth_bringup/ooc.sh`, `flow/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
 | Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_f5638b0`, `runs/full_28b472a` |
@@ -260,14 +260,14 @@ is built (known issue 12).
     with an asynchronous reset, so yosys gates their load with the reset
     through LSR, the pattern that the record closer's output registers
     had.
-18. **CI time:** the dry run at `9fc5ffd` took 20 min 35 s, over the
-    twenty minutes aimed at, with the full-length run and the Ethernet
-    netlist comparison on the same machine for part of it (top-level lane
-    1,035 s for 42 cases, 8,881 s of case time at `bbdcf33`; planted
-    faults 682 s after the unit testbenches). It was not timed alone. The
-    planted faults run four at a time, and one of them takes most of that
-    lane. `tests/top/run.sh` starts the largest stimulus files first,
-    which is not the longest case first.
+18. **CI time:** the dry run at `b971392` took 21 min 19 s on an
+    otherwise idle machine, over the twenty minutes aimed at (20 min 35 s
+    at `9fc5ffd` with other runs beside it). The top-level lane took
+    1,066 s for 42 cases (8,881 s of case time at `bbdcf33` on 10 jobs),
+    and the unit lane ended last, with the planted faults taking 699 s
+    after the unit testbenches. The planted faults run four at a time, and
+    one of them takes most of that lane. `tests/top/run.sh` starts the
+    largest stimulus files first, which is not the longest case first.
 19. **Status LEDs:** led[3] does not show the three-cycle tail of each
     domain's reset synchronizer, nor the RGMII receive front end held in
     reset while RXC is absent. `leds_status` and `leds_events` hold every

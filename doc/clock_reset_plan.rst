@@ -136,8 +136,7 @@ and the packetizer's toggle for a block record sent cross from the eth
 domain in ``led_eth_sync``, whose bound is that of a toggle. led[3] is
 taken from the four reset requests of ``reset_ctrl``, which are ref_clk
 registers already, so it needs no synchronizer. The crossing check reports
-``led_eth_sync`` under the Reset requests row, which has the same cell,
-direction and bound.
+``led_eth_sync`` under the LED events row.
 
 Two inputs are synchronized without being clock crossings. The PLL lock
 outputs enter the ref domain through ``resets.lock_sync_cell`` and the eth

@@ -48,9 +48,24 @@ package dedop_pkg;
     logic [CHAN_W-1:0] chan_lo;
     logic [CHAN_W-1:0] chan_hi;
     logic [7:0]        generation;
+    logic              chain_enable;
+    logic [3:0]        chain_chan_tol;
+    logic [3:0]        chain_drift_tol;
+    logic              mask_page;    // page named by the eth domain
+    logic [1:0]        mask_copy;    // sdram copy, set where the word is taken
   } settings_t;
 
   localparam logic [SUM_W-1:0] THRESHOLD_RESET = 13'd2200;
+  localparam logic [3:0]       CHAIN_TOL_RESET = 4'd2;
+
+  // ---------------------------------------------------------------------------
+  // Channel-group mask (field upgrade)
+  // ---------------------------------------------------------------------------
+  localparam int GROUP           = 64;
+  localparam int GROUPS_PER_TILE = HOME / GROUP;    // 16
+  localparam int MASK_GROUPS     = 4096;            // 262,144 / 64
+  localparam int MASK_WORDS      = MASK_GROUPS / 32; // 128
+  localparam int MASK_COPIES     = 4;
 
   // ---------------------------------------------------------------------------
   // Records (16 bytes, byte 0 in bits 127:120)
@@ -58,6 +73,7 @@ package dedop_pkg;
   localparam logic [7:0] REC_HIT   = 8'h01;
   localparam logic [7:0] REC_GAP   = 8'h02;
   localparam logic [7:0] REC_BLOCK = 8'h03;
+  localparam logic [7:0] REC_CHAIN = 8'h04;
 
   localparam logic [7:0] GAP_CRC      = 8'd1;
   localparam logic [7:0] GAP_MISSING  = 8'd2;

@@ -487,6 +487,11 @@ module reg_bank
       committed.chan_lo    <= '0;
       committed.chan_hi    <= LAST_CHANNEL;
       committed.generation <= 8'h00;
+      committed.chain_enable    <= 1'b0;
+      committed.chain_chan_tol  <= '0;
+      committed.chain_drift_tol <= '0;
+      committed.mask_page       <= 1'b0;
+      committed.mask_copy       <= '0;
       pending           <= 1'b1;
       sdram_reset_seen  <= 1'b0;
       eth_reset_pending <= 1'b0;

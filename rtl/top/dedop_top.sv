@@ -11,7 +11,8 @@ module dedop_top
   parameter int SDRAM_INIT_CYCLES = 26667,
   parameter int PHY_RESET_CYCLES  = 1250000,
   parameter int PHY_POLL_CYCLES   = 125000,
-  parameter int LED_HOLD_CYCLES   = 25000000
+  parameter int LED_HOLD_CYCLES   = 25000000,
+  parameter bit FIELD_UPGRADE     = 1'b0     // release 1.1: mask and chaining
 ) (
   input  logic        ref_clk_25,
 

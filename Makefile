@@ -6,9 +6,13 @@
 BUILD    ?= build
 CHANNELS ?= 262144
 SEED     ?= 1
+UPGRADE  ?= 0
 TOP      := dedop_top
 FILES    := $(shell sed -e 's/\#.*//' rtl/files.f 2>/dev/null)
 DEVICE   := --85k --package CABGA554 --speed 8
+
+# UPGRADE=1 builds the release 1.1 image (mask and chaining) in its own folders
+VARIANT  := $(if $(filter 1,$(UPGRADE)),_upgrade,)
 
 .PHONY: test lint synth pack pnr full model clean-build
 
@@ -33,20 +37,20 @@ lint:
 # Synthesis and packing
 # ----------------------------------------------------------------------------
 synth:
-	CHANNELS=$(CHANNELS) OUT=$(BUILD)/synth bash flow/synth.sh
-	python3 tools/synth_report.py $(BUILD)/synth/stat.txt
+	CHANNELS=$(CHANNELS) FIELD_UPGRADE=$(UPGRADE) OUT=$(BUILD)/synth$(VARIANT) bash flow/synth.sh
+	python3 tools/synth_report.py $(BUILD)/synth$(VARIANT)/stat.txt
 
 pack: synth
-	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth/$(TOP).json --lpf constraints/dedop.lpf --pack-only \
-	  -l $(BUILD)/synth/pack.log > /dev/null 2>&1
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/synth$(VARIANT)/$(TOP).json --lpf constraints/dedop.lpf --pack-only \
+	  -l $(BUILD)/synth$(VARIANT)/pack.log > /dev/null 2>&1
 	grep -E "Info:[[:space:]]+(TRELLIS_COMB|TRELLIS_FF|DP16KD|MULT18X18D|EHXPLLL|TRELLIS_IO):" \
-	  $(BUILD)/synth/pack.log
+	  $(BUILD)/synth$(VARIANT)/pack.log
 
 # ----------------------------------------------------------------------------
 # Full-size runs, outside CI
 # ----------------------------------------------------------------------------
 pnr: synth
-	bash flow/pnr.sh $(SEED)
+	SYNTH=$(BUILD)/synth$(VARIANT) PNR=$(BUILD)/pnr$(VARIANT) bash flow/pnr.sh $(SEED)
 
 full:
 	bash flow/full.sh
@@ -55,4 +59,4 @@ model:
 	bash model/protocol/run.sh
 
 clean-build:
-	rm -rf $(BUILD)/synth $(BUILD)/pnr
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/synth_upgrade $(BUILD)/pnr_upgrade

@@ -11,8 +11,8 @@ cd "$root"
 # seed 1 is the committed seed of the release runs
 seed=${1:-1}
 placer=${2:-static}
-synth=build/synth/dedop_top.json
-out=build/pnr/seed$seed
+synth=${SYNTH:-build/synth}/dedop_top.json
+out=${PNR:-build/pnr}/seed$seed
 mkdir -p "$out"
 
 [ -f "$synth" ] || { echo "pnr: $synth missing, run make synth" >&2; exit 1; }

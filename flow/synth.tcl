@@ -16,7 +16,8 @@ close $list
 set primitives {sim/ecp5/DP16KD.sv sim/ecp5/BB.sv sim/ecp5/OFS1P3DX.sv sim/ecp5/IFS1P3DX.sv}
 
 # elaboration
-yosys read_slang -v $::env(CELLS) {*}$primitives {*}$files --top dedop_top -G CHANNELS=$::env(CHANNELS)
+yosys read_slang -v $::env(CELLS) {*}$primitives {*}$files --top dedop_top \
+  -G CHANNELS=$::env(CHANNELS) -G FIELD_UPGRADE=$::env(FIELD_UPGRADE)
 yosys hierarchy -check -top dedop_top
 
 # mapping

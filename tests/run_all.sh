@@ -102,9 +102,10 @@ step pinplan python3 tools/pinplan.py constraints/dedop.lpf --doc doc/interface.
 # Simulation and synthesis side by side
 # ----------------------------------------------------------------------------
 # Three lanes run at once. The top-level cases take most of the machine,
-# one core each after a single build. Synthesis and packing take one core.
-# The unit testbenches share the rest, a few at a time because several of
-# them run parallel jobs of their own, and the planted faults follow them.
+# one core each after a single build. Synthesis and packing of both images
+# take one core. The unit testbenches share the rest, a few at a time
+# because several of them run parallel jobs of their own, and the planted
+# faults follow them.
 cores=$(nproc)
 top_jobs=${TOP_JOBS:-$(( cores > 8 ? cores - 5 : 3 ))}
 unit_jobs=${UNIT_JOBS:-$(( cores > 8 ? 3 : 1 ))}
@@ -116,9 +117,10 @@ else
   step_async top_cases false
 fi
 
-rm -f "$logs/synth.status" "$logs/pack.status"
-( run_step synth make -s synth; run_step pack make -s pack ) &
-pending+=(synth pack)
+rm -f "$logs/synth.status" "$logs/pack.status" "$logs/synth_upgrade.status" "$logs/pack_upgrade.status"
+( run_step synth make -s synth; run_step pack make -s pack
+  run_step synth_upgrade make -s synth UPGRADE=1; run_step pack_upgrade make -s pack UPGRADE=1 ) &
+pending+=(synth pack synth_upgrade pack_upgrade)
 
 # The management testbench, the flash image checks and the rerun check of
 # the place-and-route script run with the units.

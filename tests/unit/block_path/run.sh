@@ -42,10 +42,12 @@ verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
 # ---------------------------------------------------------------------------
 # Runs, at most $jobs at a time
 # ---------------------------------------------------------------------------
+# A case runs in a few seconds. One that hangs is stopped after 90 s and
+# fails for want of its result line.
 seed=1
 for name in $cases; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 0.2; done
-  ( timeout 600 "$build/obj/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
+  ( timeout "${CASE_TIMEOUT:-90}" "$build/obj/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
       > "$build/$name.log" 2>&1; echo $? > "$build/$name.rc" ) &
   seed=$((seed + 1))
 done

@@ -195,7 +195,7 @@ each is counted on its own.
 ===========  ======================  ======  ==============  ================================
 Address      Name                    Access  Reset           Content
 ===========  ======================  ======  ==============  ================================
-0x0000       ID                      R       0x0DED0001      design and protocol version
+0x0000       ID                      R       0x0DED0001      design and protocol version, 0x0DED0002 in release 1.1
 0x0001       CHANNELS                R       N               row length
 0x0008       CARD_MAC_HI             RW      0x000002DE      [15:0] MAC bytes 0-1
 0x0009       CARD_MAC_LO             RW      0xD0000001      MAC bytes 2-5
@@ -803,7 +803,7 @@ rgmii_rxc     125 MHz     K23       RGMII receive, IDDRX1F
 6 Mask and Chaining
 ===================
 
-The mask and chaining are the field upgrade, release 1.1. The RTL of
+The mask and chaining are the field upgrade, release 1.1. The image of
 release 1.0 does not implement them: it answers the registers of this
 section with status ADDRESS and sends no chain record. A card with the
 upgrade reads 0x0DED0002 in ID.
@@ -830,6 +830,10 @@ sent, so any later read of C_MASK returns the committed mask. After an eth
 reset both windows read as zero. The eth domain clears them in the first
 128 eth_clk cycles after the reset ends, and executes no request before
 that, which costs nothing because the PHY renegotiates its link first.
+After an eth reset the first page is written only once the settings
+transfer has completed its own reset handshake with the sdram domain, so a
+COMMIT made while the sdram domain is still held in reset is answered only
+after that domain comes up, and the register bus waits with it.
 
 6.2 Chain records
 -----------------

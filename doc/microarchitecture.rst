@@ -787,3 +787,105 @@ and 133 DPR16X4 of LUT RAM with their write ports) and 1,918 TRELLIS_FF after
 placement on seed 2. The block RAM outputs land in registers before any
 logic, because the DP16KD clock-to-output (4.26 ns) leaves no room for a
 select.
+
+12 Channel-Group Mask
+=====================
+
+The mask of the field upgrade passes from the register bank to the block
+path through four units, which ``dedop_top`` builds only with the parameter
+``FIELD_UPGRADE`` set to 1. Table 15 lists them.
+
+==================  =========  ===========================  ======  ==========================================
+Unit                Domain     File                         DP16KD  Work
+==================  =========  ===========================  ======  ==========================================
+shadow mask         eth        rtl/eth/reg_bank.sv          1       MASK window, 128 x 32 bits
+mask pages          eth,       rtl/common/mask_pages.sv     2       two committed pages, written by the
+                    sdram                                           register bank, read by the copy engine
+mask store          sdram      rtl/block/mask_store.sv      2       settings register, copy engine, four
+                                                                    copies with a read port each for the
+                                                                    block writer and the tile reader
+block path          sdram      rtl/block/                   0       sums without masked samples, g, Q0
+==================  =========  ===========================  ======  ==========================================
+
+A DP16KD port is at most 18 bits wide when both ports are used, so the mask
+pages split each 32-bit word over two blocks (bits 17:0 and 31:18). Both
+ports read in one cycle without an output register.
+
+12.1 Register bank
+------------------
+
+A COMMIT copies the shadow mask into the page that the last word offered
+did not name (D23), 128 shadow reads and two pipeline cycles. The committed
+settings, the generation, ``mask_page`` and the pending flag change together
+at the end of the page write (D26), so no word is offered while a page is
+written, and the reply leaves about 131 eth_clk cycles after the COMMIT
+word. A COMMIT that finds a page write running or waiting is held (D27).
+
+After an eth reset the shadow RAM is cleared in 128 cycles, in which no
+request starts. An all-zero page is then written into page 0 once the
+settings cell's ``src_ready`` has been high (D28), and its word carries the
+reset settings. A COMMIT that comes while the zero page waits replaces it.
+Bit 16 of SETTINGS_STATUS is set while the zero page waits. The resend flag
+of D31 is held set while ``sdram_in_reset`` is high, because the settings
+cell does not show the edge at which it sees the sdram request. The reset
+state lasts at least 32 ref_clk cycles against a skew of about three
+eth_clk cycles between the two synchronizers.
+
+12.2 Mask store
+---------------
+
+The copy engine starts on a word when it is idle and at least 32 cycles
+have passed since the last take. It chooses the lowest copy that is neither
+current nor held by a device, reads the 128 words of the named page, one
+per cycle, and writes them into both RAMs a cycle later. Table 16 gives the
+cycles, counted from the first cycle t in which the engine sees the word.
+
+=========================================  ==================================
+Event                                      Cycle
+=========================================  ==================================
+copy chosen                                end of t
+``page_addr`` = {page, 0} to {page, 127}   t+1 to t+128
+copy RAM writes                            t+2 to t+129
+``word_ready``                             t+129 only
+settings register, ``mask_copy``,          edge at the end of t+129
+``settings_ok`` and current copy loaded
+next copy start, at the earliest           32 cycles after the take
+=========================================  ==================================
+
+A copy stops without taking the word at any edge at which ``word_valid`` is
+low (D30). After an sdram reset ``settings_ok`` stays low until a whole word
+has been taken (D32), and the current index is 0, so the first copy goes to
+copy 1. The read ports return the word of ``{copy, word}`` two cycles after
+the address. The 32-cycle wait is needed because a row 0 samples the
+settings register two edges after its ROW_START, but the buffer manager
+applies it up to 26 cycles after the row event. Without the wait, a second
+word could start its copy into the copy that the pending row 0 is about to
+take, which is then neither current nor held.
+
+Four copies are used, so one is always free and the wait of D33 is never
+needed. The RTL flags a copy written while it is current or held, and a word
+that finds no free copy, as simulation errors.
+
+12.3 Block path
+---------------
+
+Table 17 gives the changes of the block path units at ``FIELD_UPGRADE`` =
+1. At 0 every unit builds the logic of release 1.0.
+
+============  ==================================================================  ==================
+Unit          Change                                                              Added latency
+============  ==================================================================  ==================
+block_writer  takes ``row_copy`` where ``row_decided && row_accept`` is seen,      none
+              addresses the mask word of every pushed word in its push cycle and
+              clears a masked word's sample and square in their last stage
+tile_reader   reads the tile's half word in STATS (five cycles instead of one),   85 cycles per tile
+              counts g and gives it with ``gain_start``. Overlap words 512 to     gain
+              575 use groups 0 and 1 of the next tile
+tile_gain     mu division (20 steps) beside the squaring, then the two variance   done 164 cycles
+              divisions of 40 steps, restoring, with a 5-bit divisor              after start (83)
+normalizer    ``in_masked`` sampled with ``in_valid``, a masked sample reads Q0    none
+============  ==================================================================  ==================
+
+The tile gain of a block takes 21,760 sdram_clk cycles more than in release
+1.0 over its 256 tiles, inside the 25,600 cycles of the Drift-Search Backend
+Specification, Section 13.2.

@@ -1469,6 +1469,15 @@ D35   Words arrive in commit order, and a resend never carries an older
 D34 is not checked, because the model frees a device and loads it in one
 step. The block path testbench can check it (S24).
 
+The RTL of release 1.1 departs from the model in three points. It keeps
+four copies, so the wait of D33 never arises. It starts no copy within 32
+sdram_clk cycles of a take, because a row 0 in the RTL takes the latest
+copy up to 26 cycles after its row event, a delay that the model's single
+step leaves out. D31 is approximated by holding the resend flag while the
+reset controller reports the sdram domain in reset, because the settings
+cell does not show the edge at which its eth half sees the sdram request
+(Microarchitecture and Units, Section 12).
+
 10.6 Findings
 -------------
 

@@ -1168,9 +1168,10 @@ the model of ``tools/flash_image.py``.
 13 Channel-Group Mask
 =====================
 
-Sections 13 and 14 specify the field upgrade, release 1.1, which the RTL
-of release 1.0 does not implement. With the mask empty and chaining off
-the upgrade gives the records of release 1.0.
+Sections 13 and 14 specify the field upgrade, release 1.1. Both images are
+built from the same sources, release 1.1 with the top-level parameter
+``FIELD_UPGRADE`` set to 1 and release 1.0 with it at 0. With the mask empty
+and chaining off the upgrade gives the records of release 1.0.
 
 13.1 Mask and delivery
 ----------------------
@@ -1184,7 +1185,7 @@ generation and can read back the committed copy through a second window
 (Drift-Search Backend Interfaces, Section 6.1). A write to the shadow
 window changes nothing in the search.
 
-The committed mask is held in a dual-clock DP16KD with two pages of 4,096
+The committed mask is held in dual-clock block RAM with two pages of 4,096
 bits, written in the eth domain and read in the sdram domain. A commit
 writes the page that the sdram domain is not reading, and the settings
 transfer names that page together with the rest of the copy. The sdram
@@ -1204,7 +1205,11 @@ that is neither the latest nor that of a block in flight. At a block's row
 block until its last tile has been normalized. A block is thus normalized
 with the mask of its row 0 whatever commits follow. Four copies are
 needed because the block being written, the block being read and the
-latest copy can all differ while a fourth copy arrives.
+latest copy can all differ while a fourth copy arrives. A word is copied
+into a copy that is neither the latest nor that of a block in flight, and
+its copy starts no earlier than 32 sdram_clk cycles after the previous
+word was taken, because a row 0 takes the latest copy up to 26 cycles
+after its row event.
 
 The block writer reads one mask bit every 32 sdram_clk cycles as a row
 streams in at two samples per cycle, and leaves the samples of masked

@@ -1252,8 +1252,9 @@ no group masked is therefore normalized exactly as in release 1.0.
 
 The tile gain divides by g with a restoring divider of a 5-bit divisor,
 three times per tile (once for mu and twice for var), which is exact for
-every dividend. It needs at most 40 + 40 + 20 cycles per tile, 25,600
-sdram_clk cycles (0.19 ms) for the 256 tiles of a block.
+every dividend. The divisions add at most 40 + 40 + 20 cycles to the gain
+of each tile over release 1.0, 25,600 sdram_clk cycles (0.19 ms) for the
+256 tiles of a block.
 
 A tile with every group masked has g = 0. Its mu and var are 0, sigma is
 1, k is 1 and m is 2^16, and every sample of the tile reads as Q0. A hit

@@ -917,9 +917,10 @@ Table 1 lists the findings.
      - tests/unit/doc_check (CI), which fails on a fixed malformed table
        and on the microarchitecture document before the fix.
 
-Table 2 lists the findings of the field upgrade's review (U1 to U5) and of
-its mask page protocol model (U6 to U12). The upgrade's RTL is not built,
-so only the specification, the model and the protocol model cover them.
+Table 2 lists the findings of the field upgrade's review (U1 to U5), of
+its mask page protocol model (U6 to U12) and of its RTL, its unit
+testbenches and its full-size runs (U13 to U17). The RTL of release 1.1 is
+the design built with ``FIELD_UPGRADE`` set to 1.
 
 .. list-table:: Table 2. Field upgrade findings
    :header-rows: 1
@@ -941,7 +942,8 @@ so only the specification, the model and the protocol model cover them.
        blocks when the link returns (R58). Interfaces, Section 6.3 gives
        what chain records show after a discard.
      - CI cases link_drop_blocks and link_drop_short (no cause 5, discard
-       counter, exact gap). The chaining part waits for the upgrade's RTL.
+       counter, exact gap); top-level case chain_link_drop (extended set)
+       for chain records discarded with their block.
    * - U2
      - The host commits a mask with group 100 set and turns chaining on,
        then the sdram PLL loses lock. If the sdram side's mask copies kept
@@ -953,7 +955,7 @@ so only the specification, the model and the protocol model cover them.
        starts before the whole copy has arrived (Specification, Sections
        7.2 and 13.1).
      - Model test masked_group_hides_its_content; protocol model variant
-       mask_pages_mask_not_resent. The top-level case waits for the RTL.
+       mask_pages_mask_not_resent; top-level case chain_sdram_mask (CI).
    * - U3
      - An eth reset while the core pushes hit 300 of block n makes the
        core replace block n's block record with a gap. Tables left alone
@@ -968,8 +970,8 @@ so only the specification, the model and the protocol model cover them.
        n waits until the matcher and the record FIFO are empty
        (Specification, Section 14.3, Table 21).
      - Model tests outcome_gaps_keep_or_empty_the_tables,
-       chained_case_over_blocks and case chain_gap_restart. The top-level
-       case waits for the RTL.
+       chained_case_over_blocks and case chain_gap_restart; top-level
+       cases chain_eth_reset (CI) and chain_core_reset (extended set).
    * - U4
      - A kept predecessor can be named only by the 31 start channels
        within chain_chan_tol of its prediction, so the plan's worst output
@@ -980,7 +982,7 @@ so only the specification, the model and the protocol model cover them.
        (Specification, Section 14.5, Table 23).
      - Model tests worst_chain_records_at_full_size and
        worst_chain_records_at_4096_channels. The full-length run with
-       chaining on waits for the RTL.
+       chaining on has not been made.
    * - U5
      - The channelizer restarts its sequence at a block boundary, so block
        0 follows block 1 with no number between them and a chain would
@@ -991,14 +993,15 @@ so only the specification, the model and the protocol model cover them.
        and the chain length is taken modulo 2^27 (Specification, Section
        14.2).
      - Model test chain_adjacency_across_the_wrap and case
-       chain_gap_restart. The top-level restart case waits for the RTL.
+       chain_gap_restart; top-level case chain_wrap_gap (CI), with the
+       2^27 wrap, a restart and a block lost with cause 1.
    * - U6
      - The settings word is taken when it arrives and the copy runs after
        it, so the eth side sees the transfer end mid-copy, and two commits
        later the page still being copied is rewritten.
      - high
      - The sdram side takes the word only in the cycle its copy of the
-       named page ends (D24). Not yet in the RTL.
+       named page ends (D24), in mask_store.
      - Protocol model variant mask_pages_take_at_arrival (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U7
@@ -1007,7 +1010,7 @@ so only the specification, the model and the protocol model cover them.
        previous commit's mask.
      - high
      - The settings register, its valid flag and the current copy index
-       load at the edge that takes the word (D25). Not yet in the RTL.
+       load at the edge that takes the word (D25), in mask_store.
      - Protocol model variant mask_pages_settings_at_arrival (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U8
@@ -1015,7 +1018,7 @@ so only the specification, the model and the protocol model cover them.
        second commit during one transfer rewrites the page in flight.
      - high
      - A commit writes the page that the last offered word did not name
-       (D23). Not yet in the RTL.
+       (D23), in reg_bank.
      - Protocol model variant mask_pages_other_than_newest (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U9
@@ -1023,8 +1026,8 @@ so only the specification, the model and the protocol model cover them.
        the settings, so the sdram side copies a page still being written.
      - high
      - A commit's word is offered only after its page write ends, and the
-       register bus holds a commit while a page write runs (D26, D27). Not
-       yet in the RTL.
+       register bus holds a commit while a page write runs (D26, D27), in
+       reg_bank.
      - Protocol model variant mask_pages_offer_at_commit (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U10
@@ -1034,7 +1037,7 @@ so only the specification, the model and the protocol model cover them.
      - high
      - After an eth reset the page writer starts only once the cell's
        source side has been ready since the reset, and the first word
-       names an all-zero page (D28). Not yet in the RTL.
+       names an all-zero page (D28), in reg_bank.
      - Protocol model variant mask_pages_write_before_up (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U11
@@ -1042,8 +1045,8 @@ so only the specification, the model and the protocol model cover them.
        overwrites the copy of a block in flight.
      - high
      - A word is copied only into a copy that is neither current nor held
-       by a device, and waits in the cell otherwise (D33). Not yet in the
-       RTL.
+       by a device (D33). mask_store keeps four copies, so one is always
+       free and the wait of D33 is not built.
      - Protocol model variant mask_pages_any_free_copy (make model),
        Buffer Handoff Protocol Model, Section 10.
    * - U12
@@ -1052,6 +1055,72 @@ so only the specification, the model and the protocol model cover them.
        request is withdrawn and the newest commit is never sent.
      - low
      - The resend is marked when the eth half of the settings cell sees
-       the sdram request (D31). Not yet in the RTL.
+       the sdram request (D31). reg_bank holds the resend flag while the
+       reset controller reports the sdram domain in reset instead, because
+       the cell does not show that edge (U15).
      - Protocol model variant mask_pages_resend_on_release (make model),
        Buffer Handoff Protocol Model, Section 10.
+   * - U13
+     - A row 0 samples the settings register two edges after its
+       ROW_START, but the buffer manager applies it up to 26 cycles after
+       the row event. A word taken in that window makes its copy current,
+       and the next word, arriving about 8 cycles later, can start its
+       copy into the copy that the pending row 0 is about to take, which
+       is then neither current nor held. That block would be normalized
+       with a part-overwritten mask.
+     - high
+     - mask_store starts no copy within 32 sdram_clk cycles of a take
+       (Specification, Section 13.1).
+     - mask_store flags a copy written while current or held in
+       simulation, and the block path check of the mask copies (CI) fails
+       on a store that ignores a held copy. No test reaches the 26-cycle
+       window itself.
+   * - U14
+     - The plan's single dual-clock DP16KD for the mask pages cannot give
+       a 32-bit port on each side, because a port used from both sides is
+       at most 18 bits wide.
+     - low
+     - mask_pages splits each word over two DP16KD.
+     - Synthesis and packing of release 1.1 (CI); tests/unit/mask_handoff
+       (CI), page contents seen from the sdram side.
+   * - U15
+     - D31 needs the edge at which the eth half of the settings cell sees
+       the sdram request, and toggle_xfer does not show it.
+     - low
+     - The resend flag is held set while the reset controller reports the
+       sdram domain in reset, at least 32 ref_clk cycles against a skew of
+       about three eth_clk cycles between the two synchronizers. A small
+       dependence on timing remains.
+     - tests/unit/mask_handoff S23 runs (CI); top-level case
+       chain_sdram_mask (CI).
+   * - U16
+     - After an eth reset the first page write waits for the settings
+       cell's reset handshake (D28). If the sdram domain is held in reset
+       with its clock stopped, a COMMIT is never answered and the register
+       bus waits with it, so the host cannot read the status registers
+       until the sdram domain comes up.
+     - medium
+     - None yet. The Interfaces document, Section 6.1, states the wait.
+     - No test.
+   * - U17
+     - In the first full-size runs of release 1.1 eth_clk missed on all
+       four seeds (120.22 to 123.23 MHz). The record closer's chain record
+       decode sat behind the record FIFO's block RAM output (4.10 ns
+       clock to output), four LUT levels into ``closer.target``.
+     - medium
+     - At FIELD_UPGRADE = 1 a stream stage registers the record FIFO
+       output ahead of the closer, and resets with it, so it acts as one
+       more entry of the closer's input.
+     - Full-size runs of release 1.1 at 7b46391 on four seeds, eth_clk
+       138.70 to 150.67 MHz; top-level cases chain_eth_reset,
+       chain_link_drop and reset_eth_hits@upgrade.
+   * - U18
+     - An sdram reset while a block record is inside the chain matcher
+       drops it with the matcher's contents, a wider window than the
+       record output of release 1.0.
+     - low
+     - Accepted. Table 21 of the Specification empties the matcher at the
+       core's hold, and the record closer covers the block with a gap
+       record of cause 6.
+     - No case places the reset while a block record is inside the
+       matcher.

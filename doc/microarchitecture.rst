@@ -667,9 +667,11 @@ Backend Specification, Section 14, to the record stream of the search
 core. Records leave in the order they came. A hit that continues a chain is
 followed by its chain record, and the block record of a block searched with
 chaining on and more than TABLE hits carries the overflow bit. The unit
-belongs to the field upgrade and is not instantiated in release 1.0. The
-search core is to place it between its record order and its two output
-entries. Table 11 gives its ports.
+belongs to the field upgrade. With ``FIELD_UPGRADE`` set to 1 the search
+core places it between its record order and a two-entry output stage,
+behind a registered skid stage, and the first tile of a block waits until
+the skid stage, the matcher, the output stage and the record FIFO are
+empty. Table 11 gives its ports.
 
 ================  ===  ============================================================
 Port              Dir  Meaning
@@ -682,11 +684,14 @@ in_data[127:0]    in   hit, block or gap record in block order
 in_enable         in   chaining on in the settings of the record's block
 in_chan_tol[3:0]  in   chain_chan_tol of the record's block
 in_drift_tol      in   chain_drift_tol of the record's block, 4 bits
+in_first          in   first hit of a block (after a block or gap record, a clear or
+                       a hit of another block), formed by the search core a stage ahead
 out_valid         out  record present
 out_ready         in   record taken
 out_data[127:0]   out  the record, or the chain record of the hit before it
 closed_valid      in   outcome of the oldest closing record taken and not yet reported
 closed_as_block   in   that block record left as a block record
+empty             out  no record inside the unit
 ================  ===  ============================================================
 
 11.1 Tables
@@ -784,9 +789,10 @@ Seed    Fmax MHz  Worst path
 
 The unit takes 12 DP16KD, 3,361 TRELLIS_COMB (1,525 LUT4, 389 CCU2C
 and 133 DPR16X4 of LUT RAM with their write ports) and 1,918 TRELLIS_FF after
-placement on seed 2. The block RAM outputs land in registers before any
-logic, because the DP16KD clock-to-output (4.26 ns) leaves no room for a
-select.
+placement on seed 2. The start channel RAMs use the output register of
+each DP16KD port, so the 4.26 ns clock-to-output of the array stays inside
+the RAM, and the entry RAM outputs land in fabric registers before any
+logic.
 
 12 Channel-Group Mask
 =====================

@@ -78,6 +78,14 @@ clock, RXC at the opposite sign, and lane skew of up to one bit time. The
 Top-Level Testbench notes in ``tests/top`` give the checks, the settings
 of each case and the results.
 
+A second build of the testbench, beside the first, has ``FIELD_UPGRADE``
+set to 1 (release 1.1). CI runs on it the cases that declare the field
+upgrade, ``chain_commits``, ``chain_sdram_mask``, ``chain_eth_reset`` and
+``chain_wrap_gap``, and two release 1.0 cases, ``threshold0_seams`` and
+``reset_eth_hits``, which must give the records of release 1.0 with the
+mask empty and chaining off. The checks of Table 1 have been run on
+release 1.0 only.
+
 2.2 Line coverage
 -----------------
 
@@ -506,6 +514,9 @@ The checks leave the following unverified:
   against a Lattice reference
 - the four-state run beyond 100 us, with traffic on the link or RGMII,
   and with a single domain reset
+- every check of Table 1 and the full-length run at ``FIELD_UPGRADE`` =
+  1, and the release 1.0 image rebuilt from the sources of release 1.1,
+  whose netlist differs from that of ``a90ac05`` in its LUT mapping
 
 7 Testbench Conventions
 =======================

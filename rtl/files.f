@@ -4,6 +4,7 @@ rtl/common/sync_bits.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/toggle_xfer.sv
+rtl/common/mask_pages.sv
 rtl/common/stream_stage.sv
 rtl/top/clock_gen.sv
 rtl/top/reset_ctrl.sv

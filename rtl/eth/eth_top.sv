@@ -9,7 +9,8 @@ module eth_top
 #(
   parameter int CHANNELS         = 262144,
   parameter int PHY_RESET_CYCLES = 1250000,
-  parameter int POLL_CYCLES      = 125000
+  parameter int POLL_CYCLES      = 125000,
+  parameter bit FIELD_UPGRADE    = 1'b0
 ) (
   input  logic                      eth_clk,
   input  logic                      eth_rst,
@@ -56,6 +57,12 @@ module eth_top
   input  logic                      settings_ready,
   output settings_t                 settings,
   input  logic                      sdram_in_reset,
+
+  // mask pages, port A
+  output logic                      mask_write,
+  output logic [7:0]                mask_addr,
+  output logic [31:0]               mask_wdata,
+  input  logic [31:0]               mask_rdata,
 
   // resets, clocks and status
   output logic [3:0]                host_reset_toggle,
@@ -229,7 +236,7 @@ module eth_top
   logic        frame_discarded;
   logic [6:0]  discarded_count;
 
-  reg_bank #(.CHANNELS(CHANNELS)) registers (
+  reg_bank #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) registers (
     .clk                  (eth_clk),
     .rst                  (eth_rst),
     .job_valid            (job_valid),
@@ -260,6 +267,10 @@ module eth_top
     .settings_ready       (settings_ready),
     .settings             (settings),
     .sdram_in_reset       (sdram_in_reset),
+    .mask_write           (mask_write),
+    .mask_addr            (mask_addr),
+    .mask_wdata           (mask_wdata),
+    .mask_rdata           (mask_rdata),
     .host_reset_toggle    (host_reset_toggle),
     .reset_state          (reset_state),
     .clock_status         (clock_status),

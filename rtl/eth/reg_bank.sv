@@ -7,7 +7,8 @@ module reg_bank
   import dedop_pkg::*;
   import eth_pkg::*;
 #(
-  parameter int CHANNELS = 262144
+  parameter int CHANNELS      = 262144,
+  parameter bit FIELD_UPGRADE = 1'b0
 ) (
   input  logic                      clk,
   input  logic                      rst,
@@ -49,6 +50,12 @@ module reg_bank
   input  logic                      settings_ready,
   output settings_t                 settings,
   input  logic                      sdram_in_reset,
+
+  // mask pages, port A
+  output logic                      mask_write,
+  output logic [7:0]                mask_addr,
+  output logic [31:0]               mask_wdata,
+  input  logic [31:0]               mask_rdata,
 
   // resets, clocks and snapshots
   output logic [3:0]                host_reset_toggle,
@@ -92,6 +99,7 @@ module reg_bank
 );
 
   localparam logic [CHAN_W-1:0] LAST_CHANNEL = CHAN_W'(CHANNELS - 1);
+  localparam logic [31:0]       UPGRADE_ID   = 32'h0DED_0002;
 
   typedef enum logic [2:0] {IDLE, ADDRESS, DECODE, SELECT, FETCH, SETTLE, CHECK, REPLY} state_t;
 
@@ -132,6 +140,14 @@ module reg_bank
   logic [31:0] records_taken, records_discarded, frames_discarded, closer_gaps;
   logic [15:0] rx_errors, repeats;
 
+  // field upgrade, tied off in release 1.0
+  logic        chain_enable;
+  logic [3:0]  chain_chan_tol, chain_drift_tol;
+  logic        commit_apply, pending_set, settings_resend, offer_allowed, settings_waiting;
+  logic        committed_page;
+  logic        bus_blocked, reply_hold;
+  logic [31:0] upgrade_read;
+
   // ==========================================================================
   // Address decode and read data
   // ==========================================================================
@@ -152,6 +168,14 @@ module reg_bank
   endfunction
 
   function automatic access_t decode(input logic [15:0] address);
+    if (FIELD_UPGRADE) begin
+      if (address[15:8] == 8'h02) return address[7] ? READ : local_access(1'b1, 4'd0);
+      case (address)
+        16'h0015, 16'h0016, 16'h0017: return local_access(1'b1, 4'd0);
+        16'h0025, 16'h0026, 16'h0027: return READ;
+        default: ;
+      endcase
+    end
     if (address[15:9] != 7'd0) return NONE;
     if (address[8:6] == 3'b100) return '{1'b1, 1'b1, 1'b1, 1'b0, 1'b1, 4'd0};
     case (address[8:0])
@@ -209,7 +233,7 @@ module reg_bank
   logic [READS-1:0] read_select;
 
   always_comb begin
-    read_values[0]  = DESIGN_ID;
+    read_values[0]  = FIELD_UPGRADE ? UPGRADE_ID : DESIGN_ID;
     read_values[1]  = 32'(CHANNELS);
     read_values[2]  = 32'(card_mac_value[47:32]);
     read_values[3]  = card_mac_value[31:0];
@@ -223,7 +247,7 @@ module reg_bank
     read_values[11] = 32'(drift_max);
     read_values[12] = 32'(chan_lo);
     read_values[13] = 32'(chan_hi);
-    read_values[14] = {15'h0, pending, sdram_snapshot[175:168], committed.generation};
+    read_values[14] = {15'h0, pending | settings_waiting, sdram_snapshot[175:168], committed.generation};
     read_values[15] = 32'(committed.threshold);
     read_values[16] = 32'($unsigned(committed.drift_min));
     read_values[17] = 32'($unsigned(committed.drift_max));
@@ -292,7 +316,7 @@ module reg_bank
   assign read_word = !access.readable ? 32'h0
                    : access.mdio      ? mdio_read_data
                    : access.flash     ? flash_read_data
-                   : local_read_held;
+                   : local_read_held | upgrade_read;
 
   // The word's status is registered one cycle before it is acted on. The
   // MDIO master and the flash updater act on the strobes below, so they
@@ -329,7 +353,7 @@ module reg_bank
 
   always_ff @(posedge clk or posedge rst)
     if (rst) job_start <= 1'b0;
-    else     job_start <= job_valid && job_checked && !started && !record_active;
+    else     job_start <= job_valid && job_checked && !started && !record_active && !bus_blocked;
 
   assign word_good  = state == CHECK && status_good;
   assign done_count = word_good ? next_index : index;
@@ -414,7 +438,7 @@ module reg_bank
           if (word_good) index <= next_index;
           if (!word_good || last_word) begin
             state               <= REPLY;
-            reply_valid         <= 1'b1;
+            reply_valid         <= !reply_hold;
             reply_header[15:8]  <= status;
             reply_header[7:0]   <= {1'b0, done_count};
             reply_words         <= reading ? done_count : 7'd0;
@@ -432,6 +456,8 @@ module reg_bank
             state       <= IDLE;
             started     <= 1'b0;
             reply_valid <= 1'b0;
+          end else if (FIELD_UPGRADE && !reply_hold) begin
+            reply_valid <= 1'b1;
           end
       endcase
     end
@@ -441,7 +467,8 @@ module reg_bank
     if (state == DECODE) begin
       write_word <= buffer_read_data;
       decoded    <= decode(word_address);
-      for (int i = 0; i < READS; i++) read_select[i] <= word_address[8:0] == READ_ADDRESS[9*(READS-1-i) +: 9];
+      for (int i = 0; i < READS; i++)
+        read_select[i] <= word_address[8:0] == READ_ADDRESS[9*(READS-1-i) +: 9] && !(FIELD_UPGRADE && word_address[9]);
     end
     if (state == FETCH) local_read_held <= local_read;
     if (state == SELECT) begin
@@ -488,11 +515,11 @@ module reg_bank
       committed.chan_hi    <= LAST_CHANNEL;
       committed.generation <= 8'h00;
       committed.chain_enable    <= 1'b0;
-      committed.chain_chan_tol  <= '0;
-      committed.chain_drift_tol <= '0;
+      committed.chain_chan_tol  <= FIELD_UPGRADE ? CHAIN_TOL_RESET : 4'd0;
+      committed.chain_drift_tol <= FIELD_UPGRADE ? CHAIN_TOL_RESET : 4'd0;
       committed.mask_page       <= 1'b0;
       committed.mask_copy       <= '0;
-      pending           <= 1'b1;
+      pending           <= !FIELD_UPGRADE;
       sdram_reset_seen  <= 1'b0;
       eth_reset_pending <= 1'b0;
     end else begin
@@ -513,28 +540,207 @@ module reg_bank
       if (written[12]) chan_hi               <= write_word[CHAN_W-1:0];
 
       // commit
-      if (written[13]) begin
+      if (commit_apply) begin
         committed.threshold  <= threshold;
         committed.drift_min  <= drift_min;
         committed.drift_max  <= drift_max;
         committed.chan_lo    <= chan_lo;
         committed.chan_hi    <= chan_hi;
         committed.generation <= committed.generation + 1'b1;
+        if (FIELD_UPGRADE) begin
+          committed.chain_enable    <= chain_enable;
+          committed.chain_chan_tol  <= chain_chan_tol;
+          committed.chain_drift_tol <= chain_drift_tol;
+        end
       end
+      if (FIELD_UPGRADE && pending_set) committed.mask_page <= committed_page;
 
       if (written[14] && reset_bits[3])    eth_reset_pending <= 1'b1;
       if (eth_reset_pending && reply_sent) eth_reset_pending <= 1'b0;
 
       // Settings transfer. The copy is offered again after every commit and
-      // after the sdram domain leaves reset, which clears its own copy.
+      // after an sdram reset, which clears the sdram copy.
       sdram_reset_seen <= sdram_in_reset;
-      if (written[13])                              pending <= 1'b1;
-      else if (sdram_reset_seen && !sdram_in_reset) pending <= 1'b1;
-      else if (settings_valid && settings_ready)    pending <= 1'b0;
+      if (pending_set)                           pending <= 1'b1;
+      else if (settings_resend)                  pending <= 1'b1;
+      else if (settings_valid && settings_ready) pending <= 1'b0;
     end
 
-  assign settings_valid = pending;
+  assign settings_valid = pending && offer_allowed;
   assign settings       = committed;
+
+  // ==========================================================================
+  // Mask and chaining
+  // ==========================================================================
+  if (FIELD_UPGRADE) begin : upgrade
+    logic [2:0]  chain_written;
+    logic        shadow_written, commit_now, handshake, start, page_done;
+    logic        clearing, zero_wanted, copy_wanted, ready_seen, committed_valid;
+    logic        writing, write_zero, write_page, named_page, fetch_valid;
+    logic [6:0]  clear_index, fetch_index;
+    logic [7:0]  write_count;
+    logic [5:0]  small_select;
+    logic        shadow_select, committed_select;
+    logic [31:0] small_read;
+
+    // shadow mask
+    (* ram_style = "block", no_rw_check *) logic [31:0] shadow_mask [128];
+
+    logic [6:0]  shadow_address;
+    logic        shadow_write;
+    logic [31:0] shadow_read;
+
+    assign shadow_address = clearing ? clear_index : writing ? write_count[6:0] : word_address[6:0];
+    assign shadow_write   = clearing || shadow_written;
+
+    always_ff @(posedge clk) begin
+      if (shadow_write) shadow_mask[shadow_address] <= clearing ? 32'h0 : write_word;
+      shadow_read <= shadow_mask[shadow_address];
+    end
+
+    // write strobes
+    assign commit_now = local_write && access.target == 4'd13;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        chain_written  <= '0;
+        shadow_written <= 1'b0;
+      end else begin
+        for (int k = 0; k < 3; k++)
+          chain_written[k] <= local_write && word_address[9:0] == 10'h015 + 10'(k);
+        shadow_written <= local_write && word_address[9:7] == 3'b100;
+      end
+
+    // chaining shadow
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        chain_enable    <= 1'b0;
+        chain_chan_tol  <= CHAIN_TOL_RESET;
+        chain_drift_tol <= CHAIN_TOL_RESET;
+      end else begin
+        if (chain_written[0]) chain_enable    <= write_word[0];
+        if (chain_written[1]) chain_chan_tol  <= write_word[3:0];
+        if (chain_written[2]) chain_drift_tol <= write_word[3:0];
+      end
+
+    // Page writer. A commit writes the page that the last word handed to the
+    // settings cell did not name, because only that page can be read by the
+    // sdram side. After an eth reset that page is unknown, so no page is
+    // written until the cell has shown src_ready once. A start never falls
+    // in a handshake cycle, so the page it picks is never named meanwhile.
+    assign handshake = settings_valid && settings_ready;
+    assign page_done = writing && write_count == 8'd129;
+    assign start     = !writing && !clearing && ready_seen && !handshake
+                    && (copy_wanted || zero_wanted && state == IDLE && !job_start);
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst) begin
+        clearing        <= 1'b1;
+        clear_index     <= '0;
+        zero_wanted     <= 1'b1;
+        copy_wanted     <= 1'b0;
+        ready_seen      <= 1'b0;
+        committed_valid <= 1'b0;
+        named_page      <= 1'b1;
+        writing         <= 1'b0;
+        write_zero      <= 1'b0;
+        write_page      <= 1'b0;
+        write_count     <= '0;
+        fetch_valid     <= 1'b0;
+        fetch_index     <= '0;
+        mask_write      <= 1'b0;
+        mask_addr       <= '0;
+        mask_wdata      <= '0;
+      end else begin
+        if (clearing) begin
+          clear_index <= clear_index + 1'b1;
+          if (clear_index == 7'd127) clearing <= 1'b0;
+        end
+
+        if (settings_ready) ready_seen <= 1'b1;
+        if (handshake)      named_page <= committed.mask_page;
+        if (written[13])    copy_wanted <= 1'b1;
+
+        // A commit that waits with the reset page supersedes it.
+        if (start) begin
+          writing     <= 1'b1;
+          write_zero  <= !copy_wanted;
+          write_page  <= !named_page;
+          write_count <= '0;
+          zero_wanted <= 1'b0;
+          copy_wanted <= 1'b0;
+        end else if (writing) begin
+          write_count <= write_count + 1'b1;
+          if (page_done) writing <= 1'b0;
+        end
+        if (page_done) committed_valid <= 1'b1;
+
+        // shadow word in, page word out
+        fetch_valid <= writing && !write_count[7];
+        fetch_index <= write_count[6:0];
+        mask_write  <= fetch_valid;
+        mask_addr   <= fetch_valid ? {write_page, fetch_index} : {committed.mask_page, word_address[6:0]};
+        mask_wdata  <= write_zero ? 32'h0 : shadow_read;
+      end
+
+    assign commit_apply     = page_done && !write_zero;
+    assign pending_set      = page_done;
+    assign committed_page   = write_page;
+    assign offer_allowed    = committed_valid && !writing;
+    assign settings_waiting = zero_wanted || writing;
+
+    // The resend belongs at the edge where the settings cell sees the sdram
+    // request, which the cell does not show. The flag is held set instead
+    // while the reset status shows the sdram domain in reset, which lasts at
+    // least 32 ref_clk cycles, far longer than the skew of the two
+    // synchronizers, and no handshake can clear it meanwhile.
+    assign settings_resend = sdram_in_reset;
+
+    // Requests wait for the clear after an eth reset and for a page write,
+    // and the reply to a commit waits for its page.
+    assign bus_blocked = clearing || writing || start;
+    assign reply_hold  = commit_now || written[13] || copy_wanted || writing && !write_zero;
+
+    // register reads
+    always_ff @(posedge clk) begin
+      if (state == DECODE) begin
+        small_select[0]  <= word_address[9:0] == 10'h015;
+        small_select[1]  <= word_address[9:0] == 10'h016;
+        small_select[2]  <= word_address[9:0] == 10'h017;
+        small_select[3]  <= word_address[9:0] == 10'h025;
+        small_select[4]  <= word_address[9:0] == 10'h026;
+        small_select[5]  <= word_address[9:0] == 10'h027;
+        shadow_select    <= word_address[9:7] == 3'b100;
+        committed_select <= word_address[9:7] == 3'b101 && committed_valid;
+      end
+      small_read <= (small_select[0] ? 32'(chain_enable)              : 32'h0)
+                  | (small_select[1] ? 32'(chain_chan_tol)            : 32'h0)
+                  | (small_select[2] ? 32'(chain_drift_tol)           : 32'h0)
+                  | (small_select[3] ? 32'(committed.chain_enable)    : 32'h0)
+                  | (small_select[4] ? 32'(committed.chain_chan_tol)  : 32'h0)
+                  | (small_select[5] ? 32'(committed.chain_drift_tol) : 32'h0);
+      if (state == FETCH)
+        upgrade_read <= small_read | (shadow_select ? shadow_read : 32'h0)
+                      | (committed_select ? mask_rdata : 32'h0);
+    end
+
+  end else begin : release_1_0
+    assign chain_enable     = 1'b0;
+    assign chain_chan_tol   = 4'd0;
+    assign chain_drift_tol  = 4'd0;
+    assign commit_apply     = written[13];
+    assign pending_set      = written[13];
+    assign committed_page   = 1'b0;
+    assign settings_resend  = sdram_reset_seen && !sdram_in_reset;
+    assign offer_allowed    = 1'b1;
+    assign settings_waiting = 1'b0;
+    assign bus_blocked      = 1'b0;
+    assign reply_hold       = 1'b0;
+    assign upgrade_read     = 32'h0;
+    assign mask_write       = 1'b0;
+    assign mask_addr        = 8'h00;
+    assign mask_wdata       = 32'h0;
+  end
 
   // ==========================================================================
   // Registers kept through an eth reset

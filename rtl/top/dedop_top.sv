@@ -742,12 +742,16 @@ module dedop_top
   // ==========================================================================
   // Ethernet
   // ==========================================================================
-  logic eth_block_sent, eth_inband_link;
+  logic        eth_block_sent, eth_inband_link;
+  logic        eth_mask_write;
+  logic [7:0]  eth_mask_addr;
+  logic [31:0] eth_mask_wdata, eth_mask_rdata;
 
   eth_top #(
     .CHANNELS         (CHANNELS),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .POLL_CYCLES      (PHY_POLL_CYCLES)
+    .POLL_CYCLES      (PHY_POLL_CYCLES),
+    .FIELD_UPGRADE    (FIELD_UPGRADE)
   ) ethernet (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),
@@ -782,6 +786,10 @@ module dedop_top
     .settings_ready     (eth_settings_ready),
     .settings           (eth_settings),
     .sdram_in_reset     (reset_state[1]),
+    .mask_write         (eth_mask_write),
+    .mask_addr          (eth_mask_addr),
+    .mask_wdata         (eth_mask_wdata),
+    .mask_rdata         (eth_mask_rdata),
     .host_reset_toggle  (host_reset_toggle),
     .reset_state        (reset_state),
     .clock_status       (clock_status),
@@ -795,6 +803,28 @@ module dedop_top
 
   assign flash_wp_n   = 1'b1;
   assign flash_hold_n = 1'b1;
+
+  // mask pages, eth port A, sdram port B
+  logic [31:0] mask_page_data;
+
+  // driven by the sdram settings section
+  wire [7:0] mask_page_addr = 8'h00;
+
+  if (FIELD_UPGRADE) begin : mask_ram
+    mask_pages pages (
+      .a_clk   (eth_clk),
+      .a_write (eth_mask_write),
+      .a_addr  (eth_mask_addr),
+      .a_wdata (eth_mask_wdata),
+      .a_rdata (eth_mask_rdata),
+      .b_clk   (sdram_clk),
+      .b_addr  (mask_page_addr),
+      .b_rdata (mask_page_data)
+    );
+  end else begin : no_mask_ram
+    assign eth_mask_rdata = 32'h0;
+    assign mask_page_data = 32'h0;
+  end
 
   // ==========================================================================
   // Status lights

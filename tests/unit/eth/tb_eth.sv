@@ -48,6 +48,9 @@ module tb_eth;
   logic [LINK_STATUS_W-1:0]  link_status  = '0;
   logic [SDRAM_STATUS_W-1:0] sdram_status = '0;
   logic [CORE_STATUS_W-1:0]  core_status  = '0;
+  logic         mask_write;
+  logic [7:0]   mask_addr;
+  logic [31:0]  mask_wdata, mask_rdata = '0;
 
   pullup (phy_mdio);
 

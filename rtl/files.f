@@ -24,6 +24,7 @@ rtl/sdram/sdram_channel.sv
 rtl/block/tile_gain.sv
 rtl/block/normalizer.sv
 rtl/block/block_writer.sv
+rtl/block/mask_store.sv
 rtl/block/buffer_manager.sv
 rtl/block/tile_reader.sv
 rtl/core/tile_buffer.sv

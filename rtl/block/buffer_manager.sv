@@ -5,7 +5,9 @@
 
 module buffer_manager
   import dedop_pkg::*;
-(
+#(
+  parameter bit FIELD_UPGRADE = 1'b0
+) (
   input  logic                clk,
   input  logic                rst,
 
@@ -50,6 +52,11 @@ module buffer_manager
   output logic [7:0]          last_generation,
   output logic                writing,
   output logic                reading,
+
+  // mask copies held by the devices, and the copy of each accepted row
+  output logic [1:0]          device_held,
+  output logic [1:0]          device_copy [2],
+  output logic [1:0]          row_copy,
 
   // first block of the card, kept through a reset
   output logic                first_valid = 1'b0,
@@ -753,6 +760,37 @@ module buffer_manager
 
   always_ff @(posedge clk)
     if (write_valid) queue[write_index] <= write_entry;
+
+  // --------------------------------------------------------------------------
+  // Mask copies
+  // --------------------------------------------------------------------------
+  // A device keeps its block's copy in the snapshot until it is freed. Under
+  // rule 2 the aborted device takes the new block's snapshot at the apply,
+  // so the drained copy can be overwritten while the reader discards it.
+  if (FIELD_UPGRADE) begin : upgrade
+    settings_t device_0_snapshot;
+    settings_t device_1_snapshot;
+    settings_t row_snapshot;
+
+    assign device_0_snapshot = snapshot[0];
+    assign device_1_snapshot = snapshot[1];
+    assign row_snapshot      = snapshot[device];
+
+    assign device_held[0] = state[0] != FREE;
+    assign device_held[1] = state[1] != FREE;
+    assign device_copy[0] = device_0_snapshot.mask_copy;
+    assign device_copy[1] = device_1_snapshot.mask_copy;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                 row_copy <= '0;
+      else if (apply_begin)    row_copy <= header_settings.mask_copy;
+      else if (apply_continue) row_copy <= row_snapshot.mask_copy;
+  end else begin : release_1_0
+    assign device_held    = '0;
+    assign device_copy[0] = '0;
+    assign device_copy[1] = '0;
+    assign row_copy       = '0;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

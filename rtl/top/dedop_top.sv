@@ -195,10 +195,25 @@ module dedop_top
   // ==========================================================================
   logic      eth_settings_valid, eth_settings_ready;
   settings_t eth_settings;
-  logic      sdram_settings_valid;
+  logic      sdram_settings_valid, sdram_settings_ready;
   settings_t sdram_settings_in;
   settings_t settings;
   logic      settings_ok;
+
+  logic [7:0]  mask_page_addr;
+  logic [1:0]  row_copy;
+  logic [1:0]  device_held;
+  logic [1:0]  device_copy [2];
+  logic [31:0] writer_mask_data, reader_mask_data;
+
+  // driven by the eth section
+  logic [31:0] mask_page_data;
+  assign mask_page_data = '0;
+
+  // driven by the block writer and tile reader section
+  logic [8:0]  writer_mask_addr, reader_mask_addr;
+  assign writer_mask_addr = '0;
+  assign reader_mask_addr = '0;
 
   toggle_xfer #(.W($bits(settings_t))) settings_transfer (
     .src_clk   (eth_clk),
@@ -209,16 +224,41 @@ module dedop_top
     .dst_clk   (sdram_clk),
     .dst_rst   (sdram_rst),
     .dst_valid (sdram_settings_valid),
-    .dst_ready (1'b1),
+    .dst_ready (sdram_settings_ready),
     .dst_data  (sdram_settings_in)
   );
 
-  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
-    if (sdram_rst) begin
-      settings_ok <= 1'b0;
-    end else if (sdram_settings_valid) begin
-      settings    <= sdram_settings_in;
-      settings_ok <= 1'b1;
+  if (FIELD_UPGRADE) begin : upgrade_settings
+    mask_store store (
+      .clk         (sdram_clk),
+      .rst         (sdram_rst),
+      .word_valid  (sdram_settings_valid),
+      .word        (sdram_settings_in),
+      .word_ready  (sdram_settings_ready),
+      .page_addr   (mask_page_addr),
+      .page_data   (mask_page_data),
+      .device_held (device_held),
+      .device_copy (device_copy),
+      .settings    (settings),
+      .settings_ok (settings_ok),
+      .writer_addr (writer_mask_addr),
+      .writer_data (writer_mask_data),
+      .reader_addr (reader_mask_addr),
+      .reader_data (reader_mask_data)
+    );
+  end else begin : release_1_0_settings
+    assign sdram_settings_ready = 1'b1;
+    assign mask_page_addr       = '0;
+    assign writer_mask_data     = '0;
+    assign reader_mask_data     = '0;
+
+    always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+      if (sdram_rst) begin
+        settings_ok <= 1'b0;
+      end else if (sdram_settings_valid) begin
+        settings    <= sdram_settings_in;
+        settings_ok <= 1'b1;
+      end
     end
   end
 
@@ -299,7 +339,7 @@ module dedop_top
   logic               first_valid;
   logic [BLOCK_W-1:0] first_block;
 
-  buffer_manager manager (
+  buffer_manager #(.FIELD_UPGRADE(FIELD_UPGRADE)) manager (
     .clk             (sdram_clk),
     .rst             (sdram_rst),
     .settings        (settings),
@@ -335,6 +375,9 @@ module dedop_top
     .last_generation (last_generation),
     .writing         (block_writing),
     .reading         (block_reading),
+    .device_held     (device_held),
+    .device_copy     (device_copy),
+    .row_copy        (row_copy),
     .first_valid     (first_valid),
     .first_block     (first_block)
   );

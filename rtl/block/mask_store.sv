@@ -52,12 +52,13 @@ module mask_store
   logic [MASK_COPIES-1:0] in_use;
   logic [COPY_W-1:0]      free_copy;
 
-  always_comb begin
-    for (int copy = 0; copy < MASK_COPIES; copy++)
-      in_use[copy] = current == COPY_W'(copy)
-                     || (device_held[0] && device_copy[0] == COPY_W'(copy))
-                     || (device_held[1] && device_copy[1] == COPY_W'(copy));
+  for (genvar copy = 0; copy < MASK_COPIES; copy++) begin : copy_use
+    assign in_use[copy] = current == COPY_W'(copy)
+                          || (device_held[0] && device_copy[0] == COPY_W'(copy))
+                          || (device_held[1] && device_copy[1] == COPY_W'(copy));
+  end
 
+  always_comb begin
     free_copy = '0;
     for (int copy = MASK_COPIES - 1; copy >= 0; copy--)
       if (!in_use[copy]) free_copy = COPY_W'(copy);

@@ -3,7 +3,9 @@
 // Tile baseline and gain from block statistics
 // ============================================================================
 
-module tile_gain (
+module tile_gain #(
+  parameter bit FIELD_UPGRADE = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -11,6 +13,7 @@ module tile_gain (
   input  logic        abort,
   input  logic [30:0] sum,
   input  logic [46:0] sum_squares,
+  input  logic [4:0]  groups,          // unmasked home groups, with start
 
   output logic        done,
   output logic [15:0] mu,
@@ -72,6 +75,79 @@ module tile_gain (
   assign shifted = {partial, dividend[31]};
 
   // --------------------------------------------------------------------------
+  // Baseline and spread over the unmasked groups
+  // --------------------------------------------------------------------------
+  logic        mu_load;
+  logic [15:0] mu_value;
+  logic [31:0] variance_value;
+  logic        variance_ready;
+
+  if (FIELD_UPGRADE) begin : upgrade
+    // Division by g gives one quotient bit per cycle with a 4-bit residue,
+    // because the remainder stays below g <= 16. The division for
+    // mu runs beside the squaring. The two for var hold the state in
+    // VARIANCE for 82 cycles: a load, 40 steps, 40 steps, and the result.
+    logic [4:0]  group_count;
+    logic [4:0]  group_bits;
+    logic [51:0] scaled_squares;
+    logic [61:0] difference;
+    logic [6:0]  scale_count;
+    logic [39:0] quotient;
+    logic [3:0]  residue;
+    logic [4:0]  shifted_residue;
+    logic        divides;
+    logic        step;
+    logic        empty;
+
+    assign difference      = 62'({scaled_squares, 11'b0}) - product;
+    assign shifted_residue = {residue, quotient[39]};
+    assign divides         = shifted_residue >= group_count;
+    assign step            = (state == SQUARE && count < 6'd20)
+                          || (state == VARIANCE && scale_count != 7'd0 && scale_count <= 7'd80);
+    assign empty           = group_count == '0;
+
+    always_ff @(posedge clk) begin
+      if (state == VARIANCE) scale_count <= scale_count + 1'b1;
+      else                   scale_count <= '0;
+
+      if (state == IDLE && start) begin
+        group_count <= groups;
+        quotient    <= {sum[30:11], 20'b0};
+        residue     <= '0;
+      end else if (state == VARIANCE && scale_count == 7'd0) begin
+        quotient    <= difference[61:22];
+        residue     <= '0;
+      end else if (step) begin
+        quotient <= {quotient[38:0], divides};
+        if (scale_count == 7'd40) residue <= '0;
+        else if (divides)         residue <= 4'(shifted_residue - group_count);
+        else                      residue <= shifted_residue[3:0];
+      end
+
+      // g times S2, most significant bit of g first
+      if (state == IDLE && start) begin
+        group_bits     <= groups;
+        scaled_squares <= '0;
+      end else if (state == SQUARE && count < 6'd5) begin
+        scaled_squares <= (scaled_squares << 1) + (group_bits[4] ? 52'(squares) : 52'd0);
+        group_bits     <= group_bits << 1;
+      end
+    end
+
+    assign mu_load        = state == VARIANCE && scale_count == 7'd0;
+    assign mu_value       = empty ? '0 : quotient[15:0];
+    assign variance_value = empty ? '0 : quotient[31:0];
+    assign variance_ready = scale_count == 7'd81;
+  end else begin : release_1_0
+    assign mu_load        = state == IDLE && start;
+    assign mu_value       = sum[30:15];
+    assign variance_value = 32'(({squares, 15'b0} - product) >> 30);
+    assign variance_ready = 1'b1;
+  end
+
+  always_ff @(posedge clk) if (mu_load) mu <= mu_value;
+
+  // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
   always_ff @(posedge clk or posedge rst) begin
@@ -99,7 +175,7 @@ module tile_gain (
 
         VARIANCE: begin
           count <= '0;
-          state <= ROOT;
+          if (variance_ready) state <= ROOT;
         end
 
         ROOT: begin
@@ -139,7 +215,6 @@ module tile_gain (
           multiplier   <= sum;
           squares      <= sum_squares;
           product      <= '0;
-          mu           <= sum[30:15];
         end
 
       // sum squared, one multiplier bit per cycle
@@ -150,7 +225,7 @@ module tile_gain (
       end
 
       VARIANCE: begin
-        variance  <= 32'(({squares, 15'b0} - product) >> 30);
+        variance  <= variance_value;
         remainder <= '0;
         root      <= '0;
       end

@@ -5,13 +5,16 @@
 
 module normalizer
   import dedop_pkg::*;
-(
+#(
+  parameter bit FIELD_UPGRADE = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
 
   input  logic        in_valid,
   input  logic [31:0] in_samples,      // {sample 2k+1, sample 2k}
   input  logic        in_beyond,       // channels at or above CHANNELS
+  input  logic [1:0]  in_masked,       // sample of a masked group
   input  logic [15:0] mu,              // gain of this cycle's samples
   input  logic [4:0]  k,
   input  logic [16:0] m,
@@ -32,6 +35,22 @@ module normalizer
     else     valid_pipe <= {valid_pipe[LATENCY-2:0], in_valid};
 
   always_ff @(posedge clk) beyond_pipe <= {beyond_pipe[LATENCY-3:0], in_beyond};
+
+  // samples that read Q0
+  logic [1:0] held;
+
+  if (FIELD_UPGRADE) begin : upgrade
+    logic [1:0] masked_pipe [LATENCY-1];
+
+    always_ff @(posedge clk) begin
+      masked_pipe[0] <= in_masked;
+      for (int stage = 1; stage < LATENCY - 1; stage++) masked_pipe[stage] <= masked_pipe[stage-1];
+    end
+
+    assign held = {2{beyond_pipe[LATENCY-2]}} | masked_pipe[LATENCY-2];
+  end else begin : release_1_0
+    assign held = {2{beyond_pipe[LATENCY-2]}};
+  end
 
   // The gain travels with each sample, because the overlap words of a tile
   // use the next tile's gain.
@@ -71,7 +90,7 @@ module normalizer
       difference <= $signed({2'b00, in_samples[16*lane +: 16]}) - $signed({2'b00, mu});
       product    <= difference * $signed({1'b0, gain_m});
       scaled     <= product >>> shift;
-      if (beyond_pipe[2]) q <= 8'(Q0);
+      if (held[lane])     q <= 8'(Q0);
       else if (below)     q <= 8'd0;
       else if (above)     q <= 8'd255;
       else                q <= scaled[7:0] + 8'(Q0);

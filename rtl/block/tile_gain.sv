@@ -92,7 +92,7 @@ module tile_gain #(
     logic [51:0] scaled_squares;
     logic [61:0] difference;
     logic [6:0]  scale_count;
-    logic [39:0] quotient;
+    logic [39:0] division;          // dividend out, quotient in
     logic [3:0]  residue;
     logic [4:0]  shifted_residue;
     logic        divides;
@@ -100,7 +100,7 @@ module tile_gain #(
     logic        empty;
 
     assign difference      = 62'({scaled_squares, 11'b0}) - product;
-    assign shifted_residue = {residue, quotient[39]};
+    assign shifted_residue = {residue, division[39]};
     assign divides         = shifted_residue >= group_count;
     assign step            = (state == SQUARE && count < 6'd20)
                           || (state == VARIANCE && scale_count != 7'd0 && scale_count <= 7'd80);
@@ -112,13 +112,13 @@ module tile_gain #(
 
       if (state == IDLE && start) begin
         group_count <= groups;
-        quotient    <= {sum[30:11], 20'b0};
+        division    <= {sum[30:11], 20'b0};
         residue     <= '0;
       end else if (state == VARIANCE && scale_count == 7'd0) begin
-        quotient    <= difference[61:22];
+        division    <= difference[61:22];
         residue     <= '0;
       end else if (step) begin
-        quotient <= {quotient[38:0], divides};
+        division <= {division[38:0], divides};
         if (scale_count == 7'd40) residue <= '0;
         else if (divides)         residue <= 4'(shifted_residue - group_count);
         else                      residue <= shifted_residue[3:0];
@@ -135,8 +135,8 @@ module tile_gain #(
     end
 
     assign mu_load        = state == VARIANCE && scale_count == 7'd0;
-    assign mu_value       = empty ? '0 : quotient[15:0];
-    assign variance_value = empty ? '0 : quotient[31:0];
+    assign mu_value       = empty ? '0 : division[15:0];
+    assign variance_value = empty ? '0 : division[31:0];
     assign variance_ready = scale_count == 7'd81;
   end else begin : release_1_0
     assign mu_load        = state == IDLE && start;

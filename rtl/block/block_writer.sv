@@ -6,7 +6,8 @@
 module block_writer
   import dedop_pkg::*;
 #(
-  parameter int CHANNELS = 262144
+  parameter int CHANNELS      = 262144,
+  parameter bit FIELD_UPGRADE = 1'b0
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -24,6 +25,7 @@ module block_writer
   input  logic        row_accept,
   input  logic        row_device,
   input  logic        row_first,
+  input  logic [1:0]  row_copy,        // mask copy of the block
   output logic        row_end,
   output logic        row_ok,
   output logic        link_down,
@@ -45,6 +47,10 @@ module block_writer
   input  logic [7:0]  stats_tile,
   output logic [30:0] stats_sum,
   output logic [46:0] stats_sum_squares,
+
+  // mask copies, {copy, word}, two cycles latency
+  output logic [8:0]  mask_addr,
+  input  logic [31:0] mask_data,
 
   output logic        write_idle      // no page waiting or being written
 );
@@ -210,6 +216,38 @@ module block_writer
   end
 
   // --------------------------------------------------------------------------
+  // Masked groups
+  // --------------------------------------------------------------------------
+  // The mask word of a pushed word is addressed in the push cycle, so the
+  // first word of a row, pushed one cycle after row_decided at the earliest,
+  // reads the copy taken with that decision. The group bit is picked two
+  // cycles later and clears the word's last sum stage.
+  logic sums_masked;
+
+  if (FIELD_UPGRADE) begin : upgrade
+    logic [1:0] copy;
+    logic [4:0] group_line [2];
+    logic [2:0] masked_line;
+
+    always_ff @(posedge clk or posedge rst)
+      if (rst)                                               copy <= '0;
+      else if (state == DECIDE && row_decided && row_accept) copy <= row_copy;
+
+    assign mask_addr = {copy, 7'(word >> 10)};
+
+    always_ff @(posedge clk) begin
+      group_line[0] <= word[9:5];
+      group_line[1] <= group_line[0];
+      masked_line   <= {masked_line[1:0], mask_data[group_line[1]]};
+    end
+
+    assign sums_masked = masked_line[2];
+  end else begin : release_1_0
+    assign mask_addr   = '0;
+    assign sums_masked = 1'b0;
+  end
+
+  // --------------------------------------------------------------------------
   // Tile statistics
   // --------------------------------------------------------------------------
   // The squares are summed from partial products in the fabric over five
@@ -260,6 +298,11 @@ module block_writer
       square[lane] <= half_part[lane][0] + (half_part[lane][1] << 16);
     end
     square_sum <= 33'(square[0]) + 33'(square[1]);
+
+    if (sums_masked) begin
+      sample_sum[STAGES-1] <= '0;
+      square_sum           <= '0;
+    end
   end
 
   assign squares_valid = valid_line[STAGES-1];

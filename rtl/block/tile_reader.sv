@@ -6,7 +6,8 @@
 module tile_reader
   import dedop_pkg::*;
 #(
-  parameter int CHANNELS = 262144
+  parameter int CHANNELS      = 262144,
+  parameter bit FIELD_UPGRADE = 1'b0
 ) (
   input  logic               clk,
   input  logic               rst,
@@ -32,6 +33,10 @@ module tile_reader
   output logic [7:0]         stats_tile,
   input  logic [30:0]        stats_sum,
   input  logic [46:0]        stats_sum_squares,
+
+  // mask copies, {copy, word}, two cycles latency
+  output logic [8:0]         mask_addr,
+  input  logic [31:0]        mask_data,
 
   // SDRAM read commands, one set per device
   output logic [1:0]         cmd_valid,
@@ -102,17 +107,23 @@ module tile_reader
   logic [15:0]        home_mu, next_mu;
   logic [4:0]         home_k, next_k;
   logic [16:0]        home_m, next_m;
+  logic [15:0]        home_mask, next_mask;
+
+  logic               stats_ready;
+  logic [4:0]         gain_groups;
+  logic [15:0]        gain_mask;
 
   // --------------------------------------------------------------------------
   // Gain of the tile
   // --------------------------------------------------------------------------
-  tile_gain gain (
+  tile_gain #(.FIELD_UPGRADE(FIELD_UPGRADE)) gain (
     .clk         (clk),
     .rst         (rst),
     .start       (gain_start),
     .abort       (gain_abort),
     .sum         (stats_sum),
     .sum_squares (stats_sum_squares),
+    .groups      (gain_groups),
     .done        (gain_done),
     .mu          (mu),
     .sigma       (),
@@ -156,6 +167,7 @@ module tile_reader
   logic        in_beyond;
 
   logic        overlap_word;
+  logic [1:0]  in_masked;
 
   // Read data arrive from a controller beside its I/O bank and are
   // registered here before any logic.
@@ -175,18 +187,50 @@ module tile_reader
   logic        out_valid;
   logic [15:0] out_samples;
 
-  normalizer normalize (
+  normalizer #(.FIELD_UPGRADE(FIELD_UPGRADE)) normalize (
     .clk         (clk),
     .rst         (rst),
     .in_valid    (in_valid),
     .in_samples  (beyond_active ? 32'd0 : read_word),
     .in_beyond   (in_beyond),
+    .in_masked   (in_masked),
     .mu          (overlap_word ? next_mu : home_mu),
     .k           (overlap_word ? next_k  : home_k),
     .m           (overlap_word ? next_m  : home_m),
     .out_valid   (out_valid),
     .out_samples (out_samples)
   );
+
+  // --------------------------------------------------------------------------
+  // Masked groups
+  // --------------------------------------------------------------------------
+  // The gain tile's mask word is addressed from STATS on. STATS lasts four
+  // cycles, two for the read, one to pick the tile's half word and one to
+  // count its unmasked groups, so g is ready with the gain start.
+  if (FIELD_UPGRADE) begin : upgrade
+    logic [1:0] stats_wait;
+    logic       masked_word;
+
+    assign mask_addr = {settings.mask_copy, gain_tile[7:1]};
+
+    always_ff @(posedge clk) begin
+      stats_wait  <= (state == STATS) ? stats_wait + 1'b1 : 2'd0;
+      gain_mask   <= gain_tile[0] ? mask_data[31:16] : mask_data[15:0];
+      gain_groups <= 5'(GROUPS_PER_TILE - $countones(gain_mask));
+    end
+
+    assign stats_ready = stats_wait == 2'd3;
+
+    // home groups from the tile's own bits, overlap groups from the next tile's
+    assign masked_word = overlap_word ? next_mask[4'(in_word[5])] : home_mask[in_word[8:5]];
+    assign in_masked   = {2{masked_word}};
+  end else begin : release_1_0
+    assign mask_addr   = '0;
+    assign stats_ready = 1'b1;
+    assign gain_groups = '0;
+    assign gain_mask   = '0;
+    assign in_masked   = '0;
+  end
 
   // --------------------------------------------------------------------------
   // Tile buffer writes, counted at the normalizer output
@@ -268,10 +312,12 @@ module tile_reader
       gain_tile       <= '0;
       home_k          <= '0;
       home_m          <= '0;
+      home_mask       <= '0;
       home_mu         <= '0;
       in_word         <= '0;
       next_k          <= '0;
       next_m          <= '0;
+      next_mask       <= '0;
       next_mu         <= '0;
       out_row         <= '0;
       out_word        <= '0;
@@ -369,9 +415,10 @@ module tile_reader
               gain_home <= 1'b1;
               state     <= STATS;
             end else begin
-              home_mu <= next_mu;
-              home_k  <= next_k;
-              home_m  <= next_m;
+              home_mu   <= next_mu;
+              home_k    <= next_k;
+              home_m    <= next_m;
+              home_mask <= next_mask;
               if (last_tile) begin
                 state <= BEGIN;
               end else begin
@@ -382,10 +429,11 @@ module tile_reader
             end
           end
 
-        STATS: begin
-          gain_start <= 1'b1;
-          state      <= GAIN;
-        end
+        STATS:
+          if (stats_ready) begin
+            gain_start <= 1'b1;
+            state      <= GAIN;
+          end
 
         // A cut read stops the gain calculation too, so the next read's
         // start is not lost to a calculation still running for this one.
@@ -396,13 +444,15 @@ module tile_reader
             state           <= DRAIN;
           end else if (gain_done) begin
             if (gain_home) begin
-              home_mu <= mu;
-              home_k  <= k;
-              home_m  <= m;
+              home_mu   <= mu;
+              home_k    <= k;
+              home_m    <= m;
+              home_mask <= gain_mask;
             end else begin
-              next_mu <= mu;
-              next_k  <= k;
-              next_m  <= m;
+              next_mu   <= mu;
+              next_k    <= k;
+              next_m    <= m;
+              next_mask <= gain_mask;
             end
             if (gain_home && !last_tile) begin
               gain_tile <= 8'd1;

@@ -243,7 +243,14 @@ module dedop_top
   logic [46:0] stats_sum_squares;
   logic        write_idle;
 
-  block_writer #(.CHANNELS(CHANNELS)) writer (
+  logic [8:0]  writer_mask_addr, reader_mask_addr;
+
+  // driven by the sdram settings section
+  logic [1:0]  row_copy;
+  logic [31:0] writer_mask_data, reader_mask_data;
+  assign {row_copy, writer_mask_data, reader_mask_data} = '0;
+
+  block_writer #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) writer (
     .clk               (sdram_clk),
     .rst               (sdram_rst),
     .lf_valid          (lf_valid),
@@ -256,6 +263,7 @@ module dedop_top
     .row_accept        (row_accept),
     .row_device        (row_device),
     .row_first         (row_first),
+    .row_copy          (row_copy),
     .row_end           (row_end),
     .row_ok            (row_ok),
     .link_down         (link_down),
@@ -273,6 +281,8 @@ module dedop_top
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
+    .mask_addr         (writer_mask_addr),
+    .mask_data         (writer_mask_data),
     .write_idle        (write_idle)
   );
 
@@ -355,7 +365,7 @@ module dedop_top
   logic        sdram_desc_valid, sdram_desc_ready;
   descriptor_t sdram_desc;
 
-  tile_reader #(.CHANNELS(CHANNELS)) reader (
+  tile_reader #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) reader (
     .clk               (sdram_clk),
     .rst               (sdram_rst),
     .read_start        (read_start),
@@ -375,6 +385,8 @@ module dedop_top
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
+    .mask_addr         (reader_mask_addr),
+    .mask_data         (reader_mask_data),
     .cmd_valid         (read_cmd_valid),
     .cmd_ready         (read_cmd_ready),
     .cmd_page          (read_cmd_page),

@@ -84,9 +84,11 @@ module tile_gain #(
 
   if (FIELD_UPGRADE) begin : upgrade
     // Division by g gives one quotient bit per cycle with a 4-bit residue,
-    // because the remainder stays below g <= 16. The division for
-    // mu runs beside the squaring. The two for var hold the state in
-    // VARIANCE for 82 cycles: a load, 40 steps, 40 steps, and the result.
+    // because the remainder stays below g <= 16. The division for mu runs
+    // beside the squaring. The two for var hold the state in VARIANCE for
+    // 82 cycles: a load, 40 steps, 40 steps, and the result. The step and
+    // load enables are registered a cycle ahead, as decoded from the counters
+    // they missed 178 MHz at the 40 register enables.
     logic [4:0]  group_count;
     logic [4:0]  group_bits;
     logic [51:0] scaled_squares;
@@ -97,24 +99,29 @@ module tile_gain #(
     logic [4:0]  shifted_residue;
     logic        divides;
     logic        step;
+    logic        scale_first;
+    logic        scaling;
     logic        empty;
 
     assign difference      = 62'({scaled_squares, 11'b0}) - product;
     assign shifted_residue = {residue, division[39]};
     assign divides         = shifted_residue >= group_count;
-    assign step            = (state == SQUARE && count < 6'd20)
-                          || (state == VARIANCE && scale_count != 7'd0 && scale_count <= 7'd80);
     assign empty           = group_count == '0;
 
     always_ff @(posedge clk) begin
       if (state == VARIANCE) scale_count <= scale_count + 1'b1;
       else                   scale_count <= '0;
 
+      step        <= (state == IDLE && start) || (state == SQUARE && count < 6'd19)
+                  || (state == VARIANCE && scale_count < 7'd80);
+      scale_first <= state == SQUARE && count == 6'd30;
+      scaling     <= (state == IDLE && start) || (state == SQUARE && count < 6'd4);
+
       if (state == IDLE && start) begin
         group_count <= groups;
         division    <= {sum[30:11], 20'b0};
         residue     <= '0;
-      end else if (state == VARIANCE && scale_count == 7'd0) begin
+      end else if (scale_first) begin
         division    <= difference[61:22];
         residue     <= '0;
       end else if (step) begin
@@ -128,13 +135,13 @@ module tile_gain #(
       if (state == IDLE && start) begin
         group_bits     <= groups;
         scaled_squares <= '0;
-      end else if (state == SQUARE && count < 6'd5) begin
+      end else if (scaling) begin
         scaled_squares <= (scaled_squares << 1) + (group_bits[4] ? 52'(squares) : 52'd0);
         group_bits     <= group_bits << 1;
       end
     end
 
-    assign mu_load        = state == VARIANCE && scale_count == 7'd0;
+    assign mu_load        = scale_first;
     assign mu_value       = empty ? '0 : division[15:0];
     assign variance_value = empty ? '0 : division[31:0];
     assign variance_ready = scale_count == 7'd81;

@@ -204,22 +204,27 @@ module tile_reader
   // --------------------------------------------------------------------------
   // Masked groups
   // --------------------------------------------------------------------------
-  // The gain tile's mask word is addressed from STATS on. STATS lasts four
-  // cycles, two for the read, one to pick the tile's half word and one to
-  // count its unmasked groups, so g is ready with the gain start.
+  // The gain tile's mask word is addressed from STATS on. STATS lasts five
+  // cycles, two for the read, one to pick the tile's half word and two to
+  // count its unmasked groups, so g is ready with the gain start. The count
+  // is split at the quarters, as in one cycle it missed 178 MHz.
   if (FIELD_UPGRADE) begin : upgrade
-    logic [1:0] stats_wait;
+    logic [2:0] stats_wait;
+    logic [2:0] quarter_groups [4];
     logic       masked_word;
 
     assign mask_addr = {settings.mask_copy, gain_tile[7:1]};
 
     always_ff @(posedge clk) begin
-      stats_wait  <= (state == STATS) ? stats_wait + 1'b1 : 2'd0;
-      gain_mask   <= gain_tile[0] ? mask_data[31:16] : mask_data[15:0];
-      gain_groups <= 5'(GROUPS_PER_TILE - $countones(gain_mask));
+      stats_wait <= (state == STATS) ? stats_wait + 1'b1 : 3'd0;
+      gain_mask  <= gain_tile[0] ? mask_data[31:16] : mask_data[15:0];
+      for (int quarter = 0; quarter < 4; quarter++)
+        quarter_groups[quarter] <= 3'($countones(~gain_mask[4*quarter +: 4]));
+      gain_groups <= 5'(4'(quarter_groups[0]) + 4'(quarter_groups[1]))
+                   + 5'(4'(quarter_groups[2]) + 4'(quarter_groups[3]));
     end
 
-    assign stats_ready = stats_wait == 2'd3;
+    assign stats_ready = stats_wait == 3'd4;
 
     // home groups from the tile's own bits, overlap groups from the next tile's
     assign masked_word = overlap_word ? next_mask[4'(in_word[5])] : home_mask[in_word[8:5]];

@@ -30,6 +30,7 @@ rtl/core/tile_buffer.sv
 rtl/core/shear_reader.sv
 rtl/core/taylor_engine.sv
 rtl/core/hit_finder.sv
+rtl/core/chain_matcher.sv
 rtl/core/search_core.sv
 rtl/eth/eth_pkg.sv
 rtl/eth/rgmii_tx.sv

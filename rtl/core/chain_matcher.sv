@@ -27,7 +27,10 @@ module chain_matcher
 
   // outcome of each closing record at the record FIFO, in order
   input  logic        closed_valid,
-  input  logic        closed_as_block
+  input  logic        closed_as_block,
+
+  // no record held, from the input queue to the output register
+  output logic        empty
 );
 
   localparam int INDEX_W   = TABLE > 1 ? $clog2(TABLE) : 1;
@@ -40,8 +43,6 @@ module chain_matcher
   localparam int QUEUE_LOG2  = 5;
   localparam int SPAN_LOG2   = 4;
   localparam int RESULT_LOG2 = 4;
-
-  localparam logic [7:0] REC_CHAIN = 8'h04;
 
   // --------------------------------------------------------------------------
   // Types
@@ -883,6 +884,7 @@ module chain_matcher
   assign result_present = result_read != result_write || result_fresh;
 
   assign out_valid   = out_full && !clear;
+  assign empty       = queue_count == '0 && !out_full;
   assign out_waiting = out_full && out_closing;
   assign out_take   = out_valid && out_ready;
   assign out_space  = !out_full || out_take;

@@ -6,7 +6,8 @@
 module search_core
   import dedop_pkg::*;
 #(
-  parameter int CHANNELS = 262144
+  parameter int CHANNELS      = 262144,
+  parameter bit FIELD_UPGRADE = 1'b0
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -160,10 +161,19 @@ module search_core
   logic        next_ready, offer_valid, offer_slot;
 
   assign next_tile  = tile_queue[tile_take[TILE_LOG2-1:0]];
-  assign next_ready = tile_take != tile_write
-                      && (!next_tile.first_tile
-                          || (tile_take == tile_retire && state == HITS && !rec_valid
-                              && rec_fifo_empty));
+
+  // with the upgrade the chain matcher must be empty too
+  if (FIELD_UPGRADE) begin : upgrade_offer
+    assign next_ready = tile_take != tile_write
+                        && (!next_tile.first_tile
+                            || (tile_take == tile_retire && state == HITS && upgrade.records_out
+                                && rec_fifo_empty));
+  end else begin : release_1_0_offer
+    assign next_ready = tile_take != tile_write
+                        && (!next_tile.first_tile
+                            || (tile_take == tile_retire && state == HITS && !rec_valid
+                                && rec_fifo_empty));
+  end
 
   always_ff @(posedge clk or posedge pipe_rst) begin
     if (pipe_rst) begin
@@ -454,8 +464,15 @@ module search_core
   logic               out_free, push;
   record_t            push_data;
 
-  assign out_free  = (out_write - out_read) != 2'd2;
-  assign rec_valid = out_write != out_read;
+  // With the upgrade the record order feeds the chain matcher, and the
+  // record output below takes the matcher's output.
+  if (FIELD_UPGRADE) begin : upgrade_free
+    assign out_free  = upgrade.matcher_ready;
+    assign rec_valid = upgrade.present;
+  end else begin : release_1_0_free
+    assign out_free  = (out_write - out_read) != 2'd2;
+    assign rec_valid = out_write != out_read;
+  end
 
   // Hits lost behind the record FIFO
   // An eth reset drops the records that the FIFO had accepted, while the
@@ -477,8 +494,12 @@ module search_core
   assign out_head      = out_queue[out_read[0]];
   assign block_waiting = (rec_valid && out_block[out_read[0]])
                          || (!out_free && out_block[!out_read[0]]);
-  assign rec_data = dropped && out_head[127:120] == REC_BLOCK && out_head[95:64] == dropped_block
-                    ? gap_record(GAP_RESET, dropped_block, 32'd1) : out_head;
+  if (FIELD_UPGRADE) begin : upgrade_data
+    assign rec_data = upgrade.record_out;
+  end else begin : release_1_0_data
+    assign rec_data = dropped && out_head[127:120] == REC_BLOCK && out_head[95:64] == dropped_block
+                      ? gap_record(GAP_RESET, dropped_block, 32'd1) : out_head;
+  end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -642,6 +663,150 @@ module search_core
           state <= IDLE;
       endcase
     end
+  end
+
+  if (FIELD_UPGRADE) begin : upgrade
+    // ------------------------------------------------------------------------
+    // Chain matcher
+    // ------------------------------------------------------------------------
+    // Every tile of a block carries the block's settings, so the head tile
+    // gives the chaining settings of each record.
+    logic       chain_enable;
+    logic [3:0] chain_chan_tol, chain_drift_tol;
+    logic       matcher_ready, matcher_empty;
+    logic       chained_valid;
+    record_t    chained_data;
+    logic       closed_valid, closed_as_block;
+    logic       entry_free;
+
+    always_ff @(posedge clk) begin
+      if (state == IDLE) begin
+        chain_enable    <= retire_tile.settings.chain_enable;
+        chain_chan_tol  <= retire_tile.settings.chain_chan_tol;
+        chain_drift_tol <= retire_tile.settings.chain_drift_tol;
+      end
+    end
+
+    chain_matcher matcher (
+      .clk             (clk),
+      .rst             (rst),
+      .clear           (flushing),
+      .in_valid        (push),
+      .in_ready        (matcher_ready),
+      .in_data         (push_data),
+      .in_enable       (chain_enable),
+      .in_chan_tol     (chain_chan_tol),
+      .in_drift_tol    (chain_drift_tol),
+      .out_valid       (chained_valid),
+      .out_ready       (entry_free),
+      .out_data        (chained_data),
+      .closed_valid    (closed_valid),
+      .closed_as_block (closed_as_block),
+      .empty           (matcher_empty)
+    );
+
+    // ------------------------------------------------------------------------
+    // Record output
+    // ------------------------------------------------------------------------
+    // The two entries and the marks of release 1.0, on the matcher's output.
+    // Those above are then left unread and removed by synthesis, which keeps
+    // the release 1.0 logic exactly as it was. A chain record counts as a hit
+    // for the eth clear. When the clear comes right after a hit was taken,
+    // the hit's chain record is the next one to leave, and it is dropped, so
+    // no chain record reaches the host without its hit ahead of it.
+    record_t            entries [2];
+    logic [1:0]         entry_write, entry_read;
+    logic [1:0]         entry_cut, entry_block, entry_chain;
+    logic               entry_push, entry_pop, filled, present, discard;
+    record_t            head;
+    logic               head_hit, head_waiting, records_out;
+    record_t            record_out;
+    logic               taken_hit, taken_lone, lost_hits, drop_chain;
+    logic [BLOCK_W-1:0] taken_block, lost_block;
+
+    assign entry_free   = (entry_write - entry_read) != 2'd2;
+    assign entry_push   = chained_valid && entry_free;
+    assign filled       = entry_write != entry_read;
+    assign head         = entries[entry_read[0]];
+    assign head_hit     = head[127:120] == REC_HIT || head[127:120] == REC_CHAIN;
+    assign discard      = filled && drop_chain && entry_chain[entry_read[0]];
+    assign present      = filled && !discard;
+    assign entry_pop    = (present && rec_ready) || discard;
+    assign head_waiting = (present && entry_block[entry_read[0]])
+                          || (!entry_free && entry_block[!entry_read[0]]);
+    assign records_out  = !filled && matcher_empty;
+    assign record_out   = lost_hits && head[127:120] == REC_BLOCK && head[95:64] == lost_block
+                          ? gap_record(GAP_RESET, lost_block, 32'd1) : head;
+
+    always_ff @(posedge clk) begin
+      if (entry_push) begin
+        entries[entry_write[0]]     <= chained_data;
+        entry_chain[entry_write[0]] <= chained_data[127:120] == REC_CHAIN;
+      end
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        entry_write <= '0;
+        entry_read  <= '0;
+        entry_cut   <= '0;
+        entry_block <= '0;
+        taken_hit   <= 1'b0;
+        taken_lone  <= 1'b0;
+        taken_block <= '0;
+        lost_hits   <= 1'b0;
+        lost_block  <= '0;
+        drop_chain  <= 1'b0;
+      end else begin
+        if (entry_push) begin
+          entry_write                 <= entry_write + 1'b1;
+          entry_cut[entry_write[0]]   <= 1'b0;
+          entry_block[entry_write[0]] <= chained_data[127:120] == REC_BLOCK;
+        end
+
+        if (entry_pop) begin
+          entry_read <= entry_read + 1'b1;
+          drop_chain <= 1'b0;
+        end
+
+        if (present && rec_ready) begin
+          taken_hit   <= head_hit && !entry_cut[entry_read[0]];
+          taken_lone  <= head[127:120] == REC_HIT;
+          taken_block <= head[95:64];
+          if (!head_hit)
+            lost_hits <= 1'b0;
+        end
+
+        if (rec_dropped && taken_hit) begin
+          lost_hits  <= 1'b1;
+          lost_block <= taken_block;
+        end
+
+        if (rec_dropped && taken_lone)
+          drop_chain <= 1'b1;
+
+        // open block cut by the flush
+        if (flushing && !head_waiting) begin
+          entry_cut <= 2'b11;
+          taken_hit <= 1'b0;
+          lost_hits <= 1'b0;
+        end
+      end
+    end
+
+    // Outcome of each closing record as the FIFO takes it, a replaced block
+    // record counting as a gap. It is registered behind the replacement
+    // compare, and the matcher waits for every outcome before it decides
+    // the first hit of a block.
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)
+        closed_valid <= 1'b0;
+      else
+        closed_valid <= present && rec_ready && !head_hit;
+    end
+
+    always_ff @(posedge clk)
+      closed_as_block <= record_out[127:120] == REC_BLOCK;
   end
 
   // ==========================================================================

@@ -602,7 +602,7 @@ module dedop_top
   logic [9:0]               record_fifo_level;
   logic                     record_fifo_cleared;
 
-  search_core #(.CHANNELS(CHANNELS)) search (
+  search_core #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) search (
     .clk             (core_clk),
     .rst             (core_rst),
     .sdram_reset     (sdram_reset_seen),
@@ -673,7 +673,7 @@ module dedop_top
   always_ff @(posedge sdram_clk)
     if (first_valid && first_ready) first_sent <= 1'b1;
 
-  record_closer closer (
+  record_closer #(.FIELD_UPGRADE(FIELD_UPGRADE)) closer (
     .clk            (eth_clk),
     .rst            (record_rst),
     .in_valid       (fifo_rec_valid),

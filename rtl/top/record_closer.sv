@@ -5,7 +5,9 @@
 
 module record_closer
   import dedop_pkg::*;
-(
+#(
+  parameter bit FIELD_UPGRADE = 1'b0
+) (
   input  logic        clk,
   input  logic        rst,
 
@@ -50,8 +52,22 @@ module record_closer
   logic [31:0] number;
   logic [31:0] count;
 
-  assign kind   = record[127:120];
-  assign number = record[95:64];
+  // A chain record belongs to the hit taken right before it, and its bytes
+  // 4 to 7 name the chain's first block, so it is handled as a hit of the
+  // block of the record before it. Of the four record types only 0x04 has
+  // bit 2 set, so the take decodes one bit of the block RAM output.
+  if (FIELD_UPGRADE) begin : upgrade
+    logic [31:0] hit_number;
+
+    assign kind   = record[127:120] == REC_CHAIN ? REC_HIT : record[127:120];
+    assign number = hit_number;
+
+    always_ff @(posedge clk)
+      if (in_valid && in_ready && !in_data[122]) hit_number <= in_data[95:64];
+  end else begin : release_1_0
+    assign kind   = record[127:120];
+    assign number = record[95:64];
+  end
   assign count  = record[63:32];
 
   // ==========================================================================
@@ -125,7 +141,13 @@ module record_closer
   logic        passed;
 
   assign take       = in_valid && in_ready;
-  assign drop_taken = take && records_lost;
+
+  // a chain record dropped in a loss leaves the target as it is
+  if (FIELD_UPGRADE) begin : upgrade_drop
+    assign drop_taken = take && records_lost && !in_data[122];
+  end else begin : release_1_0_drop
+    assign drop_taken = take && records_lost;
+  end
   assign in_ready   = !rst && !held && !reset_loss;
   // The packer lowers out_ready only in the cycle after it takes a record,
   // and a record never leaves in two cycles running, so out_ready of the
@@ -328,10 +350,19 @@ module record_closer
   // ==========================================================================
   // Counter events
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    record_taken   <= !rst && take;
-    record_dropped <= !rst && (drop_taken || (held && decided && drop));
-    gap_issued     <= !rst && passed && gap;
+  // a chain record dropped in a loss counts, though it is not drop_taken
+  if (FIELD_UPGRADE) begin : upgrade_counters
+    always_ff @(posedge clk) begin
+      record_taken   <= !rst && take;
+      record_dropped <= !rst && ((take && records_lost) || (held && decided && drop));
+      gap_issued     <= !rst && passed && gap;
+    end
+  end else begin : release_1_0_counters
+    always_ff @(posedge clk) begin
+      record_taken   <= !rst && take;
+      record_dropped <= !rst && (drop_taken || (held && decided && drop));
+      gap_issued     <= !rst && passed && gap;
+    end
   end
 
 endmodule

@@ -205,15 +205,8 @@ module dedop_top
   logic [1:0]  device_held;
   logic [1:0]  device_copy [2];
   logic [31:0] writer_mask_data, reader_mask_data;
-
-  // driven by the eth section
   logic [31:0] mask_page_data;
-  assign mask_page_data = '0;
-
-  // driven by the block writer and tile reader section
   logic [8:0]  writer_mask_addr, reader_mask_addr;
-  assign writer_mask_addr = '0;
-  assign reader_mask_addr = '0;
 
   toggle_xfer #(.W($bits(settings_t))) settings_transfer (
     .src_clk   (eth_clk),
@@ -282,13 +275,6 @@ module dedop_top
   logic [30:0] stats_sum;
   logic [46:0] stats_sum_squares;
   logic        write_idle;
-
-  logic [8:0]  writer_mask_addr, reader_mask_addr;
-
-  // driven by the sdram settings section
-  logic [1:0]  row_copy;
-  logic [31:0] writer_mask_data, reader_mask_data;
-  assign {row_copy, writer_mask_data, reader_mask_data} = '0;
 
   block_writer #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) writer (
     .clk               (sdram_clk),
@@ -860,11 +846,6 @@ module dedop_top
   assign flash_hold_n = 1'b1;
 
   // mask pages, eth port A, sdram port B
-  logic [31:0] mask_page_data;
-
-  // driven by the sdram settings section
-  wire [7:0] mask_page_addr = 8'h00;
-
   if (FIELD_UPGRADE) begin : mask_ram
     mask_pages pages (
       .a_clk   (eth_clk),

@@ -218,10 +218,11 @@ module block_writer
   // --------------------------------------------------------------------------
   // Masked groups
   // --------------------------------------------------------------------------
-  // The mask word of a pushed word is addressed in the push cycle, so the
-  // first word of a row, pushed one cycle after row_decided at the earliest,
-  // reads the copy taken with that decision. The group bit is picked two
-  // cycles later and clears the word's last sum stage.
+  // Each pushed word addresses its mask word in the push cycle. The first
+  // word of a row is pushed one cycle after row_decided at the earliest, so
+  // it already reads the copy taken with that decision and no stall is
+  // needed. The group bit arrives two cycles later and clears the word's
+  // sample sum and square sum in their last stage.
   logic sums_masked;
 
   if (FIELD_UPGRADE) begin : upgrade

@@ -87,8 +87,8 @@ module tile_gain #(
     // because the remainder stays below g <= 16. The division for mu runs
     // beside the squaring. The two for var hold the state in VARIANCE for
     // 82 cycles: a load, 40 steps, 40 steps, and the result. The step and
-    // load enables are registered a cycle ahead, as decoded from the counters
-    // they missed 178 MHz at the 40 register enables.
+    // load enables are registered a cycle ahead, because decoded from the
+    // counters they missed 178 MHz on their fanout to the 40-bit register.
     logic [4:0]  group_count;
     logic [4:0]  group_bits;
     logic [51:0] scaled_squares;

@@ -388,8 +388,14 @@ module chain_matcher
 
   // The RAM outputs land in registers of their own before the bank select,
   // because the block RAM's clock-to-output leaves no room for logic.
-  assign edge_data[0] = cur_bank ? g_starts[0].land_a : g_starts[1].land_a;
-  assign edge_data[1] = cur_bank ? g_starts[0].land_b : g_starts[1].land_b;
+  logic [CHAN_W-1:0]     landed [2][2];
+
+  assign landed[0][0] = g_starts[0].land_a;
+  assign landed[0][1] = g_starts[1].land_a;
+  assign landed[1][0] = g_starts[0].land_b;
+  assign landed[1][1] = g_starts[1].land_b;
+  assign edge_data[0] = cur_bank ? landed[0][0] : landed[0][1];
+  assign edge_data[1] = cur_bank ? landed[1][0] : landed[1][1];
 
   // ==========================================================================
   // Window edges
@@ -456,10 +462,15 @@ module chain_matcher
     // compares of every entry that can be the head next, against the bound
     // now and the one queued.
     assign second_now  = !bound_none && (bound_all || not_above(ahead[1], bound));
-    assign land_now    = !bound_none && (bound_all || not_above(edge_data[side], bound));
+    // The compares of a landing start channel are made on both banks and
+    // the bank selects their result, so no select lies ahead of the carry
+    // chain.
+    assign land_now    = !bound_none && (bound_all || (cur_bank ? not_above(landed[side][0], bound)
+                                                                : not_above(landed[side][1], bound)));
     assign head_next   = !queued_none && (queued_all || not_above(ahead[0], queued));
     assign second_next = !queued_none && (queued_all || not_above(ahead[1], queued));
-    assign land_next   = !queued_none && (queued_all || not_above(edge_data[side], queued));
+    assign land_next   = !queued_none && (queued_all || (cur_bank ? not_above(landed[side][0], queued)
+                                                                  : not_above(landed[side][1], queued)));
 
     always_ff @(posedge clk) begin
       if (pop)

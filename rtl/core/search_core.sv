@@ -467,7 +467,7 @@ module search_core
   // With the upgrade the record order feeds the chain matcher, and the
   // record output below takes the matcher's output.
   if (FIELD_UPGRADE) begin : upgrade_free
-    assign out_free  = upgrade.matcher_ready;
+    assign out_free  = upgrade.stage_free;
     assign rec_valid = upgrade.present;
   end else begin : release_1_0_free
     assign out_free  = (out_write - out_read) != 2'd2;
@@ -671,6 +671,13 @@ module search_core
     // ------------------------------------------------------------------------
     // Every tile of a block carries the block's settings, so the head tile
     // gives the chaining settings of each record.
+    typedef struct packed {
+      record_t    data;
+      logic       enable;
+      logic [3:0] chan_tol;
+      logic [3:0] drift_tol;
+    } staged_t;
+
     logic       chain_enable;
     logic [3:0] chain_chan_tol, chain_drift_tol;
     logic       matcher_ready, matcher_empty;
@@ -687,16 +694,48 @@ module search_core
       end
     end
 
+    // The matcher's input decodes the record on its way into LUT RAM, so the
+    // record order's output is registered first, with a skid entry that
+    // keeps stage_free a flip-flop. The flush empties both, as it does the
+    // matcher.
+    logic    staged_valid, spare_valid, stage_free;
+    staged_t staged, spare, offered;
+
+    assign stage_free = !spare_valid;
+    assign offered    = {push_data, chain_enable, chain_chan_tol, chain_drift_tol};
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        staged_valid <= 1'b0;
+        spare_valid  <= 1'b0;
+      end else if (flushing) begin
+        staged_valid <= 1'b0;
+        spare_valid  <= 1'b0;
+      end else if (matcher_ready || !staged_valid) begin
+        staged_valid <= spare_valid || push;
+        spare_valid  <= 1'b0;
+      end else if (push) begin
+        spare_valid <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (matcher_ready || !staged_valid)
+        staged <= spare_valid ? spare : offered;
+      if (push && staged_valid && !matcher_ready)
+        spare <= offered;
+    end
+
     chain_matcher matcher (
       .clk             (clk),
       .rst             (rst),
       .clear           (flushing),
-      .in_valid        (push),
+      .in_valid        (staged_valid),
       .in_ready        (matcher_ready),
-      .in_data         (push_data),
-      .in_enable       (chain_enable),
-      .in_chan_tol     (chain_chan_tol),
-      .in_drift_tol    (chain_drift_tol),
+      .in_data         (staged.data),
+      .in_enable       (staged.enable),
+      .in_chan_tol     (staged.chan_tol),
+      .in_drift_tol    (staged.drift_tol),
       .out_valid       (chained_valid),
       .out_ready       (entry_free),
       .out_data        (chained_data),
@@ -719,7 +758,7 @@ module search_core
     logic [1:0]         entry_cut, entry_block, entry_chain;
     logic               entry_push, entry_pop, filled, present, discard;
     record_t            head;
-    logic               head_hit, head_waiting, records_out;
+    logic               head_hit, head_waiting;
     record_t            record_out;
     logic               taken_hit, taken_lone, lost_hits, drop_chain;
     logic [BLOCK_W-1:0] taken_block, lost_block;
@@ -734,7 +773,6 @@ module search_core
     assign entry_pop    = (present && rec_ready) || discard;
     assign head_waiting = (present && entry_block[entry_read[0]])
                           || (!entry_free && entry_block[!entry_read[0]]);
-    assign records_out  = !filled && matcher_empty;
     assign record_out   = lost_hits && head[127:120] == REC_BLOCK && head[95:64] == lost_block
                           ? gap_record(GAP_RESET, lost_block, 32'd1) : head;
 
@@ -794,19 +832,43 @@ module search_core
       end
     end
 
-    // Outcome of each closing record as the FIFO takes it, a replaced block
-    // record counting as a gap. It is registered behind the replacement
-    // compare, and the matcher waits for every outcome before it decides
-    // the first hit of a block.
+    // Records left in the stage, the matcher and the entries. The flag is a
+    // cycle late, which the first tile of a block never sees, because the
+    // record order reaches HITS four cycles after its last record.
+    logic records_out;
+
     always_ff @(posedge clk or posedge rst) begin
       if (rst)
-        closed_valid <= 1'b0;
+        records_out <= 1'b0;
       else
-        closed_valid <= present && rec_ready && !head_hit;
+        records_out <= !filled && !staged_valid && matcher_empty;
     end
 
-    always_ff @(posedge clk)
-      closed_as_block <= record_out[127:120] == REC_BLOCK;
+    // Outcome of each closing record as the FIFO takes it, a replaced block
+    // record counting as a gap. The replacement compare is repeated from
+    // registers a cycle after the take, off the path of rec_data. The
+    // matcher waits for every outcome before it decides the first hit of a
+    // block.
+    logic               closed_take, closed_block, closed_lost;
+    logic [BLOCK_W-1:0] closed_number, closed_lost_block;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        closed_take  <= 1'b0;
+        closed_valid <= 1'b0;
+      end else begin
+        closed_take  <= present && rec_ready && !head_hit;
+        closed_valid <= closed_take;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      closed_block      <= entry_block[entry_read[0]];
+      closed_number     <= head[95:64];
+      closed_lost       <= lost_hits;
+      closed_lost_block <= lost_block;
+      closed_as_block   <= closed_block && !(closed_lost && closed_number == closed_lost_block);
+    end
   end
 
   // ==========================================================================

@@ -29,11 +29,14 @@ TRAIN_ERROR_WORDS = range(2, 8)
 
 ROW_KEYS = {"row", "crc_error", "short", "cut", "commit", "writes", "offset", "host",
             "train_error", "sync_error"}
-CASE_KEYS = {"channels", "seed", "tones", "carriers", "settings", "stream", "outcome", "derivation",
-             "phy"}
+CASE_KEYS = {"channels", "seed", "tones", "carriers", "carrier_origin", "settings", "stream",
+             "outcome", "derivation", "phy", "field_upgrade"}
 HOST_ACTIONS = {"reset_request", "reset_now", "reset_in_flight", "read_status", "phy_link_down",
                 "pll_unlock", "rxc_stop"}
 PHY_SETTINGS = {"renegotiate_us", "inband", "mdio", "record_path", "leds", "closer_gap"}
+RESET_ACTIONS = {"reset_request", "reset_now", "reset_in_flight"}
+ETH_RESET_BIT = 8
+SEQ_MODULUS = 1 << 32
 
 
 class CaseError(ValueError):
@@ -136,6 +139,13 @@ class Stream:
                 raise CaseError(f"unknown host action {name!r}")
             self.lines.append(f"C {name} {int(value)}")
 
+            # An eth reset returns the shadow and committed settings to their
+            # reset values, which are then delivered like a commit.
+            if name in RESET_ACTIONS and int(value) & ETH_RESET_BIT:
+                self.shadow = Settings.reset(self.channels)
+                self.committed = self.shadow
+                self.events.append(Commit(self.position, self.committed))
+
 
 def row_samples(case, seq, occurrence):
     channels = case["channels"]
@@ -145,6 +155,8 @@ def row_samples(case, seq, occurrence):
         channel = int(tone_bins(start, drift)[row])
         if 0 <= channel < channels:
             data[0, channel] += amplitude
+    # carriers count rows from their origin, which can lie before a wrap
+    seq = (seq - case.get("carrier_origin", 0)) % SEQ_MODULUS
     for start, drift, amplitude in case.get("carriers", []):
         channel = carrier_bin(start, drift, seq)
         if 0 <= channel < channels:

@@ -23,12 +23,34 @@ def names():
     return sorted(os.path.basename(p)[: -len(".json")] for p in glob.glob(os.path.join(HERE, "*.json")))
 
 
+UPGRADE_SETTINGS = ("chain_enable", "chain_chan_tol", "chain_drift_tol")
+
+
+def writes_of(case):
+    yield from case.get("settings", {})
+    for item in case.get("stream", []):
+        yield from item.get("commit", {})
+        yield from item.get("writes", {})
+
+
+def upgrade_needed(case):
+    return any(name in UPGRADE_SETTINGS or name.startswith("mask") for name in writes_of(case))
+
+
 def load(name):
     path = os.path.join(HERE, name + ".json")
     if not os.path.exists(path):
         raise SystemExit(f"no case {name!r} (looked for {path})")
     with open(path) as handle:
-        return json.load(handle)
+        case = json.load(handle)
+
+    # The release 1.0 card answers these registers with status ADDRESS, so
+    # such a case must ask for the field upgrade build.
+    if upgrade_needed(case) and case.get("field_upgrade") != 1:
+        raise ValueError(f"case {name} writes the mask or chaining settings without \"field_upgrade\": 1")
+    if case.get("field_upgrade", 0) not in (0, 1):
+        raise ValueError(f"case {name}: field_upgrade is 0 or 1")
+    return case
 
 
 def expected_text(name):

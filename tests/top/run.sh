@@ -10,7 +10,7 @@ here=$root/tests/top
 out=${TOP_BUILD_DIR:-$root/build/top}
 
 usage() {
-  echo "usage: run.sh [--tap] [--all] [--set NAME] [--full] [--blocks K] [--jobs N]"
+  echo "usage: run.sh [--tap] [--all] [--set NAME] [--full] [--upgrade] [--blocks K] [--jobs N]"
   echo "              [--link-ppm P] [--rx-ppm P] [--skew S0,S1,S2,S3,S4] [--limit-us T]"
   echo "              [--coverage DIR] [case ...]"
   exit 2
@@ -18,6 +18,7 @@ usage() {
 
 mode=rgmii
 full=0
+upgrade_all=0
 blocks=0
 jobs=3
 all=0
@@ -34,6 +35,7 @@ while [ $# -gt 0 ]; do
     --all)    all=1 ;;
     --set)    selected_set=${2:?}; shift ;;
     --full)   full=1 ;;
+    --upgrade) upgrade_all=1 ;;
     --blocks) blocks=${2:?}; shift ;;
     --jobs)   jobs=${2:?}; shift ;;
     --link-ppm) link_ppm=${2:?}; shift ;;
@@ -84,32 +86,9 @@ case $mode in
 esac
 
 # ----------------------------------------------------------------------------
-# Build
-# ----------------------------------------------------------------------------
-if [ $full -eq 1 ]; then channels=262144; else channels=4096; fi
-variant=$channels
-coverage_options=()
-if [ -n "$coverage" ]; then
-  variant=${variant}_coverage
-  coverage_options=(--coverage-line)
-  mkdir -p "$coverage"
-fi
-obj=$out/obj_$variant
-rm -f "$obj/sim"
-if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
-     -GCHANNELS=$channels -GSTABLE_CYCLES=50 "${coverage_options[@]}" \
-     --Mdir "$obj" -o sim -j "$jobs" \
-     "${sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
-     > "$out/build_$variant.log" 2>&1
-then
-  grep -m 10 "%Error" "$out/build_$variant.log"
-  fail "build, see $out/build_$variant.log"
-  finish
-fi
-
-# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
+if [ $full -eq 1 ]; then channels=262144; else channels=4096; fi
 if [ ${#names[@]} -eq 0 ]; then
   while read -r name set _; do
     [ -z "$name" ] || [ "${name#\#}" != "$name" ] && continue
@@ -139,10 +118,12 @@ command -v stdbuf > /dev/null && unbuffered=(stdbuf -oL)
 # Writes the case's stimulus and expected records, and cuts the stimulus
 # after its first K blocks when asked.
 prepare() {
-  local name=$1 dir=$case_dir/$1
+  local name=${1%@upgrade} dir=$case_dir/$1
   [ -f "tests/cases/$name.json" ] || { echo "no case definition tests/cases/$name.json"; return 1; }
   python3 -m model case "$name" --out "$dir" --channels "$channels" > "$dir.model.log" 2>&1 || {
     echo "model failed, see $dir.model.log"; return 1; }
+  python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("field_upgrade", 0))' \
+    "tests/cases/$name.json" > "$dir/field_upgrade" || { echo "unreadable tests/cases/$name.json"; return 1; }
   [ -s "$dir/stimulus.txt" ] && [ -s "$dir/expected.hex" ] || { echo "model wrote no stimulus"; return 1; }
   if [ "$blocks" -gt 0 ]; then
     awk -v frames=$((32 * blocks)) '
@@ -166,12 +147,23 @@ clocks() {
 run_case() {
   local name=$1 dir=$case_dir/$1 log=$case_dir/$1.log result=$case_dir/$1.result
   local start=$SECONDS rc line case_link case_rx case_skew settings
+  local needed obj release
   local extra=()
   [ -n "$coverage" ] && extra=(+verilator+coverage+file+"$coverage/top_$name.dat")
-  read -r case_link case_rx case_skew <<< "$(clocks "$name")"
+  read -r case_link case_rx case_skew <<< "$(clocks "${name%@upgrade}")"
   settings="link $case_link ppm, RXC $case_rx ppm, skew $case_skew ps"
   [ -f "$result" ] && return
+  needed=$(cat "$dir/field_upgrade")
+  obj=$out/obj_$(variant "$(upgrade_of "$name")")
+  release=1.0
+  [ "$(upgrade_of "$name")" = 1 ] && release=1.1
+  settings="$settings, release $release"
+  if [ ! -x "$obj/sim" ]; then
+    echo "FAIL $name ($settings, no simulator, its build failed)" > "$result"
+    return
+  fi
   timeout $((limit_us / 10 + 600)) "${unbuffered[@]}" "$obj/sim" +stimulus="$dir/stimulus.txt" +expected="$dir/expected.hex" \
+    +field_upgrade="$needed" \
     +mode=$mode +drain_us=$drain_us +limit_us=$limit_us +blocks=$blocks \
     +link_ppm="$case_link" +rx_ppm="$case_rx" +skew_ps="$case_skew" "${extra[@]}" > "$log" 2>&1
   rc=$?
@@ -194,6 +186,55 @@ for name in "${names[@]}"; do
   ( reason=$(prepare "$name") || echo "FAIL $name: $reason" > "$case_dir/$name.result" ) &
 done
 wait
+
+# ----------------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------------
+# A case runs on the field upgrade model when it asks for the upgrade, when
+# its name in cases.txt ends in @upgrade, or with --upgrade.
+upgrade_of() {
+  local name=$1 dir=$case_dir/$1
+  if [ $upgrade_all -eq 1 ] || [ "${name%@upgrade}" != "$name" ] \
+     || [ "$(cat "$dir/field_upgrade" 2>/dev/null)" = 1 ]; then
+    echo 1
+  else
+    echo 0
+  fi
+}
+
+variant() {
+  local name=$channels
+  [ "$1" = 1 ] && name=${name}_upgrade
+  [ -n "$coverage" ] && name=${name}_coverage
+  echo "$name"
+}
+
+coverage_options=()
+if [ -n "$coverage" ]; then
+  coverage_options=(--coverage-line)
+  mkdir -p "$coverage"
+fi
+
+builds=()
+for name in "${names[@]}"; do
+  [ -f "$case_dir/$name.result" ] && continue
+  builds+=("$(upgrade_of "$name")")
+done
+for upgrade in $(printf '%s\n' "${builds[@]}" | sort -u); do
+  variant=$(variant "$upgrade")
+  obj=$out/obj_$variant
+  rm -f "$obj/sim"
+  echo "build: obj_$variant, FIELD_UPGRADE=$upgrade"
+  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+       -GCHANNELS=$channels -GSTABLE_CYCLES=50 -GFIELD_UPGRADE=$upgrade "${coverage_options[@]}" \
+       --Mdir "$obj" -o sim -j "$jobs" \
+       "${sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
+       > "$out/build_$variant.log" 2>&1
+  then
+    grep -m 10 "%Error" "$out/build_$variant.log"
+    fail "build of obj_$variant, see $out/build_$variant.log"
+  fi
+done
 
 order=()
 while read -r _ name; do order+=("$name"); done < <(

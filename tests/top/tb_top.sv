@@ -12,7 +12,8 @@ module tb_top
   parameter int STABLE_CYCLES    = 50,
   parameter int PHY_RESET_CYCLES = 1250,    // 10 us, the PHY's 10 ms shortened
   parameter int PHY_POLL_CYCLES  = 6250,    // 50 us, the 1 ms status poll shortened
-  parameter int LED_HOLD_CYCLES  = 2500     // 100 us, the 1 s of led[1] shortened
+  parameter int LED_HOLD_CYCLES  = 2500,    // 100 us, the 1 s of led[1] shortened
+  parameter bit FIELD_UPGRADE    = 1'b0
 );
 
   // ==========================================================================
@@ -30,6 +31,7 @@ module tb_top
   string  skew_text;
   int     lane_skew [5];
   bit     rgmii_mode;
+  int     case_upgrade;    // the case needs the field upgrade build
 
   int passed = 0;
   int failed = 0;
@@ -76,7 +78,8 @@ module tb_top
     .STABLE_CYCLES    (STABLE_CYCLES),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
     .PHY_POLL_CYCLES  (PHY_POLL_CYCLES),
-    .LED_HOLD_CYCLES  (LED_HOLD_CYCLES)
+    .LED_HOLD_CYCLES  (LED_HOLD_CYCLES),
+    .FIELD_UPGRADE    (FIELD_UPGRADE)
   ) dut (
     .ref_clk_25   (ref_clk),
     .lvds_clk_p   (lvds_clk),
@@ -383,6 +386,8 @@ module tb_top
   settings_t shadow;
   settings_t committed;
   settings_t tap_copy;
+  logic [31:0] shadow_mask    [MASK_WORDS] = '{default: '0};
+  logic [31:0] committed_mask [MASK_WORDS] = '{default: '0};
   logic      tap_pending = 1'b1;
   logic      tap_sdram_reset_seen = 1'b0;
   int        tap_commits_requested = 0;
@@ -391,7 +396,14 @@ module tb_top
   initial begin
     reset_settings = '{threshold: THRESHOLD_RESET, drift_min: 8'(-MAX_DRIFT),
                        drift_max: 8'(MAX_DRIFT), chan_lo: '0,
-                       chan_hi: CHAN_W'(CHANNELS - 1), generation: 8'h00};
+                       chan_hi: CHAN_W'(CHANNELS - 1), generation: 8'h00,
+                       chain_enable: 1'b0, chain_chan_tol: CHAIN_TOL_RESET,
+                       chain_drift_tol: CHAIN_TOL_RESET, mask_page: 1'b0, mask_copy: 2'd0};
+    // release 1.0 carries zero tolerances in the word
+    if (!FIELD_UPGRADE) begin
+      reset_settings.chain_chan_tol  = '0;
+      reset_settings.chain_drift_tol = '0;
+    end
     shadow    = reset_settings;
     committed = reset_settings;
     tap_copy  = reset_settings;
@@ -513,6 +525,8 @@ module tb_top
       shadow    = reset_settings;
       committed = reset_settings;
       commits   = 0;
+      shadow_mask    = '{default: '0};
+      committed_mask = '{default: '0};
     end
   endtask
 
@@ -891,6 +905,10 @@ module tb_top
             $sformatf("DEST_MAC written by a request starting %0.1f ns after the eth reset ended, %0d resends after %0d replies the PHY dropped",
                       (started - released) / 1.0e3, host.timeouts - timeouts,
                       phy.replies_dropped - phy_replies_at_access));
+      if (FIELD_UPGRADE) begin
+        upgrade_readback("after the eth reset", 1'b1);
+        eth_reset_readbacks++;
+      end
     end else begin
       host.read_registers(16'h0031, 2, words);
       check(words.size() == 2 && words[0][domain] == 1'b0 && host.timeouts == timeouts,
@@ -969,26 +987,101 @@ module tb_top
   // Host directives of the stimulus
   // ==========================================================================
 
+  // Mask word i is named mask<i>, i from 0 to 127, and -1 is returned
+  // for any other name.
+  function automatic int mask_index(input string field);
+    int index;
+    if (field.len() < 5 || field.len() > 7 || field.substr(0, 3) != "mask") return -1;
+    for (int i = 4; i < field.len(); i++) if (field[i] < "0" || field[i] > "9") return -1;
+    index = field.substr(4, field.len() - 1).atoi();
+    return index < MASK_WORDS ? index : -1;
+  endfunction
+
   function automatic logic [15:0] field_address(input string field);
+    if (mask_index(field) >= 0) return 16'h0200 + 16'(mask_index(field));
     case (field)
-      "threshold": return 16'h0010;
-      "drift_min": return 16'h0011;
-      "drift_max": return 16'h0012;
-      "chan_lo":   return 16'h0013;
-      "chan_hi":   return 16'h0014;
-      default:     return 16'hFFFF;
+      "threshold":       return 16'h0010;
+      "drift_min":       return 16'h0011;
+      "drift_max":       return 16'h0012;
+      "chan_lo":         return 16'h0013;
+      "chan_hi":         return 16'h0014;
+      "chain_enable":    return 16'h0015;
+      "chain_chan_tol":  return 16'h0016;
+      "chain_drift_tol": return 16'h0017;
+      default:           return 16'hFFFF;
     endcase
   endfunction
 
   task automatic shadow_write(input string field, input longint value);
+    if (mask_index(field) >= 0) begin
+      shadow_mask[mask_index(field)] = 32'(value);
+      if (!rgmii_mode) check(1'b0, "mask writes need the rgmii mode, the tap mode writes no mask page");
+      return;
+    end
     case (field)
-      "threshold": shadow.threshold = SUM_W'(value);
-      "drift_min": shadow.drift_min = 8'(value);
-      "drift_max": shadow.drift_max = 8'(value);
-      "chan_lo":   shadow.chan_lo   = CHAN_W'(value);
-      "chan_hi":   shadow.chan_hi   = CHAN_W'(value);
-      default:     check(1'b0, $sformatf("stimulus names setting %s", field));
+      "threshold":       shadow.threshold       = SUM_W'(value);
+      "drift_min":       shadow.drift_min       = 8'(value);
+      "drift_max":       shadow.drift_max       = 8'(value);
+      "chan_lo":         shadow.chan_lo         = CHAN_W'(value);
+      "chan_hi":         shadow.chan_hi         = CHAN_W'(value);
+      "chain_enable":    shadow.chain_enable    = 1'(value);
+      "chain_chan_tol":  shadow.chain_chan_tol  = 4'(value);
+      "chain_drift_tol": shadow.chain_drift_tol = 4'(value);
+      default:           check(1'b0, $sformatf("stimulus names setting %s", field));
     endcase
+  endtask
+
+  // ==========================================================================
+  // Mask and chaining registers
+  // ==========================================================================
+  // The committed chaining settings and both mask windows are read back
+  // after every commit and after every eth reset. A commit copies the mask
+  // into its page before the reply, so the readback that follows the reply
+  // must already show it.
+  int mask_readbacks      = 0;
+  int eth_reset_readbacks = 0;
+
+  task automatic mask_window(input logic [15:0] base, input logic [31:0] mask [MASK_WORDS],
+                             output int wrong, output int first_wrong, output logic [31:0] read_value);
+    logic [31:0] words [$];
+    wrong       = 0;
+    first_wrong = -1;
+    read_value  = 'x;
+    for (int half = 0; half < 2; half++) begin
+      host.read_registers(base + 16'(64 * half), 64, words);
+      for (int i = 0; i < 64; i++)
+        if (i >= words.size() || words[i] !== mask[64 * half + i]) begin
+          wrong++;
+          if (first_wrong < 0) begin
+            first_wrong = 64 * half + i;
+            read_value  = i < words.size() ? words[i] : 'x;
+          end
+        end
+    end
+  endtask
+
+  task automatic upgrade_readback(input string when, input bit shadow_too);
+    logic [31:0] words [$];
+    int          wrong;
+    int          first;
+    logic [31:0] value;
+
+    host.read_registers(16'h0025, 3, words);
+    check(words.size() == 3 && words[0] === 32'(committed.chain_enable)
+          && words[1] === 32'(committed.chain_chan_tol) && words[2] === 32'(committed.chain_drift_tol),
+          $sformatf("C_CHAIN_ENABLE, C_CHAIN_CHAN_TOL and C_CHAIN_DRIFT_TOL %p %s, %0d %0d %0d committed",
+                    words, when, committed.chain_enable, committed.chain_chan_tol,
+                    committed.chain_drift_tol));
+
+    mask_window(16'h0280, committed_mask, wrong, first, value);
+    check(wrong == 0, $sformatf("C_MASK %s: %0d of 128 words differ from the committed mask (word %0d reads %08h, %08h committed)",
+                                when, wrong, first, value, first < 0 ? 32'h0 : committed_mask[first < 0 ? 0 : first]));
+    if (shadow_too) begin
+      mask_window(16'h0200, shadow_mask, wrong, first, value);
+      check(wrong == 0, $sformatf("MASK %s: %0d of 128 words differ from the shadow mask (word %0d reads %08h, %08h written)",
+                                  when, wrong, first, value, shadow_mask[first < 0 ? 0 : first]));
+    end
+    mask_readbacks++;
   endtask
 
   task automatic tap_commit();
@@ -1040,7 +1133,9 @@ module tb_top
       if (rgmii_mode) begin
         shadow.generation = shadow.generation + 8'd1;
         committed = shadow;
+        committed_mask = shadow_mask;
         host.commit();
+        if (FIELD_UPGRADE) upgrade_readback($sformatf("after commit %0d", commits), 1'b0);
       end else begin
         tap_commit();
       end
@@ -1050,6 +1145,8 @@ module tb_top
   // ==========================================================================
   // RGMII bring-up and register checks
   // ==========================================================================
+  localparam logic [31:0] card_id = FIELD_UPGRADE ? 32'h0DED_0002 : 32'h0DED_0001;
+
   task automatic rgmii_bring_up();
     logic [31:0] value;
     logic [31:0] words [$];
@@ -1071,10 +1168,10 @@ module tb_top
                     op, status, done));
 
     host.read_register(16'h0000, value);
-    check(value == 32'h0DED_0001, $sformatf("ID register %08h", value));
+    check(value == card_id, $sformatf("ID register %08h, %08h expected", value, card_id));
     host.repeat_last(op, status, done, words);
     check(op == 8'h81 && status == 8'd0 && done == 8'd1 &&
-          words.size() == 1 && words[0] == 32'h0DED_0001,
+          words.size() == 1 && words[0] == card_id,
           $sformatf("repeated read executed again (op %02h)", op));
 
     host.read_register(16'h0001, value);
@@ -1098,6 +1195,13 @@ module tb_top
           $sformatf("ETH_PACKET_SEQ %0d, %0d packets received", value, host.expected_packet_seq));
     host.read_register(16'h0073, value);
     check(value == 32'd0, $sformatf("ETH_RX_ERRORS %0d", value));
+    if (FIELD_UPGRADE) begin
+      upgrade_readback("at the end", 1'b1);
+      if (resets_begun[3] > 0)
+        check(eth_reset_readbacks > 0,
+              $sformatf("mask registers read back after %0d of %0d eth resets", eth_reset_readbacks,
+                        resets_begun[3]));
+    end
   endtask
 
   // ==========================================================================
@@ -1225,8 +1329,10 @@ module tb_top
                                   record[111:96], record[31:16], record[15:8]);
       REC_GAP:   return $sformatf("gap block %0d count %0d cause %0d",
                                   record[95:64], record[63:32], record[119:112]);
-      REC_BLOCK: return $sformatf("block record %0d hits %0d gen %0d",
-                                  record[95:64], record[63:32], record[15:8]);
+      REC_BLOCK: return $sformatf("block record %0d hits %0d gen %0d overflow %0d",
+                                  record[95:64], record[63:32], record[15:8], record[112]);
+      REC_CHAIN: return $sformatf("chain first block %0d first c0 %0d, predecessor c0 %0d D %0d",
+                                  record[95:64], record[31:0], record[63:32], $signed(record[119:112]));
       default:   return "unknown type";
     endcase
   endfunction
@@ -2058,6 +2164,7 @@ module tb_top
     if (!$value$plusargs("link_ppm=%f", link_ppm))      link_ppm = 0.0;
     if (!$value$plusargs("rx_ppm=%f", rx_ppm))          rx_ppm = 0.0;
     if (!$value$plusargs("skew_ps=%s", skew_text))      skew_text = "0,0,0,0,0";
+    if (!$value$plusargs("field_upgrade=%d", case_upgrade)) case_upgrade = 0;
     rgmii_mode = (mode == "rgmii");
     trace      = $test$plusargs("trace");
     if ($value$plusargs("tile_dump=%s", dump_path)) tile_dump = $fopen(dump_path, "w");
@@ -2069,6 +2176,13 @@ module tb_top
 
     if (mode != "rgmii" && mode != "tap") begin
       check(1'b0, $sformatf("unknown mode %s", mode));
+      $display("%0d passed, %0d failed", passed, failed);
+      $finish;
+    end
+
+    $display("FIELD_UPGRADE %0d, case needs %0d", FIELD_UPGRADE, case_upgrade);
+    if (case_upgrade > int'(FIELD_UPGRADE)) begin
+      check(1'b0, "case needs the field upgrade, and the model was built without it");
       $display("%0d passed, %0d failed", passed, failed);
       $finish;
     end

@@ -335,13 +335,30 @@ module tb_top
   realtime block_start [longint];
   realtime block_end   [longint];
 
+  // Every end of a row 31 that follows row 30 of its block, so that a block
+  // number sent again after a sequence restart gets its own end, and a
+  // repeated row 31 does not.
+  realtime block_ends  [longint][$];
+  longint  previous_frame_seq = -1;
+
   always @(channelizer.frame_event) begin
     if (channelizer.frame_seq % 32 == 0 && !block_start.exists(channelizer.frame_seq / 32))
       block_start[channelizer.frame_seq / 32] = $realtime;
     if (channelizer.frame_seq % 32 == 31 && !block_end.exists(channelizer.frame_seq / 32))
       block_end[channelizer.frame_seq / 32] = $realtime
                                               + real'(channelizer.frame_words) * channelizer.word_ps();
+    if (channelizer.frame_seq % 32 == 31 && previous_frame_seq == channelizer.frame_seq - 1)
+      block_ends[channelizer.frame_seq / 32].push_back($realtime + real'(channelizer.frame_words)
+                                                                   * channelizer.word_ps());
+    previous_frame_seq = channelizer.frame_seq;
   end
+
+  // End of the last row of the latest occurrence of a block before a time
+  function automatic realtime end_before(input longint block, input realtime at);
+    end_before = -1.0;
+    if (block_ends.exists(block))
+      foreach (block_ends[block][i]) if (block_ends[block][i] < at) end_before = block_ends[block][i];
+  endfunction
 
   realtime row0_time     [longint];
   realtime complete_time [longint];
@@ -1572,12 +1589,14 @@ module tb_top
     longest_block = -1;
     blocks        = 0;
     foreach (got[i]) begin
-      longint block;
-      block = longint'(got[i][95:64]);
-      if (got[i][127:120] == REC_BLOCK && block_end.exists(block)) begin
+      longint  block;
+      realtime last_row;
+      block    = longint'(got[i][95:64]);
+      last_row = end_before(block, times[i]);
+      if (got[i][127:120] == REC_BLOCK && last_row >= 0.0) begin
         blocks++;
-        if ((times[i] - block_end[block]) / 1.0e6 > longest_us) begin
-          longest_us    = (times[i] - block_end[block]) / 1.0e6;
+        if ((times[i] - last_row) / 1.0e6 > longest_us) begin
+          longest_us    = (times[i] - last_row) / 1.0e6;
           longest_block = block;
         end
       end

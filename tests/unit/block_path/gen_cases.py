@@ -47,20 +47,25 @@ SET_MIDDLE = 3    # changes after sample word 1,000 of the row
 
 def pack_settings(settings):
     """settings_t of the package: threshold, drift_min, drift_max, chan_lo,
-    chan_hi, generation, most significant first (73 bits)."""
+    chan_hi, generation, chain_enable, chain_chan_tol, chain_drift_tol,
+    mask_page, mask_copy, most significant first (85 bits). The mask page
+    and copy are left at 0, as the sdram side sets the copy itself."""
     value = settings.threshold & 0x1FFF
     for field, width in (("drift_min", 8), ("drift_max", 8), ("chan_lo", 18), ("chan_hi", 18),
-                         ("generation", 8)):
+                         ("generation", 8), ("chain_enable", 1), ("chain_chan_tol", 4),
+                         ("chain_drift_tol", 4)):
         value = (value << width) | (getattr(settings, field) & ((1 << width) - 1))
-    return f"{value:019x}"
+    value <<= 3
+    return f"{value:022x}"
 
 
 # ----------------------------------------------------------------------------
 # Case builder
 # ----------------------------------------------------------------------------
 class Case:
-    def __init__(self, name, seed, tones=()):
+    def __init__(self, name, seed, tones=(), builds=(0,)):
         self.name = name
+        self.builds = builds      # FIELD_UPGRADE values the case runs at
         self.source = {"channels": CHANNELS, "seed": seed, "tones": list(tones)}
         self.rows = []            # sample rows as sent, 2,048 words each
         self.stream = []
@@ -152,15 +157,26 @@ class Case:
         self.settings = Settings(**{**self.settings.__dict__, **fields}).committed()
         return self.settings
 
+    def mask(self, mask, word=-1, **fields):
+        """Commit a mask of groups 0 to 63 with the other fields. Its copy is
+        filled at once, or from sample word `word` of the next row, and the
+        next settings change applies it."""
+        assert 1 in self.builds and 0 not in self.builds
+        settings = self.commit(mask=mask, **fields)
+        self.stream.append(f"mask {mask:016x} {word}")
+        if word < 0:
+            self.stream.append("idle 200")
+        return settings
+
     # expectations ----------------------------------------------------------
-    def _block_data(self, block):
+    def _block_data(self, block, mask=0):
         samples = np.stack([self.sent[32 * block + row] for row in range(ROWS)])
-        q, stats = normalize(samples)
+        q, stats = normalize(samples, mask=mask)
         self.blocks.append(tile_buffers(q))
         return len(self.blocks) - 1, [s.mu for s in stats]
 
     def searched(self, block, settings, least=TILES, most=TILES):
-        index, mus = self._block_data(block)
+        index, mus = self._block_data(block, settings.mask)
         self.expected.append(f"tiles {block:x} {index} {least} {most} {pack_settings(settings)} "
                              + " ".join(f"{mu:x}" for mu in mus))
 
@@ -777,6 +793,100 @@ def first_reset(kind, delay):
     return case
 
 
+# ----------------------------------------------------------------------------
+# Channel-group mask (field upgrade)
+# ----------------------------------------------------------------------------
+# A strong tone in group 5 and the tile 2 tones of SEAM_TONES sit in groups
+# that the cases mask, so a masked sample that reaches the sums shows.
+MASK_TONES = SEAM_TONES + [(330, 0, 65000)]
+
+
+def groups(*numbers):
+    return sum(1 << number for number in numbers)
+
+
+MASK_ONE       = groups(5)
+MASK_SEAM      = groups(15, 16, 33, 48)          # 16, 33 and 48 lie in an overlap
+MASK_TILE      = groups(*range(32, 48))          # tile 2 whole, g = 0
+MASK_EVEN      = 0x5555555555555555
+MASK_ODD       = 0xAAAAAAAAAAAAAAAA
+MASK_EVERY     = (1 << 64) - 1
+
+
+def masked_blocks(name, seed, first, masks):
+    # Each block is committed with its own mask while the block before is
+    # read, so the copy goes past one held copy and the current one.
+    case = Case(name, seed, MASK_TONES, builds=(1,))
+    initial(case)
+    for number, mask in enumerate(masks):
+        settings = case.mask(mask)
+        case.command(f"settings {pack_settings(settings)}")
+        case.rows_of(first + number)
+        case.searched(first + number, settings)
+    case.blocks_lost(0)
+    return case
+
+
+def mask_read_and_written():
+    # S22. Block 700 is read with mask 1 and held after two tiles, 701 is
+    # written with mask 2, and mask 3 is committed in row 10 of 701. Its
+    # copy must go into the fourth copy, 700 keeps mask 1 to its last tile
+    # and 702 takes mask 3.
+    case = Case("mask_read_and_written", 700, MASK_TONES, builds=(1,))
+    initial(case)
+    s1 = case.mask(MASK_SEAM)
+    case.command(f"settings {pack_settings(s1)}")
+    case.rows_of(700)
+    case.command("hold 1")
+    s2 = case.mask(MASK_ODD)
+    case.command(f"settings {pack_settings(s2)}")
+    case.rows_of(701, 0, 9)
+    s3 = case.mask(MASK_TILE | MASK_ONE)
+    case.command(f"settings {pack_settings(s3)}")
+    case.rows_of(701, 10, 31)
+    case.command("hold 0")
+    case.command("idle 60000")
+    case.rows_of(702)
+    case.searched(700, s1)
+    case.searched(701, s2)
+    case.searched(702, s3)
+    case.blocks_lost(0)
+    return case
+
+
+def mask_abort_copy():
+    # S24. Slot returns are held, so the read of 800 (mask 1) stops after two
+    # tiles while 801 completes with mask 2. Row 0 of 802 (mask 3) aborts
+    # the read under rule 2 and takes its device, which releases the copy of
+    # 800. Mask 4 is copied from word 8 of that row, into the copy of 800,
+    # while the reader drains. 800 ends in one gap with cause 5, 801 and 802
+    # keep their masks and 803 takes mask 4.
+    case = Case("mask_abort_copy", 800, MASK_TONES, builds=(1,))
+    initial(case)
+    s1 = case.mask(MASK_ONE)
+    case.command(f"settings {pack_settings(s1)}")
+    case.command("hold 1")
+    case.rows_of(800)
+    s2 = case.mask(MASK_EVEN)
+    case.command(f"settings {pack_settings(s2)}")
+    case.rows_of(801)
+    s3 = case.mask(MASK_SEAM)
+    case.command(f"settings {pack_settings(s3)}")
+    s4 = case.mask(MASK_TILE, word=8)
+    case.row(802, 0)
+    case.command(f"settings {pack_settings(s4)}")
+    case.rows_of(802, 1, 2)
+    case.command("hold 0")
+    case.rows_of(802, 3, 31)
+    case.rows_of(803)
+    case.partial(800, s1)
+    case.gap(800, GAP_ABORT)
+    case.searched(801, s2)
+    case.searched(802, s3)
+    case.searched(803, s4)
+    return case
+
+
 CASES = {
     "crc_error": crc_error,
     "short_row": short_row,
@@ -803,6 +913,21 @@ for kind in FIRST_KINDS:
     for delay in FIRST_DELAYS:
         CASES[first_name(kind, delay)] = lambda kind=kind, delay=delay: first_reset(kind, delay)
 
+CASES.update({
+    "mask_groups_single": lambda: masked_blocks("mask_groups_single", 600, 600,
+                                                [0, MASK_ONE, MASK_SEAM, MASK_TILE]),
+    "mask_groups_many": lambda: masked_blocks("mask_groups_many", 610, 610,
+                                              [MASK_EVEN, MASK_ODD, MASK_EVERY, 0]),
+    "mask_read_and_written": mask_read_and_written,
+    "mask_abort_copy": mask_abort_copy,
+})
+
+# With the mask all zero the field upgrade must give release 1.0's
+# descriptors and tiles, so the first sixteen cases run at both builds.
+BOTH_BUILDS = ["crc_error", "short_row", "missing_row", "sequence_jump", "restart_even", "restart_odd",
+               "duplicate_row31", "link_loss", "double_cut", "settings_commit", "no_settings",
+               "search_abort", "both_complete", "core_reset", "core_reset_long", "sdram_reset"]
+
 # Cases that fail on the RTL as it stands, run only by name.
 FAILING = {}
 
@@ -814,9 +939,12 @@ def main():
     args = parser.parse_args()
     for name in args.cases:
         case = {**CASES, **FAILING}[name]()
+        if name in BOTH_BUILDS:
+            case.builds = (0, 1)
         case.write(args.out)
         print(f"{name}: {len(case.rows)} rows, {len(case.blocks)} expected blocks, "
-              f"{len(case.expected)} expected items, {case.rows_dropped()} rows dropped")
+              f"{len(case.expected)} expected items, {case.rows_dropped()} rows dropped, "
+              f"builds {' '.join(str(build) for build in case.builds)}")
 
 
 if __name__ == "__main__":

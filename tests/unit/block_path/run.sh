@@ -9,7 +9,7 @@ root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${BUILD_DIR:-$root/build/unit/block_path}
 rtl=${RTL_DIR:-$root/rtl/block}
 tb=$root/tests/unit/block_path
-jobs=${JOBS:-3}
+jobs=${JOBS:-2}
 mkdir -p "$build"
 
 fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
@@ -26,51 +26,71 @@ for file in "${sources[@]}" "$root/model/__init__.py" "$root/model/scenario.py" 
 done
 
 # ---------------------------------------------------------------------------
-# Cases and build
+# Cases and builds
 # ---------------------------------------------------------------------------
 rm -rf "$build/cases"
 (cd "$root" && python3 "$tb/gen_cases.py" --out "$build/cases" "$@") > "$build/cases.log" 2>&1 \
   || { tail -n 3 "$build/cases.log"; fail "FAIL cases, see $build/cases.log"; }
-cases=$(sed -n 's/^\([a-z_0-9]*\): .*/\1/p' "$build/cases.log")
-[ -n "$cases" ] || fail "FAIL no cases written, see $build/cases.log"
+runs=$(sed -n 's/^\([a-z_0-9]*\): .*, builds \([0-9 ]*\)$/\1 \2/p' "$build/cases.log")
+[ -n "$runs" ] || fail "FAIL no cases written, see $build/cases.log"
 
-rm -rf "$build/obj"
-verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
-  --Mdir "$build/obj" --top-module tb_block_path "${sources[@]}" > "$build/build.log" 2>&1 \
-  || { grep -m 5 "%Error" "$build/build.log"; fail "FAIL build, see $build/build.log"; }
+# Release 1.0 and field upgrade builds, each made only if a case needs it
+passed=0
+failed=0
+built=()
+for upgrade in 0 1; do
+  grep -qE "^[a-z_0-9]+( [0-9])* $upgrade( |$)" <<< "$runs" || continue
+  rm -rf "$build/obj_$upgrade"
+  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -GFIELD_UPGRADE=$upgrade \
+       --Mdir "$build/obj_$upgrade" --top-module tb_block_path "${sources[@]}" > "$build/build_$upgrade.log" 2>&1; then
+    built+=("$upgrade")
+  else
+    grep -m 5 "%Error" "$build/build_$upgrade.log"
+    echo "FAIL build at FIELD_UPGRADE=$upgrade, see $build/build_$upgrade.log"
+    failed=$((failed + 1))
+  fi
+done
 
 # ---------------------------------------------------------------------------
 # Runs, at most $jobs at a time
 # ---------------------------------------------------------------------------
-seed=1
-for name in $cases; do
+# Each case keeps the seed of its place in the list at both builds, and its
+# run at the upgrade build logs as <case>_upgrade.
+runs_of() {
+  local seed=0
+  while read -r name builds; do
+    seed=$((seed + 1))
+    for upgrade in $builds; do
+      label=$name
+      [ "$upgrade" -eq 1 ] && label=${name}_upgrade
+      [[ " ${built[*]} " == *" $upgrade "* ]] && echo "$name $upgrade $label $seed"
+    done
+  done <<< "$runs"
+}
+
+while read -r name upgrade label seed; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 0.2; done
-  ( timeout 600 "$build/obj/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
-      > "$build/$name.log" 2>&1; echo $? > "$build/$name.rc" ) &
-  seed=$((seed + 1))
-done
+  ( timeout 600 "$build/obj_$upgrade/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
+      > "$build/$label.log" 2>&1; echo $? > "$build/$label.rc" ) &
+done < <(runs_of)
 wait
 
-passed=0
-failed=0
-for name in $cases; do
-  log=$build/$name.log
-  rc=$(cat "$build/$name.rc" 2> /dev/null || echo 1)
+while read -r name upgrade label seed; do
+  log=$build/$label.log
+  rc=$(cat "$build/$label.rc" 2> /dev/null || echo 1)
   line=$(grep -E "^[0-9]+ passed, [0-9]+ failed$" "$log" | tail -n 1)
   if [ -z "$line" ]; then
-    echo "FAIL $name: exit $rc, no result line, see $log"; tail -n 5 "$log"
+    echo "FAIL $label: exit $rc, no result line, see $log"; tail -n 5 "$log"
     failed=$((failed + 1)); continue
   fi
   read -r p _ f _ <<< "$line"
   passed=$((passed + p)); failed=$((failed + f))
-  [ "$rc" -eq 0 ] || [ "$f" -gt 0 ] || { echo "FAIL $name: exit $rc"; failed=$((failed + 1)); }
+  [ "$rc" -eq 0 ] || [ "$f" -gt 0 ] || { echo "FAIL $label: exit $rc"; failed=$((failed + 1)); }
+  echo "$label: $line"
   if [ "$f" -gt 0 ] || [ "$rc" -ne 0 ]; then
-    echo "$name: $line"
     grep -E "^FAIL" "$log" | head -n 12 | sed 's/^/  /'
-  else
-    echo "$name: $line"
   fi
-done
+done < <(runs_of)
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]

@@ -5,7 +5,9 @@
 
 `timescale 1ps / 1ps
 
-module tb_block_path;
+module tb_block_path #(
+  parameter bit FIELD_UPGRADE = 1'b0
+);
   import dedop_pkg::*;
 
   localparam int CHANNELS   = 4096;
@@ -68,7 +70,13 @@ module tb_block_path;
   logic [30:0] stats_sum;
   logic [46:0] stats_sum_squares;
 
-  block_writer #(.CHANNELS(CHANNELS)) writer (
+  logic [1:0]  row_copy;
+  logic [8:0]  writer_mask_addr, reader_mask_addr;
+  logic [31:0] writer_mask_data, reader_mask_data;
+  logic [1:0]  device_held;
+  logic [1:0]  device_copy [2];
+
+  block_writer #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) writer (
     .clk               (clk),
     .rst               (rst),
     .lf_valid          (lf_valid),
@@ -81,6 +89,9 @@ module tb_block_path;
     .row_accept        (row_accept),
     .row_device        (row_device),
     .row_first         (row_first),
+    .row_copy          (row_copy),
+    .mask_addr         (writer_mask_addr),
+    .mask_data         (writer_mask_data),
     .row_end           (row_end),
     .row_ok            (row_ok),
     .link_down         (link_down),
@@ -116,7 +127,7 @@ module tb_block_path;
   logic               first_valid;
   logic [BLOCK_W-1:0] first_block;
 
-  buffer_manager manager (
+  buffer_manager #(.FIELD_UPGRADE(FIELD_UPGRADE)) manager (
     .clk             (clk),
     .rst             (rst),
     .settings        (settings),
@@ -128,6 +139,9 @@ module tb_block_path;
     .row_accept      (row_accept),
     .row_device      (row_device),
     .row_first       (row_first),
+    .row_copy        (row_copy),
+    .device_held     (device_held),
+    .device_copy     (device_copy),
     .row_end         (row_end),
     .row_ok          (row_ok),
     .link_down       (link_down),
@@ -174,7 +188,7 @@ module tb_block_path;
   logic        desc_ready = 1'b0;
   descriptor_t desc;
 
-  tile_reader #(.CHANNELS(CHANNELS)) reader (
+  tile_reader #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) reader (
     .clk               (clk),
     .rst               (rst),
     .read_start        (read_start),
@@ -194,6 +208,8 @@ module tb_block_path;
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
+    .mask_addr         (reader_mask_addr),
+    .mask_data         (reader_mask_data),
     .cmd_valid         (read_cmd_valid),
     .cmd_ready         (read_cmd_ready),
     .cmd_page          (read_cmd_page),
@@ -344,7 +360,7 @@ module tb_block_path;
     int          file, fields;
     string       word;
     logic [31:0] block;
-    logic [75:0] snapshot;
+    logic [95:0] snapshot;
     logic [15:0] mu [TILES];
     int          data, least, most, cause, count;
 
@@ -433,6 +449,15 @@ module tb_block_path;
   bit          sweep_armed = 1'b0;
   int          sweep_warning = 0;
 
+  logic [1:0] block_copy [64];
+
+  // The copy index is the sdram domain's own choice, so the model's
+  // snapshot leaves it out at the field upgrade.
+  function automatic settings_t without_copy(input settings_t value);
+    if (FIELD_UPGRADE) value.mask_copy = '0;
+    return value;
+  endfunction
+
   function automatic string describe(input descriptor_t d);
     if (d.gap)
       return $sformatf("gap block %0d cause %0d count %0d", d.block, d.gap_cause, d.gap_count);
@@ -501,10 +526,13 @@ module tb_block_path;
           tiles_seen < item.most) begin
         if (d.mu !== item.mu[d.tile])
           stream_fail(d, $sformatf(", with mu %0d against the model's %0d", d.mu, item.mu[d.tile]));
-        else if (d.settings !== item.snapshot)
+        else if (without_copy(d.settings) !== without_copy(item.snapshot))
           stream_fail(d, $sformatf(", with settings %h against %h (generation %0d against %0d)",
                                    d.settings, item.snapshot, d.settings.generation,
                                    item.snapshot.generation));
+        else if (FIELD_UPGRADE && d.settings.mask_copy !== block_copy[d.block % 64])
+          stream_fail(d, $sformatf(", with mask copy %0d, while its rows were written with copy %0d",
+                                   d.settings.mask_copy, block_copy[d.block % 64]));
         else if (d.first_tile !== (d.tile == 0) || d.last_tile !== (int'(d.tile) == TILES - 1))
           stream_fail(d, ", with wrong first or last tile flags");
         check_tile(d, item.data);
@@ -1052,6 +1080,122 @@ module tb_block_path;
   endfunction
 
   // ==========================================================================
+  // Mask store
+  // ==========================================================================
+  // Four copies with two read ports of two cycles latency. A mask line fills
+  // a copy that is neither current nor held by a device, one word per
+  // cycle, and the next settings change makes it current. Of the free
+  // copies the one released last is taken, so an aborted block's copy is
+  // overwritten as early as the rules allow.
+  logic [31:0] mask_copies [MASK_COPIES][MASK_WORDS];
+  logic [31:0] writer_mask_pipe, reader_mask_pipe;
+  int          current_copy = 0;
+  bit          fill_active = 1'b0;
+  bit          fill_ready = 1'b0;
+  int          fill_copy = 0;
+  int          fill_word = 0;
+  logic [63:0] fill_mask;
+  int          fill_at = -1;
+  longint      released_at [MASK_COPIES] = '{0, 0, 0, 0};
+  bit          copy_used [MASK_COPIES] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  int          copy_errors = 0;
+  int          fills = 0;
+  int          row_copy_errors = 0;
+  logic [1:0]  writing_copy;
+
+  initial
+    for (int copy = 0; copy < MASK_COPIES; copy++)
+      for (int word = 0; word < MASK_WORDS; word++) mask_copies[copy][word] = '0;
+
+  always @(posedge clk) begin
+    writer_mask_pipe <= mask_copies[writer_mask_addr[8:7]][writer_mask_addr[6:0]];
+    writer_mask_data <= writer_mask_pipe;
+    reader_mask_pipe <= mask_copies[reader_mask_addr[8:7]][reader_mask_addr[6:0]];
+    reader_mask_data <= reader_mask_pipe;
+  end
+
+  function automatic bit copy_held(input int copy);
+    for (int device = 0; device < 2; device++)
+      if (device_held[device] && int'(device_copy[device]) == copy) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic start_fill(input logic [63:0] mask);
+    int chosen = -1;
+    if (fill_active || fill_ready) fatal_setup("a mask line before the last one was applied");
+    for (int copy = 0; copy < MASK_COPIES; copy++)
+      if (copy != current_copy && !copy_held(copy) &&
+          (chosen < 0 || released_at[copy] > released_at[chosen]))
+        chosen = copy;
+    if (chosen < 0) begin
+      $display("FAIL cycle %0d: no mask copy free (current %0d, devices hold %0d and %0d, held %b)", cycle,
+               current_copy, device_copy[0], device_copy[1], device_held);
+      copy_errors++;
+      chosen = (current_copy + 1) % MASK_COPIES;
+    end
+    $display("cycle %0d: mask %h copied into copy %0d (current %0d, held %b, copies %0d and %0d)", cycle, mask,
+             chosen, current_copy, device_held, device_copy[0], device_copy[1]);
+    fill_copy   = chosen;
+    fill_mask   = mask;
+    fill_word   = 0;
+    fill_active = 1'b1;
+    fills++;
+  endtask
+
+  // The words beyond the 64 groups of 4,096 channels are stored but must
+  // have no effect, so they are filled with random bits.
+  always @(posedge clk) begin
+    for (int copy = 0; copy < MASK_COPIES; copy++) begin
+      bit used;
+      used = copy == current_copy || copy_held(copy);
+      if (copy_used[copy] && !used) released_at[copy] = cycle;
+      copy_used[copy] = used;
+    end
+    if (fill_active) begin
+      if (fill_copy == current_copy || copy_held(fill_copy)) begin
+        if (copy_errors < SHOW)
+          $display("FAIL cycle %0d: mask word %0d written into copy %0d, which is current or held by a device",
+                   cycle, fill_word, fill_copy);
+        copy_errors++;
+      end
+      mask_copies[fill_copy][fill_word] = fill_word < 2 ? fill_mask[32 * fill_word +: 32] : $urandom;
+      if (++fill_word == MASK_WORDS) begin
+        fill_active = 1'b0;
+        fill_ready  = 1'b1;
+      end
+    end
+  end
+
+  // Every row of a block is written with the copy its row 0 took, and its
+  // tiles carry that copy.
+  always @(posedge clk)
+    if (FIELD_UPGRADE && !rst && row_decided && row_accept) begin
+      if (row_first) begin
+        writing_copy = row_copy;
+        block_copy[(started_seq >> 5) % 64] = row_copy;
+      end else if (row_copy !== writing_copy) begin
+        if (row_copy_errors < SHOW)
+          $display("FAIL cycle %0d: row %0d of block %0d written with copy %0d, its row 0 took copy %0d", cycle,
+                   started_seq & 31, started_seq >> 5, row_copy, writing_copy);
+        row_copy_errors++;
+      end
+    end
+
+  // A settings change makes the filled copy current in the same edge, and
+  // every settings word carries the current copy.
+  task automatic set_settings(input settings_t value);
+    if (FIELD_UPGRADE) begin
+      if (fill_active) fatal_setup("a settings change before its mask copy is filled");
+      if (fill_ready) begin
+        current_copy = fill_copy;
+        fill_ready   = 1'b0;
+      end
+      value.mask_copy = 2'(current_copy);
+    end
+    settings <= value;
+  endtask
+
+  // ==========================================================================
   // Link FIFO stream
   // ==========================================================================
   int        settings_mode = SET_NONE;
@@ -1078,12 +1222,12 @@ module tb_block_path;
     lf_kind  <= kind;
     lf_data  <= data;
     if (kind == ROW_START && settings_mode == SET_OFFER) begin
-      settings      <= settings_next;
+      set_settings(settings_next);
       settings_mode = SET_NONE;
     end
     do @(posedge clk); while (!taken_before_edge);
     if (kind == ROW_START && settings_mode == SET_TAKEN) begin
-      settings      <= settings_next;
+      set_settings(settings_next);
       settings_mode = SET_NONE;
     end
   endtask
@@ -1097,8 +1241,12 @@ module tb_block_path;
     send(ROW_START, seq, timed && sweep_word == 0);
     for (int word = 0; word < words; word++) begin
       if (settings_mode == SET_MIDDLE && word == 1000) begin
-        settings      <= settings_next;
+        set_settings(settings_next);
         settings_mode = SET_NONE;
+      end
+      if (fill_at == word) begin
+        fill_at = -1;
+        start_fill(fill_mask);
       end
       send(SAMPLES, rows_mem[index * ROW_WORDS + word]);
     end
@@ -1159,7 +1307,7 @@ module tb_block_path;
     int          file, fields;
     string       word;
     logic [31:0] seq, block;
-    logic [75:0] value;
+    logic [95:0] value;
     int          index, end_bits, mode, count, tile, length;
 
     file = $fopen({case_dir, "/stream.txt"}, "r");
@@ -1212,7 +1360,16 @@ module tb_block_path;
       end else if (word == "settings") begin
         fields = $fscanf(file, "%h\n", value);
         if (fields != 1) fatal_setup("unparsed settings line in stream.txt");
-        settings <= value[$bits(settings_t)-1:0];
+        set_settings(value[$bits(settings_t)-1:0]);
+      end else if (word == "mask") begin
+        // groups 0 to 63, copied now or from a sample word of the next row
+        fields = $fscanf(file, "%h %d\n", value, count);
+        if (fields != 2 || !FIELD_UPGRADE || fill_at >= 0) fatal_setup("unparsed or misplaced mask line in stream.txt");
+        if (count < 0) start_fill(value[63:0]);
+        else begin
+          fill_mask = value[63:0];
+          fill_at   = count;
+        end
       end else if (word == "devices_ready") begin
         fields = $fscanf(file, "%d\n", count);
         if (fields != 1) fatal_setup("unparsed devices_ready line in stream.txt");
@@ -1360,6 +1517,15 @@ module tb_block_path;
                      reads_outside_block[0] + reads_outside_block[1], unowned_reads, both_read));
     result(choice_errors == 0 && choices > 0,
            $sformatf("device choice at row 0: %0d blocks, %0d against the rules", choices, choice_errors));
+    if (FIELD_UPGRADE) begin
+      if (fill_at >= 0 || fill_active || fill_ready) begin
+        $display("FAIL a mask line was never applied");
+        copy_errors++;
+      end
+      result(copy_errors == 0 && row_copy_errors == 0,
+             $sformatf("mask copies: %0d filled, %0d words written into a current or held copy or no copy free, %0d rows written with another copy than their row 0",
+                       fills, copy_errors, row_copy_errors));
+    end
     result(slot_errors == 0,
            $sformatf("slot ownership: %0d writes or handovers of a slot the core holds", slot_errors));
     result(writes_in_reset == 0,

@@ -225,10 +225,12 @@ module tb_tile_gain #(
     int late = 0;
     int waited;
     int dones;
+    int timed;
     longint took, release_took, longest, release_longest;
 
     longest = 0;
     release_longest = 0;
+    timed = 0;
     for (int index = first; index < first + count; index++) begin
       @(posedge clk);
       gain_start       <= 1'b1;
@@ -261,6 +263,7 @@ module tb_tile_gain #(
       // cycles from start to done, beside the release form
       took = cycle - started_at;
       if (took > longest) longest = took;
+      timed++;
       if (FIELD_UPGRADE) begin
         release_took = release_done_at - started_at;
         if (release_done_at <= started_at || release_took > release_longest) release_longest = release_took;
@@ -298,13 +301,13 @@ module tb_tile_gain #(
       failed++;
     end
     if (FIELD_UPGRADE) begin
-      if (late == 0) begin
+      if (late == 0 && timed == count) begin
         $display("PASS tile gain time%s: longest %0d cycles from start to done, release form %0d, bound %0d more",
                  label, longest, release_longest, SPLIT_WAIT);
         passed++;
       end else begin
-        $display("FAIL tile gain time%s: %0d of %0d sums more than %0d cycles behind the release form (longest %0d, release %0d)",
-                 label, late, count, SPLIT_WAIT, longest, release_longest);
+        $display("FAIL tile gain time%s: %0d of %0d sums timed, %0d more than %0d cycles behind the release form (longest %0d, release %0d)",
+                 label, timed, count, late, SPLIT_WAIT, longest, release_longest);
         failed++;
       end
     end

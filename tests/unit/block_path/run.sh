@@ -54,8 +54,10 @@ done
 # ---------------------------------------------------------------------------
 # Runs, at most $jobs at a time
 # ---------------------------------------------------------------------------
-# Each case keeps the seed of its place in the list at both builds, and its
-# run at the upgrade build logs as <case>_upgrade.
+# A case runs in a few seconds. One that hangs is stopped after 90 s and
+# fails for want of its result line. Each case keeps the seed of its place
+# in the list at both builds, and its run at the upgrade build logs as
+# <case>_upgrade.
 runs_of() {
   local seed=0
   while read -r name builds; do
@@ -70,7 +72,7 @@ runs_of() {
 
 while read -r name upgrade label seed; do
   while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do sleep 0.2; done
-  ( timeout 600 "$build/obj_$upgrade/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
+  ( timeout "${CASE_TIMEOUT:-90}" "$build/obj_$upgrade/Vtb_block_path" +case="$build/cases/$name" +verilator+seed+$seed \
       > "$build/$label.log" 2>&1; echo $? > "$build/$label.rc" ) &
 done < <(runs_of)
 wait

@@ -195,10 +195,18 @@ module dedop_top
   // ==========================================================================
   logic      eth_settings_valid, eth_settings_ready;
   settings_t eth_settings;
-  logic      sdram_settings_valid;
+  logic      sdram_settings_valid, sdram_settings_ready;
   settings_t sdram_settings_in;
   settings_t settings;
   logic      settings_ok;
+
+  logic [7:0]  mask_page_addr;
+  logic [1:0]  row_copy;
+  logic [1:0]  device_held;
+  logic [1:0]  device_copy [2];
+  logic [31:0] writer_mask_data, reader_mask_data;
+  logic [31:0] mask_page_data;
+  logic [8:0]  writer_mask_addr, reader_mask_addr;
 
   toggle_xfer #(.W($bits(settings_t))) settings_transfer (
     .src_clk   (eth_clk),
@@ -209,16 +217,41 @@ module dedop_top
     .dst_clk   (sdram_clk),
     .dst_rst   (sdram_rst),
     .dst_valid (sdram_settings_valid),
-    .dst_ready (1'b1),
+    .dst_ready (sdram_settings_ready),
     .dst_data  (sdram_settings_in)
   );
 
-  always_ff @(posedge sdram_clk or posedge sdram_rst) begin
-    if (sdram_rst) begin
-      settings_ok <= 1'b0;
-    end else if (sdram_settings_valid) begin
-      settings    <= sdram_settings_in;
-      settings_ok <= 1'b1;
+  if (FIELD_UPGRADE) begin : upgrade_settings
+    mask_store store (
+      .clk         (sdram_clk),
+      .rst         (sdram_rst),
+      .word_valid  (sdram_settings_valid),
+      .word        (sdram_settings_in),
+      .word_ready  (sdram_settings_ready),
+      .page_addr   (mask_page_addr),
+      .page_data   (mask_page_data),
+      .device_held (device_held),
+      .device_copy (device_copy),
+      .settings    (settings),
+      .settings_ok (settings_ok),
+      .writer_addr (writer_mask_addr),
+      .writer_data (writer_mask_data),
+      .reader_addr (reader_mask_addr),
+      .reader_data (reader_mask_data)
+    );
+  end else begin : release_1_0_settings
+    assign sdram_settings_ready = 1'b1;
+    assign mask_page_addr       = '0;
+    assign writer_mask_data     = '0;
+    assign reader_mask_data     = '0;
+
+    always_ff @(posedge sdram_clk or posedge sdram_rst) begin
+      if (sdram_rst) begin
+        settings_ok <= 1'b0;
+      end else if (sdram_settings_valid) begin
+        settings    <= sdram_settings_in;
+        settings_ok <= 1'b1;
+      end
     end
   end
 
@@ -243,7 +276,7 @@ module dedop_top
   logic [46:0] stats_sum_squares;
   logic        write_idle;
 
-  block_writer #(.CHANNELS(CHANNELS)) writer (
+  block_writer #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) writer (
     .clk               (sdram_clk),
     .rst               (sdram_rst),
     .lf_valid          (lf_valid),
@@ -256,6 +289,7 @@ module dedop_top
     .row_accept        (row_accept),
     .row_device        (row_device),
     .row_first         (row_first),
+    .row_copy          (row_copy),
     .row_end           (row_end),
     .row_ok            (row_ok),
     .link_down         (link_down),
@@ -273,6 +307,8 @@ module dedop_top
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
+    .mask_addr         (writer_mask_addr),
+    .mask_data         (writer_mask_data),
     .write_idle        (write_idle)
   );
 
@@ -299,7 +335,7 @@ module dedop_top
   logic               first_valid;
   logic [BLOCK_W-1:0] first_block;
 
-  buffer_manager manager (
+  buffer_manager #(.FIELD_UPGRADE(FIELD_UPGRADE)) manager (
     .clk             (sdram_clk),
     .rst             (sdram_rst),
     .settings        (settings),
@@ -335,6 +371,9 @@ module dedop_top
     .last_generation (last_generation),
     .writing         (block_writing),
     .reading         (block_reading),
+    .device_held     (device_held),
+    .device_copy     (device_copy),
+    .row_copy        (row_copy),
     .first_valid     (first_valid),
     .first_block     (first_block)
   );
@@ -355,7 +394,7 @@ module dedop_top
   logic        sdram_desc_valid, sdram_desc_ready;
   descriptor_t sdram_desc;
 
-  tile_reader #(.CHANNELS(CHANNELS)) reader (
+  tile_reader #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) reader (
     .clk               (sdram_clk),
     .rst               (sdram_rst),
     .read_start        (read_start),
@@ -375,6 +414,8 @@ module dedop_top
     .stats_tile        (stats_tile),
     .stats_sum         (stats_sum),
     .stats_sum_squares (stats_sum_squares),
+    .mask_addr         (reader_mask_addr),
+    .mask_data         (reader_mask_data),
     .cmd_valid         (read_cmd_valid),
     .cmd_ready         (read_cmd_ready),
     .cmd_page          (read_cmd_page),
@@ -602,7 +643,7 @@ module dedop_top
   logic [9:0]               record_fifo_level;
   logic                     record_fifo_cleared;
 
-  search_core #(.CHANNELS(CHANNELS)) search (
+  search_core #(.CHANNELS(CHANNELS), .FIELD_UPGRADE(FIELD_UPGRADE)) search (
     .clk             (core_clk),
     .rst             (core_rst),
     .sdram_reset     (sdram_reset_seen),
@@ -673,7 +714,7 @@ module dedop_top
   always_ff @(posedge sdram_clk)
     if (first_valid && first_ready) first_sent <= 1'b1;
 
-  record_closer closer (
+  record_closer #(.FIELD_UPGRADE(FIELD_UPGRADE)) closer (
     .clk            (eth_clk),
     .rst            (record_rst),
     .in_valid       (fifo_rec_valid),
@@ -742,12 +783,16 @@ module dedop_top
   // ==========================================================================
   // Ethernet
   // ==========================================================================
-  logic eth_block_sent, eth_inband_link;
+  logic        eth_block_sent, eth_inband_link;
+  logic        eth_mask_write;
+  logic [7:0]  eth_mask_addr;
+  logic [31:0] eth_mask_wdata, eth_mask_rdata;
 
   eth_top #(
     .CHANNELS         (CHANNELS),
     .PHY_RESET_CYCLES (PHY_RESET_CYCLES),
-    .POLL_CYCLES      (PHY_POLL_CYCLES)
+    .POLL_CYCLES      (PHY_POLL_CYCLES),
+    .FIELD_UPGRADE    (FIELD_UPGRADE)
   ) ethernet (
     .eth_clk            (eth_clk),
     .eth_rst            (eth_rst),
@@ -782,6 +827,10 @@ module dedop_top
     .settings_ready     (eth_settings_ready),
     .settings           (eth_settings),
     .sdram_in_reset     (reset_state[1]),
+    .mask_write         (eth_mask_write),
+    .mask_addr          (eth_mask_addr),
+    .mask_wdata         (eth_mask_wdata),
+    .mask_rdata         (eth_mask_rdata),
     .host_reset_toggle  (host_reset_toggle),
     .reset_state        (reset_state),
     .clock_status       (clock_status),
@@ -795,6 +844,23 @@ module dedop_top
 
   assign flash_wp_n   = 1'b1;
   assign flash_hold_n = 1'b1;
+
+  // mask pages, eth port A, sdram port B
+  if (FIELD_UPGRADE) begin : mask_ram
+    mask_pages pages (
+      .a_clk   (eth_clk),
+      .a_write (eth_mask_write),
+      .a_addr  (eth_mask_addr),
+      .a_wdata (eth_mask_wdata),
+      .a_rdata (eth_mask_rdata),
+      .b_clk   (sdram_clk),
+      .b_addr  (mask_page_addr),
+      .b_rdata (mask_page_data)
+    );
+  end else begin : no_mask_ram
+    assign eth_mask_rdata = 32'h0;
+    assign mask_page_data = 32'h0;
+  end
 
   // ==========================================================================
   // Status lights

@@ -161,7 +161,7 @@ class Case:
         """Commit a mask of groups 0 to 63 with the other fields. Its copy is
         filled at once, or from sample word `word` of the next row, and the
         next settings change applies it."""
-        assert 1 in self.builds and 0 not in self.builds
+        assert 0 not in self.builds
         settings = self.commit(mask=mask, **fields)
         self.stream.append(f"mask {mask:016x} {word}")
         if word < 0:
@@ -816,7 +816,7 @@ MASK_EVERY     = (1 << 64) - 1
 def masked_blocks(name, seed, first, masks):
     # Each block is committed with its own mask while the block before is
     # read, so the copy goes past one held copy and the current one.
-    case = Case(name, seed, MASK_TONES, builds=(1,))
+    case = Case(name, seed, MASK_TONES, builds=(1, 2))
     initial(case)
     for number, mask in enumerate(masks):
         settings = case.mask(mask)
@@ -832,7 +832,7 @@ def mask_read_and_written():
     # written with mask 2, and mask 3 is committed in row 10 of 701. Its
     # copy must go into the fourth copy, 700 keeps mask 1 to its last tile
     # and 702 takes mask 3.
-    case = Case("mask_read_and_written", 700, MASK_TONES, builds=(1,))
+    case = Case("mask_read_and_written", 700, MASK_TONES, builds=(1, 2))
     initial(case)
     s1 = case.mask(MASK_SEAM)
     case.command(f"settings {pack_settings(s1)}")
@@ -861,7 +861,7 @@ def mask_abort_copy():
     # 800. Mask 4 is copied from word 8 of that row, into the copy of 800,
     # while the reader drains. 800 ends in one gap with cause 5, 801 and 802
     # keep their masks and 803 takes mask 4.
-    case = Case("mask_abort_copy", 800, MASK_TONES, builds=(1,))
+    case = Case("mask_abort_copy", 800, MASK_TONES, builds=(1, 2))
     initial(case)
     s1 = case.mask(MASK_ONE)
     case.command(f"settings {pack_settings(s1)}")
@@ -884,6 +884,36 @@ def mask_abort_copy():
     case.searched(801, s2)
     case.searched(802, s3)
     case.searched(803, s4)
+    return case
+
+
+def mask_commits_in_block():
+    # Block 900 goes to device A with mask 1, and 901 to device B with mask
+    # 2 while 900 is read and held after two tiles. Masks 3 and 4 are both
+    # committed in row 10 of 901, so the copy of mask 4 must pass the current
+    # copy and the copies of both devices, including B's, which is no longer
+    # current. 901 keeps mask 2, mask 3 is never used and 902 takes mask 4.
+    case = Case("mask_commits_in_block", 900, MASK_TONES, builds=(1, 2))
+    initial(case)
+    s1 = case.mask(MASK_ONE)
+    case.command(f"settings {pack_settings(s1)}")
+    case.rows_of(900)
+    case.command("hold 1")
+    s2 = case.mask(MASK_SEAM)
+    case.command(f"settings {pack_settings(s2)}")
+    case.rows_of(901, 0, 9)
+    s3 = case.mask(MASK_EVEN)
+    case.command(f"settings {pack_settings(s3)}")
+    s4 = case.mask(MASK_TILE)
+    case.command(f"settings {pack_settings(s4)}")
+    case.command("hold 0")
+    case.rows_of(901, 10, 31)
+    case.command("idle 20000")
+    case.rows_of(902)
+    case.searched(900, s1)
+    case.searched(901, s2)
+    case.searched(902, s4)
+    case.blocks_lost(0)
     return case
 
 
@@ -920,6 +950,7 @@ CASES.update({
                                               [MASK_EVEN, MASK_ODD, MASK_EVERY, 0]),
     "mask_read_and_written": mask_read_and_written,
     "mask_abort_copy": mask_abort_copy,
+    "mask_commits_in_block": mask_commits_in_block,
 })
 
 # With the mask all zero the field upgrade must give release 1.0's

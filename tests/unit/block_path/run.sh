@@ -18,7 +18,7 @@ command -v verilator > /dev/null || fail "missing tool: verilator"
 python3 -c "import numpy" 2> /dev/null || fail "missing Python package: numpy"
 sdram=${SDRAM_DIR:-$root/rtl/sdram}
 sources=("$root/rtl/common/dedop_pkg.sv" "$root/rtl/common/sync_bits.sv" "$rtl/tile_gain.sv"
-         "$rtl/normalizer.sv" "$rtl/block_writer.sv" "$rtl/buffer_manager.sv" "$rtl/tile_reader.sv"
+         "$rtl/normalizer.sv" "$rtl/block_writer.sv" "$rtl/mask_store.sv" "$rtl/buffer_manager.sv" "$rtl/tile_reader.sv"
          "$sdram/sdram_relay.sv" "$sdram/sdram_sender.sv" "$sdram/sdram_port.sv" "$sdram/sdram_channel.sv"
          "$tb/sdram_port_model.sv" "$tb/tb_block_path.sv")
 for file in "${sources[@]}" "$root/model/__init__.py" "$root/model/scenario.py" "$tb/gen_cases.py"; do
@@ -34,19 +34,22 @@ rm -rf "$build/cases"
 runs=$(sed -n 's/^\([a-z_0-9]*\): .*, builds \([0-9 ]*\)$/\1 \2/p' "$build/cases.log")
 [ -n "$runs" ] || fail "FAIL no cases written, see $build/cases.log"
 
-# Release 1.0 and field upgrade builds, each made only if a case needs it
+# Builds 0 and 1 are FIELD_UPGRADE 0 and 1 with the testbench's mask store,
+# build 2 the upgrade with the RTL mask store. Each is made only if a case
+# needs it.
 passed=0
 failed=0
 built=()
-for upgrade in 0 1; do
+for upgrade in 0 1 2; do
   grep -qE "^[a-z_0-9]+( [0-9])* $upgrade( |$)" <<< "$runs" || continue
   rm -rf "$build/obj_$upgrade"
-  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style -GFIELD_UPGRADE=$upgrade \
+  if verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style \
+       -GFIELD_UPGRADE=$(( upgrade > 0 )) $([ "$upgrade" -eq 2 ] && echo +define+MASK_STORE_RTL) \
        --Mdir "$build/obj_$upgrade" --top-module tb_block_path "${sources[@]}" > "$build/build_$upgrade.log" 2>&1; then
     built+=("$upgrade")
   else
     grep -m 5 "%Error" "$build/build_$upgrade.log"
-    echo "FAIL build at FIELD_UPGRADE=$upgrade, see $build/build_$upgrade.log"
+    echo "FAIL build $upgrade, see $build/build_$upgrade.log"
     failed=$((failed + 1))
   fi
 done
@@ -56,8 +59,8 @@ done
 # ---------------------------------------------------------------------------
 # A case runs in a few seconds. One that hangs is stopped after 90 s and
 # fails for want of its result line. Each case keeps the seed of its place
-# in the list at both builds, and its run at the upgrade build logs as
-# <case>_upgrade.
+# in the list at every build, and its runs at builds 1 and 2 log as
+# <case>_upgrade and <case>_store.
 runs_of() {
   local seed=0
   while read -r name builds; do
@@ -65,6 +68,7 @@ runs_of() {
     for upgrade in $builds; do
       label=$name
       [ "$upgrade" -eq 1 ] && label=${name}_upgrade
+      [ "$upgrade" -eq 2 ] && label=${name}_store
       [[ " ${built[*]} " == *" $upgrade "* ]] && echo "$name $upgrade $label $seed"
     done
   done <<< "$runs"

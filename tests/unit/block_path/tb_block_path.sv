@@ -10,6 +10,14 @@ module tb_block_path #(
 );
   import dedop_pkg::*;
 
+  // The RTL mask store takes the place of the testbench's own only where
+  // MASK_STORE_RTL is defined, so builds without it need no mask_store.sv.
+`ifdef MASK_STORE_RTL
+  localparam bit MASK_STORE = 1'b1;
+`else
+  localparam bit MASK_STORE = 1'b0;
+`endif
+
   localparam int CHANNELS   = 4096;
   localparam int TILES      = CHANNELS / HOME;
   localparam int ROW_WORDS  = CHANNELS / 2;
@@ -73,6 +81,9 @@ module tb_block_path #(
   logic [1:0]  row_copy;
   logic [8:0]  writer_mask_addr, reader_mask_addr;
   logic [31:0] writer_mask_data, reader_mask_data;
+  logic [31:0] model_writer_data, model_reader_data;
+  settings_t   manager_settings;
+  logic        manager_settings_ok;
   logic [1:0]  device_held;
   logic [1:0]  device_copy [2];
 
@@ -130,8 +141,8 @@ module tb_block_path #(
   buffer_manager #(.FIELD_UPGRADE(FIELD_UPGRADE)) manager (
     .clk             (clk),
     .rst             (rst),
-    .settings        (settings),
-    .settings_ok     (settings_ok),
+    .settings        (manager_settings),
+    .settings_ok     (manager_settings_ok),
     .devices_ready   (devices_ready),
     .row_start       (row_start),
     .row_seq         (row_seq),
@@ -451,10 +462,13 @@ module tb_block_path #(
 
   logic [1:0] block_copy [64];
 
-  // The copy index is the sdram domain's own choice, so the model's
-  // snapshot leaves it out at the field upgrade.
+  // The page and the copy index are the two domains' own choices, so the
+  // model's snapshot leaves them out at the field upgrade.
   function automatic settings_t without_copy(input settings_t value);
-    if (FIELD_UPGRADE) value.mask_copy = '0;
+    if (FIELD_UPGRADE) begin
+      value.mask_page = 1'b0;
+      value.mask_copy = '0;
+    end
     return value;
   endfunction
 
@@ -1109,9 +1123,9 @@ module tb_block_path #(
 
   always @(posedge clk) begin
     writer_mask_pipe <= mask_copies[writer_mask_addr[8:7]][writer_mask_addr[6:0]];
-    writer_mask_data <= writer_mask_pipe;
+    model_writer_data <= writer_mask_pipe;
     reader_mask_pipe <= mask_copies[reader_mask_addr[8:7]][reader_mask_addr[6:0]];
-    reader_mask_data <= reader_mask_pipe;
+    model_reader_data <= reader_mask_pipe;
   end
 
   function automatic bit copy_held(input int copy);
@@ -1181,9 +1195,113 @@ module tb_block_path #(
       end
     end
 
+  // --------------------------------------------------------------------------
+  // RTL mask store
+  // --------------------------------------------------------------------------
+  // With MASK_STORE_RTL defined the testbench plays the eth side instead.
+  // A mask line writes the page that the last word did not name, and a
+  // settings change offers the word naming it and waits until it is taken.
+  logic [31:0] mask_pages [2][MASK_WORDS];
+  logic [7:0]  page_addr;
+  logic [31:0] page_data;
+  logic        word_valid = 1'b0;
+  logic        word_ready;
+  settings_t   word_value = '0;
+  bit          named_page = 1'b0;
+  bit          page_written = 1'b0;
+  int          words_taken = 0;
+
+`ifdef MASK_STORE_RTL
+  begin : rtl_store
+    settings_t store_settings;
+    logic      store_settings_ok;
+
+    mask_store store (
+      .clk         (clk),
+      .rst         (rst),
+      .word_valid  (word_valid),
+      .word        (word_value),
+      .word_ready  (word_ready),
+      .page_addr   (page_addr),
+      .page_data   (page_data),
+      .device_held (device_held),
+      .device_copy (device_copy),
+      .settings    (store_settings),
+      .settings_ok (store_settings_ok),
+      .writer_addr (writer_mask_addr),
+      .writer_data (writer_mask_data),
+      .reader_addr (reader_mask_addr),
+      .reader_data (reader_mask_data)
+    );
+
+    always @(posedge clk) page_data <= mask_pages[page_addr[7]][page_addr[6:0]];
+
+    // the protocol model's checks on the copies, on the store's own signals
+    always @(posedge clk)
+      if (!rst && store.writing && (store.target == store.current || copy_held(int'(store.target)))) begin
+        if (copy_errors < SHOW)
+          $display("FAIL cycle %0d: mask store writes copy %0d, which is current or held by a device", cycle,
+                   store.target);
+        copy_errors++;
+      end
+
+    assign manager_settings    = store_settings;
+    assign manager_settings_ok = store_settings_ok;
+  end
+`else
+  begin : model_store
+    assign writer_mask_data    = model_writer_data;
+    assign reader_mask_data    = model_reader_data;
+    assign manager_settings    = settings;
+    assign manager_settings_ok = settings_ok;
+    assign word_ready          = 1'b0;
+    assign page_addr           = '0;
+  end
+`endif
+
+  initial
+    for (int word = 0; word < MASK_WORDS; word++) begin
+      mask_pages[0][word] = '0;
+      mask_pages[1][word] = '0;
+    end
+
+  task automatic write_page(input logic [63:0] mask);
+    if (page_written) fatal_setup("a mask line before the last one was sent");
+    for (int word = 0; word < MASK_WORDS; word++)
+      mask_pages[!named_page][word] = word < 2 ? mask[32 * word +: 32] : $urandom;
+    page_written = 1'b1;
+    $display("cycle %0d: mask %h written into page %0d", cycle, mask, !named_page);
+  endtask
+
+  task automatic offer_word(input settings_t value);
+    if (page_written) begin
+      named_page   = !named_page;
+      page_written = 1'b0;
+    end
+    value.mask_page = named_page;
+
+    // Valid changes on the falling edge, so the rising edge that takes the
+    // word always sees it high.
+    @(negedge clk);
+    word_value <= value;
+    word_valid <= 1'b1;
+    do @(negedge clk); while (!word_ready);
+    @(negedge clk);
+    word_valid <= 1'b0;
+    @(posedge clk);
+    words_taken++;
+    $display("cycle %0d: settings word of generation %0d naming page %0d taken into copy %0d", cycle,
+             value.generation, named_page, manager_settings.mask_copy);
+  endtask
+
   // A settings change makes the filled copy current in the same edge, and
   // every settings word carries the current copy.
   task automatic set_settings(input settings_t value);
+    if (MASK_STORE) begin
+      offer_word(value);
+      settings <= value;
+      return;
+    end
     if (FIELD_UPGRADE) begin
       if (fill_active) fatal_setup("a settings change before its mask copy is filled");
       if (fill_ready) begin
@@ -1320,6 +1438,7 @@ module tb_block_path #(
         fields = $fscanf(file, "%h %d %d %d %h\n", seq, index, end_bits, mode, value);
         if (fields != 5 || index >= MAX_ROWS) fatal_setup("unparsed row line in stream.txt");
         if (mode != SET_NONE) begin
+          if (MASK_STORE) fatal_setup("settings inside a row need the model mask store");
           settings_next = value[$bits(settings_t)-1:0];
           settings_mode = mode;
         end
@@ -1365,7 +1484,8 @@ module tb_block_path #(
         // groups 0 to 63, copied now or from a sample word of the next row
         fields = $fscanf(file, "%h %d\n", value, count);
         if (fields != 2 || !FIELD_UPGRADE || fill_at >= 0) fatal_setup("unparsed or misplaced mask line in stream.txt");
-        if (count < 0) start_fill(value[63:0]);
+        if (MASK_STORE) write_page(value[63:0]);
+        else if (count < 0) start_fill(value[63:0]);
         else begin
           fill_mask = value[63:0];
           fill_at   = count;
@@ -1518,13 +1638,13 @@ module tb_block_path #(
     result(choice_errors == 0 && choices > 0,
            $sformatf("device choice at row 0: %0d blocks, %0d against the rules", choices, choice_errors));
     if (FIELD_UPGRADE) begin
-      if (fill_at >= 0 || fill_active || fill_ready) begin
+      if (fill_at >= 0 || fill_active || fill_ready || page_written) begin
         $display("FAIL a mask line was never applied");
         copy_errors++;
       end
       result(copy_errors == 0 && row_copy_errors == 0,
              $sformatf("mask copies: %0d filled, %0d words written into a current or held copy or no copy free, %0d rows written with another copy than their row 0",
-                       fills, copy_errors, row_copy_errors));
+                       MASK_STORE ? words_taken : fills, copy_errors, row_copy_errors));
     end
     result(slot_errors == 0,
            $sformatf("slot ownership: %0d writes or handovers of a slot the core holds", slot_errors));

@@ -714,12 +714,36 @@ module dedop_top
   always_ff @(posedge sdram_clk)
     if (first_valid && first_ready) first_sent <= 1'b1;
 
+  // The upgrade's record closer decodes the chain record type from the
+  // record FIFO's block RAM output, which leaves it too little of the eth_clk
+  // period, so the upgrade registers that output first. The stage resets
+  // with the closer and acts as one more entry of its input.
+  logic         closer_in_valid, closer_in_ready;
+  logic [127:0] closer_in_data;
+
+  if (FIELD_UPGRADE) begin : upgrade_record_stage
+    stream_stage #(.W(128)) record_stage (
+      .clk       (eth_clk),
+      .rst       (record_rst),
+      .in_valid  (fifo_rec_valid),
+      .in_ready  (fifo_rec_ready),
+      .in_data   (fifo_rec_data),
+      .out_valid (closer_in_valid),
+      .out_ready (closer_in_ready),
+      .out_data  (closer_in_data)
+    );
+  end else begin : release_1_0_record_path
+    assign closer_in_valid = fifo_rec_valid;
+    assign fifo_rec_ready  = closer_in_ready;
+    assign closer_in_data  = fifo_rec_data;
+  end
+
   record_closer #(.FIELD_UPGRADE(FIELD_UPGRADE)) closer (
     .clk            (eth_clk),
     .rst            (record_rst),
-    .in_valid       (fifo_rec_valid),
-    .in_ready       (fifo_rec_ready),
-    .in_data        (fifo_rec_data),
+    .in_valid       (closer_in_valid),
+    .in_ready       (closer_in_ready),
+    .in_data        (closer_in_data),
     .out_valid      (eth_rec_valid),
     .out_ready      (eth_rec_ready),
     .out_data       (eth_rec_data),

@@ -220,17 +220,25 @@ for name in "${names[@]}"; do
   [ -f "$case_dir/$name.result" ] && continue
   builds+=("$(upgrade_of "$name")")
 done
-for upgrade in $(printf '%s\n' "${builds[@]}" | sort -u); do
+# Both models build side by side, sharing the jobs.
+variants=$(printf '%s\n' "${builds[@]}" | sort -u)
+build_jobs=$(( jobs / $(echo "$variants" | wc -w) ))
+[ "$build_jobs" -ge 1 ] || build_jobs=1
+for upgrade in $variants; do
   variant=$(variant "$upgrade")
   obj=$out/obj_$variant
   rm -f "$obj/sim"
   echo "build: obj_$variant, FIELD_UPGRADE=$upgrade"
-  if ! verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
-       -GCHANNELS=$channels -GSTABLE_CYCLES=50 -GFIELD_UPGRADE=$upgrade "${coverage_options[@]}" \
-       --Mdir "$obj" -o sim -j "$jobs" \
-       "${sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
-       > "$out/build_$variant.log" 2>&1
-  then
+  verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module tb_top \
+    -GCHANNELS=$channels -GSTABLE_CYCLES=50 -GFIELD_UPGRADE=$upgrade "${coverage_options[@]}" \
+    --Mdir "$obj" -o sim -j "$build_jobs" \
+    "${sources[@]}" "${models[@]}" tests/top/phy_model.sv tests/top/tb_top.sv \
+    > "$out/build_$variant.log" 2>&1 &
+done
+wait
+for upgrade in $variants; do
+  variant=$(variant "$upgrade")
+  if [ ! -x "$out/obj_$variant/sim" ]; then
     grep -m 10 "%Error" "$out/build_$variant.log"
     fail "build of obj_$variant, see $out/build_$variant.log"
   fi

@@ -3,11 +3,14 @@
 # ooc_core.sh
 # Search core with its tile buffer, out of context
 # ============================================================================
-# usage: flow/ooc_core.sh [SEED...]   (default seeds 1 2 3, run side by side)
+# usage: [FIELD_UPGRADE=1] flow/ooc_core.sh [SEED...]
+#        (default seeds 1 2 3, run side by side, release 1.0 core)
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+upgrade=${FIELD_UPGRADE:-0}
 out=$root/build/ooc/search_core_tiles
+[ "$upgrade" = 1 ] && out=$root/build/ooc/search_core_tiles_upgrade
 mkdir -p "$out"
 seeds=(1 2 3)
 [ $# -gt 0 ] && seeds=("$@")
@@ -22,11 +25,15 @@ files=(
   "$root/rtl/core/shear_reader.sv"
   "$root/rtl/core/taylor_engine.sv"
   "$root/rtl/core/hit_finder.sv"
+)
+[ "$upgrade" = 1 ] && files+=("$root/rtl/core/chain_matcher.sv")
+files+=(
   "$root/rtl/core/search_core.sv"
   "$root/flow/search_core_tiles.sv"
 )
 
-yosys -q -l "$out/synth.log" -p "read_slang ${files[*]} --top search_core_tiles; \
+yosys -q -l "$out/synth.log" -p "read_slang ${files[*]} --top search_core_tiles \
+  -G FIELD_UPGRADE=$upgrade; \
   synth_ecp5 -nowidelut -top search_core_tiles -json $out/search_core_tiles.json; stat" > /dev/null \
   || { echo "ooc_core: synthesis failed, see $out/synth.log"; exit 1; }
 

@@ -5,7 +5,9 @@
 
 module search_core_tiles
   import dedop_pkg::*;
-(
+#(
+  parameter bit FIELD_UPGRADE = 1'b0
+) (
   input  logic                     wr_clk,
   input  logic                     wr_en,
   input  logic                     wr_slot,
@@ -47,7 +49,9 @@ module search_core_tiles
     .rd_data (rd_data)
   );
 
-  search_core search (
+  search_core #(
+    .FIELD_UPGRADE (FIELD_UPGRADE)
+  ) search (
     .clk             (clk),
     .rst             (rst),
     .sdram_reset     (sdram_reset),

@@ -12,11 +12,15 @@ module chain_matcher
   input  logic        rst,
   input  logic        clear,
 
-  // records in block order, with the settings of their block
+  // Records in block order, with the settings of their block. in_first
+  // marks the first hit of a block (after a block or gap record, a clear,
+  // or a hit of another block). The sender forms it a stage ahead, because
+  // the block compare does not fit ahead of the queue writes.
   input  logic        in_valid,
   output logic        in_ready,
   input  record_t     in_data,
   input  logic        in_enable,
+  input  logic        in_first,
   input  logic [3:0]  in_chan_tol,
   input  logic [3:0]  in_drift_tol,
 
@@ -182,16 +186,12 @@ module chain_matcher
   logic                queue_full;
   logic                accept;
   logic [7:0]          in_type;
-  logic                in_hit, in_closing, in_first;
-  logic                opened;
-  logic [BLOCK_W-1:0]  open_block;
+  logic                in_hit;
   lookup_t             in_lookup;
   held_t               held;
 
   assign in_type    = in_data[127:120];
   assign in_hit     = in_type == REC_HIT;
-  assign in_closing = in_type == REC_BLOCK || in_type == REC_GAP;
-  assign in_first   = in_hit && (!opened || in_data[95:64] != open_block);
   assign in_ready   = !rst && !clear && !queue_full;
   assign accept     = in_valid && in_ready;
 
@@ -233,24 +233,13 @@ module chain_matcher
       kind_queue[queue_write[QUEUE_LOG2-1:0]] <= in_kind;
   end
 
-  // A hit opens its block, and a block or gap record closes it
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+    if (rst)
       queue_write <= '0;
-      opened      <= 1'b0;
-      open_block  <= '0;
-    end else if (clear) begin
+    else if (clear)
       queue_write <= '0;
-      opened      <= 1'b0;
-    end else if (accept) begin
+    else if (accept)
       queue_write <= queue_write + 1'b1;
-      if (in_hit) begin
-        opened     <= 1'b1;
-        open_block <= in_data[95:64];
-      end else if (in_closing) begin
-        opened <= 1'b0;
-      end
-    end
   end
 
   // ==========================================================================
@@ -432,8 +421,11 @@ module chain_matcher
     logic                    queued_valid, queued_load, queued_none, queued_all;
     logic                    second_now, land_now, head_next, second_next, land_next;
     logic [3:0]              steps;
+    logic                    settled, level_any, steps_full;
+    logic                    search_busy, search_deciding, search_turn;
 
-    search_t                 search;
+    search_t                 search, next_search;
+    logic [1:0]              next_fresh;
     logic [COUNT_W-1:0]      search_low, search_high, search_mid, search_left, search_right;
     logic [COUNT_W-1:0]      search_start, search_next, search_result, search_found;
     logic                    search_left_last, search_right_last, search_below, search_done;
@@ -485,14 +477,16 @@ module chain_matcher
     assign bound_take  = !bound_valid || emit;
     assign queued_load = (!queued_valid || bound_take) && bound_read != span_write;
 
-    // step, emit or search
-    assign active    = bound_valid && search == SEARCH_IDLE && fresh == '0;
+    // Step, emit or search. The state, level and step tests are kept in
+    // flags of their own, so that emit and pop, which enable the bound
+    // registers, are two gates from flip-flops.
+    assign active    = bound_valid && settled;
     // factored so that the compare feeds one gate of pop and launch
-    assign may_pop   = active && !none_left && level != '0 && !bound_none;
-    assign may_jump  = !one_left && steps == 4'(GAP_STEPS);
+    assign may_pop   = active && !none_left && level_any && !bound_none;
+    assign may_jump  = !one_left && steps_full;
     assign launch    = may_pop && may_jump && pass_head;
     assign pop       = may_pop && !may_jump && pass_head;
-    assign emit      = active && (none_left || (level != '0 && !pass_head));
+    assign emit      = active && (none_left || (level_any && !pass_head));
     assign restart   = restart_pending || search == SEARCH_FINISH;
 
     assign issue = search == SEARCH_IDLE && !restart && fetch != limit
@@ -528,6 +522,51 @@ module chain_matcher
 
         if (emit)
           found_write <= found_write + 1'b1;
+      end
+    end
+
+    // flags of the state, level and step count
+    always_comb begin
+      case (search)
+        SEARCH_IDLE:   next_search = launch ? SEARCH_ISSUE : SEARCH_IDLE;
+        SEARCH_ISSUE:  next_search = SEARCH_WAIT;
+        SEARCH_WAIT:   next_search = SEARCH_LAND;
+        SEARCH_LAND:   next_search = SEARCH_DECIDE;
+        SEARCH_DECIDE: next_search = search_done ? SEARCH_FINISH : SEARCH_WAIT;
+        default:       next_search = SEARCH_IDLE;
+      endcase
+      if (clear)
+        next_search = SEARCH_IDLE;
+
+      if (clear)
+        next_fresh = 2'd0;
+      else if (restart)
+        next_fresh = 2'd2;
+      else if (fresh == 2'd2)
+        next_fresh = 2'd1;
+      else if (fresh == 2'd1)
+        next_fresh = 2'd0;
+      else
+        next_fresh = fresh;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        settled         <= 1'b1;
+        level_any       <= 1'b0;
+        steps_full      <= 1'b0;
+        search_busy     <= 1'b0;
+        search_deciding <= 1'b0;
+        search_turn     <= 1'b0;
+      end else begin
+        settled         <= next_search == SEARCH_IDLE && next_fresh == '0;
+        search_busy     <= next_search != SEARCH_IDLE;
+        search_deciding <= next_search == SEARCH_DECIDE;
+        // a decide always follows the land that sets search_below
+        search_turn     <= next_search == SEARCH_DECIDE && land_now;
+        level_any       <= !(clear || restart) && (pop ? level_popped : level_kept) != '0;
+        steps_full      <= !clear && !emit && (steps == 4'(GAP_STEPS)
+                                               || (pop && steps == 4'(GAP_STEPS - 1)));
       end
     end
 
@@ -611,28 +650,18 @@ module chain_matcher
                            && (search_below ? search_right_last : search_left_last);
     assign search_result = search_below ? search_next : search_mid;
 
-    // next probe to the right is chosen at the RAM address, the other
-    // choices ahead of it
-    assign edge_turn[side]    = search == SEARCH_DECIDE && search_below;
+    // Next probe to the right is chosen at the RAM address, the other
+    // choices ahead of it. The state is decoded into flags a cycle ahead.
+    assign edge_turn[side]    = search_turn;
     assign edge_right[side]   = search_right[INDEX_W-1:0];
-    assign edge_address[side] = search == SEARCH_DECIDE ? search_left[INDEX_W-1:0]
-                              : search != SEARCH_IDLE ? search_mid[INDEX_W-1:0] : fetch[INDEX_W-1:0];
+    assign edge_address[side] = search_deciding ? search_left[INDEX_W-1:0]
+                              : search_busy ? search_mid[INDEX_W-1:0] : fetch[INDEX_W-1:0];
 
     always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+      if (rst)
         search <= SEARCH_IDLE;
-      end else if (clear) begin
-        search <= SEARCH_IDLE;
-      end else begin
-        case (search)
-          SEARCH_IDLE:   if (launch) search <= SEARCH_ISSUE;
-          SEARCH_ISSUE:  search <= SEARCH_WAIT;
-          SEARCH_WAIT:   search <= SEARCH_LAND;
-          SEARCH_LAND:   search <= SEARCH_DECIDE;
-          SEARCH_DECIDE: search <= search_done ? SEARCH_FINISH : SEARCH_WAIT;
-          default:       search <= SEARCH_IDLE;
-        endcase
-      end
+      else
+        search <= next_search;
     end
 
     always_ff @(posedge clk) begin
@@ -831,9 +860,22 @@ module chain_matcher
   logic [19:0]          best_rank, rank5;
   link_t                best_link, chosen;
 
+  // The power compare is made a stage ahead, against the entry now in
+  // stage 5 and against the best, and the choice of this cycle selects
+  // between them. It keeps the carry chain off the enables of best_link.
+  logic power_above_entry, power_above_best, chose5, power_above;
+
+  always_ff @(posedge clk) begin
+    power_above_entry <= entry4.power > entry5.power;
+    power_above_best  <= entry4.power > best_rank[15:0];
+    chose5            <= slot_valid[5] && better;
+  end
+
+  assign power_above = chose5 ? power_above_entry : power_above_best;
   assign rank5  = {~distance5, entry5.power};
   assign keep   = !first5 && best_valid;
-  assign better = qualify5 && (!keep || rank5 > best_rank);
+  assign better = qualify5 && (!keep || ~distance5 > best_rank[19:16]
+                               || (~distance5 == best_rank[19:16] && power_above));
 
   always_comb begin
     chosen = best_link;

@@ -674,6 +674,7 @@ module search_core
     typedef struct packed {
       record_t    data;
       logic       enable;
+      logic       first;
       logic [3:0] chan_tol;
       logic [3:0] drift_tol;
     } staged_t;
@@ -698,11 +699,36 @@ module search_core
     // record order's output is registered first, with a skid entry that
     // keeps stage_free a flip-flop. The flush empties both, as it does the
     // matcher.
-    logic    staged_valid, spare_valid, stage_free;
-    staged_t staged, spare, offered;
+    logic               staged_valid, spare_valid, stage_free;
+    staged_t            staged, spare, offered;
+    logic               offered_first, pushed_open;
+    logic [BLOCK_W-1:0] pushed_block;
 
     assign stage_free = !spare_valid;
-    assign offered    = {push_data, chain_enable, chain_chan_tol, chain_drift_tol};
+    assign offered    = {push_data, chain_enable, offered_first, chain_chan_tol, chain_drift_tol};
+
+    // First hit of a block, in push order, which is the matcher's order. A
+    // hit opens its block, and a block or gap record closes it. A hit is
+    // always pushed from hit_data, which is compared directly, ahead of the
+    // push_data select.
+    assign offered_first = push_data[127:120] == REC_HIT
+                           && (!pushed_open || hit_data[95:64] != pushed_block);
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        pushed_open  <= 1'b0;
+        pushed_block <= '0;
+      end else if (flushing) begin
+        pushed_open  <= 1'b0;
+      end else if (push) begin
+        if (push_data[127:120] == REC_HIT) begin
+          pushed_open  <= 1'b1;
+          pushed_block <= hit_data[95:64];
+        end else if (push_data[127:120] == REC_BLOCK || push_data[127:120] == REC_GAP) begin
+          pushed_open  <= 1'b0;
+        end
+      end
+    end
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
@@ -734,6 +760,7 @@ module search_core
       .in_ready        (matcher_ready),
       .in_data         (staged.data),
       .in_enable       (staged.enable),
+      .in_first        (staged.first),
       .in_chan_tol     (staged.chan_tol),
       .in_drift_tol    (staged.drift_tol),
       .out_valid       (chained_valid),

@@ -30,6 +30,7 @@ module tb_chain_matcher;
   logic       in_ready;
   record_t    in_data = '0;
   logic       in_enable = 1'b0;
+  logic       in_first;
   logic [3:0] in_chan_tol = '0;
   logic [3:0] in_drift_tol = '0;
   logic       out_valid;
@@ -40,6 +41,26 @@ module tb_chain_matcher;
 
   always #(PERIOD / 2) clk = ~clk;
 
+  // First hit of a block, formed from the records taken, as the search core
+  // forms it from the records it sends
+  logic        sent_open = 1'b0;
+  logic [31:0] sent_block = '0;
+
+  assign in_first = in_data[127:120] == REC_HIT && (!sent_open || in_data[95:64] != sent_block);
+
+  always @(posedge clk) begin
+    if (rst || clear) begin
+      sent_open <= 1'b0;
+    end else if (in_valid && in_ready) begin
+      if (in_data[127:120] == REC_HIT) begin
+        sent_open  <= 1'b1;
+        sent_block <= in_data[95:64];
+      end else if (in_data[127:120] == REC_BLOCK || in_data[127:120] == REC_GAP) begin
+        sent_open <= 1'b0;
+      end
+    end
+  end
+
   chain_matcher #(.TABLE(1024)) u_matcher (
     .clk             (clk),
     .rst             (rst),
@@ -48,6 +69,7 @@ module tb_chain_matcher;
     .in_ready        (in_ready),
     .in_data         (in_data),
     .in_enable       (in_enable),
+    .in_first        (in_first),
     .in_chan_tol     (in_chan_tol),
     .in_drift_tol    (in_drift_tol),
     .out_valid       (out_valid),

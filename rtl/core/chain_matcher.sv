@@ -261,6 +261,7 @@ module chain_matcher
   logic signed [POS_W-1:0]  look_bound [2];
   logic [POS_W-1:0]         look_reach;
   logic [SPAN_LOG2:0]       span_write, span_read;
+  logic                     span_load;
   logic                     handed;
   logic signed [POS_W-1:0]  handed_bound [2];
   probe_t                   handed_probe;
@@ -353,11 +354,18 @@ module chain_matcher
     read_entry <= entries[{!cur_bank, read_address}];
   end
 
+  // The start channels are kept in a DP16KD as x18 with the output register
+  // of each port in use, which keeps the block RAM's slow clock-to-output
+  // inside the RAM. A read lands two cycles after its address.
+  if (INDEX_W > 10 || CHAN_W > 18)
+    $error("chain_matcher: the start channel RAM holds 1,024 entries of 18 bits");
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_starts
-    (* no_rw_check *) logic [CHAN_W-1:0] starts [2 ** INDEX_W];
     logic [INDEX_W-1:0] address_a, address_b;
     logic               write_a;
-    logic [CHAN_W-1:0]  data_a, data_b, land_a, land_b;
+    logic [17:0]        land_a, land_b;
+    logic [9:0]         word_a, word_b;
+    logic [17:0]        write_word;
 
     assign write_a   = table_write && table_bank == 1'(bank);
     // the late probe decision comes last
@@ -365,24 +373,55 @@ module chain_matcher
                      : table_bank == 1'(bank) ? table_index : edge_address[0];
     assign address_b = edge_turn[1] ? edge_right[1] : edge_address[1];
 
-    always_ff @(posedge clk) begin
-      if (write_a)
-        starts[address_a] <= table_entry.start;
-      data_a <= starts[address_a];
-      data_b <= starts[address_b];
-      land_a <= data_a;
-      land_b <= data_b;
-    end
+    assign word_a     = 10'(address_a);
+    assign word_b     = 10'(address_b);
+    assign write_word = 18'(table_entry.start);
+
+    DP16KD #(
+      .DATA_WIDTH_A (18),
+      .DATA_WIDTH_B (18),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
+      .RESETMODE    ("SYNC"),
+      .CSDECODE_A   ("0b000"),
+      .CSDECODE_B   ("0b000"),
+      .WRITEMODE_A  ("READBEFOREWRITE"),
+      .WRITEMODE_B  ("NORMAL")
+    ) starts (
+      .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]), .DIA14(write_word[14]),
+      .DIA13(write_word[13]), .DIA12(write_word[12]), .DIA11(write_word[11]), .DIA10(write_word[10]),
+      .DIA9(write_word[9]), .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+      .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]), .DIA2(write_word[2]),
+      .DIA1(write_word[1]), .DIA0(write_word[0]), .ADA13(word_a[9]), .ADA12(word_a[8]),
+      .ADA11(word_a[7]), .ADA10(word_a[6]), .ADA9(word_a[5]), .ADA8(word_a[4]), .ADA7(word_a[3]),
+      .ADA6(word_a[2]), .ADA5(word_a[1]), .ADA4(word_a[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1),
+      .ADA0(1'b1), .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(write_a), .RSTA(1'b0), .CSA2(1'b0),
+      .CSA1(1'b0), .CSA0(1'b0), .DOA17(land_a[17]), .DOA16(land_a[16]), .DOA15(land_a[15]),
+      .DOA14(land_a[14]), .DOA13(land_a[13]), .DOA12(land_a[12]), .DOA11(land_a[11]),
+      .DOA10(land_a[10]), .DOA9(land_a[9]), .DOA8(land_a[8]), .DOA7(land_a[7]), .DOA6(land_a[6]),
+      .DOA5(land_a[5]), .DOA4(land_a[4]), .DOA3(land_a[3]), .DOA2(land_a[2]), .DOA1(land_a[1]),
+      .DOA0(land_a[0]),
+
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0),
+      .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0),
+      .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0), .ADB13(word_b[9]), .ADB12(word_b[8]),
+      .ADB11(word_b[7]), .ADB10(word_b[6]), .ADB9(word_b[5]), .ADB8(word_b[4]), .ADB7(word_b[3]),
+      .ADB6(word_b[2]), .ADB5(word_b[1]), .ADB4(word_b[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0),
+      .ADB0(1'b0), .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0),
+      .CSB1(1'b0), .CSB0(1'b0), .DOB17(land_b[17]), .DOB16(land_b[16]), .DOB15(land_b[15]),
+      .DOB14(land_b[14]), .DOB13(land_b[13]), .DOB12(land_b[12]), .DOB11(land_b[11]),
+      .DOB10(land_b[10]), .DOB9(land_b[9]), .DOB8(land_b[8]), .DOB7(land_b[7]), .DOB6(land_b[6]),
+      .DOB5(land_b[5]), .DOB4(land_b[4]), .DOB3(land_b[3]), .DOB2(land_b[2]), .DOB1(land_b[1]),
+      .DOB0(land_b[0])
+    );
   end
 
-  // The RAM outputs land in registers of their own before the bank select,
-  // because the block RAM's clock-to-output leaves no room for logic.
   logic [CHAN_W-1:0]     landed [2][2];
 
-  assign landed[0][0] = g_starts[0].land_a;
-  assign landed[0][1] = g_starts[1].land_a;
-  assign landed[1][0] = g_starts[0].land_b;
-  assign landed[1][1] = g_starts[1].land_b;
+  assign landed[0][0] = CHAN_W'(g_starts[0].land_a);
+  assign landed[0][1] = CHAN_W'(g_starts[1].land_a);
+  assign landed[1][0] = CHAN_W'(g_starts[0].land_b);
+  assign landed[1][1] = CHAN_W'(g_starts[1].land_b);
   assign edge_data[0] = cur_bank ? landed[0][0] : landed[0][1];
   assign edge_data[1] = cur_bank ? landed[1][0] : landed[1][1];
 
@@ -692,8 +731,29 @@ module chain_matcher
       endcase
     end
 
+    // An answer is waiting when found_write differs from span_read. The
+    // flag is kept in a register, formed from their difference and the
+    // moves of this cycle, so that span_load starts from flip-flops.
+    logic [SPAN_LOG2:0] waiting;
+    logic               answered;
+
+    assign waiting = found_write - span_read;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)
+        answered <= 1'b0;
+      else if (clear)
+        answered <= 1'b0;
+      else if (emit && !span_load)
+        answered <= 1'b1;
+      else if (span_load && !emit)
+        answered <= waiting > (SPAN_LOG2+1)'(1);
+      else
+        answered <= waiting != '0;
+    end
+
     assign edge_found[side] = found[span_read[SPAN_LOG2-1:0]];
-    assign edge_ready[side] = found_write != span_read;
+    assign edge_ready[side] = answered;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -710,7 +770,7 @@ module chain_matcher
   // ==========================================================================
   // One slot per cycle: every entry of the span, or one empty slot for a hit
   // whose span is empty. A hit starts only with room for its result.
-  logic                span_load, span_valid, span_take;
+  logic                span_valid, span_take;
   logic                reading, read_first, read_last, read_any;
   logic [COUNT_W-1:0]  span_low, span_high;
   logic [COUNT_W:0]    span_left;

@@ -709,9 +709,9 @@ module search_core
 
     // First hit of a block, in push order, which is the matcher's order. A
     // hit opens its block, and a block or gap record closes it. A hit is
-    // always pushed from hit_data, which is compared directly, ahead of the
-    // push_data select.
-    assign offered_first = push_data[127:120] == REC_HIT
+    // pushed only in HITS and from hit_data, which is decoded directly, so
+    // the push_data select stays off this path.
+    assign offered_first = state == HITS && hit_data[127:120] == REC_HIT
                            && (!pushed_open || hit_data[95:64] != pushed_block);
 
     always_ff @(posedge clk or posedge rst) begin

@@ -4,6 +4,7 @@ rtl/common/sync_bits.sv
 rtl/common/reset_sync.sv
 rtl/common/async_fifo.sv
 rtl/common/toggle_xfer.sv
+rtl/common/mask_pages.sv
 rtl/common/stream_stage.sv
 rtl/top/clock_gen.sv
 rtl/top/reset_ctrl.sv
@@ -24,12 +25,14 @@ rtl/sdram/sdram_channel.sv
 rtl/block/tile_gain.sv
 rtl/block/normalizer.sv
 rtl/block/block_writer.sv
+rtl/block/mask_store.sv
 rtl/block/buffer_manager.sv
 rtl/block/tile_reader.sv
 rtl/core/tile_buffer.sv
 rtl/core/shear_reader.sv
 rtl/core/taylor_engine.sv
 rtl/core/hit_finder.sv
+rtl/core/chain_matcher.sv
 rtl/core/search_core.sv
 rtl/eth/eth_pkg.sv
 rtl/eth/rgmii_tx.sv

@@ -19,7 +19,7 @@ done
 
 sources=("$rtl/common/dedop_pkg.sv" "$rtl/common/sync_bits.sv" "$rtl/common/toggle_xfer.sv"
          "$rtl/common/mask_pages.sv" "$rtl/eth/eth_pkg.sv" "$rtl/eth/reg_bank.sv"
-         "$rtl/block/mask_store.sv")
+         "$rtl/block/mask_store.sv" "$root/sim/ecp5/DP16KD.sv")
 for file in "${sources[@]}" "$here/tb_mask_handoff.sv"; do
   [ -f "$file" ] || fail "missing file: $file"
 done

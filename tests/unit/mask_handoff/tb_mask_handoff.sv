@@ -351,6 +351,7 @@ module tb_mask_handoff;
   // Writes the shadow words that differ from the model, 64 at most at a time.
   task automatic write_shadow(input logic [4095:0] mask);
     int first, last;
+    request_aborted = 1'b0;
     first = -1;
     for (int i = 0; i < 128; i++)
       if (mask_word(mask, i) != mask_word(shadow_model, i)) begin

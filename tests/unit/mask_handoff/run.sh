@@ -13,6 +13,9 @@ mkdir -p "$build"
 
 fail() { echo "$1"; echo "0 passed, 1 failed"; exit 1; }
 
+full=0
+if [ "${1:-}" = "--full" ]; then full=1; elif [ -n "${1:-}" ]; then fail "unknown option: $1"; fi
+
 for tool in verilator timeout; do
   command -v $tool > /dev/null || fail "missing tool: $tool"
 done
@@ -27,7 +30,10 @@ done
 # ---------------------------------------------------------------------------
 # Build
 # ---------------------------------------------------------------------------
-if ! verilator --binary --timing -O2 -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
+# The 4096-bit mask arrays expand into one C++ file of about 180 MB. It is
+# compiled at -O0, which builds in about half the time of -Os.
+if ! verilator --binary --timing -O2 -j 1 -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+     -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
      --Mdir "$build/obj" --top-module tb_mask_handoff \
      "${sources[@]}" "$here/tb_mask_handoff.sv" > "$build/build.log" 2>&1; then
   grep -m 10 "%Error" "$build/build.log"
@@ -40,7 +46,16 @@ fi
 # S17 and S23 need a copy longer than the page write of the next commit, so
 # they also run with sdram_clk at 40 MHz, which opens that window. At the
 # real clocks no commit can wait behind a word in flight.
-runs=(
+runs_ci=(
+  "registers      registers  1"
+  "s17_slow       s17        3  +sdram_period=25000"
+  "sweep_short    sweep      5  +sdram_period=25000 +points=200"
+  "s20_short      s20        6  +points=48"
+  "s22            s22        7"
+  "s23_slow       s23        9  +sdram_period=25000"
+  "random_short   random    10  +points=20"
+)
+runs_full=(
   "registers      registers  1"
   "s17            s17        2"
   "s17_slow       s17        3  +sdram_period=25000"
@@ -53,6 +68,7 @@ runs=(
   "random         random    10"
   "random_slow    random    11  +sdram_period=25000 +points=40"
 )
+if [ "$full" -eq 1 ]; then runs=("${runs_full[@]}"); else runs=("${runs_ci[@]}"); fi
 runs_selected=()
 for run in "${runs[@]}"; do
   read -r name _ <<< "$run"

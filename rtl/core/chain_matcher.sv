@@ -12,11 +12,15 @@ module chain_matcher
   input  logic        rst,
   input  logic        clear,
 
-  // records in block order, with the settings of their block
+  // Records in block order, with the settings of their block. in_first
+  // marks the first hit of a block (after a block or gap record, a clear,
+  // or a hit of another block). The sender forms it a stage ahead, because
+  // the block compare does not fit ahead of the queue writes.
   input  logic        in_valid,
   output logic        in_ready,
   input  record_t     in_data,
   input  logic        in_enable,
+  input  logic        in_first,
   input  logic [3:0]  in_chan_tol,
   input  logic [3:0]  in_drift_tol,
 
@@ -27,7 +31,10 @@ module chain_matcher
 
   // outcome of each closing record at the record FIFO, in order
   input  logic        closed_valid,
-  input  logic        closed_as_block
+  input  logic        closed_as_block,
+
+  // no record held, from the input queue to the output register
+  output logic        empty
 );
 
   localparam int INDEX_W   = TABLE > 1 ? $clog2(TABLE) : 1;
@@ -40,8 +47,6 @@ module chain_matcher
   localparam int QUEUE_LOG2  = 5;
   localparam int SPAN_LOG2   = 4;
   localparam int RESULT_LOG2 = 4;
-
-  localparam logic [7:0] REC_CHAIN = 8'h04;
 
   // --------------------------------------------------------------------------
   // Types
@@ -181,16 +186,12 @@ module chain_matcher
   logic                queue_full;
   logic                accept;
   logic [7:0]          in_type;
-  logic                in_hit, in_closing, in_first;
-  logic                opened;
-  logic [BLOCK_W-1:0]  open_block;
+  logic                in_hit;
   lookup_t             in_lookup;
   held_t               held;
 
   assign in_type    = in_data[127:120];
   assign in_hit     = in_type == REC_HIT;
-  assign in_closing = in_type == REC_BLOCK || in_type == REC_GAP;
-  assign in_first   = in_hit && (!opened || in_data[95:64] != open_block);
   assign in_ready   = !rst && !clear && !queue_full;
   assign accept     = in_valid && in_ready;
 
@@ -232,24 +233,13 @@ module chain_matcher
       kind_queue[queue_write[QUEUE_LOG2-1:0]] <= in_kind;
   end
 
-  // A hit opens its block, and a block or gap record closes it
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
+    if (rst)
       queue_write <= '0;
-      opened      <= 1'b0;
-      open_block  <= '0;
-    end else if (clear) begin
+    else if (clear)
       queue_write <= '0;
-      opened      <= 1'b0;
-    end else if (accept) begin
+    else if (accept)
       queue_write <= queue_write + 1'b1;
-      if (in_hit) begin
-        opened     <= 1'b1;
-        open_block <= in_data[95:64];
-      end else if (in_closing) begin
-        opened <= 1'b0;
-      end
-    end
   end
 
   // ==========================================================================
@@ -271,6 +261,7 @@ module chain_matcher
   logic signed [POS_W-1:0]  look_bound [2];
   logic [POS_W-1:0]         look_reach;
   logic [SPAN_LOG2:0]       span_write, span_read;
+  logic                     span_load;
   logic                     handed;
   logic signed [POS_W-1:0]  handed_bound [2];
   probe_t                   handed_probe;
@@ -363,11 +354,18 @@ module chain_matcher
     read_entry <= entries[{!cur_bank, read_address}];
   end
 
+  // The start channels are kept in a DP16KD as x18 with the output register
+  // of each port in use, which keeps the block RAM's slow clock-to-output
+  // inside the RAM. A read lands two cycles after its address.
+  if (INDEX_W > 10 || CHAN_W > 18)
+    $error("chain_matcher: the start channel RAM holds 1,024 entries of 18 bits");
+
   for (genvar bank = 0; bank < 2; bank++) begin : g_starts
-    (* no_rw_check *) logic [CHAN_W-1:0] starts [2 ** INDEX_W];
     logic [INDEX_W-1:0] address_a, address_b;
     logic               write_a;
-    logic [CHAN_W-1:0]  data_a, data_b, land_a, land_b;
+    logic [17:0]        land_a, land_b;
+    logic [9:0]         word_a, word_b;
+    logic [17:0]        write_word;
 
     assign write_a   = table_write && table_bank == 1'(bank);
     // the late probe decision comes last
@@ -375,20 +373,57 @@ module chain_matcher
                      : table_bank == 1'(bank) ? table_index : edge_address[0];
     assign address_b = edge_turn[1] ? edge_right[1] : edge_address[1];
 
-    always_ff @(posedge clk) begin
-      if (write_a)
-        starts[address_a] <= table_entry.start;
-      data_a <= starts[address_a];
-      data_b <= starts[address_b];
-      land_a <= data_a;
-      land_b <= data_b;
-    end
+    assign word_a     = 10'(address_a);
+    assign word_b     = 10'(address_b);
+    assign write_word = 18'(table_entry.start);
+
+    DP16KD #(
+      .DATA_WIDTH_A (18),
+      .DATA_WIDTH_B (18),
+      .REGMODE_A    ("OUTREG"),
+      .REGMODE_B    ("OUTREG"),
+      .RESETMODE    ("SYNC"),
+      .CSDECODE_A   ("0b000"),
+      .CSDECODE_B   ("0b000"),
+      .WRITEMODE_A  ("READBEFOREWRITE"),
+      .WRITEMODE_B  ("NORMAL")
+    ) starts (
+      .DIA17(write_word[17]), .DIA16(write_word[16]), .DIA15(write_word[15]), .DIA14(write_word[14]),
+      .DIA13(write_word[13]), .DIA12(write_word[12]), .DIA11(write_word[11]), .DIA10(write_word[10]),
+      .DIA9(write_word[9]), .DIA8(write_word[8]), .DIA7(write_word[7]), .DIA6(write_word[6]),
+      .DIA5(write_word[5]), .DIA4(write_word[4]), .DIA3(write_word[3]), .DIA2(write_word[2]),
+      .DIA1(write_word[1]), .DIA0(write_word[0]), .ADA13(word_a[9]), .ADA12(word_a[8]),
+      .ADA11(word_a[7]), .ADA10(word_a[6]), .ADA9(word_a[5]), .ADA8(word_a[4]), .ADA7(word_a[3]),
+      .ADA6(word_a[2]), .ADA5(word_a[1]), .ADA4(word_a[0]), .ADA3(1'b0), .ADA2(1'b0), .ADA1(1'b1),
+      .ADA0(1'b1), .CEA(1'b1), .OCEA(1'b1), .CLKA(clk), .WEA(write_a), .RSTA(1'b0), .CSA2(1'b0),
+      .CSA1(1'b0), .CSA0(1'b0), .DOA17(land_a[17]), .DOA16(land_a[16]), .DOA15(land_a[15]),
+      .DOA14(land_a[14]), .DOA13(land_a[13]), .DOA12(land_a[12]), .DOA11(land_a[11]),
+      .DOA10(land_a[10]), .DOA9(land_a[9]), .DOA8(land_a[8]), .DOA7(land_a[7]), .DOA6(land_a[6]),
+      .DOA5(land_a[5]), .DOA4(land_a[4]), .DOA3(land_a[3]), .DOA2(land_a[2]), .DOA1(land_a[1]),
+      .DOA0(land_a[0]),
+
+      .DIB17(1'b0), .DIB16(1'b0), .DIB15(1'b0), .DIB14(1'b0), .DIB13(1'b0), .DIB12(1'b0), .DIB11(1'b0),
+      .DIB10(1'b0), .DIB9(1'b0), .DIB8(1'b0), .DIB7(1'b0), .DIB6(1'b0), .DIB5(1'b0), .DIB4(1'b0),
+      .DIB3(1'b0), .DIB2(1'b0), .DIB1(1'b0), .DIB0(1'b0), .ADB13(word_b[9]), .ADB12(word_b[8]),
+      .ADB11(word_b[7]), .ADB10(word_b[6]), .ADB9(word_b[5]), .ADB8(word_b[4]), .ADB7(word_b[3]),
+      .ADB6(word_b[2]), .ADB5(word_b[1]), .ADB4(word_b[0]), .ADB3(1'b0), .ADB2(1'b0), .ADB1(1'b0),
+      .ADB0(1'b0), .CEB(1'b1), .OCEB(1'b1), .CLKB(clk), .WEB(1'b0), .RSTB(1'b0), .CSB2(1'b0),
+      .CSB1(1'b0), .CSB0(1'b0), .DOB17(land_b[17]), .DOB16(land_b[16]), .DOB15(land_b[15]),
+      .DOB14(land_b[14]), .DOB13(land_b[13]), .DOB12(land_b[12]), .DOB11(land_b[11]),
+      .DOB10(land_b[10]), .DOB9(land_b[9]), .DOB8(land_b[8]), .DOB7(land_b[7]), .DOB6(land_b[6]),
+      .DOB5(land_b[5]), .DOB4(land_b[4]), .DOB3(land_b[3]), .DOB2(land_b[2]), .DOB1(land_b[1]),
+      .DOB0(land_b[0])
+    );
   end
 
-  // The RAM outputs land in registers of their own before the bank select,
-  // because the block RAM's clock-to-output leaves no room for logic.
-  assign edge_data[0] = cur_bank ? g_starts[0].land_a : g_starts[1].land_a;
-  assign edge_data[1] = cur_bank ? g_starts[0].land_b : g_starts[1].land_b;
+  logic [CHAN_W-1:0]     landed [2][2];
+
+  assign landed[0][0] = CHAN_W'(g_starts[0].land_a);
+  assign landed[0][1] = CHAN_W'(g_starts[1].land_a);
+  assign landed[1][0] = CHAN_W'(g_starts[0].land_b);
+  assign landed[1][1] = CHAN_W'(g_starts[1].land_b);
+  assign edge_data[0] = cur_bank ? landed[0][0] : landed[0][1];
+  assign edge_data[1] = cur_bank ? landed[1][0] : landed[1][1];
 
   // ==========================================================================
   // Window edges
@@ -425,8 +460,11 @@ module chain_matcher
     logic                    queued_valid, queued_load, queued_none, queued_all;
     logic                    second_now, land_now, head_next, second_next, land_next;
     logic [3:0]              steps;
+    logic                    settled, level_any, steps_full;
+    logic                    search_busy, search_deciding, search_turn;
 
-    search_t                 search;
+    search_t                 search, next_search;
+    logic [1:0]              next_fresh;
     logic [COUNT_W-1:0]      search_low, search_high, search_mid, search_left, search_right;
     logic [COUNT_W-1:0]      search_start, search_next, search_result, search_found;
     logic                    search_left_last, search_right_last, search_below, search_done;
@@ -455,10 +493,15 @@ module chain_matcher
     // compares of every entry that can be the head next, against the bound
     // now and the one queued.
     assign second_now  = !bound_none && (bound_all || not_above(ahead[1], bound));
-    assign land_now    = !bound_none && (bound_all || not_above(edge_data[side], bound));
+    // The compares of a landing start channel are made on both banks and
+    // the bank selects their result, so no select lies ahead of the carry
+    // chain.
+    assign land_now    = !bound_none && (bound_all || (cur_bank ? not_above(landed[side][0], bound)
+                                                                : not_above(landed[side][1], bound)));
     assign head_next   = !queued_none && (queued_all || not_above(ahead[0], queued));
     assign second_next = !queued_none && (queued_all || not_above(ahead[1], queued));
-    assign land_next   = !queued_none && (queued_all || not_above(edge_data[side], queued));
+    assign land_next   = !queued_none && (queued_all || (cur_bank ? not_above(landed[side][0], queued)
+                                                                  : not_above(landed[side][1], queued)));
 
     always_ff @(posedge clk) begin
       if (pop)
@@ -473,14 +516,16 @@ module chain_matcher
     assign bound_take  = !bound_valid || emit;
     assign queued_load = (!queued_valid || bound_take) && bound_read != span_write;
 
-    // step, emit or search
-    assign active    = bound_valid && search == SEARCH_IDLE && fresh == '0;
+    // Step, emit or search. The state, level and step tests are kept in
+    // flags of their own, so that emit and pop, which enable the bound
+    // registers, are two gates from flip-flops.
+    assign active    = bound_valid && settled;
     // factored so that the compare feeds one gate of pop and launch
-    assign may_pop   = active && !none_left && level != '0 && !bound_none;
-    assign may_jump  = !one_left && steps == 4'(GAP_STEPS);
+    assign may_pop   = active && !none_left && level_any && !bound_none;
+    assign may_jump  = !one_left && steps_full;
     assign launch    = may_pop && may_jump && pass_head;
     assign pop       = may_pop && !may_jump && pass_head;
-    assign emit      = active && (none_left || (level != '0 && !pass_head));
+    assign emit      = active && (none_left || (level_any && !pass_head));
     assign restart   = restart_pending || search == SEARCH_FINISH;
 
     assign issue = search == SEARCH_IDLE && !restart && fetch != limit
@@ -516,6 +561,51 @@ module chain_matcher
 
         if (emit)
           found_write <= found_write + 1'b1;
+      end
+    end
+
+    // flags of the state, level and step count
+    always_comb begin
+      case (search)
+        SEARCH_IDLE:   next_search = launch ? SEARCH_ISSUE : SEARCH_IDLE;
+        SEARCH_ISSUE:  next_search = SEARCH_WAIT;
+        SEARCH_WAIT:   next_search = SEARCH_LAND;
+        SEARCH_LAND:   next_search = SEARCH_DECIDE;
+        SEARCH_DECIDE: next_search = search_done ? SEARCH_FINISH : SEARCH_WAIT;
+        default:       next_search = SEARCH_IDLE;
+      endcase
+      if (clear)
+        next_search = SEARCH_IDLE;
+
+      if (clear)
+        next_fresh = 2'd0;
+      else if (restart)
+        next_fresh = 2'd2;
+      else if (fresh == 2'd2)
+        next_fresh = 2'd1;
+      else if (fresh == 2'd1)
+        next_fresh = 2'd0;
+      else
+        next_fresh = fresh;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) begin
+        settled         <= 1'b1;
+        level_any       <= 1'b0;
+        steps_full      <= 1'b0;
+        search_busy     <= 1'b0;
+        search_deciding <= 1'b0;
+        search_turn     <= 1'b0;
+      end else begin
+        settled         <= next_search == SEARCH_IDLE && next_fresh == '0;
+        search_busy     <= next_search != SEARCH_IDLE;
+        search_deciding <= next_search == SEARCH_DECIDE;
+        // a decide always follows the land that sets search_below
+        search_turn     <= next_search == SEARCH_DECIDE && land_now;
+        level_any       <= !(clear || restart) && (pop ? level_popped : level_kept) != '0;
+        steps_full      <= !clear && !emit && (steps == 4'(GAP_STEPS)
+                                               || (pop && steps == 4'(GAP_STEPS - 1)));
       end
     end
 
@@ -599,28 +689,18 @@ module chain_matcher
                            && (search_below ? search_right_last : search_left_last);
     assign search_result = search_below ? search_next : search_mid;
 
-    // next probe to the right is chosen at the RAM address, the other
-    // choices ahead of it
-    assign edge_turn[side]    = search == SEARCH_DECIDE && search_below;
+    // Next probe to the right is chosen at the RAM address, the other
+    // choices ahead of it. The state is decoded into flags a cycle ahead.
+    assign edge_turn[side]    = search_turn;
     assign edge_right[side]   = search_right[INDEX_W-1:0];
-    assign edge_address[side] = search == SEARCH_DECIDE ? search_left[INDEX_W-1:0]
-                              : search != SEARCH_IDLE ? search_mid[INDEX_W-1:0] : fetch[INDEX_W-1:0];
+    assign edge_address[side] = search_deciding ? search_left[INDEX_W-1:0]
+                              : search_busy ? search_mid[INDEX_W-1:0] : fetch[INDEX_W-1:0];
 
     always_ff @(posedge clk or posedge rst) begin
-      if (rst) begin
+      if (rst)
         search <= SEARCH_IDLE;
-      end else if (clear) begin
-        search <= SEARCH_IDLE;
-      end else begin
-        case (search)
-          SEARCH_IDLE:   if (launch) search <= SEARCH_ISSUE;
-          SEARCH_ISSUE:  search <= SEARCH_WAIT;
-          SEARCH_WAIT:   search <= SEARCH_LAND;
-          SEARCH_LAND:   search <= SEARCH_DECIDE;
-          SEARCH_DECIDE: search <= search_done ? SEARCH_FINISH : SEARCH_WAIT;
-          default:       search <= SEARCH_IDLE;
-        endcase
-      end
+      else
+        search <= next_search;
     end
 
     always_ff @(posedge clk) begin
@@ -651,8 +731,29 @@ module chain_matcher
       endcase
     end
 
+    // An answer is waiting when found_write differs from span_read. The
+    // flag is kept in a register, formed from their difference and the
+    // moves of this cycle, so that span_load starts from flip-flops.
+    logic [SPAN_LOG2:0] waiting;
+    logic               answered;
+
+    assign waiting = found_write - span_read;
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst)
+        answered <= 1'b0;
+      else if (clear)
+        answered <= 1'b0;
+      else if (emit && !span_load)
+        answered <= 1'b1;
+      else if (span_load && !emit)
+        answered <= waiting > (SPAN_LOG2+1)'(1);
+      else
+        answered <= waiting != '0;
+    end
+
     assign edge_found[side] = found[span_read[SPAN_LOG2-1:0]];
-    assign edge_ready[side] = found_write != span_read;
+    assign edge_ready[side] = answered;
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -669,7 +770,7 @@ module chain_matcher
   // ==========================================================================
   // One slot per cycle: every entry of the span, or one empty slot for a hit
   // whose span is empty. A hit starts only with room for its result.
-  logic                span_load, span_valid, span_take;
+  logic                span_valid, span_take;
   logic                reading, read_first, read_last, read_any;
   logic [COUNT_W-1:0]  span_low, span_high;
   logic [COUNT_W:0]    span_left;
@@ -819,9 +920,22 @@ module chain_matcher
   logic [19:0]          best_rank, rank5;
   link_t                best_link, chosen;
 
+  // The power compare is made a stage ahead, against the entry now in
+  // stage 5 and against the best, and the choice of this cycle selects
+  // between them. It keeps the carry chain off the enables of best_link.
+  logic power_above_entry, power_above_best, chose5, power_above;
+
+  always_ff @(posedge clk) begin
+    power_above_entry <= entry4.power > entry5.power;
+    power_above_best  <= entry4.power > best_rank[15:0];
+    chose5            <= slot_valid[5] && better;
+  end
+
+  assign power_above = chose5 ? power_above_entry : power_above_best;
   assign rank5  = {~distance5, entry5.power};
   assign keep   = !first5 && best_valid;
-  assign better = qualify5 && (!keep || rank5 > best_rank);
+  assign better = qualify5 && (!keep || ~distance5 > best_rank[19:16]
+                               || (~distance5 == best_rank[19:16] && power_above));
 
   always_comb begin
     chosen = best_link;
@@ -883,6 +997,7 @@ module chain_matcher
   assign result_present = result_read != result_write || result_fresh;
 
   assign out_valid   = out_full && !clear;
+  assign empty       = queue_count == '0 && !out_full;
   assign out_waiting = out_full && out_closing;
   assign out_take   = out_valid && out_ready;
   assign out_space  = !out_full || out_take;

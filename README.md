@@ -7,6 +7,11 @@ engine searches every tile in eight sheared passes, and hit, gap and block
 records leave as UDP packets on RGMII. The host sets up the search through a
 UDP register protocol.
 
+Two images are built from the same sources. Release 1.0, the golden image,
+has the top-level parameter `FIELD_UPGRADE` at 0. Release 1.1, the field
+image, sets it to 1 and adds a host-loaded mask of 64-channel groups and
+block-to-block hit chaining (Specification, Sections 13 and 14).
+
 ## Documents
 
 | Document | Content |
@@ -40,8 +45,10 @@ rerun check of the place-and-route script, the markup check of every
 document, the top-level cases at 4,096 channels (every domain reset alone
 and overlapping, the first block after power-up cut by an sdram reset, eth
 resets and link drops under a PHY model, the status LEDs, drifting link
-and RXC clocks, lane skew), three planted design faults and one planted
-constraint fault, synthesis at 262,144 channels and packing. It ends with
+and RXC clocks, lane skew), the field upgrade cases and two release 1.0
+cases on a second, release 1.1 build of the testbench, three planted design
+faults and one planted constraint fault, and synthesis at 262,144 channels
+and packing of both images. It ends with
 `N passed, N failed`. Tests that fail today and are known are listed in
 `tests/known_misses.txt` and reported as misses; the list is empty at
 present.
@@ -60,12 +67,14 @@ present.
 
 ## Full-size runs
 
-    make full          # every full-size result: synthesis, place and route on seeds 1 to 4,
-                       # crossing, hold and interface budget checks of each seed, the flash
-                       # image, the model and protocol checks, coverage, netlist smoke test,
-                       # Ethernet netlist comparison, four-state run and three full-size
-                       # blocks in Verilator (hours)
+    make full          # every full-size result: synthesis, place and route of both images
+                       # on seeds 1 to 4, crossing, hold and interface budget checks of each
+                       # seed, the flash image (golden release 1.0, field release 1.1), the
+                       # model and protocol checks, coverage, netlist smoke test, Ethernet
+                       # netlist comparison, four-state run and three full-size blocks in
+                       # Verilator on each image (hours)
     make pnr SEED=N    # one place-and-route run (seed 1 is the committed seed)
+    make pnr UPGRADE=1 SEED=N   # the same for release 1.1, in build/pnr_upgrade
     make model         # the Murphi protocol models, under five minutes
 
 Results go to `build/`, which is kept out of the repository. A stage runs
@@ -75,15 +84,31 @@ run exits with the outcome recorded for it.
 ## Status
 
 **No release is current.** Release 1.0 (`5467ac7`) is withdrawn, because
-its bitstreams leave the search core unclocked (known issue 1). The RTL of
-this commit equals that of `a90ac05`, and its floorplan that of `28b472a`.
-Every bar that release 1.0 met is met again on this design. One `make
-full` at `f5638b0`, in a fresh clone, passed every step from synthesis to
-the full-length run (`runs/full_f5638b0`) and reproduced the layout of
-`runs/full_28b472a` to the bit. The commits since then change tests, test
-models, scripts and documents only. The Ethernet netlist comparison, which
-that `make full` did not yet run, passed at `9fc5ffd`. No release has been
-tagged.
+its bitstreams leave the search core unclocked (known issue 1). The last
+release 1.0 RTL to meet every bar is that of `a90ac05`: one `make full` at
+`f5638b0`, in a fresh clone, passed every step from synthesis to the
+full-length run (`runs/full_f5638b0`), and the Ethernet netlist comparison
+passed at `9fc5ffd`. The table below gives those figures.
+
+This commit adds the field upgrade (release 1.1) behind `FIELD_UPGRADE`.
+Release 1.0 logic is kept by generate blocks. While the units were built it
+was shown equal to that of `a90ac05` unit by unit (yosys equivalence of the
+block path units and the buffer manager, byte-identical netlists of the
+search core and record closer, equal cell counts before LUT mapping
+elsewhere), but the LUT mapping of the whole image changes (known issue
+22), so the release 1.0 image of this commit is a new netlist. It meets
+every clock on all four seeds, least eth_clk 128.11 MHz on seed 2, with 36
+crossings, 0 failed, and hold and interface budgets clean, and its flash
+image with release 1.1 as field image passed its check
+(`runs/release10_ae3b150`). Release 1.1 meets every clock on all four
+seeds with 37 crossings, 0 failed, and hold and interface budgets clean
+(`runs/upgrade_7af9c2e`), and its top-level cases pass in CI. The
+full-length runs, coverage, netlist smoke test, Ethernet netlist
+comparison and four-state run of this commit, and its `make full`, have not
+been made (known issue 12). No release has been tagged.
+
+The release 1.0 figures below are those of the RTL of `a90ac05` unless a
+row names this commit.
 
 | Requirement | Figure | Run |
 |---|---|---|
@@ -91,29 +116,31 @@ tagged.
 | Hold | nextpnr lists no violation; `tools/hold_check.py` passes every seed | `runs/full_f5638b0` |
 | Every crossing listed, synchronized and bounded | 36 crossings, 0 failed, setup and hold, on all four seeds | `runs/full_f5638b0`, `tools/crossing_check.py` |
 | Interface timing budgets, assumed figures marked | 0 not met, 0 open on all four seeds | `runs/full_f5638b0`, `doc/io_timing.rst` (seed 1 of `28b472a`, the same layout) |
-| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `b971392` |
+| Every port has its pin and I/O standard | pin plan check 1,436 passed, 0 failed | CI dry run at `b6f345a` |
 | Bitstream packs, flash image | ecppack packed all four seeds; the flash image of seed 1 passed its check | `runs/full_f5638b0` |
 | Full-length runs in Verilator | three full-size blocks with the link at +100 ppm, RXC at -100 ppm and lane skew of 0 to 2,500 ps: 24 passed, 0 failed, the 82 records over RGMII equal to the model's, search 36.056 ms per block from read start to block record (longest 36.060 ms from the last row) against T = 83.879 ms, 13,276 s | `make full` at `f5638b0` (`runs/full_f5638b0`) |
 | Line coverage, at least 90 % | 97.3 % (4,069 of 4,184 lines), every unhit line with a reason, 11 of them test gaps; the same figure with the 36 top-level cases of `f5638b0` | `tests/release/coverage.sh` at `c008d62` in a fresh clone (42 top-level cases), and `make full` at `f5638b0` |
 | Smoke test on the synthesized netlist | 3 passed, 0 failed (20 checks of `tones_edges`, the MDIO model's error count among them; 19 checks at `f5638b0`) | `tests/release/netlist_smoke.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
 | Ethernet unit netlist beside its RTL | every output equal in 394,853 eth_clk cycles of `tones_edges`, 219 registers compared, none differing after the first cycle; 25 checks of the case passed | `tests/release/eth_compare.sh` at `9fc5ffd` |
 | Four-state run in Icarus | 106 passed, 0 failed | `tests/release/four_state.sh` at `1b51d47` in a fresh clone, and `make full` at `f5638b0` |
-| Top-level testbench against the model in CI | 42 cases, every one passing (new: a bad row 0, a cut row 0 and a clock stop before the sdram reset of the first block, the first block lost to a core and to an eth reset, LED events), the PHY's MDIO model errors counted | CI dry run at `b971392` |
-| CI | 36 passed, 0 failed, 0 known misses, 21 min 19 s on an otherwise idle machine, over the twenty minutes aimed at (known issue 18) | `.ci/run` at `b971392` on a fresh clone, empty HOME; also at `9fc5ffd` (20 min 35 s) |
-| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `b971392` |
+| Top-level testbench against the model in CI | 48 cases, every one passing: the 42 release 1.0 cases, and on the release 1.1 model `chain_commits`, `chain_sdram_mask`, `chain_eth_reset`, `chain_wrap_gap`, `threshold0_seams` and `reset_eth_hits` | CI dry run at `b6f345a` |
+| CI | 39 passed, 0 failed, 0 known misses, 18 min 49 s on an otherwise idle machine | `.ci/run` at `b6f345a` on a fresh clone, empty HOME (tests and RTL of this commit) |
+| Planted faults in CI | 3 design faults and 1 constraint fault, all caught | CI dry run at `b6f345a` |
 | Protocol models (`make model`) | 29 passed, 0 failed, 159 s of 300 s; the 21 planted faults (`MODEL_PLANTED=1`) not run on this commit | `make full` at `f5638b0` |
 | Out of context, a third faster than the clock | Ethernet unit 173.94, 166.33 and 171.03 MHz on seeds 1 to 3 (RTL of `a90ac05`) against 166; buffer manager 198.85, 216.08 and 199.88 MHz and block writer 194.82, 193.50 and 197.01 against 178 on seeds 1 to 3 (`0b41e59`, `d6ec600`); chain matcher 169.87, 168.92 and 169.18 against 160 (`3027c4d`); search core with its tile buffer 172.98, 165.26 and 153.47 against 160 (RTL of `a90ac05`; seed 3 short of the third) | `tests/unit/eth_bringup/ooc.sh`, `flow/ooc.sh`, `flow/ooc_chain.sh`, `flow/ooc_core.sh` |
 | Utilization (seed 1) | 26,427 TRELLIS_COMB, 30,021 TRELLIS_FF, 93 DP16KD, 2 MULT18X18D, 146 I/O, 3 PLLs, 9 DCCA | `runs/full_f5638b0`, `runs/full_28b472a` |
+| Release 1.0 image of this commit | every clock met on all four seeds (seed 1: sdram_clk 151.63, core_clk 130.06, eth_clk 136.37, link_clk 123.43 MHz; least eth_clk 128.11 on seed 2), 36 crossings, 0 failed, hold clean, interface budgets 0/0, 26,437 TRELLIS_COMB | `runs/release10_ae3b150` |
+| Release 1.1, every clock met | met on all four seeds. Seed 1: sdram_clk 149.30, core_clk 130.96, eth_clk 146.95, link_clk 106.09 MHz. Least: core_clk 122.09 (seed 4), sdram_clk 145.75, eth_clk 138.48 (seed 2), link_clk 105.59 (seed 3) | `runs/upgrade_7af9c2e` (RTL of this commit) |
+| Release 1.1, crossings, hold, budgets, flash | 37 crossings (the mask pages added), 0 failed, hold clean and 0/0 budgets on all four seeds; flash image with release 1.0 as golden and release 1.1 as field image checked | `runs/upgrade_7af9c2e`, `runs/release10_ae3b150` |
+| Release 1.1, out of context | Ethernet unit 173.52 and 175.01 MHz against 166; mask store 196.97 and 197.08, tile reader with tile gain and normalizer 181.52 and 180.05 against 178; search core with the chain matcher 145.58 and 147.86 against 160, short of the third (known issue 21) | `flow/ooc.sh`, `FIELD_UPGRADE=1 flow/ooc_core.sh`, seeds 1 and 2 |
+| Release 1.1, utilization (seed 1) | 30,911 TRELLIS_COMB, 33,065 TRELLIS_FF, 110 DP16KD | `runs/upgrade_7af9c2e` |
 
-Met at this commit: the first block of the card is covered after any
-domain reset (R71, R72), the status LEDs show Table 20 of the Interfaces
-document (R73), a rerun of place and route keeps each seed's outcome
-(R74), every clock is met on all four seeds, and the Ethernet netlist
-comparison runs again (R76). The Interfaces document
-and the Specification give the reply bound, the register fields and
-counters, the link checks and the end of a search as built. Open: the
-field upgrade is specified and modelled, and only its chain matcher unit
-is built (known issue 12).
+Met at this commit: release 1.1 (mask and chaining) is built, passes its
+unit testbenches and CI cases, and meets every clock, crossing, hold and
+interface budget on all four seeds, as does the release 1.0 image built
+from the same sources. Open: the release checks and full-length runs of
+both images at this commit (`make full`), and the search core's margin out
+of context (known issues 12, 21 and 22).
 
 ## Known issues
 
@@ -221,26 +248,31 @@ is built (known issue 12).
     and flash models, which R77 did not change. The case key `phy`
     also carries checks that are not PHY settings (`record_path`, `leds`,
     `closer_gap`).
-12. **Field upgrade, not built:** the mask and chaining are specified
-    (Specification, Sections 13 and 14; Interfaces, Section 6), modelled
-    bit-exactly with their cases and detection study, and the mask pages
-    are model-checked (Buffer Handoff Protocol Model, Section 10). The chain
-    matcher unit (`rtl/core/chain_matcher.sv`) is written, passes its unit
-    testbench (151 passed) and times at 169.87, 168.92 and 169.18 MHz out of
-    context on seeds 1 to 3 at `3027c4d`, but is not instantiated; it uses
-    3,361 LUT-and-carry cells and 12 DP16KD alone. The mask RTL, the
-    settings-copy extension, the top-level cases, U1 to U12's RTL tests and
-    the planted faults of the new lines are not done. The specification
-    gives the sdram domain four mask copies and the protocol model's D33
-    three copies with a wait; the RTL must settle on one and both
-    documents follow. The unit's cycle bound has no margin on two blocks.
-13. **Device size:** about 26,400 LUT-and-carry cells at full size against
-    the requirements' estimate of 49,300 LUTs for four RAM-based engines;
-    this design streams one engine, and the count is reported as it comes
-    out.
+12. **Field upgrade, release 1.1, built but not released:** the mask and
+    chaining are built behind `FIELD_UPGRADE` and pass their unit
+    testbenches and top-level cases (CI: `chain_commits`,
+    `chain_sdram_mask`, `chain_eth_reset`, `chain_wrap_gap`, and
+    `threshold0_seams` and `reset_eth_hits` on the release 1.1 model), and
+    the image meets every clock on four seeds (`runs/upgrade_7af9c2e`). Not
+    made on release 1.1: the full-length run (so the search time with the
+    matcher's holds, Specification Section 14.5, is computed, not shown),
+    line coverage, the netlist smoke test, the Ethernet netlist comparison,
+    the four-state run, the flash image with it as field image in a `make
+    full`, and a full-size run with chaining on. Not covered at top level:
+    the overflow bit of a block with more than 1,024 hits, a block number
+    that skips, an eth reset after the block record was taken, a packet
+    lost on the wire, and a row 0 swept across the arrival of a copy (S18,
+    S21). The planted faults of CI draw no line of the new RTL yet. The
+    least core_clk margin is 1.7 % (122.09 MHz on seed 4).
+13. **Device size:** about 26,400 LUT-and-carry cells for release 1.0 and
+    30,900 for release 1.1 at full size (seed 1), against the
+    requirements' estimate of 49,300 LUTs for four RAM-based engines; this
+    design streams one engine, and the count is reported as it comes out.
 14. **Coverage:** 97.3 % (4,069 of 4,184 lines) from merged data of the
-    CI testbenches at `c008d62`, whose RTL is that of this commit, with 11
-    test gap lines in `tests/release/coverage_reasons.txt`. The six
+    CI testbenches at `c008d62`, whose RTL is that of `a90ac05`, with 11
+    test gap lines in `tests/release/coverage_reasons.txt`. It was not
+    measured on this commit's RTL, whose release 1.1 lines the release 1.0
+    cases cannot reach. The six
     top-level cases and the block path sweep added after `f5638b0` reach
     no line that the earlier tests missed. Toggle and branch coverage are
     not measured.
@@ -260,14 +292,13 @@ is built (known issue 12).
     with an asynchronous reset, so yosys gates their load with the reset
     through LSR, the pattern that the record closer's output registers
     had.
-18. **CI time:** the dry run at `b971392` took 21 min 19 s on an
-    otherwise idle machine, over the twenty minutes aimed at (20 min 35 s
-    at `9fc5ffd` with other runs beside it). The top-level lane took
-    1,066 s for 42 cases (8,881 s of case time at `bbdcf33` on 10 jobs),
-    and the unit lane ended last, with the planted faults taking 699 s
-    after the unit testbenches. The planted faults run four at a time, and
-    one of them takes most of that lane. `tests/top/run.sh` starts the
-    largest stimulus files first, which is not the longest case first.
+18. **CI time:** the dry run at `b6f345a` took 18 min 49 s (1,129 s) on an
+    otherwise idle machine, 39 passed, 0 failed. The top-level lane, 48
+    cases on two testbench builds, took 1,073 s and is the long pole. The
+    planted-fault lane takes 290 s after the unit testbenches, since a
+    hung block path case is now stopped after 90 s. The mask handoff
+    testbench spends about 5 minutes of its 283 s building, because its
+    4,096-bit arrays give a 180 MB C++ file.
 19. **Status LEDs:** led[3] does not show the three-cycle tail of each
     domain's reset synchronizer, nor the RGMII receive front end held in
     reset while RXC is absent. `leds_status` and `leds_events` hold every
@@ -289,5 +320,25 @@ is built (known issue 12).
 21. **Search core out of context:** at the RTL of `a90ac05` the search core
     with its tile buffer reaches 172.98, 165.26 and 153.47 MHz on seeds 1
     to 3 against 160 (`flow/ooc_core.sh`), so seed 3 is short of a third
-    above its clock; at full size core_clk is met on every seed with
-    129.30 MHz or more.
+    above its clock. With the chain matcher (`FIELD_UPGRADE=1 bash
+    flow/ooc_core.sh`) it reaches 145.58 and 147.86 MHz on seeds 1 and 2;
+    the worst path runs from the start channel RAM's output register into
+    a window edge's compare, about 4.3 ns of it routing. At full size
+    core_clk is met on every seed of both images.
+22. **Release 1.0 image from the release 1.1 sources:** yosys's LUT mapping
+    changes with names alone, so the release 1.0 image of this commit
+    (14,173 LUT4 and 3,836 CCU2C before placement, against 14,169 and
+    3,838 at `a90ac05`, the same flip-flops and block RAMs) is not
+    bit-identical to the one that `runs/full_f5638b0` records. Its logic
+    was shown equal unit by unit, not as a whole design, and only its
+    place and route and routed checks were repeated on this commit.
+23. **COMMIT after an eth reset (U16):** the first page write after an eth
+    reset waits for the settings cell's reset handshake, so while the sdram
+    domain is held in reset with its clock stopped a COMMIT is not
+    answered and the register bus waits. D31 is approximated by the sdram
+    reset status (U15), and the 26-cycle window behind the copy wait of
+    U13 is reached by no test. The mask handoff testbench checks S17 and
+    S23 only with a 40 MHz sdram clock, because at the real clocks a page
+    write outlasts a copy. In the block path testbench S24 runs only on the
+    testbench's mask store, and the timed first-row and read-end cases only
+    on release 1.0.

@@ -27,8 +27,9 @@ full-size flow, R75 from the crossing check of the R71 and R73 fixes,
 R76 from a rerun of the Ethernet netlist comparison, R77 from the log and
 the timing of top-level cases and R78 from a markup check of the
 documents. Table 2
-lists the findings of the review of the field upgrade (U1 to U5) and of
-its protocol model. Each row gives the failing case, its severity, the fix or the
+lists the findings of the review of the field upgrade (U1 to U5), of its
+protocol model (U6 to U12) and of its RTL, testbenches and first
+full-size runs (U13 to U18). Each row gives the failing case, its severity, the fix or the
 reason for none, and the test or run that covers it. Results are those of
 the commit named in the README.
 
